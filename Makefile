@@ -5,10 +5,17 @@ SHELL := /bin/bash
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-BUILD := build
+BUILD ?= build
 export THREADS PLATFORM_DIR
 
 include tools/tools.mk
+
+# KIT VIEWS AND GDS MERGE
+PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_MERGE := $(PYTHON) flow/common/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # STAGE STAMPS
 # A stage runs again when the content of its inputs changes, not their dates. Each stage has a stamp
@@ -37,7 +44,7 @@ TOP_UNITS := rxpt_top rxpt_cdc_bridge rxpt_clamp rxpt_ilo_loop rxpt_mgmt_decoder
 TILE_RTL := rtl/rxpt_pkg.sv $(filter-out rtl/rxpt_pkg.sv $(TOP_UNITS:%=rtl/%.sv),$(sort $(wildcard rtl/*.sv)))
 TILE_SETTINGS := flow/tile/settings.tcl flow/common/asap7.tcl
 TILE_SDC := constraints/rxpt_tile_flow.sdc constraints/rxpt_tile_func.sdc
-TILE_ENV := BUILD=$(TILE_DIR) DESIGN=$(TILE)
+TILE_ENV := BUILD=$(TILE_DIR) DESIGN=$(TILE) SETTINGS=flow/tile/settings.tcl
 
 $(TILE_DIR)/synth.stamp: FORCE
 	$(call stamp,$(TILE_RTL) constraints/rxpt_tile_func.sdc tools/synth.tcl,$(SYNTH_VERSION))
@@ -75,25 +82,56 @@ $(TILE_DIR)/placed.odb $(TILE_DIR)/placed.def &: $(TILE_DIR)/place.stamp
 $(TILE_DIR)/placed.png: $(TILE_DIR)/placed.def flow/common/picture.tcl
 	$(call run,DEF=$< IMAGE=$@ RESOLUTION=0.1 $(VIEW) flow/common/picture.tcl,$(TILE_DIR)/picture.log)
 
-# Abstract and timing views of the placed tile, one session a corner, for the top.
-$(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE).lef &: $(TILE_DIR)/placed.odb flow/tile/views.tcl constraints/rxpt_tile_func.sdc
-	$(call run,$(TILE_ENV) CORNER=SS SDC=constraints/rxpt_tile_func.sdc $(PNR) flow/tile/views.tcl,$(TILE_DIR)/views_ss.log)
-$(TILE_DIR)/$(TILE)_tt.lib: $(TILE_DIR)/placed.odb flow/tile/views.tcl constraints/rxpt_tile_func.sdc
-	$(call run,$(TILE_ENV) CORNER=TT SDC=constraints/rxpt_tile_func.sdc $(PNR) flow/tile/views.tcl,$(TILE_DIR)/views_tt.log)
-$(TILE_DIR)/$(TILE)_ff.lib: $(TILE_DIR)/placed.odb flow/tile/views.tcl constraints/rxpt_tile_func.sdc
-	$(call run,$(TILE_ENV) CORNER=FF SDC=constraints/rxpt_tile_func.sdc $(PNR) flow/tile/views.tcl,$(TILE_DIR)/views_ff.log)
+$(TILE_DIR)/cts.stamp: $(TILE_DIR)/placed.odb FORCE
+	$(call stamp,$< flow/tile/cts.tcl flow/common/constraints.tcl $(TILE_SETTINGS) $(TILE_SDC) \
+	    constraints/rxpt_tile_model.sdc,$(PNR_VERSION) threads $(THREADS))
+$(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.stamp
+	$(call run,$(TILE_ENV) SDC=constraints/rxpt_tile_flow.sdc $(PNR) flow/tile/cts.tcl,$(TILE_DIR)/cts.log)
 
-.PHONY: tile tile-synth tile-scan tile-floorplan tile-pins tile-grid tile-place tile-views tile-picture tile-check tile-early
+$(TILE_DIR)/route.stamp: $(TILE_DIR)/cts.odb FORCE
+	$(call stamp,$< flow/common/route.tcl flow/common/constraints.tcl $(TILE_SETTINGS) $(TILE_SDC) \
+	    constraints/rxpt_tile_model.sdc,$(PNR_VERSION) threads $(THREADS))
+$(TILE_DIR)/routed.odb: $(TILE_DIR)/route.stamp
+	$(call run,$(TILE_ENV) SDC=constraints/rxpt_tile_flow.sdc $(PNR) flow/common/route.tcl,$(TILE_DIR)/route.log)
+
+$(TILE_DIR)/final.stamp: $(TILE_DIR)/routed.odb FORCE
+	$(call stamp,$< flow/common/finish.tcl flow/common/constraints.tcl $(TILE_SETTINGS) $(TILE_SDC) \
+	    constraints/rxpt_tile_model.sdc,$(PNR_VERSION) threads $(THREADS))
+$(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef &: $(TILE_DIR)/final.stamp
+	$(call run,$(TILE_ENV) SDC=constraints/rxpt_tile_flow.sdc $(PNR) flow/common/finish.tcl,$(TILE_DIR)/finish.log)
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.def flow/common/gds.py
+	$(call run,$(GDS_MERGE) --def $< --top $(TILE) --out $@ --lef $(CELL_LEFS) --gds $(CELL_GDS),$(TILE_DIR)/gds.log)
+
+$(TILE_DIR)/final.png: $(TILE_DIR)/final.def flow/common/picture.tcl
+	$(call run,DEF=$< IMAGE=$@ RESOLUTION=0.1 $(VIEW) flow/common/picture.tcl,$(TILE_DIR)/picture.log)
+
+# Abstract and timing views of the routed tile for the top, one session a corner, from the model's
+# constraints, which have no input drivers or margins.
+TILE_MODEL_SDC := constraints/rxpt_tile_model.sdc
+$(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE).lef &: $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/tile/views.tcl $(TILE_MODEL_SDC)
+	$(call run,$(TILE_ENV) CORNER=SS SDC=$(TILE_MODEL_SDC) $(PNR) flow/tile/views.tcl,$(TILE_DIR)/views_ss.log)
+$(TILE_DIR)/$(TILE)_tt.lib: $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/tile/views.tcl $(TILE_MODEL_SDC)
+	$(call run,$(TILE_ENV) CORNER=TT SDC=$(TILE_MODEL_SDC) $(PNR) flow/tile/views.tcl,$(TILE_DIR)/views_tt.log)
+$(TILE_DIR)/$(TILE)_ff.lib: $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/tile/views.tcl $(TILE_MODEL_SDC)
+	$(call run,$(TILE_ENV) CORNER=FF SDC=$(TILE_MODEL_SDC) $(PNR) flow/tile/views.tcl,$(TILE_DIR)/views_ff.log)
+
+.PHONY: tile tile-synth tile-scan tile-floorplan tile-pins tile-grid tile-place tile-cts tile-route tile-final \
+        tile-gds tile-views tile-picture tile-check tile-early
 tile-synth: $(TILE_DIR)/synth.v
 tile-scan: $(TILE_DIR)/scan.odb
 tile-floorplan: $(TILE_DIR)/floorplan.odb
 tile-pins: $(TILE_DIR)/pins.odb
 tile-grid: $(TILE_DIR)/grid.odb
-tile-place tile: $(TILE_DIR)/placed.def
-tile-picture: $(TILE_DIR)/placed.png
+tile-place: $(TILE_DIR)/placed.def
+tile-cts: $(TILE_DIR)/cts.odb
+tile-route: $(TILE_DIR)/routed.odb
+tile-final: $(TILE_DIR)/final.def
+tile-gds tile: $(TILE_DIR)/final.gds
+tile-picture: $(TILE_DIR)/placed.png $(TILE_DIR)/final.png
 tile-views: $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_tt.lib $(TILE_DIR)/$(TILE)_ff.lib
 
-tile-check: $(TILE_DIR)/placed.def
+tile-check: $(TILE_DIR)/final.def
 	$(call run,LEVEL=tile DEF=$< SETTINGS=flow/tile/settings.tcl $(VIEW) flow/check_floorplan.tcl,$(TILE_DIR)/check.log)
 	@grep -v '^\[INFO' $(TILE_DIR)/check.log
 

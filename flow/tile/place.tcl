@@ -20,6 +20,10 @@ set slvt_cells *_ASAP7_75t_SL
 set_dont_use $barred_cells
 set_dont_use $slvt_cells
 
+# PORT BUFFERS
+# Every port but the clock meets one buffer, so that the top sees the same load and drive on each pin.
+buffer_ports
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 

@@ -27,3 +27,13 @@ set chain_limit 2000          ;# flops a chain
 
 # PLACEMENT
 set place_density 0.70
+
+# CLOCK TREE
+set clock_layers M4-M6
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_skew_limit 30       ;# ps inside the tile, against 40 in the plan
+set hold_margin 10            ;# ps over the sign-off's hold, for the flat timing at the top
+
+# ROUTING
+set route_adjustment 0.25     ;# share of each signal layer's tracks held back in global routing

@@ -4,18 +4,15 @@ set build $::env(BUILD)
 set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
 
-read_db $build/placed.odb
+read_db $build/final.odb
 read_timing_views $corner
+set ::clock_tree_built 1
 
-# The model is written without the input drivers of the SDC, which it would count into every arc; the
-# top times its own drivers.
-rename ::set_driving_cell ::plain_set_driving_cell
-proc ::set_driving_cell {args} {}
+# The model's constraints have no input drivers, which it would count into every arc; the top times its
+# own drivers.
 read_sdc $::env(SDC)
-rename ::set_driving_cell {}
-rename ::plain_set_driving_cell ::set_driving_cell
-set_wire_values
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
 
 set name $::env(DESIGN)
 write_timing_model -library_name ${name}_[string tolower $corner] $build/${name}_[string tolower $corner].lib

@@ -1,0 +1,50 @@
+set flow [file dirname [file dirname [file normalize [info script]]]]
+source $flow/common/asap7.tcl
+source $flow/common/constraints.tcl
+source $::env(SETTINGS)
+set build $::env(BUILD)
+set reports $build/reports
+set_thread_count $::env(THREADS)
+
+read_db $build/routed.odb
+set block [ord::get_db_block]
+
+# FILL
+# Decap first, then plain fillers in what is left, so that every row is filled.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# OUTPUTS
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
+write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER* DECAP*} $build/final_pg.v
+
+# PARASITICS
+read_corner_views
+if {[info exists ::env(TILE_LIB_SS)]} {
+    read_liberty -corner ss $::env(TILE_LIB_SS)
+    read_liberty -corner ff $::env(TILE_LIB_FF)
+}
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+
+# REPORTS
+report_checks -path_delay max -group_path_count 5 -corner ss -fields {slew cap fanout} -digits 1 > $reports/final_paths.txt
+report_checks -path_delay min -group_path_count 5 -corner ff -digits 1 > $reports/final_hold_ff.txt
+report_checks -path_delay min -group_path_count 5 -corner ss -digits 1 > $reports/final_hold_ss.txt
+report_design_area > $reports/final_area.txt
+set summary [open $reports/final_summary.txt w]
+foreach corner {ss ff} {
+    puts $summary [format "%s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner]]
+}
+puts $summary [format "cells %d slvt_cells %d slvt_pct %.1f" {*}[slvt_share]]
+close $summary
