@@ -9,7 +9,10 @@ TOP_SDC := constraints/rxpt_top_flow.sdc constraints/rxpt_top_func.sdc
 TOP_PLACE_SDC ?= constraints/rxpt_top_flow.sdc
 TILE_LEF ?= $(TILE_DIR)/$(TILE).lef
 TILE_LIB_SS ?= $(TILE_DIR)/$(TILE)_ss.lib
-TOP_ENV := BUILD=$(TOP_DIR) DESIGN=$(TOP) TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS)
+TILE_LIB_FF ?= $(TILE_DIR)/$(TILE)_ff.lib
+TILE_GDS ?= $(TILE_DIR)/final.gds
+TOP_ENV := BUILD=$(TOP_DIR) DESIGN=$(TOP) TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) \
+           SETTINGS=flow/top/settings.tcl
 
 $(TOP_DIR)/synth.stamp: $(TILE_LIB_SS) FORCE
 	$(call stamp,$(TOP_RTL) $(TILE_LIB_SS) constraints/rxpt_top_func.sdc tools/synth.tcl,$(SYNTH_VERSION))
@@ -50,6 +53,28 @@ $(TOP_DIR)/place.stamp: $(TOP_DIR)/grid.odb FORCE
 $(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def &: $(TOP_DIR)/place.stamp
 	$(call run,$(TOP_ENV) SDC=$(TOP_PLACE_SDC) $(PNR) flow/top/place.tcl,$(TOP_DIR)/place.log)
 
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb $(TILE_LIB_FF) FORCE
+	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/top/cts.tcl flow/common/constraints.tcl $(TOP_SETTINGS) \
+	    $(TOP_SDC),$(PNR_VERSION) threads $(THREADS))
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
+	$(call run,$(TOP_ENV) SDC=constraints/rxpt_top_flow.sdc $(PNR) flow/top/cts.tcl,$(TOP_DIR)/cts.log)
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
+	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/common/route.tcl flow/common/constraints.tcl \
+	    $(TOP_SETTINGS) $(TOP_SDC),$(PNR_VERSION) threads $(THREADS))
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
+	$(call run,$(TOP_ENV) SDC=constraints/rxpt_top_flow.sdc $(PNR) flow/common/route.tcl,$(TOP_DIR)/route.log)
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/routed.odb FORCE
+	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/common/finish.tcl flow/common/constraints.tcl \
+	    $(TOP_SETTINGS) $(TOP_SDC),$(PNR_VERSION) threads $(THREADS))
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/final.stamp
+	$(call run,$(TOP_ENV) SDC=constraints/rxpt_top_flow.sdc $(PNR) flow/common/finish.tcl,$(TOP_DIR)/finish.log)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TILE_GDS) $(TILE_LEF) flow/common/gds.py
+	$(call run,$(GDS_MERGE) --def $< --top $(TOP) --out $@ --lef $(CELL_LEFS) $(TILE_LEF) \
+	    --gds $(CELL_GDS) $(TILE_GDS),$(TOP_DIR)/gds.log)
+
 # IR trial on the placed top at the workload power, fed at the bumps.
 $(TOP_DIR)/ir.stamp: $(TOP_DIR)/placed.odb flow/top/bumps.csv FORCE
 	$(call stamp,$(TOP_DIR)/placed.odb flow/top/bumps.csv flow/top/ir_trial.tcl flow/common/constraints.tcl $(TOP_SETTINGS) $(TOP_SDC),$(PNR_VERSION))
@@ -61,14 +86,19 @@ build/top/placed.png: $(TOP_DIR)/placed.def flow/top/picture.tcl
 	@mkdir -p $(dir $@)
 	$(call run,DEF=$< IMAGE=$@ BLOCK_LEFS=$(TILE_LEF) $(VIEW) flow/top/picture.tcl,$(TOP_DIR)/picture.log)
 
-.PHONY: top top-synth top-scan top-floorplan top-pins top-grid top-bumps top-place top-ir top-picture top-check top-early
+.PHONY: top top-synth top-scan top-floorplan top-pins top-grid top-bumps top-place top-cts top-route top-final \
+        top-gds top-ir top-picture top-check top-early
 top-synth: $(TOP_DIR)/synth.v
 top-scan: $(TOP_DIR)/scan.odb
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pins: $(TOP_DIR)/pins.odb
 top-grid: $(TOP_DIR)/grid.odb
 top-bumps: flow/top/bumps.csv
-top-place top: $(TOP_DIR)/placed.def
+top-place: $(TOP_DIR)/placed.def
+top-cts: $(TOP_DIR)/cts.odb
+top-route: $(TOP_DIR)/routed.odb
+top-final: $(TOP_DIR)/final.def
+top-gds top: $(TOP_DIR)/final.gds
 top-ir: $(TOP_DIR)/reports/ir_summary.txt
 top-picture: build/top/placed.png
 
