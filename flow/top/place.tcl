@@ -54,6 +54,24 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers in regions: $joined"
 
+# CLAMPS
+# The clamps are the isolation cells that the power intent names. No step may resize, rename or remove
+# them, nor buffer the tile output ahead of them.
+set clamps 0
+foreach inst [$block getInsts] {
+    if {![string match {*clamp*.u_gate} [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    incr clamps
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            if {[[$other getInst] isBlock] && [$other isOutputSignal]} { $net setDoNotTouch 1 }
+        }
+    }
+}
+puts "clamps kept: $clamps"
+
 # GLOBAL PLACEMENT
 # First by connections and timing alone, which puts the output stages and clamps in line with their
 # pins. Regions in that run also pull cells outside them away from their pins, so they are taken off
