@@ -9,6 +9,24 @@ set_thread_count $::env(THREADS)
 read_db $build/routed.odb
 set block [ord::get_db_block]
 
+# ROUTING CHECK
+# Router markers left at the end of detailed routing, and signal nets with two or more pins but no wire.
+set markers 0
+set report [open $reports/route_drc.rpt]
+while {[gets $report line] >= 0} {
+    if {[string match {violation type:*} [string trim $line]]} { incr markers }
+}
+close $report
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+        puts "unrouted: [$net getName]"
+    }
+}
+
 # FILL
 # Decap first, then plain fillers in what is left, so that every row is filled.
 filler_placement $fill_cells
@@ -47,4 +65,5 @@ foreach corner {ss ff} {
         [sta::worst_slack -min -corner $corner]]
 }
 puts $summary [format "cells %d slvt_cells %d slvt_pct %.1f" {*}[slvt_share]]
+puts $summary "router_markers $markers unrouted_nets $unrouted"
 close $summary

@@ -29,10 +29,10 @@ global_route -congestion_report_file $reports/congestion.rpt
 # Repair on global-route parasitics, setup first, then hold at both corners.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
-if {[sta::worst_slack -max] < 0} {
+repair_timing -setup -setup_margin $setup_margin
+if {[sta::worst_slack -max] < $setup_margin} {
     unset_dont_use $slvt_cells
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_margin
 }
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -33,10 +33,10 @@ check_constraints
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
-if {[sta::worst_slack -max] < 0} {
+repair_timing -setup -setup_margin $setup_margin
+if {[sta::worst_slack -max] < $setup_margin} {
     unset_dont_use $slvt_cells
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_margin
 }
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -19,7 +19,7 @@ set control_span 24.0         ;# um of the north edge, about its middle, for the
 # POWER GRID
 set supply_net VDD_RX
 set ground_net VSS
-set strap_pitch 5.4           ;# um, M5 and M6 alike
+set strap_pitch 4.32          ;# um, M5 and M6 alike
 
 # SCAN
 set scan_chains 4
@@ -33,7 +33,8 @@ set clock_layers M4-M6
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_skew_limit 30       ;# ps inside the tile, against 40 in the plan
-set hold_margin 10            ;# ps over the sign-off's hold, for the flat timing at the top
+set hold_margin 10            ;# ps over the sign-off's hold, kept at the estimate; extraction takes 5 to 7 ps of it
+set setup_margin 10           ;# ps, for extraction and the tile's timing across the hierarchy
 
 # ROUTING
 set route_adjustment 0.25     ;# share of each signal layer's tracks held back in global routing

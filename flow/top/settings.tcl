@@ -49,7 +49,8 @@ set trunk_row_offset 12.0     ;# um over the tiles' north edge, where the H-tree
 set trunk_repeat_length 100.0 ;# um from a node to the next, beyond which a repeater goes half way
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_skew_limit 30       ;# ps within each leaf's local tree
-set hold_margin 10            ;# ps
+set hold_margin 20            ;# ps: timing across the hierarchy reads tile inputs up to 6 ps worse than the model
+set setup_margin 20           ;# ps, for extraction and the tiles read flat
 
 # ROUTING
 set route_adjustment 0.25
