@@ -116,6 +116,7 @@ $(TILE_DIR)/$(TILE)_tt.lib: $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/ti
 $(TILE_DIR)/$(TILE)_ff.lib: $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/tile/views.tcl $(TILE_MODEL_SDC)
 	$(call run,$(TILE_ENV) CORNER=FF SDC=$(TILE_MODEL_SDC) $(PNR) flow/tile/views.tcl,$(TILE_DIR)/views_ff.log)
 
+.PHONY: tile-layout-check
 .PHONY: tile tile-synth tile-scan tile-floorplan tile-pins tile-grid tile-place tile-cts tile-route tile-final \
         tile-gds tile-views tile-picture tile-check tile-early
 tile-synth: $(TILE_DIR)/synth.v
@@ -135,11 +136,16 @@ tile-check: $(TILE_DIR)/final.def
 	$(call run,LEVEL=tile DEF=$< SETTINGS=flow/tile/settings.tcl $(VIEW) flow/check_floorplan.tcl,$(TILE_DIR)/check.log)
 	@grep -v '^\[INFO' $(TILE_DIR)/check.log
 
+tile-layout-check: $(TILE_DIR)/final.def
+	$(PYTHON) flow/check_layout.py --level $(TILE) --summary $(TILE_DIR)/reports/final_summary.txt
+
 tile-early: $(TILE_DIR)/placed.def
 	signoff run signoff/$(TILE).toml --early $<
 
 # TOP
 -include tools/top.mk
+-include tools/checks.mk
+-include tools/verify.mk
 
 # FUNCTION
 # The lock, the design descriptions, the bench on the RTL and its mutants, at both levels. Each level
@@ -150,9 +156,10 @@ function:
 	signoff run signoff/rxpt_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/function/rxpt_top
 
 # CONTINUOUS INTEGRATION
-# Synthesis and placement of each level, the early sign-off of its constraints and taps, and the
-# floorplan check. The top's targets join from its own include.
-CI_TARGETS += function tile tile-check tile-early
+# Each level from synthesis to its GDS, with the early sign-off of its constraints and taps, the
+# floorplan check, the routing and slack check, the scan shift and the equivalence of its routed netlist.
+# The top's targets join from its own include.
+CI_TARGETS += function tile tile-check tile-early tile-layout-check scan-shift-tile equivalence-tile
 .PHONY: ci clean-tile
 ci: $(CI_TARGETS)
 
