@@ -98,7 +98,8 @@ top-place: $(TOP_DIR)/placed.def
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/routed.odb
 top-final: $(TOP_DIR)/final.def
-top-gds top: $(TOP_DIR)/final.gds
+top-gds: $(TOP_DIR)/final.gds
+top: $(TOP_DIR)/final.gds flow/top/bumps.csv
 top-ir: $(TOP_DIR)/reports/ir_summary.txt
 top-picture: build/top/placed.png
 
@@ -109,8 +110,11 @@ top-check: $(TOP_DIR)/placed.def
 top-early: $(TOP_DIR)/placed.def tile-views
 	signoff run signoff/$(TOP).toml --early $<
 
-CI_TARGETS += top top-check top-early
+top-layout-check: $(TOP_DIR)/final.def
+	$(PYTHON) flow/check_layout.py --level $(TOP) --summary $(TOP_DIR)/reports/final_summary.txt
 
-.PHONY: clean-top
+CI_TARGETS += top top-check top-early top-layout-check scan-shift-top equivalence-top
+
+.PHONY: top-layout-check clean-top
 clean-top:
 	rm -rf $(TOP_DIR)

@@ -1,0 +1,64 @@
+# CHECKS
+# The project's own checks on the layouts of both levels: flat timing by mode and corner, the clock
+# tree at both corners, and the clamps, SLVT share, utilization and bump map. Each report is shown and
+# its full log stays in build/checks. CHECK_STAGE = placed runs them on the placed layouts, with
+# parasitics estimated from the placement and ideal clocks.
+CHECKS := $(BUILD)/checks
+CHECK_STAGE ?= final
+CHECK_MODES := func tiles_off shift
+# The tile is planned at 68% after placement; the tree and hold buffers add about two points, and four
+# more is where routing was seen to grow long detours. The top's own area is mostly free.
+TILE_UTIL_MAX_PCT ?= 72
+TOP_UTIL_MAX_PCT ?= 50
+CHECK_FILTER := grep -v -e '^\[' -e '^read ' -e '^wrote ' -e '^generated-by' -e '_ASAP7_75t_R$$'
+
+ifeq ($(CHECK_STAGE),placed)
+CHECK_NETLISTS := $(CHECKS)/$(TILE)_placed.v $(CHECKS)/$(TOP)_placed.v
+TILE_SPEF_SS := $(CHECKS)/$(TILE)_estimated.spef
+TILE_SPEF_FF := $(TILE_SPEF_SS)
+TOP_SPEF_SS := $(CHECKS)/$(TOP)_estimated.spef
+TOP_SPEF_FF := $(TOP_SPEF_SS)
+FLAT_STAGE := PARASITICS=estimated CLOCKS=ideal
+CLOCK_STAGE := PARASITICS=estimated
+CHECK_INPUTS := $(CHECKS)/$(TILE)_estimated.spef $(CHECKS)/$(TOP)_estimated.spef
+else
+CHECK_NETLISTS := $(TILE_DIR)/final.v $(TOP_DIR)/final.v
+TILE_SPEF_SS ?= $(TILE_DIR)/final.spef
+TILE_SPEF_FF ?= $(TILE_DIR)/final.spef
+TOP_SPEF_SS ?= $(TOP_DIR)/final.spef
+TOP_SPEF_FF ?= $(TOP_DIR)/final.spef
+CHECK_INPUTS := $(CHECK_NETLISTS) $(sort $(TILE_SPEF_SS) $(TILE_SPEF_FF) $(TOP_SPEF_SS) $(TOP_SPEF_FF))
+endif
+FLAT_ENV = TILE_NETLIST=$(word 1,$(CHECK_NETLISTS)) TOP_NETLIST=$(word 2,$(CHECK_NETLISTS)) \
+    TILE_SPEF=$(TILE_SPEF_$(1)) TOP_SPEF=$(TOP_SPEF_$(1)) CORNER=$(1)
+
+# Runs a check with its log in build/checks and shows its report; the check's status is make's.
+define check
+	@mkdir -p $(CHECKS)
+	@echo "$(2)"
+	@$(1) > $(2) 2>&1; status=$$?; $(CHECK_FILTER) $(2); exit $$status
+endef
+
+# Netlists and parasitics estimated from the placed layouts.
+$(CHECKS)/%_estimated.spef: $(BUILD)/%/placed.odb flow/checks/estimate.tcl
+	$(call check,LAYOUT=$< SPEF=$@ NETLIST=$(CHECKS)/$*_placed.v $(PNR) flow/checks/estimate.tcl,$(CHECKS)/$*_estimate.log)
+
+FLAT_CHECKS := $(foreach corner,SS FF,$(CHECK_MODES:%=checks-flat-%-$(corner)))
+CLOCK_CHECKS := checks-clock-SS checks-clock-FF
+# A placed layout has no clock tree to measure.
+.PHONY: checks
+checks: $(FLAT_CHECKS) $(if $(filter placed,$(CHECK_STAGE)),,$(CLOCK_CHECKS)) checks-netlist
+
+checks-flat-%-SS: $(CHECK_INPUTS) FORCE
+	$(call check,$(call FLAT_ENV,SS) $(FLAT_STAGE) MODE=$* $(PNR) flow/checks/flat_timing.tcl,$(CHECKS)/flat_$*_SS.log)
+
+checks-flat-%-FF: $(CHECK_INPUTS) FORCE
+	$(call check,$(call FLAT_ENV,FF) $(FLAT_STAGE) MODE=$* $(PNR) flow/checks/flat_timing.tcl,$(CHECKS)/flat_$*_FF.log)
+
+checks-clock-%: $(CHECK_INPUTS) FORCE
+	$(call check,$(call FLAT_ENV,$*) $(CLOCK_STAGE) MODE=func $(PNR) flow/checks/clock_tree.tcl,$(CHECKS)/clock_$*.log)
+
+checks-netlist: $(TOP_DIR)/$(CHECK_STAGE).odb $(TILE_DIR)/$(CHECK_STAGE).def flow/top/bumps.csv FORCE
+	$(call check,TOP_LAYOUT=$< TILE_DEF=$(word 2,$^) BUMPS=$(word 3,$^) \
+	    TILE_UTIL_MAX_PCT=$(TILE_UTIL_MAX_PCT) TOP_UTIL_MAX_PCT=$(TOP_UTIL_MAX_PCT) \
+	    $(PNR) flow/checks/netlist.tcl,$(CHECKS)/netlist.log)
