@@ -64,7 +64,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 28,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

@@ -576,12 +576,12 @@ module rxpt_tb;
     end
   endtask
 
-  task automatic read_with_mgmt_reset(int offset);
+  task automatic read_with_mgmt_reset(logic [15:0] address, int offset);
     logic [31:0] status;
     logic [31:0] data [16];
     packet_aborted = 1'b0;
     fork
-      read_registers(16'h0000, 3, status, data);
+      read_registers(address, 3, status, data);
       begin
         @(header_sent);
         wait_mgmt(offset);
@@ -594,6 +594,8 @@ module rxpt_tb;
   task automatic test_mgmt_reset();
     logic [31:0] tail;
     logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] data [16];
     start_and_lock();
     wait_rx(150);
 
@@ -608,7 +610,18 @@ module rxpt_tb;
       read_checked(16'h0006, tail, "TRAIN_TAIL after the reset");
     end
     for (int offset = 0; offset < 14; offset++) begin
-      read_with_mgmt_reset(offset);
+      read_with_mgmt_reset(16'h0000, offset);
+    end
+
+    // tile reads, whose longer accesses an mgmt reset can overtake
+    for (int offset = 0; offset < 20; offset++) begin
+      read_with_mgmt_reset(lane_address(37, 0), offset);
+    end
+    read_registers(lane_address(37, 0), 3, status, data);
+    expect_done(status, "lane registers after mgmt resets");
+    if (data[0] != CTRL_RESET || data[1] != SEED_RESET || data[2] != HEADER_RESET) begin
+      fail($sformatf("lane 37 CTRL, SEED and HEADER %08h %08h %08h after mgmt resets in reads", data[0], data[1],
+                     data[2]));
     end
 
     // nothing else was written
@@ -1152,6 +1165,115 @@ module rxpt_tb;
     end
   endtask
 
+  // ABORTED POWER-UPS
+  // While closed_watch is set the sequencer must never reach RELEASE, so
+  // every code stays clamped and no attempt or valid word appears.
+  bit closed_watch = 1'b0;
+  bit closed_reported = 1'b0;
+
+  always @(posedge rx_clk) begin
+    if (closed_watch && !closed_reported && fe_pi_code !== '0) begin
+      fail("lane codes not clamped during an aborted power-up");
+      closed_reported = 1'b1;
+    end
+    if (closed_watch && !closed_reported && (ad_train !== 1'b0 || ad_valid !== 1'b0)) begin
+      fail($sformatf("ad_train %b, ad_valid %b during an aborted power-up", ad_train, ad_valid));
+      closed_reported = 1'b1;
+    end
+  end
+
+  // Edges from the rail cut to the fall of pwr_rx_on: synchronizer 3, the
+  // entry to DOWN 1, then valid, clamps, tile reset and the rail request.
+  localparam int RAIL_LOSS_EDGES = 8;
+
+  task automatic wait_rail_request(logic level, int limit, string what, output int at);
+    int waited;
+    waited = 0;
+    while (pwr_rx_on !== level && waited < limit) begin
+      @(posedge rx_clk);
+      waited++;
+    end
+    at = rx_cycle;
+    if (pwr_rx_on !== level) begin
+      fail($sformatf("%s: pwr_rx_on not %0d within %0d cycles", what, level, limit));
+    end
+  endtask
+
+  // The rail goes good, and is cut again edge_offset edges after the good
+  // flag rose. The sequencer then sees it low in SETTLE (offsets 1 to 32),
+  // TILE_RESET (33 to 64) or FLUSH (65 to 88).
+  task automatic cut_rail_after_good(int edge_offset, string what);
+    int fall_at;
+    int cut_at;
+    int rise_at;
+    rail_cut = 1'b0;
+    @(posedge pwr_rx_good);
+    repeat (edge_offset) @(posedge rx_clk);
+    #(0.05);
+    rail_cut = 1'b1;
+    @(negedge rx_clk);
+    cut_at = rx_cycle;
+    wait_rail_request(1'b0, 40, what, fall_at);
+    if (fall_at - cut_at != RAIL_LOSS_EDGES) begin
+      fail($sformatf("%s: pwr_rx_on fell %0d edges after the rail cut, expected %0d", what, fall_at - cut_at,
+                     RAIL_LOSS_EDGES));
+    end
+
+    // power_on is still set, so OFF lasts exactly its minimum
+    wait_rail_request(1'b1, 200, $sformatf("power-up after %s", what), rise_at);
+    if (rise_at - fall_at != MIN_OFF_CYCLES) begin
+      fail($sformatf("%s: pwr_rx_on rose %0d cycles after it fell, expected %0d", what, rise_at - fall_at,
+                     MIN_OFF_CYCLES));
+    end
+  endtask
+
+  task automatic power_aborts();
+    logic [31:0] status;
+    logic [31:0] data [16];
+    int at;
+    write_checked(16'h0001, 32'h0, "power off");
+    wait_rail_request(1'b0, 200, "power off", at);
+    closed_watch = 1'b1;
+
+    // power_on cleared in RAMP, with the rail held off
+    rail_cut = 1'b1;
+    write_checked(16'h0001, 32'h1, "power on with the rail held off");
+    wait_rail_request(1'b1, 200, "power on with the rail held off", at);
+    wait_rx(40);
+    read_registers(16'h0002, 1, status, data);
+    expect_done(status, "STATUS in RAMP");
+    if (data[0][3:0] != 4'd1 || data[0][16] || pwr_rx_on !== 1'b1) begin
+      fail($sformatf("STATUS %08h, pwr_rx_on %b with the rail held off, expected RAMP", data[0], pwr_rx_on));
+    end
+    write_checked(16'h0001, 32'h0, "power off in RAMP");
+    if (pwr_rx_on !== 1'b0) begin
+      fail("pwr_rx_on still high when the power-off in RAMP was answered");
+    end
+    read_registers(16'h0002, 1, status, data);
+    expect_done(status, "STATUS after a power-off in RAMP");
+    if (data[0][3:0] != 4'd0) begin
+      fail($sformatf("STATUS %08h after a power-off in RAMP, expected OFF", data[0]));
+    end
+
+    // the rail lost in SETTLE, TILE_RESET and FLUSH
+    write_checked(16'h0001, 32'h1, "power on again");
+    wait_rail_request(1'b1, 200, "power on again", at);
+    cut_rail_after_good(2 + random_below(28), "rail lost in SETTLE");
+    cut_rail_after_good(36 + random_below(26), "rail lost in TILE_RESET");
+    cut_rail_after_good(68 + random_below(18), "rail lost in FLUSH");
+
+    // the power-up that follows runs through, with the lanes' registers
+    // back at their reset values
+    far_header = HEADER_RESET;
+    @(posedge rx_clk);
+    #(0.05);
+    closed_watch = 1'b0;
+    rail_cut = 1'b0;
+    wait_train(1'b1, 400, "power-up after the aborted ones");
+    wait_valid(1500, "lock after the aborted power-ups");
+    wait_rx(200);
+  endtask
+
   task automatic test_power_header();
     logic [31:0] status;
     logic [31:0] value;
@@ -1207,6 +1329,79 @@ module rxpt_tb;
                      failures_before, data[0][15:8], model.failed_attempts - predicted_before));
     end
     wait_rx(200);
+
+    power_aborts();
+  endtask
+
+  // ATTEMPT STARTS
+  // A rise of ad_train that comes exactly the retry gap after its fall
+  // repeats a failed attempt and is no start.
+  localparam int RETRY_GAP = 16;
+  int start_at [$];
+  int retries = 0;
+  int train_fall_at = -1000;
+  logic train_level = 1'b0;
+
+  always @(posedge rx_clk) begin
+    if (ad_train === 1'b1 && train_level !== 1'b1) begin
+      if (rx_cycle - train_fall_at == RETRY_GAP) begin
+        retries++;
+      end else begin
+        start_at.push_back(rx_cycle);
+      end
+    end
+    if (ad_train !== 1'b1 && train_level === 1'b1) begin
+      train_fall_at = rx_cycle;
+    end
+    train_level <= ad_train;
+  end
+
+  task automatic wait_starts(int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (start_at.size() < count && waited < limit) begin
+      @(posedge rx_clk);
+      waited++;
+    end
+    if (start_at.size() < count) begin
+      fail($sformatf("%s: %0d of %0d attempt starts within %0d cycles", what, start_at.size(), count, limit));
+    end
+  endtask
+
+  // Periodic starts lie exactly one period apart, or a whole number of
+  // periods where an expiry fell inside a retried attempt. A period above
+  // 16 bits then takes over at the next start and holds the next one off.
+  task automatic periodic_spacing();
+    int period;
+    int long_period;
+    int spacing;
+    int retries_before;
+    period = 560 + random_below(200);
+    long_period = 32'h0001_0000 + 16 + random_below(64);
+    write_checked(16'h0003, period, "short period");
+    write_checked(16'h0001, 32'h5, "periodic windows on");
+    start_at.delete();
+    retries_before = retries;
+    wait_starts(3, 4 * period, "short period");
+    for (int n = 1; n < start_at.size(); n++) begin
+      spacing = start_at[n] - start_at[n - 1];
+      if (spacing != period && (retries == retries_before || spacing % period != 0)) begin
+        fail($sformatf("periodic attempts %0d cycles apart, period %0d", spacing, period));
+      end
+    end
+
+    $display("BENCH: periodic starts at %p, period %0d, %0d retries", start_at, period, retries - retries_before);
+
+    write_checked(16'h0003, long_period, "long period");
+    start_at.delete();
+    wait_starts(1, 2 * period, "start that loads the long period");
+    wait_rx(1500);
+    if (start_at.size() != 1) begin
+      fail($sformatf("%0d attempt starts in the 1500 cycles after a start with a period of %0d", start_at.size() - 1,
+                     long_period));
+    end
+    write_checked(16'h0001, 32'h1, "periodic windows off");
+    write_checked(16'h0003, 32'h0, "no period");
   endtask
 
   task automatic test_window_edges();
@@ -1258,6 +1453,10 @@ module rxpt_tb;
     write_checked(16'h0005, 32'h80, "lead back");
     wait_valid(1500, "lock with the lead back");
     wait_rx(300);
+
+    periodic_spacing();
+    wait_valid(1500, "lock after the periodic attempts");
+    wait_rx(200);
   endtask
 
   // LANE REGISTER PATTERNS
