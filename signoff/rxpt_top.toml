@@ -28,6 +28,49 @@ lef = "build/rxpt_tile/rxpt_tile.lef"
 gds = "build/rxpt_tile/final.gds"
 lib = { slow = "build/rxpt_tile/rxpt_tile_ss.lib", typical = "build/rxpt_tile/rxpt_tile_tt.lib", fast = "build/rxpt_tile/rxpt_tile_ff.lib" }
 
+# CROSSINGS
+# The asynchronous pins and the management bridge, as the specification draws them (Resets, Bridge).
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_rx_good"]
+to = ["u_rail_good_sync.first"]
+reason = "the regulator's rail-good pin is asynchronous and enters through a three-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset_sync.first"]
+reason = "asynchronous reset pin, released through a three-flop synchronizer on rx_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["mgmt_rst_n"]
+to = ["u_mgmt_reset_sync.first"]
+reason = "asynchronous reset pin, released through a three-flop synchronizer on mgmt_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bridge.ack_level", "u_cdc_bridge.req_level", "u_cdc_bridge.rx_ready"]
+reason = "the bridge's handshake levels and the rx side's ready level, each through a three-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cdc_bridge.mgmt_ready"]
+reason = "the management side's ready level, through a three-flop synchronizer; the rx side holds its requests while it is low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.held_write", "u_cdc_bridge.held_wdata", "u_cdc_bridge.held_addr"]
+to = ["u_reg_bus.request_write", "u_reg_bus.request_wdata", "u_reg_bus.request_lane", "u_reg_bus.request_register",
+      "u_reg_bus.request_tile", "u_reg_bus.request_tile_index"]
+reason = "request words held on the management side while the request level is up; the rx side takes them on the synchronized level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.held_status", "u_cdc_bridge.held_rdata"]
+to = ["u_cdc_bridge.m_status", "u_cdc_bridge.m_rdata"]
+reason = "answer words held on the rx side while the acknowledge level is up; the management side takes them on the synchronized level"
+
 # INSERTED LOGIC
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
