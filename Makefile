@@ -147,6 +147,39 @@ tile-early: $(TILE_DIR)/placed.def
 -include tools/checks.mk
 -include tools/verify.mk
 
+# HAND-OFF VIEWS
+# What chip integration takes for each level: the GDS, the abstract (the tile's), the timing views (the
+# tile's, one a corner), the routed netlist with and without supplies, the extracted parasitics, and the
+# constraints of every mode.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: tile-views $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP)
+	cp $(TILE_DIR)/final.gds $(HANDOFF)/$(TILE)/$(TILE).gds
+	cp $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_tt.lib $(TILE_DIR)/$(TILE)_ff.lib $(HANDOFF)/$(TILE)
+	cp $(TILE_DIR)/final.v $(HANDOFF)/$(TILE)/$(TILE).v
+	cp $(TILE_DIR)/final_pg.v $(HANDOFF)/$(TILE)/$(TILE)_pg.v
+	cp $(TILE_DIR)/final.spef $(HANDOFF)/$(TILE)/$(TILE).spef
+	cp constraints/rxpt_tile_func.sdc constraints/rxpt_tile_model.sdc constraints/rxpt_tile_shift.sdc $(HANDOFF)/$(TILE)
+	cp $(TOP_DIR)/final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
+	cp $(TOP_DIR)/final.v $(HANDOFF)/$(TOP)/$(TOP).v
+	cp $(TOP_DIR)/final_pg.v $(HANDOFF)/$(TOP)/$(TOP)_pg.v
+	cp $(TOP_DIR)/final.spef $(HANDOFF)/$(TOP)/$(TOP).spef
+	cp constraints/rxpt_top_func.sdc constraints/rxpt_top_tiles_off.sdc constraints/rxpt_top_shift.sdc \
+	    constraints/rxpt.upf $(HANDOFF)/$(TOP)
+	@ls -l $(HANDOFF)/*
+
+# SIGN-OFF
+# Rebuilds every level, runs the sign-off command on the tile and then on the top, each whole, and then
+# the project's own scripts: flat timing and the clock tree, the netlist checks, the scan shift, the
+# equivalence of each level and the four-state power cycle.
+.PHONY: signoff
+signoff: tile top handoff
+	signoff run signoff/$(TILE).toml -j $(THREADS)
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+	$(MAKE) checks scan-shift-tile scan-shift-top equivalence-tile equivalence-top power-cycle
+
 # FUNCTION
 # The lock, the design descriptions, the bench on the RTL and its mutants, at both levels. Each level
 # writes to a folder of its own, since a run empties its folder.
