@@ -661,6 +661,14 @@ Tile
   window counter and reset pipeline, with their pins and the clock pin at
   the middle of the north edge.
 * VDD_RX and VSS are M6 straps over the whole tile and are its supply pins.
+  The M5 and M6 straps stand at a 4.32 um pitch, centred on the core, so
+  that no row end is more than half a pitch from a strap. At 5.4 um from
+  the west edge the east row ends were fed from one side and the tile
+  dropped 0.77% against its 0.5% share.
+* The clock tree starts at the north pin and is built with a skew bound of
+  30 ps. It reaches the 7,143 flops and 20 lane clock gates through about
+  270 buffers, at a mean arrival of 175 ps at SS and 10 ps of skew.
+* Every port but the clock has a buffer beside its pin.
 
 Top
 ~~~
@@ -679,10 +687,45 @@ Top
   pin it reaches. ``rx_clk`` and ``fe_ilo_code`` are at the south middle,
   the other control ports at the north middle. Top signals over the tiles
   use M7 at most.
-* rx_clk climbs the middle channel to the north strip, where a tree with one
-  leaf a tile reaches the tiles' clock pins. The top's own flops hang on
-  local trees balanced to the tiles' internal latency. mgmt_clk has its own
-  tree in the middle of the north strip.
+* rx_clk climbs the middle channel to the north strip, where an H-tree
+  with one leaf a tile reaches the tiles' clock pins. The top's own flops
+  hang on local trees balanced to the tiles' internal latency. mgmt_clk has
+  its own tree in the middle of the north strip.
+
+Clock trees
+~~~~~~~~~~~
+
+The top's rx_clk tree is drawn by script and not left to the tree builder,
+so that every tile pin sees the same wire and load:
+
+* a BUFx16f at the port in the south strip drives the climb of about 90 um
+  up the middle channel;
+* the root in the north strip, 12 um above the tiles, drives one node for
+  each half of the row, each half node one for each pair of tiles, and each
+  pair node one leaf over each tile's clock pin; every node stands at the
+  middle of the pins that it serves, and a branch longer than 100 um gets a
+  repeater half way;
+* each leaf drives its tile's clock pin and the top's own registers over
+  its eighth of the row. The builder makes the local tree under the leaf
+  and balances it against the tile's internal latency, which it reads from
+  the tile's timing model (``max_clock_tree_path``).
+
+The port reaches the tile pins in about 300 ps at SS (the top's share is
+350 ps). Flat timing measures an insertion of 479 ps and 28 ps of skew
+over all 59,143 rx_clk registers at SS, and 301 ps and 17 ps at FF. The
+clock gates' inputs arrive earlier, by the gate and its branch, and are
+left out of the skew; their enables are timed as gating checks.
+
+Repair and margins
+~~~~~~~~~~~~~~~~~~
+
+Setup is repaired to 10 ps in the tile and 20 ps at the top, with SLVT cells
+freed only where LVT cells fall short of that. Hold is repaired at SS and
+FF in one session, to 10 ps in the tile and 20 ps at the top, with the
+kit's delay cells freed for hold alone. Flat timing read the tiles'
+front-end inputs up to 6 ps worse than the tile's model, so the top takes
+the larger hold margin. The clamps and the nets from tile outputs into
+them are dont_touch from placement on.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
