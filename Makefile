@@ -132,7 +132,7 @@ tile-gds tile: $(TILE_DIR)/final.gds
 tile-picture: $(TILE_DIR)/placed.png $(TILE_DIR)/final.png
 tile-views: $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_tt.lib $(TILE_DIR)/$(TILE)_ff.lib
 
-tile-check: $(TILE_DIR)/final.def
+tile-check: $(TILE_DIR)/placed.def
 	$(call run,LEVEL=tile DEF=$< SETTINGS=flow/tile/settings.tcl $(VIEW) flow/check_floorplan.tcl,$(TILE_DIR)/check.log)
 	@grep -v '^\[INFO' $(TILE_DIR)/check.log
 
