@@ -82,7 +82,7 @@ $(TOP_DIR)/reports/ir_summary.txt: $(TOP_DIR)/ir.stamp
 	$(call run,$(TOP_ENV) TILE_LIB=$(TILE_LIB_SS) SDC=constraints/rxpt_top_func.sdc $(PNR) flow/top/ir_trial.tcl,$(TOP_DIR)/ir.log)
 	@cat $@
 
-build/top/placed.png: $(TOP_DIR)/placed.def flow/top/picture.tcl
+build/top/%.png: $(TOP_DIR)/%.def flow/top/picture.tcl
 	@mkdir -p $(dir $@)
 	$(call run,DEF=$< IMAGE=$@ BLOCK_LEFS=$(TILE_LEF) $(VIEW) flow/top/picture.tcl,$(TOP_DIR)/picture.log)
 
@@ -101,7 +101,7 @@ top-final: $(TOP_DIR)/final.def
 top-gds: $(TOP_DIR)/final.gds
 top: $(TOP_DIR)/final.gds flow/top/bumps.csv
 top-ir: $(TOP_DIR)/reports/ir_summary.txt
-top-picture: build/top/placed.png
+top-picture: build/top/placed.png build/top/final.png
 
 top-check: $(TOP_DIR)/placed.def
 	$(call run,LEVEL=top DEF=$< SETTINGS=flow/top/settings.tcl BLOCK_LEFS=$(TILE_LEF) $(VIEW) flow/check_floorplan.tcl,$(TOP_DIR)/check.log)
