@@ -181,12 +181,12 @@ signoff: tile top handoff
 	$(MAKE) checks scan-shift-tile scan-shift-top equivalence-tile equivalence-top power-cycle
 
 # FUNCTION
-# The lock, the design descriptions, the bench on the RTL and its mutants, at both levels. Each level
-# writes to a folder of its own, since a run empties its folder.
+# The lock, the design descriptions, the bench on the RTL, its coverage (from RTL freeze on) and its
+# mutants, at both levels. Each level writes to a folder of its own, since a run empties its folder.
 .PHONY: function
 function:
-	signoff run signoff/$(TILE).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/function/$(TILE)
-	signoff run signoff/rxpt_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/function/rxpt_top
+	signoff run signoff/$(TILE).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/function/$(TILE)
+	signoff run signoff/rxpt_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/function/rxpt_top
 
 # CONTINUOUS INTEGRATION
 # Each level from synthesis to its GDS, with the early sign-off of its constraints and taps, the

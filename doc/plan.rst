@@ -813,3 +813,24 @@ The tile outline is sized from the placed cell area with scan, repair and
 taps in, at 68%, with room for the clock tree and hold buffers to come. The
 top's row is 8 x 122.26 um of tiles and 7 x 10.37 um of channels plus
 10.37 um at each end, and its height the tile plus both strips.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``13f11e0``, its last change (the sampler swap
+near the code wrap). The routed timing of both levels, the whole sign-off
+runs, the scan shift through every chain and the review findings called for
+no further change. From here on an RTL change needs a reason from a report,
+a review or a failing test, written in its commit and in ``runs/``. Coverage
+of the bench runs in CI from the freeze on.
+
+The bench reaches all but these points, which stay in the RTL:
+
+* The window counter's saturation in the tile cannot act, since the longest
+  window (255 cycles) stops it at 254.
+* A header arrival of 255 that then takes a slip carry, and the deskew
+  target's saturation at 255, need a header in the last cycle of the
+  longest window; the first cannot happen and the second is not reached
+  from the ports.
+* The default arms of the management decoder's and the retraining unit's
+  state machines serve recovery from an unused state code.
