@@ -37,6 +37,19 @@ if {[sta::worst_slack -max] < $setup_margin} {
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
+
+# A mode that only adds case analysis to the layout's constraints is repaired for setup on top of them.
+if {[info exists case_mode_sdc]} {
+    read_constraints $case_mode_sdc
+    set_propagated_clock [all_clocks]
+    repair_timing -setup -setup_margin $setup_margin
+    unset_case_analysis [get_pins -of_objects [get_cells -hierarchical $case_mode_cells] -filter "direction == output"]
+    read_constraints $::env(SDC)
+    set_propagated_clock [all_clocks]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $delay_cells
+}
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/congestion_repaired.rpt
