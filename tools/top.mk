@@ -5,7 +5,7 @@ TOP := rxpt_top
 TOP_DIR := $(BUILD)/$(TOP)
 TOP_RTL := rtl/rxpt_pkg.sv $(filter-out rtl/rxpt_pkg.sv,$(TOP_UNITS:%=rtl/%.sv))
 TOP_SETTINGS := flow/top/settings.tcl flow/common/asap7.tcl
-TOP_SDC := constraints/rxpt_top_flow.sdc constraints/rxpt_top_func.sdc
+TOP_SDC := constraints/rxpt_top_flow.sdc constraints/rxpt_top_func.sdc constraints/rxpt_top_tiles_off.sdc
 TOP_PLACE_SDC ?= constraints/rxpt_top_flow.sdc
 TILE_LEF ?= $(TILE_DIR)/$(TILE).lef
 TILE_LIB_SS ?= $(TILE_DIR)/$(TILE)_ss.lib
