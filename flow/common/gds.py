@@ -56,7 +56,10 @@ def main():
     if errors:
         sys.exit(1)
 
-    result.write(args.out)
+    # No time stamps, so that the same layout always streams to the same bytes.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    result.write(args.out, save_options)
     print(f"wrote {args.out}: {sum(1 for _ in result.each_cell())} cells")
 
 
