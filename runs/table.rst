@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run of a level at the stage it reached. Timing is at SS
-from the layout tool, with ideal clocks before the clock tree. Overflow and
-DRC count come with routing, which no run has reached yet.
+from the layout tool, with ideal clocks before the clock tree, except the
+sign-off rows, which give sign-off's slack (setup at SS, hold at FF). DRC
+counts the router's markers, or sign-off's drc violations on its rows.
 
 ==========  =========  ===========  =======  =========  ======  ========  ======  ==========  =============  ========================
 Commit      Level      Stage        WNS ps   TNS ps     Hold    Overflow  DRC     Cells       Utilization    Record
@@ -17,4 +18,11 @@ d07bfba     top        IR trial     n/a      n/a        n/a     n/a       n/a   
 6cb294e     tile       mutants      n/a      n/a        n/a     n/a       n/a     n/a                        06_mutants
 3a2b408     tile       placement    +27.3    0          n/a     n/a       n/a     41,390      68.6%          05_sampler_swap
 3a2b408     top        placement    +25.7    0          n/a     n/a       n/a     16,541                     05_sampler_swap
+3914e78     tile       routed       +29.4    0          +6.5    0         0       43,566      70.3%          07_tile_routing
+3914e78     tile       sign-off     +36.0    0          +3.8    0         0       43,566      70.3%          07_tile_routing
+3914e78     top        routed       +40.9    0          +13.0   0         0       24,891                     08_top_routing
+3914e78     top        sign-off     +50.6    0          +13.7   0         0       24,883                     08_top_routing
+aaf31de     top        routed       +40.3    0          +16.0   0         0       25,237                     08_top_routing
+54b5117     tile       sign-off     +36.0    0          +3.8    0         0       43,566      70.3%          08_top_routing
+54b5117     top        sign-off     +54.3    0          +15.7   0         0       25,229                     08_top_routing
 ==========  =========  ===========  =======  =========  ======  ========  ======  ==========  =============  ========================
