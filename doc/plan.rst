@@ -711,8 +711,8 @@ so that every tile pin sees the same wire and load:
   the tile's timing model (``max_clock_tree_path``).
 
 The port reaches the tile pins in about 300 ps at SS (the top's share is
-350 ps). Flat timing measures an insertion of 479 ps and 28 ps of skew
-over all 59,143 rx_clk registers at SS, and 301 ps and 17 ps at FF. The
+350 ps). Flat timing measures an insertion of 480 ps and 28 ps of skew
+over all 59,143 rx_clk registers at SS, and 302 ps and 17 ps at FF. The
 clock gates' inputs arrive earlier, by the gate and its branch, and are
 left out of the skew; their enables are timed as gating checks.
 
