@@ -83,13 +83,13 @@ $(TILE_DIR)/placed.png: $(TILE_DIR)/placed.def flow/common/picture.tcl
 	$(call run,DEF=$< IMAGE=$@ RESOLUTION=0.1 $(VIEW) flow/common/picture.tcl,$(TILE_DIR)/picture.log)
 
 $(TILE_DIR)/cts.stamp: $(TILE_DIR)/placed.odb FORCE
-	$(call stamp,$< flow/tile/cts.tcl flow/common/constraints.tcl $(TILE_SETTINGS) $(TILE_SDC) \
+	$(call stamp,$< flow/tile/cts.tcl flow/common/repair.tcl flow/common/constraints.tcl $(TILE_SETTINGS) $(TILE_SDC) \
 	    constraints/rxpt_tile_model.sdc,$(PNR_VERSION) threads $(THREADS))
 $(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.stamp
 	$(call run,$(TILE_ENV) SDC=constraints/rxpt_tile_flow.sdc $(PNR) flow/tile/cts.tcl,$(TILE_DIR)/cts.log)
 
 $(TILE_DIR)/route.stamp: $(TILE_DIR)/cts.odb FORCE
-	$(call stamp,$< flow/common/route.tcl flow/common/constraints.tcl $(TILE_SETTINGS) $(TILE_SDC) \
+	$(call stamp,$< flow/common/route.tcl flow/common/repair.tcl flow/common/constraints.tcl $(TILE_SETTINGS) $(TILE_SDC) \
 	    constraints/rxpt_tile_model.sdc,$(PNR_VERSION) threads $(THREADS))
 $(TILE_DIR)/routed.odb: $(TILE_DIR)/route.stamp
 	$(call run,$(TILE_ENV) SDC=constraints/rxpt_tile_flow.sdc $(PNR) flow/common/route.tcl,$(TILE_DIR)/route.log)

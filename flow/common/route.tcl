@@ -1,6 +1,7 @@
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common/asap7.tcl
 source $flow/common/constraints.tcl
+source $flow/common/repair.tcl
 source $::env(SETTINGS)
 set build $::env(BUILD)
 set reports $build/reports
@@ -29,14 +30,8 @@ global_route -congestion_report_file $reports/congestion.rpt
 # Repair on global-route parasitics, setup first, then hold at both corners.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-if {[sta::worst_slack -max] < $setup_margin} {
-    unset_dont_use $slvt_cells
-    repair_timing -setup -setup_margin $setup_margin
-}
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $delay_cells
+repair_setup
+repair_hold
 
 # A mode that only adds case analysis to the layout's constraints is repaired for setup on top of them.
 if {[info exists case_mode_sdc]} {
@@ -46,9 +41,7 @@ if {[info exists case_mode_sdc]} {
     unset_case_analysis [get_pins -of_objects [get_cells -hierarchical $case_mode_cells] -filter "direction == output"]
     read_constraints $::env(SDC)
     set_propagated_clock [all_clocks]
-    unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin $hold_margin
-    set_dont_use $delay_cells
+    repair_hold
 }
 detailed_placement
 check_placement

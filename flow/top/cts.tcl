@@ -1,6 +1,7 @@
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common/asap7.tcl
 source $flow/common/constraints.tcl
+source $flow/common/repair.tcl
 source $flow/top/settings.tcl
 set build $::env(BUILD)
 set reports $build/reports
@@ -130,33 +131,13 @@ check_constraints
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-if {[sta::worst_slack -max] < $setup_margin} {
-    unset_dont_use $slvt_cells
-    repair_timing -setup -setup_margin $setup_margin
-}
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $delay_cells
+repair_setup
+repair_hold
 detailed_placement
 check_placement
 
 # REPORTS
 estimate_parasitics -placement
-foreach corner {ss ff} {
-    report_clock_skew -corner $corner > $reports/cts_skew_$corner.txt
-    report_clock_latency -corner $corner > $reports/cts_latency_$corner.txt
-}
-report_checks -path_delay max -group_path_count 5 -corner ss -fields {slew cap fanout} -digits 1 > $reports/cts_paths.txt
-report_checks -path_delay min -group_path_count 5 -corner ff -digits 1 > $reports/cts_hold_ff.txt
-report_checks -path_delay min -group_path_count 5 -corner ss -digits 1 > $reports/cts_hold_ss.txt
-report_design_area > $reports/cts_area.txt
-set summary [open $reports/cts_summary.txt w]
-foreach corner {ss ff} {
-    puts $summary [format "%s setup_wns_ps %.1f hold_wns_ps %.1f" $corner \
-        [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
-}
-puts $summary [format "cells %d slvt_cells %d slvt_pct %.1f" {*}[slvt_share]]
-close $summary
+report_stage cts $reports
 
 write_db $build/cts.odb
