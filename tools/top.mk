@@ -54,13 +54,13 @@ $(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def &: $(TOP_DIR)/place.stamp
 	$(call run,$(TOP_ENV) SDC=$(TOP_PLACE_SDC) $(PNR) flow/top/place.tcl,$(TOP_DIR)/place.log)
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb $(TILE_LIB_FF) FORCE
-	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/top/cts.tcl flow/common/constraints.tcl $(TOP_SETTINGS) \
+	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/top/cts.tcl flow/common/repair.tcl flow/common/constraints.tcl $(TOP_SETTINGS) \
 	    $(TOP_SDC),$(PNR_VERSION) threads $(THREADS))
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(call run,$(TOP_ENV) SDC=constraints/rxpt_top_flow.sdc $(PNR) flow/top/cts.tcl,$(TOP_DIR)/cts.log)
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
-	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/common/route.tcl flow/common/constraints.tcl \
+	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/common/route.tcl flow/common/repair.tcl flow/common/constraints.tcl \
 	    $(TOP_SETTINGS) $(TOP_SDC),$(PNR_VERSION) threads $(THREADS))
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
 	$(call run,$(TOP_ENV) SDC=constraints/rxpt_top_flow.sdc $(PNR) flow/common/route.tcl,$(TOP_DIR)/route.log)
