@@ -147,3 +147,12 @@ DRC                                   0 violations, 316,674 markers of
 The drc check ran on 216 of the top's 1,080 windows and 36 of the tile's
 104, as it does by default; the other windows were not checked. The
 figures of both passing runs are in ``runs/signoff.csv``.
+
+make signoff
+------------
+
+At ``9badadb`` ``make signoff`` ran end to end with exit 0: the tile's whole
+run (SIGNOFF PASS, 27 checks, the record check now among them), the top's
+whole run (SIGNOFF PASS, 30 checks), ``make checks`` (every item passed),
+the scan shift at both levels, the equivalence of both routed netlists with
+their RTL, and the four-state power cycle (seed 1).
