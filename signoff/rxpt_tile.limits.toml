@@ -21,3 +21,9 @@ name = "rx_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# OUTLINE
+# Fixed at RTL freeze: the placed cell area at 68% utilization, 1.6:1.
+[[goal]]
+figure = "die_area_um2"
+max = 9530
