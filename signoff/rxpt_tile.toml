@@ -128,3 +128,9 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.75]
 output_ns = [0.0, 2.75]
+
+# POWER POINT
+# Power and IR drop are judged while every lane retrains at once, the specification's power point.
+[power]
+from_ns = "retrain_start_ns"
+to_ns = "retrain_end_ns"

@@ -113,3 +113,9 @@ name = "mg_*"
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# POWER POINT
+# Power and IR drop are judged while every lane retrains at once, the specification's power point.
+[power]
+from_ns = "retrain_start_ns"
+to_ns = "retrain_end_ns"

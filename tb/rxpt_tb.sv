@@ -449,6 +449,51 @@ module rxpt_tb;
       expect_done(status, "lane status and counters");
     end
     print_figures();
+    retrain_window();
+  endtask
+
+  // RETRAINING WINDOW
+  // Every enabled lane retrains at once, from the rise of ad_train to its
+  // fall, while the far end sends its filler, header and payload. Power and
+  // IR drop are judged over this window.
+  int sample_toggles_data = 0;
+  int sample_toggles_edge = 0;
+  int sample_cycles = 0;
+  bit sample_count_on = 1'b0;
+  logic [N_LANES*WORD_W-1:0] last_data;
+  logic [N_LANES*WORD_W-1:0] last_edge;
+
+  always @(posedge rx_clk) begin
+    if (sample_count_on) begin
+      sample_toggles_data <= sample_toggles_data + $countones(fe_data ^ last_data);
+      sample_toggles_edge <= sample_toggles_edge + $countones(fe_edge ^ last_edge);
+      sample_cycles <= sample_cycles + 1;
+    end
+    last_data <= fe_data;
+    last_edge <= fe_edge;
+  end
+
+  task automatic retrain_window();
+    real start_ns;
+    real end_ns;
+    real bits;
+    write_checked(16'h0001, 32'h101, "retrain for the power window");
+    wait_train(1'b1, 300, "retrain for the power window");
+    start_ns = $realtime;
+    sample_count_on = 1'b1;
+    wait_train(1'b0, 2000, "end of the power window");
+    sample_count_on = 1'b0;
+    end_ns = $realtime;
+    wait_valid(1500, "lock after the power window");
+    bits = real'(N_LANES * WORD_W) * real'(sample_cycles);
+    $display("FIGURE retrain_start_ns %0.3f", start_ns);
+    $display("FIGURE retrain_end_ns %0.3f", end_ns);
+    $display("FIGURE retrain_cycles %0d", sample_cycles);
+    $display("FIGURE retrain_fe_data_toggle_pct %0.2f", 100.0 * real'(sample_toggles_data) / bits);
+    $display("FIGURE retrain_fe_edge_toggle_pct %0.2f", 100.0 * real'(sample_toggles_edge) / bits);
+    if (sample_cycles == 0) begin
+      fail("the power window has no cycles");
+    end
   endtask
 
   // A read whose outcome must be done with the right value, or aborted
