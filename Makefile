@@ -94,7 +94,14 @@ $(TILE_DIR)/route.stamp: $(TILE_DIR)/cts.odb FORCE
 $(TILE_DIR)/routed.odb: $(TILE_DIR)/route.stamp
 	$(call run,$(TILE_ENV) SDC=constraints/rxpt_tile_flow.sdc $(PNR) flow/common/route.tcl,$(TILE_DIR)/route.log)
 
-$(TILE_DIR)/final.stamp: $(TILE_DIR)/routed.odb FORCE
+# The last hold fixes on the extracted wires, as an ECO on the routed database.
+$(TILE_DIR)/eco.stamp: $(TILE_DIR)/routed.odb FORCE
+	$(call stamp,$< flow/common/eco.tcl flow/common/repair.tcl flow/common/constraints.tcl $(TILE_SETTINGS) $(TILE_SDC) \
+	    constraints/rxpt_tile_model.sdc,$(PNR_VERSION) threads $(THREADS))
+$(TILE_DIR)/eco.odb: $(TILE_DIR)/eco.stamp
+	$(call run,$(TILE_ENV) SDC=constraints/rxpt_tile_flow.sdc $(PNR) flow/common/eco.tcl,$(TILE_DIR)/eco.log)
+
+$(TILE_DIR)/final.stamp: $(TILE_DIR)/eco.odb FORCE
 	$(call stamp,$< flow/common/finish.tcl flow/common/constraints.tcl $(TILE_SETTINGS) $(TILE_SDC) \
 	    constraints/rxpt_tile_model.sdc,$(PNR_VERSION) threads $(THREADS))
 $(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef &: $(TILE_DIR)/final.stamp
@@ -118,7 +125,7 @@ $(TILE_DIR)/$(TILE)_ff.lib: $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/ti
 
 .PHONY: tile-layout-check
 .PHONY: tile tile-synth tile-scan tile-floorplan tile-pins tile-grid tile-place tile-cts tile-route tile-final \
-        tile-gds tile-views tile-picture tile-check tile-early
+        tile-eco tile-gds tile-views tile-picture tile-check tile-early
 tile-synth: $(TILE_DIR)/synth.v
 tile-scan: $(TILE_DIR)/scan.odb
 tile-floorplan: $(TILE_DIR)/floorplan.odb
@@ -127,6 +134,7 @@ tile-grid: $(TILE_DIR)/grid.odb
 tile-place: $(TILE_DIR)/placed.def
 tile-cts: $(TILE_DIR)/cts.odb
 tile-route: $(TILE_DIR)/routed.odb
+tile-eco: $(TILE_DIR)/eco.odb
 tile-final: $(TILE_DIR)/final.def
 tile-gds tile: $(TILE_DIR)/final.gds
 tile-picture: $(TILE_DIR)/placed.png $(TILE_DIR)/final.png
@@ -169,6 +177,13 @@ handoff: tile-views $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
 	cp constraints/rxpt_top_func.sdc constraints/rxpt_top_tiles_off.sdc constraints/rxpt_top_shift.sdc \
 	    constraints/rxpt.upf $(HANDOFF)/$(TOP)
 	@ls -l $(HANDOFF)/*
+
+# IR DROP OF BOTH LEVELS
+# The drops of the tile and the top added per rail at 1.25 times the power point, from the last whole
+# sign-off run of each level.
+.PHONY: checks-ir
+checks-ir:
+	$(PYTHON) flow/checks/ir_sum.py --tile $(BUILD)/signoff/$(TILE)/report.json --top $(BUILD)/signoff/$(TOP)/report.json
 
 # SIGN-OFF
 # Rebuilds every level, runs the sign-off command on the tile and then on the top, each whole, and then

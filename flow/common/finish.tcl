@@ -6,7 +6,7 @@ set build $::env(BUILD)
 set reports $build/reports
 set_thread_count $::env(THREADS)
 
-read_db $build/routed.odb
+read_db $build/eco.odb
 set block [ord::get_db_block]
 
 # ROUTING CHECK

@@ -34,3 +34,33 @@ proc report_stage {stage reports} {
     puts $summary [format "cells %d slvt_cells %d slvt_pct %.1f" {*}[slvt_share]]
     close $summary
 }
+
+# Worst hold and setup of the extracted database at both corners, before and after the ECO.
+proc eco_report {when reports} {
+    set summary [open $reports/eco_${when}.txt w]
+    foreach corner {ss ff} {
+        puts $summary [format "%s setup_wns_ps %.1f hold_wns_ps %.1f" $corner \
+            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+    }
+    puts $summary [format "cells %d slvt_cells %d slvt_pct %.1f" {*}[slvt_share]]
+    close $summary
+    report_checks -path_delay min -group_path_count 10 -corner ff -digits 1 > $reports/eco_${when}_hold_ff.txt
+}
+
+# Cells placed before the ECO are locked, so that legalization moves only the cells it adds.
+proc eco_lock {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    return $held
+}
+
+proc eco_release {held} {
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}

@@ -38,3 +38,6 @@ set setup_margin 10           ;# ps, for extraction and the tile's timing across
 
 # ROUTING
 set route_adjustment 0.25     ;# share of each signal layer's tracks held back in global routing
+
+# ECO
+set eco_hold_margin 13        ;# ps on the extracted wires: the 10 ps margin and the 3.2 ps less that sign-off's extraction reads

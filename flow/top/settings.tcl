@@ -61,3 +61,6 @@ set route_adjustment 0.25
 # case analysis is then taken off the pass registers again.
 set case_mode_sdc constraints/rxpt_top_tiles_off.sdc
 set case_mode_cells {u_power_seq*pass_q*}
+
+# ECO
+set eco_hold_margin 12        ;# ps on the extracted wires: 6 ps for the tiles read flat, 3.2 for extraction, and some in hand
