@@ -47,7 +47,7 @@ FLAT_CHECKS := $(foreach corner,SS FF,$(CHECK_MODES:%=checks-flat-%-$(corner)))
 CLOCK_CHECKS := checks-clock-SS checks-clock-FF
 # A placed layout has no clock tree to measure.
 .PHONY: checks
-checks: $(FLAT_CHECKS) $(if $(filter placed,$(CHECK_STAGE)),,$(CLOCK_CHECKS)) checks-netlist
+checks: $(FLAT_CHECKS) $(if $(filter placed,$(CHECK_STAGE)),,$(CLOCK_CHECKS) checks-ir) checks-netlist
 
 checks-flat-%-SS: $(CHECK_INPUTS) FORCE
 	$(call check,$(call FLAT_ENV,SS) $(FLAT_STAGE) MODE=$* $(PNR) flow/checks/flat_timing.tcl,$(CHECKS)/flat_$*_SS.log)

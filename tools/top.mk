@@ -65,7 +65,13 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
 	$(call run,$(TOP_ENV) SDC=constraints/rxpt_top_flow.sdc $(PNR) flow/common/route.tcl,$(TOP_DIR)/route.log)
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/routed.odb FORCE
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/routed.odb FORCE
+	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/common/eco.tcl flow/common/repair.tcl flow/common/constraints.tcl \
+	    $(TOP_SETTINGS) $(TOP_SDC),$(PNR_VERSION) threads $(THREADS))
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
+	$(call run,$(TOP_ENV) SDC=constraints/rxpt_top_flow.sdc $(PNR) flow/common/eco.tcl,$(TOP_DIR)/eco.log)
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.odb FORCE
 	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/common/finish.tcl flow/common/constraints.tcl \
 	    $(TOP_SETTINGS) $(TOP_SDC),$(PNR_VERSION) threads $(THREADS))
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/final.stamp
@@ -86,7 +92,7 @@ build/top/%.png: $(TOP_DIR)/%.def flow/top/picture.tcl
 	@mkdir -p $(dir $@)
 	$(call run,DEF=$< IMAGE=$@ BLOCK_LEFS=$(TILE_LEF) $(VIEW) flow/top/picture.tcl,$(TOP_DIR)/picture.log)
 
-.PHONY: top top-synth top-scan top-floorplan top-pins top-grid top-bumps top-place top-cts top-route top-final \
+.PHONY: top top-synth top-scan top-floorplan top-pins top-grid top-bumps top-place top-cts top-route top-eco top-final \
         top-gds top-ir top-picture top-check top-early
 top-synth: $(TOP_DIR)/synth.v
 top-scan: $(TOP_DIR)/scan.odb
@@ -97,6 +103,7 @@ top-bumps: flow/top/bumps.csv
 top-place: $(TOP_DIR)/placed.def
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/routed.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.def
 top-gds: $(TOP_DIR)/final.gds
 top: $(TOP_DIR)/final.gds flow/top/bumps.csv
