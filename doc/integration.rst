@@ -1,0 +1,443 @@
+Receive phase tracker: integration notes
+========================================
+
+``rxpt_top`` is one receive module of the compute chiplet, taken into the
+chip as a single hard block. It receives 16 data and 16 edge samples per lane
+each rx_clk cycle from the analog front end (FE) on its south edge, drives
+the interpolator and ILO codes back to the FE, and hands one deskewed 16-bit
+word per lane to the adapter on its north edge. Inside, eight copies of the
+hardened tile ``rxpt_tile`` sit on the switched rail VDD_RX, and the top's
+own logic (clamps, common loop, retraining, management port and power
+sequencer) stays on VDD. ``LANES_PER_TILE`` is 10, so the block has 80 lanes
+and ``fe_data``, ``fe_edge`` and ``ad_data`` are 1,280 bits wide each.
+
+Ports and registers are specified in the interface description (sections
+"Top ports" and "Register map"), and the behaviour behind them in the design
+specification. Figures that the closing runs can still move stand in one
+table under `Measured figures`_, each with the run that gave it.
+
+Outline and placement
+---------------------
+
+The outline is 1,071.36 x 97.47 um (104,425 um2), and the core fills the
+die. The tiles (122.256 x 77.22 um each) stand unmirrored in a row at
+y = 5.13 um, from x = 10.368 um on a step of 132.624 um, which leaves
+10.368 um channels between them. The 5.13 um strip under the row holds the
+FE port buffers and the code clamps. The 15.12 um strip over it holds the
+output stage of each tile and the shared control.
+
+* We built and signed off the block in R0 only, with the FE to the south and
+  the adapter to the north. The east and west edges carry no pins.
+* A mirror about the vertical axis keeps every pin on its edge and layer and
+  only reverses the lane order along the edges. The fins rule out a rotation
+  by 90 degrees.
+* The origin should sit on a multiple of 0.432 um in x, as the tiles do in
+  the top, so that the M3 and M5 pins keep their place on the routing
+  tracks. The bump sites must also fall on the chip's 50 um bump grid (see
+  `Supplies and bumps`_).
+* The block uses M1 to M7 for signals and M8 and M9 for its grid, with M9
+  straps across the whole die. The chip routes nothing over it.
+
+=================================================  =====  ======  ============================================
+Ports                                              Edge   Layer   Position
+=================================================  =====  ======  ============================================
+``fe_data``, ``fe_edge``, ``fe_pi_code``           south  M3, M5  in line with the tile pin that each reaches
+``rx_clk``, ``fe_ilo_code``                        south  M7      middle, x = 535.18 to 536.21 um
+``ad_data``                                        north  M3, M5  in line with the tile pin that each reaches
+``ad_valid``, ``ad_train``, ``mg_``, ``pwr_``      north  M7      middle, x = 526.48 to 544.91 um, 0.128 um
+                                                                  pitch, with ``mgmt_clk``, the resets and the
+                                                                  scan ports
+VDD, VDD_RX, VSS                                   face   M9      straps over the whole die
+=================================================  =====  ======  ============================================
+
+Each lane's 39 FE pins lie on the south edge in front of its column in the
+tile, and its 16 output pins on the north edge above it. Over the 122 um of
+each tile the block has 390 pins on its south edge and 160 on its north
+edge. The FE and the adapter reach them straight across the edge, on the
+layer of the pin.
+
+Supplies and bumps
+------------------
+
+VDD and VDD_RX are both 0.7 V and share VSS. The package regulator switches
+VDD_RX, which feeds the tiles only. The supply pins of the block are its M9
+straps, 1.6 um wide over the whole height, in triples of VDD_RX, VSS and VDD
+on a 9.6 um pitch (at x = 2.0, 5.2 and 8.4 um plus multiples of 9.6 um).
+Below them an M8 mesh of 1.6 um straps on 2.7 um slots and M7 pairs carry
+the rails to the strips and onto the tiles' M6 straps.
+
+The bumps stand on a 50 um grid of 22 x 2 sites, with 20 um square pads and
+one rail a site. The sites lie at x = 10.68 + 50k um (k = 0 to 21) and at
+y = 18.74 and 68.74 um from the block's origin. A site whose whole pad lies
+over a tile is VDD_RX or VSS, alternating like a chessboard. The other sites,
+over the channels and the ends, are VDD in the upper row and VSS in the
+lower one.
+
+=======  =====  ==============  ==========================================
+Rail     Sites  Over each tile  Elsewhere
+=======  =====  ==============  ==========================================
+VDD_RX   16     2               none
+VSS      22     2               6, lower row, over the channels and ends
+VDD      6      0               6, upper row, over the channels and ends
+=======  =====  ==============  ==========================================
+
+The bump script writes the map from the power grid, one row per site (site,
+x, y, rail and tile), to ``flow/top/bumps.csv``. The block draws no pads.
+The chip places a pad on every site, on the rail that the map gives, and
+connects it through V9 to every M9 strap of that rail under it. VDD_RX must
+enter only at the 16 sites over the tiles.
+
+The specification allows a static drop of 3% per rail at 1.25 times the
+power of all lanes retraining, which is 2.4% at that power. We give 0.5% to
+the tile (M6 pins to cells) and 1.9% to the top (bumps to the tile pins and
+to its own cells). Sign-off holds every pad at its ideal voltage, fed at the
+crossings of its rail's M9 straps with the M8 straps under it (96 points on
+VDD, 255 on VDD_RX and 339 on VSS). Drop in the bumps, the package and the
+chip's own grid is therefore outside the block's 2.4%.
+
+Power intent
+------------
+
+The UPF (``constraints/rxpt.upf``) has two power domains. PD_TOP is the top
+itself on VDD and VSS, and PD_TILE holds ``u_tile_0`` to ``u_tile_7`` on
+VDD_RX and VSS. Its power state table has two states, and none with VDD off.
+
+=========  =======  =======  =====  =================================================
+State      VDD      VDD_RX   VSS    Block
+=========  =======  =======  =====  =================================================
+RUN        0.70 V   0.70 V   0 V    tiles on, clamps open once the sequencer releases
+TILES_OFF  0.70 V   off      0 V    clamps set, tile reset held, tile state lost
+=========  =======  =======  =====  =================================================
+
+* Every tile output passes an AND2 clamp (``rxpt_clamp``) in the top, placed
+  beside its tile pin, on VDD, with clamp value 0. That is 288 clamps a tile
+  and 2,304 in all.
+* The isolation strategies ``iso_tile_0`` to ``iso_tile_7`` apply to the
+  outputs of each tile, with VDD and VSS as isolation supply and location
+  parent. They name the clamps of the RTL by instance, so no isolation cell
+  is to be inserted. Each tile has its own enable, ``clamp_pass[t]``, which
+  clamps when low.
+* The clamp list in the UPF follows ``LANES_PER_TILE`` and must change with
+  it.
+* Tile inputs carry no isolation. The top drives them from VDD, with the
+  tile reset asserted, while VDD_RX is off.
+* The block has no power switch (the regulator switches the rail), no level
+  shifters, since both rails are 0.7 V, and no retention. Tile registers
+  return to their reset values after every rail cycle.
+
+The ``tiles_off`` constraints time the block in TILES_OFF, with every clamp
+enable held at clamp, so that only the always-on logic is timed.
+
+Clocks
+------
+
+=============  ==========  ================================  ========  =====================
+Clock          Source      Pin                               Period    Relation
+=============  ==========  ================================  ========  =====================
+``rx_clk``     FE          south middle, M7, x = 535.70 um   666 ps
+``mgmt_clk``   management  north middle, M7, x = 526.74 um   2.5 ns    asynchronous
+=============  ==========  ================================  ========  =====================
+
+In the shift mode both pins carry the 200 MHz test clock. Inside, a BUFx16f
+at the rx_clk pin drives the climb up the middle channel to an H-tree in the
+north strip, with one leaf over each tile's clock pin. The top's own
+registers hang on local trees balanced to the tiles' internal latency. No
+clock is generated or divided, and the clock gates are ICG cells whose test
+enable is ``scan_en``. Every crossing between the two clocks lies inside the
+block, in the management bridge and its synchronizers, so the chip only
+keeps the two clocks asynchronous.
+
+The registers of the block see rx_clk about 480 ps after the pin at SS and about
+300 ps after it at FF, with under 30 ps of skew (`Measured figures`_). The
+FE launches the samples and takes the codes, and the adapter takes the
+words, on edges that must line up with these registers. The chip must
+balance the FE's sample and code registers and the adapter's input
+registers to this insertion at each corner. The insertion moves by about
+180 ps from SS to FF, so the other side's tree must track it, or that side
+must absorb the difference in its share of the period.
+
+Port budgets
+------------
+
+Every budget is counted from the mean clock arrival at the port registers
+inside the block, not from the clock pin. The outside of the block (the FE or the
+adapter, with the chip's wires) gets the share below, and the block uses the
+rest of the period. Sign-off meets the shares in every mode at SS, TT and FF.
+
+=========================================================  =========  ===================  =======
+Ports                                                      Clock      Outside, max         min
+=========================================================  =========  ===================  =======
+``fe_data``, ``fe_edge`` (in)                              rx_clk     233 ps (35%)         0
+``fe_pi_code``, ``fe_ilo_code`` (out)                      rx_clk     233 ps (35%)         0
+``ad_data``, ``ad_valid``, ``ad_train`` (out)              rx_clk     300 ps (45%)         0
+``pwr_rx_on`` (out)                                        rx_clk     333 ps (50%)         0
+``mg_req_valid``, ``mg_req_data``, ``mg_rsp_ready`` (in)   mgmt_clk   1,250 ps (50%)       0
+``mg_req_ready``, ``mg_rsp_valid``, ``mg_rsp_data`` (out)  mgmt_clk   1,250 ps (50%)       0
+``scan_in``, ``scan_out``, ``scan_en`` (shift mode)        test       2,500 ps (50%)       0
+``scan_in``, ``scan_out`` (functional modes)               own clock  5% of its period     0
+``rx_rst_n``, ``mgmt_rst_n``, ``pwr_rx_good``              none       asynchronous
+=========================================================  =========  ===================  =======
+
+Taking the rx_clk edge at the registers inside the block as time 0, this
+means:
+
+* An input may change no earlier than 0 and must settle by its share after
+  it (``fe_data`` by 233 ps).
+* An output changes no earlier than 0 and settles early enough to leave the
+  receiver its share before the next edge, for its setup and the wire. The
+  receiver must meet its hold with data that can change as early as 0.
+* The shift mode keeps the functional shares of the 5 ns test clock on the
+  FE, adapter and management ports. The scan ports have no at-speed role, so
+  the functional modes give them a nominal 5%.
+* The asynchronous inputs enter three-flop synchronizers. The block bounds
+  each path from the pin to its synchronizer by one rx_clk period and sets
+  no hold check on them, so the chip has nothing to time there.
+
+The block assumes a BUFx2_ASAP7_75t_R driving each input and 5 fF on each
+output. The chip times the block from its Liberty view (see `Hand-off
+views`_), whose arcs already hold the insertion, so the chip constraints add
+nothing for the block itself. They must hold the FE and the adapter to the
+shares above at the pins. A weaker driver or a heavier load must be timed
+again against that Liberty view.
+
+Resets
+------
+
+==============  ========  ==================  ========================================
+Reset           Domain    Minimum length      Clears
+==============  ========  ==================  ========================================
+``rx_rst_n``    rx_clk    64 rx_clk cycles    the top's rx logic, the tiles (through
+                                              ``tile_rst_n``), the power sequencer and
+                                              the rx side of the bridge
+``mgmt_rst_n``  mgmt_clk  16 mgmt_clk cycles  the management decoder and the mgmt side
+                                              of the bridge, and drops a packet in
+                                              progress with no response
+==============  ========  ==================  ========================================
+
+Both resets are active low and asynchronous at the pin. Each passes a
+three-flop synchronizer into a synchronous reset of its domain, because the
+kit's scan flops have no asynchronous reset, so both clocks must run for
+the whole of either reset. Either reset may be applied alone or with the
+other, and the design specification (section "Bridge") gives the outcome of
+a transfer that each one catches.
+
+* ``mg_req_ready`` and ``mg_rsp_valid`` fall at most 4 mgmt_clk cycles after
+  ``mgmt_rst_n`` falls at the pin, and at most 5 rx_clk plus 4 mgmt_clk
+  cycles after ``rx_rst_n`` falls. They stay low while either domain is in
+  reset.
+* ``ad_valid`` is low while the rx domain is in reset.
+* An rx reset also powers the tiles down. The sequencer enters OFF, and the
+  clamps, the tile reset and ``pwr_rx_on`` low are set at one edge. Since
+  ``CONTROL.power_on`` resets to 1, the block powers up again by itself
+  after the reset, once the rail has been seen low.
+
+Power sequence
+--------------
+
+The block controls VDD_RX through a two-wire handshake with the package
+regulator.
+
+* ``pwr_rx_on`` (out, registered on rx_clk) requests the rail. The regulator
+  switches VDD_RX on and off by it.
+* ``pwr_rx_good`` (in, asynchronous) reports the rail up. It passes a
+  three-flop synchronizer on rx_clk.
+
+The regulator must raise ``pwr_rx_good`` only when VDD_RX is within range,
+and lower it when the rail is off. The block starts a power-up only after it
+has seen ``pwr_rx_good`` low during OFF, so a regulator that holds it high
+keeps the block in OFF. A fall of ``pwr_rx_good`` from SETTLE on is taken
+as a power-down. rx_clk must run through the whole sequence, the tile reset
+included.
+
+====  ==========  ============================================================
+Code  State       Action and exit
+====  ==========  ============================================================
+0     OFF         clamps set, tile reset and ``pwr_rx_on`` low, until
+                  ``CONTROL.power_on`` is set, the rail has been seen low and
+                  64 cycles have passed since entry
+1     RAMP        ``pwr_rx_on`` high, until the rail good flag
+2     SETTLE      32 cycles
+3     TILE_RESET  tile reset held for 32 cycles with rx_clk running
+4     FLUSH       24 cycles, until the tile pipelines hold only fresh samples
+5     RELEASE     clamps open, and with ``CONTROL.pause`` set a wait for a
+                  write of ``CONTROL.resume``
+6     ON          retraining, then data
+7     DOWN        ``ad_valid`` low, clamps set, tile reset asserted and
+                  ``pwr_rx_on`` low, one edge after the other, then OFF
+====  ==========  ============================================================
+
+The minimum off time is thus 64 rx_clk cycles (42.6 ns) with the rail seen
+low inside it. The code is ``STATUS[3:0]``. Software drives the sequence
+through two top registers.
+
+=============  =======  ==================================================================
+Register       Address  Fields used here
+=============  =======  ==================================================================
+``CONTROL``    0x01     [0] power_on (reset 1), [1] pause, [9] resume (write 1)
+``STATUS``     0x02     [3:0] power state, [4] locked, [5] ad_valid, [6] paused,
+                        [15:8] lock failures, [16] rail good
+=============  =======  ==================================================================
+
+* After both resets the block powers up by itself, trains with the default
+  header and seed, and raises ``ad_valid`` once every enabled lane has
+  locked.
+* To power down, software clears ``CONTROL.power_on`` and waits for state 0.
+  Tile accesses are answered as unavailable from DOWN until RELEASE.
+* To power up, software sets ``CONTROL.power_on``. With ``CONTROL.pause`` set
+  too, the sequence stops in RELEASE (``STATUS.paused``) so that software can
+  rewrite the lane registers, which the rail cycle has reset, and goes on at
+  a write of ``CONTROL.resume``.
+* The first power-up after an rx reset starts by itself and can pass RELEASE
+  before software sets pause. Software that needs other training values then
+  writes them while the block retrains, since a failed attempt is repeated,
+  or cycles the power with pause set.
+
+In the four-state power-cycle run (``make power-cycle``, seed 1, within
+``make signoff`` at ``9badadb``) ``ad_valid`` returned 422 rx_clk cycles
+after the write of ``CONTROL.power_on``, 44 of them until the bench's
+regulator reported the rail good.
+
+Management port
+---------------
+
+The port is a 32-bit valid/ready pair each way on mgmt_clk. A packet is a
+header word (signature 0xA5, operation, word count less one and first
+register address) followed by its write data. Every packet gets one
+response of fixed length: the read data words, zeros for any register not
+read, and then a status word (signature 0x5A, registers accessed, and a code
+of done, bad header, unavailable or aborted). The decoder handles one packet
+at a time, and ``mg_req_ready`` is low while it is busy. Packets, the bridge
+and the register bus are specified in the design specification (section
+"Management"), and the registers and the outcome where requests meet in the
+interface description (sections "Register map" and "Where requests meet").
+
+Scan
+----
+
+``scan_mode`` is a static test input. It must be held at 0 in functional use
+and at 1 for the whole of a test, and is never a timed signal. While it is
+high the clamps are open and ``pwr_rx_on`` is high, so the tile chains reach
+the scan outputs and a shift never switches the rail. The regulator must
+keep VDD_RX on for the whole test. The clamps open and ``pwr_rx_on`` rises
+as soon as ``scan_mode`` is high, whatever the rail does, so the test must
+wait for the rail before it shifts.
+
+The chip brings the 200 MHz test clock to both clock pins. ``scan_en`` is
+the shift enable and also the test enable of every clock gate. No chain
+mixes clocks or rails, so there are no lockup latches.
+
+================  ========  ======  ===============================================
+Chains            Clock     Rail    Flops
+================  ========  ======  ===============================================
+4t to 4t+3        rx_clk    VDD_RX  1,825, 1,742, 1,824 and 1,752 (tile t, 0 to 7)
+32                rx_clk    VDD     1,999 (the top's own)
+33                mgmt_clk  VDD     133 (the top's own)
+================  ========  ======  ===============================================
+
+There are 34 chains on ``scan_in[33:0]`` and ``scan_out[33:0]``. Each tile
+chain leaves the tile through one clamp in the top. The chains hold
+inversions, because the kit's scan flops have only an inverted output. The
+lengths and inversions come from the scan shift simulation of the routed
+netlists, which passed on every chain with ``pwr_rx_on`` held high
+throughout (``make signoff`` at ``9badadb``).
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views in ``build/handoff``, one folder for
+each level. The top's GDS already holds the tiles, and its netlists
+instantiate ``rxpt_tile`` eight times as a cell, so a flat simulation or
+timing run reads both levels' netlists and parasitics. The extraction uses
+one set of RC rules, so the one SPEF of each level serves every corner.
+
+The last column names the run in which a tool read the view back. A view
+marked *not on record* has no such run yet.
+
+======================  =======================================  ================================  =====================================
+View                    Files                                    For                               Read back
+======================  =======================================  ================================  =====================================
+Top GDS                 ``rxpt_top.gds``                         the chip's GDS merge              top sign-off (drc, lvs), ``54b5117``
+Top LEF                 ``rxpt_top.lef``                         chip floorplan and routing        *not on record*
+Top Liberty             ``rxpt_top_{ss,tt,ff}.lib``              chip timing at each corner        *not on record*
+Top netlist             ``rxpt_top.v``                           chip timing and simulation        equivalence, scan shift and flat
+                                                                                                   timing, ``9badadb``
+Top netlist, supplies   ``rxpt_top_pg.v``                        power-aware simulation, LVS       *not on record*
+Top SPEF                ``rxpt_top.spef``                        flat timing with the tiles        flat timing, ``9badadb``
+Top SDC                 ``rxpt_top_{func,tiles_off,shift}.sdc``  the block's budgets in each mode  top sign-off, ``54b5117``
+UPF                     ``rxpt.upf``                             the chip's power intent           *not on record*
+Tile GDS                ``rxpt_tile.gds``                        reference (inside the top's GDS)  tile sign-off (drc, lvs), ``54b5117``
+Tile LEF                ``rxpt_tile.lef``                        the top's layout                  top layout and sign-off, ``54b5117``
+Tile Liberty            ``rxpt_tile_{ss,tt,ff}.lib``             the top's timing                  top sign-off, ``54b5117``
+Tile netlist            ``rxpt_tile.v``                          flat timing and simulation        equivalence, scan shift and flat
+                                                                                                   timing, ``9badadb``
+Tile netlist, supplies  ``rxpt_tile_pg.v``                       power-aware simulation, LVS       *not on record*
+Tile SPEF               ``rxpt_tile.spef``                       flat timing                       flat timing, ``9badadb``
+Tile SDC                ``rxpt_tile_{func,model,shift}.sdc``     the tile's budgets and its model  tile sign-off and views, ``54b5117``
+FE black box            Verilog                                  the chip netlist                  *not on record*
+FE Liberty              SS, TT and FF                            timing the FE side at its budget  *not on record*
+FE model                ``rxpt_fe_model.sv``                     chip simulation                   the bench in sign-off, ``54b5117``
+Manifest                every file with commit and SHA-256       checking a delivery               *not on record*
+======================  =======================================  ================================  =====================================
+
+Measured figures
+----------------
+
+The figures below come from the layouts of ``54b5117``, which later commits
+rebuild byte for byte. "Sign-off" is the whole run of each level at that
+commit (``signoff run signoff/NAME.toml --record``, run record "Top: H-tree,
+routing and sign-off"). "make signoff" is the run at ``9badadb`` on the same
+layouts, with flat timing and the clock tree check of ``make checks`` and
+the sign-off reports of that run. Power and IR drop were taken at the power
+of the whole workload at TT.
+
+=======================================  ==================================  ==============  ============
+Figure                                   Value                               Limit           Run
+=======================================  ==================================  ==============  ============
+rx_clk insertion, all registers, SS      452.0 to 479.6 ps                   650 ps          make signoff
+rx_clk insertion, all registers, FF      285.1 to 301.9 ps                   650 ps          make signoff
+rx_clk skew, all registers               27.6 ps at SS, 16.7 ps at FF        120 ps          make signoff
+rx_clk pin to the tile clock pins, SS    281.7 to 287.8 ps                   350 ps (share)  make signoff
+Mean rx_clk arrival at port registers    445, 342 and 283 ps (SS, TT, FF),                   make signoff
+                                         top registers
+Mean mgmt_clk arrival at port registers  78, 56 and 44 ps (SS, TT, FF)                       make signoff
+Setup slack at SS                        tile +36.0 ps, top +54.3 ps         0               sign-off
+                                         (func, tiles_off), top shift
+                                         +512.9 ps
+Hold slack at FF                         tile +3.8 ps, top +15.7 ps          0               sign-off
+Flat setup slack at SS                   func +29.4 ps, tiles_off +14.6 ps,  0               make signoff
+                                         shift +511.0 ps
+Flat hold slack at FF                    +5.5 ps in every mode               0               make signoff
+IR drop, tile                            VDD_RX 0.38%, VSS 0.34%             0.5% (share)    make signoff
+IR drop, top                             VDD 1.57%, VDD_RX 1.56%,            1.9% (share)    make signoff
+                                         VSS 1.36%
+Power at TT on the workload              297.5 mW, tiles 278.7 mW                            sign-off
+                                         (34.8 mW each)
+=======================================  ==================================  ==============  ============
+
+What was not checked
+--------------------
+
+* Sign-off's drc check ran on 36 of the tile's 104 windows and 216 of the
+  top's 1,080, its default. The other windows were not checked.
+* The kit has no LVS deck. Sign-off traced the metal and vias of each GDS to
+  the cells' pins and extracted no device, and the top's trace stops at the
+  tile pins.
+* The kit has no antenna rules, so antennas were not checked.
+* Hold at FF is thin inside the tile (+3.8 ps at sign-off, +5.5 ps in flat
+  timing).
+* The scan shift simulation shifts alone, at zero delay, with no capture
+  cycle. No ATPG was run, so no patterns or fault coverage come with the
+  block.
+* The UPF is read by no tool in the flow. The clamps that it names were
+  checked instead by the project's netlist check (2,304 clamps on 2,304 tile
+  outputs, all on VDD, ``make signoff`` at ``9badadb``).
+* One RC extraction serves every corner, so SS and FF see the same wire
+  capacitance.
+* Power comes from activity without cell delays, so glitch power is left
+  out. Each level's drop was judged against its own share, not as one sum
+  per rail.
+* Three mutants survive at the top and two at the tile (run record
+  "Mutants").
+* The locked planned sizes state twice the specification's cell estimates
+  (74,000 cells for the tile and 60,000 for the top, against 37,000 and
+  30,000). Sign-off's size check passes against either.
