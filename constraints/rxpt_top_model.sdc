@@ -1,0 +1,76 @@
+source /opt/signoff/sdc.tcl
+
+# The top's timing model is written from these constraints alone. Margins, derates, drivers and loads
+# are left to the chip, which times the block with its own.
+
+# CLOCKS
+set rx_period 666
+set mgmt_period 2500
+create_clock -name rx_clk -period $rx_period [get_ports rx_clk]
+create_clock -name mgmt_clk -period $mgmt_period [get_ports mgmt_clk]
+
+# TEST INPUTS
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT BUDGETS
+set rx_outside [at_mean_arrival rx_clk]
+set mgmt_outside [at_mean_arrival mgmt_clk]
+
+# Front end, 35% of the period both ways.
+set fe_inputs [get_ports {fe_data[*] fe_edge[*]}]
+set_input_delay {*}$rx_outside -max [expr {0.35 * $rx_period}] $fe_inputs
+set_input_delay {*}$rx_outside -min 0 $fe_inputs
+set fe_outputs [get_ports {fe_pi_code[*] fe_ilo_code[*]}]
+set_output_delay {*}$rx_outside -max [expr {0.35 * $rx_period}] $fe_outputs
+set_output_delay {*}$rx_outside -min 0 $fe_outputs
+
+# Adapter, 45% of the period.
+set ad_outputs [get_ports {ad_data[*] ad_valid ad_train}]
+set_output_delay {*}$rx_outside -max [expr {0.45 * $rx_period}] $ad_outputs
+set_output_delay {*}$rx_outside -min 0 $ad_outputs
+
+# Regulator enable, 50% of the period.
+set_output_delay {*}$rx_outside -max [expr {0.5 * $rx_period}] [get_ports pwr_rx_on]
+set_output_delay {*}$rx_outside -min 0 [get_ports pwr_rx_on]
+
+# Management port, 50% of its period.
+set mg_inputs [get_ports {mg_req_valid mg_req_data[*] mg_rsp_ready}]
+set_input_delay {*}$mgmt_outside -max [expr {0.5 * $mgmt_period}] $mg_inputs
+set_input_delay {*}$mgmt_outside -min 0 $mg_inputs
+set mg_outputs [get_ports {mg_req_ready mg_rsp_valid mg_rsp_data[*]}]
+set_output_delay {*}$mgmt_outside -max [expr {0.5 * $mgmt_period}] $mg_outputs
+set_output_delay {*}$mgmt_outside -min 0 $mg_outputs
+
+# Scan ports, a nominal 5% of the period, as in the functional constraints. Chains 0 to 32 shift on
+# rx_clk and chain 33 on mgmt_clk.
+set rx_scan_in {}
+set rx_scan_out {}
+for {set chain 0} {$chain < 33} {incr chain} {
+    lappend rx_scan_in "scan_in\[$chain\]"
+    lappend rx_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$rx_outside -max [expr {0.05 * $rx_period}] [get_ports $rx_scan_in]
+set_input_delay {*}$rx_outside -min 0 [get_ports $rx_scan_in]
+set_output_delay {*}$rx_outside -max [expr {0.05 * $rx_period}] [get_ports $rx_scan_out]
+set_output_delay {*}$rx_outside -min 0 [get_ports $rx_scan_out]
+set_input_delay {*}$mgmt_outside -max [expr {0.05 * $mgmt_period}] [get_ports {scan_in[33]}]
+set_input_delay {*}$mgmt_outside -min 0 [get_ports {scan_in[33]}]
+set_output_delay {*}$mgmt_outside -max [expr {0.05 * $mgmt_period}] [get_ports {scan_out[33]}]
+set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[33]}]
+
+# ASYNCHRONOUS INPUTS
+# rx_rst_n, mgmt_rst_n and pwr_rx_good enter through three-flop synchronizers, bounded by one rx_clk
+# period from the pin and without a hold check.
+set_input_delay 0 -clock rx_clk [get_ports {rx_rst_n pwr_rx_good}]
+set_input_delay 0 -clock mgmt_clk [get_ports mgmt_rst_n]
+set_max_delay 666 -ignore_clock_latency -from [get_ports {rx_rst_n mgmt_rst_n pwr_rx_good}]
+set_false_path -hold -from [get_ports {rx_rst_n mgmt_rst_n pwr_rx_good}]
+
+# CLOCK CROSSINGS
+# The bridge holds its words steady while the other side samples them, so paths between the clocks are
+# bounded by one rx_clk period and have no hold check.
+set_max_delay 666 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks rx_clk]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks mgmt_clk]
+set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks mgmt_clk]
