@@ -81,6 +81,20 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TILE_GDS) $(TILE_LEF) flow/common/g
 	$(call run,$(GDS_MERGE) --def $< --top $(TOP) --out $@ --lef $(CELL_LEFS) $(TILE_LEF) \
 	    --gds $(CELL_GDS) $(TILE_GDS),$(TOP_DIR)/gds.log)
 
+# Abstract and timing views of the routed top for chip integration, one session a corner, from the
+# model's constraints. Each session reads the tiles' view of its own corner alone.
+TOP_MODEL_SDC := constraints/rxpt_top_model.sdc
+TILE_LIB_TT ?= $(TILE_DIR)/$(TILE)_tt.lib
+TOP_VIEW_INPUTS := $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef flow/top/views.tcl flow/common/asap7.tcl \
+                   flow/common/constraints.tcl $(TOP_MODEL_SDC)
+TOP_VIEW_ENV := BUILD=$(TOP_DIR) DESIGN=$(TOP) SDC=$(TOP_MODEL_SDC)
+$(TOP_DIR)/$(TOP)_ss.lib $(TOP_DIR)/$(TOP).lef &: $(TOP_VIEW_INPUTS) $(TILE_LIB_SS)
+	$(call run,$(TOP_VIEW_ENV) CORNER=SS TILE_LIB=$(TILE_LIB_SS) $(PNR) flow/top/views.tcl,$(TOP_DIR)/views_ss.log)
+$(TOP_DIR)/$(TOP)_tt.lib: $(TOP_VIEW_INPUTS) $(TILE_LIB_TT)
+	$(call run,$(TOP_VIEW_ENV) CORNER=TT TILE_LIB=$(TILE_LIB_TT) $(PNR) flow/top/views.tcl,$(TOP_DIR)/views_tt.log)
+$(TOP_DIR)/$(TOP)_ff.lib: $(TOP_VIEW_INPUTS) $(TILE_LIB_FF)
+	$(call run,$(TOP_VIEW_ENV) CORNER=FF TILE_LIB=$(TILE_LIB_FF) $(PNR) flow/top/views.tcl,$(TOP_DIR)/views_ff.log)
+
 # IR trial on the placed top at the workload power, fed at the bumps.
 $(TOP_DIR)/ir.stamp: $(TOP_DIR)/placed.odb flow/top/bumps.csv FORCE
 	$(call stamp,$(TOP_DIR)/placed.odb flow/top/bumps.csv flow/top/ir_trial.tcl flow/common/constraints.tcl $(TOP_SETTINGS) $(TOP_SDC),$(PNR_VERSION))
@@ -93,7 +107,7 @@ build/top/%.png: $(TOP_DIR)/%.def flow/top/picture.tcl
 	$(call run,DEF=$< IMAGE=$@ BLOCK_LEFS=$(TILE_LEF) $(VIEW) flow/top/picture.tcl,$(TOP_DIR)/picture.log)
 
 .PHONY: top top-synth top-scan top-floorplan top-pins top-grid top-bumps top-place top-cts top-route top-eco top-final \
-        top-gds top-ir top-picture top-check top-early
+        top-gds top-views top-ir top-picture top-check top-early
 top-synth: $(TOP_DIR)/synth.v
 top-scan: $(TOP_DIR)/scan.odb
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -107,6 +121,7 @@ top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.def
 top-gds: $(TOP_DIR)/final.gds
 top: $(TOP_DIR)/final.gds flow/top/bumps.csv
+top-views: $(TOP_DIR)/$(TOP).lef $(TOP_DIR)/$(TOP)_ss.lib $(TOP_DIR)/$(TOP)_tt.lib $(TOP_DIR)/$(TOP)_ff.lib
 top-ir: $(TOP_DIR)/reports/ir_summary.txt
 top-picture: build/top/placed.png build/top/final.png
 
