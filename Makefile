@@ -156,14 +156,21 @@ tile-early: $(TILE_DIR)/placed.def
 -include tools/verify.mk
 
 # HAND-OFF VIEWS
-# What chip integration takes for each level: the GDS, the abstract (the tile's), the timing views (the
-# tile's, one a corner), the routed netlist with and without supplies, the extracted parasitics, and the
-# constraints of every mode.
+# What chip integration takes for each level: the GDS, the abstract, the timing views (one a corner), the
+# routed netlist with and without supplies, the extracted parasitics, and the constraints of every mode.
+# The kit's extraction rules hold one process model, so one SPEF serves every corner. The top's abstract
+# and timing views are read back from the hand-off folder, the abstract by the layout tool against the
+# layout and the bump map, and each timing view by OpenSTA inside a wrapper. A manifest then lists every
+# file with its commit and SHA-256.
 HANDOFF := $(BUILD)/handoff
+READBACK := $(BUILD)/readback
+STA ?= sta -no_init -no_splash -exit
+TIMING_READBACK = LIBRARY=$(HANDOFF)/$(TOP)/$(TOP)_$(1).lib DESIGN=$(TOP) \
+    SDC=$(HANDOFF)/$(TOP)/rxpt_top_model.sdc WRAPPER=$(READBACK)/$(TOP)_$(1)_wrapper.v
 .PHONY: handoff
-handoff: tile-views $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP)
+handoff: tile-views top-views $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
+	rm -rf $(HANDOFF) $(READBACK)
+	mkdir -p $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP) $(READBACK)
 	cp $(TILE_DIR)/final.gds $(HANDOFF)/$(TILE)/$(TILE).gds
 	cp $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_tt.lib $(TILE_DIR)/$(TILE)_ff.lib $(HANDOFF)/$(TILE)
 	cp $(TILE_DIR)/final.v $(HANDOFF)/$(TILE)/$(TILE).v
@@ -171,11 +178,21 @@ handoff: tile-views $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
 	cp $(TILE_DIR)/final.spef $(HANDOFF)/$(TILE)/$(TILE).spef
 	cp constraints/rxpt_tile_func.sdc constraints/rxpt_tile_model.sdc constraints/rxpt_tile_shift.sdc $(HANDOFF)/$(TILE)
 	cp $(TOP_DIR)/final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
+	cp $(TOP_DIR)/$(TOP).lef $(TOP_DIR)/$(TOP)_ss.lib $(TOP_DIR)/$(TOP)_tt.lib $(TOP_DIR)/$(TOP)_ff.lib $(HANDOFF)/$(TOP)
 	cp $(TOP_DIR)/final.v $(HANDOFF)/$(TOP)/$(TOP).v
 	cp $(TOP_DIR)/final_pg.v $(HANDOFF)/$(TOP)/$(TOP)_pg.v
 	cp $(TOP_DIR)/final.spef $(HANDOFF)/$(TOP)/$(TOP).spef
 	cp constraints/rxpt_top_func.sdc constraints/rxpt_top_tiles_off.sdc constraints/rxpt_top_shift.sdc \
-	    constraints/rxpt.upf $(HANDOFF)/$(TOP)
+	    constraints/rxpt_top_model.sdc constraints/rxpt.upf $(HANDOFF)/$(TOP)
+	$(call run,LAYOUT=$(TOP_DIR)/final.odb ABSTRACT=$(HANDOFF)/$(TOP)/$(TOP).lef BUMPS=flow/top/bumps.csv \
+	    $(PNR) flow/checks/abstract.tcl,$(READBACK)/abstract.log)
+	@grep -e '^PASS' -e '^FAIL' -e 'past the outline' $(READBACK)/abstract.log
+	$(call run,$(call TIMING_READBACK,ss) $(STA) flow/checks/timing_model.tcl,$(READBACK)/timing_model_ss.log)
+	$(call run,$(call TIMING_READBACK,tt) $(STA) flow/checks/timing_model.tcl,$(READBACK)/timing_model_tt.log)
+	$(call run,$(call TIMING_READBACK,ff) $(STA) flow/checks/timing_model.tcl,$(READBACK)/timing_model_ff.log)
+	@grep -h -v -e '^read ' -e '^PASS' $(READBACK)/timing_model_ss.log $(READBACK)/timing_model_tt.log \
+	    $(READBACK)/timing_model_ff.log
+	$(PYTHON) flow/manifest.py $(HANDOFF)
 	@ls -l $(HANDOFF)/*
 
 # IR DROP OF BOTH LEVELS
