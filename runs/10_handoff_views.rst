@@ -1,14 +1,16 @@
 Hand-off views of the top
 =========================
 
-Commit ``e7f4e93``. Chip integration takes rxpt_top as one block, so the
+Commit ``811d126``. Chip integration takes rxpt_top as one block, so the
 hand-off now carries the top's own abstract, a timing view at SS, TT and FF,
 and the model constraints that these were written from. We ran
 ``make handoff`` (``THREADS=4``) on a copy of the build that ``make signoff``
 had passed at ``9badadb``, with make told (``-o``) to take both levels'
 final checkpoints, the tile's views and both GDS files as they were. Only
 the top's views, the read-back and the manifest ran. The top's views took 3
-to 5 s a corner, and each read-back 4 to 7 s.
+to 5 s a corner, and each read-back 4 to 7 s. These layouts predate the
+hold ECO stage, so the views are written again from the next build, which
+make does by itself because they depend on the final database.
 
 Views
 -----
@@ -44,7 +46,7 @@ File                          Bytes         Read back by
 
 The netlists, SPEF, GDS, UPF and the func, tiles_off and shift constraints
 were already handed over and are only copied. ``MANIFEST.tsv`` lists all 24
-files of both levels with their bytes, the commit and their SHA-256. Two
+files of both levels with their bytes, the commit and their SHA-256. Three
 runs of the top's views gave the same bytes.
 
 Abstract
