@@ -1,0 +1,16 @@
+// Bad case for the FE view check: the black box at 16 lanes a tile, wider than the configured block.
+(* blackbox *)
+module rxpt_fe (
+  // CLOCK
+  output wire          rx_clk,        // forwarded clock, 1.5 GHz
+
+  // SAMPLES, 16 A LANE
+  output wire [2047:0] fe_data,
+  output wire [2047:0] fe_edge,
+
+  // CODES
+  input  wire [895:0]  fe_pi_code,    // 7 bits a lane
+  input  wire [7:0]    fe_ilo_code
+);
+
+endmodule
