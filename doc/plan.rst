@@ -607,7 +607,10 @@ Minimum reset lengths, with both clocks running:
 Front-end view
 --------------
 
-The FE black box (``tb/rxpt_fe_model.sv``) delivers words for each lane:
+Behavioural model
+~~~~~~~~~~~~~~~~~
+
+The bench's FE model (``tb/rxpt_fe_model.sv``) delivers words for each lane:
 
 * Slot k of word n is sampled at time ``16n + k + code/128 + phi(n)`` unit
   intervals, where ``code`` is the lane's code launched ``FE_CODE_DELAY``
@@ -617,6 +620,93 @@ The FE black box (``tb/rxpt_fe_model.sv``) delivers words for each lane:
   is taken half a unit interval earlier.
 * Each cycle ``phi`` grows by ``(ilo_code - 128) * ILO_STEP - f_err``, so
   the common loop must cancel a frequency error.
+
+The module has no parameters. Its widths come from ``rxpt_pkg``, and its
+settings are variables of the bench package ``rxpt_tb_pkg``, which a bench
+may set before or during a run. Phases count in 1/65,536 of a unit interval.
+
+=====================  ========  ===========================================
+Setting                Default   Meaning
+=====================  ========  ===========================================
+``lane_skew[lane]``    0         skew of the lane's stream (words, bits and fraction)
+``lane_drift[lane]``   0         change of that skew every cycle
+``jitter_peak``        2,600     peak sampling jitter (about 0.04 UI)
+``ilo_step``           2         phase step per ILO code and cycle (``ILO_STEP``)
+``frequency_error``    40        phase lost every cycle (``f_err``), cancelled at ILO code 148
+``phase_start``        20,000    common phase at the start
+=====================  ========  ===========================================
+
+The code-to-sample delay is built into the model's registers and equals
+``FE_CODE_DELAY`` (3). The model does not read that parameter, so a change
+of it needs a change of the model. The model takes the transmitted stream
+from the far-end model (``tb/rxpt_far_end.sv``), so the hand-off carries
+both with the two packages.
+
+Timing view
+~~~~~~~~~~~
+
+Chip integration times the FE against the block with a black box
+(``views/fe/rxpt_fe.v``) and a Liberty view at SS, TT and FF, which
+``make fe-view`` writes from ``rxpt_pkg`` into ``build/handoff_fe``, with
+the model. The cell ``rxpt_fe`` has the block's FE ports in the other
+direction and ``rx_clk`` as a clock output, on which the chip's clock is
+created.
+
+The view holds budgets, not characterized figures. The block counts its FE
+budget from the mean clock arrival at its registers (section "Port
+budgets"). The FE samples and takes codes on its own clock, which the
+specification balances with the block's, so every arc carries that arrival
+as a clock balance B on top of the budget:
+
+=========================================  ============  =========================
+Arc from ``rx_clk``                        Value         SS / TT / FF (ps)
+=========================================  ============  =========================
+``fe_data``, ``fe_edge`` launch, latest    B + 233.1     677.7 / 575.1 / 516.2
+``fe_data``, ``fe_edge`` launch, earliest  B             444.6 / 342.0 / 283.1
+``fe_pi_code``, ``fe_ilo_code`` setup      233.1 - B     -211.5 / -108.9 / -50.0
+``fe_pi_code``, ``fe_ilo_code`` hold       B             444.6 / 342.0 / 283.1
+=========================================  ============  =========================
+
+* B is the block's mean rx_clk arrival at its registers, taken from the
+  top's sign-off in ``make signoff`` at commit ``9badadb``. It follows the
+  block's clock tree and must be renewed with every new tree.
+  ``make fe-view-balance`` compares it with the latest sign-off report.
+* The earliest launch carries an always-true ``sdf_cond``, because OpenSTA
+  otherwise gives both launch arcs the values of the last one.
+* The corners are the kit's (0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and
+  0 C). Assumed, not characterized: 5 fF on every FE input (the load of the
+  block's output constraints), output transitions of 38/29 ps (rise/fall)
+  at SS, 25/21 at TT and 18/16 at FF (the kit's BUFx2 into about 6 fF, the
+  driver of the block's input constraints), and an ideal edge at ``rx_clk``.
+* OpenSTA reads each file with warning 1214 on every timing group, because
+  the groups relate to an output pin. It builds the arcs all the same.
+
+``make fe-view`` reads each file with OpenSTA, links it to the black box and
+fails unless every sample bit has an earliest and a latest launch 233.1 ps
+apart, and every code bit a setup and a hold that add up to 233.1 ps, all
+from one balance. ``make fe-view-cases`` runs the view and balance checks on
+the bad inputs in ``tests/cases/fe_*`` and passes only if each fails.
+
+``make fe-integration`` times the FE paths of the routed top at each corner,
+first alone under its functional constraints and then as a chip with the
+FE instance, the block's uncertainty and derates, and no derate on the FE's
+arcs. With the layouts of commit ``54b5117`` and the scripts of commit
+``eb1fd5a``, the worst slacks were (ps):
+
+======  ===============  ===============  ===============  ===============
+Corner  Samples, setup   Samples, hold    Codes, setup     Codes, hold
+        (block / chip)   (block / chip)   (block / chip)   (block / chip)
+======  ===============  ===============  ===============  ===============
+SS      127.2 / 132.9    45.6 / 102.2     78.5 / 74.3      145.3 / 94.4
+TT      210.6 / 214.5    30.8 / 74.9      173.2 / 170.7    98.8 / 58.6
+FF      261.3 / 263.8    16.3 / 53.1      221.3 / 220.1    72.7 / 38.9
+======  ===============  ===============  ===============  ===============
+
+The hold slacks differ most, because the block counts its budget from the
+derated arrival at one register and sees its clock through a BUFx2 driver,
+while the chip takes B as the mean without derates and an ideal clock edge.
+An FE view without the balance (``tests/cases/fe_unbalanced_ff.lib``)
+misses hold by 230 ps at FF, which ``make fe-integration-case`` shows.
 
 Size and lane count
 -------------------
