@@ -39,8 +39,10 @@ set die_height [expr {$tile_top + [ceil_to $north_strip $row_height]}]
 puts [format "die %.3f x %.3f um, channels %.3f um, row %.3f um" $die_width $die_height $channel_width $row_length]
 puts [format "south strip %.3f um, north strip %.3f um" $tile_bottom [expr {$die_height - $tile_top}]]
 
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
+# The core stops a row short of the south and north edges. Rails on the outline's edge stood half
+# their width outside it, and the grid's straps and vias followed them out.
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 # Every tile unmirrored, so that all of them see the same pin order.

@@ -44,7 +44,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$rail_pitch / 2 
 # M8 straps of 1.6 um on a 2.7 um slot grid: VDD and VSS in the strips, and over the tiles VDD_RX and
 # VSS with a VDD strap in every fifth slot, which ties the VDD straps on M9 into a mesh. The grid
 # generator drops the first strap of a set that stands within 2 um of another set, so sets are kept
-# 2.1 um apart, and a set may reach 1 um past its part of the height.
+# 2.1 um apart, and a set may reach 1 um past its part of the height. Heights are taken from the die's
+# south edge, and offsets from the core's.
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set set_gap 2.1
 set overhang 1.0
 set cursor 0.3
@@ -57,7 +59,7 @@ foreach {part_top patterns} [list \
         set count [expr {int(floor(($part_top + $overhang - $cursor - $mesh_width + $mesh_slot) / $step))}]
         if {$count < 1} continue
         add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_slot - $mesh_width}] \
-            -pitch $step -offset [expr {$cursor + $mesh_width / 2}] -number_of_straps $count -nets $nets
+            -pitch $step -offset [expr {$cursor + $mesh_width / 2 - $core_bottom}] -number_of_straps $count -nets $nets
         set cursor [expr {$cursor + $count * $step - $mesh_slot + $mesh_width + $set_gap}]
     }
 }
