@@ -154,6 +154,7 @@ tile-early: $(TILE_DIR)/placed.def
 -include tools/top.mk
 -include tools/checks.mk
 -include tools/verify.mk
+include views/fe/fe.mk
 
 # HAND-OFF VIEWS
 # What chip integration takes for each level: the GDS, the abstract, the timing views (one a corner), the
@@ -192,6 +193,7 @@ handoff: tile-views top-views $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
 	$(call run,$(call TIMING_READBACK,ff) $(STA) flow/checks/timing_model.tcl,$(READBACK)/timing_model_ff.log)
 	@grep -h -v -e '^read ' -e '^PASS' $(READBACK)/timing_model_ss.log $(READBACK)/timing_model_tt.log \
 	    $(READBACK)/timing_model_ff.log
+	$(MAKE) fe-view FE_HANDOFF=$(HANDOFF)/rxpt_fe
 	$(PYTHON) flow/manifest.py $(HANDOFF)
 	@ls -l $(HANDOFF)/*
 
@@ -210,7 +212,8 @@ checks-ir:
 signoff: tile top handoff
 	signoff run signoff/$(TILE).toml -j $(THREADS)
 	signoff run signoff/$(TOP).toml -j $(THREADS)
-	$(MAKE) checks scan-shift-tile scan-shift-top equivalence-tile equivalence-top power-cycle
+	$(MAKE) checks scan-shift-tile scan-shift-top equivalence-tile equivalence-top power-cycle fe-view-balance \
+	    fe-integration
 
 # FUNCTION
 # The lock, the design descriptions, the bench on the RTL, its coverage (from RTL freeze on) and its
@@ -224,7 +227,8 @@ function:
 # Each level from synthesis to its GDS, with the early sign-off of its constraints and taps, the
 # floorplan check, the routing and slack check, the scan shift and the equivalence of its routed netlist.
 # The top's targets join from its own include.
-CI_TARGETS += function tile tile-check tile-early tile-layout-check scan-shift-tile equivalence-tile
+CI_TARGETS += function tile tile-check tile-early tile-layout-check scan-shift-tile equivalence-tile fe-view \
+              fe-view-cases
 .PHONY: ci clean-tile
 ci: $(CI_TARGETS)
 
