@@ -32,19 +32,25 @@ SEED=${SEED:-1}
 THREADS=${THREADS:-4}
 TIME_LIMIT=${TIME_LIMIT:-1800}
 PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+PATTERNS=${PATTERNS:-8}
+EXCLUSIONS=${EXCLUSIONS:-$ROOT/flow/scan_exclusions.txt}
+DUT_EDIT=${DUT_EDIT:-}
 BENCH=$ROOT/tb/rxpt_scan_tb.sv
+PACKAGE=$ROOT/rtl/rxpt_pkg.sv
 
 command -v poppy > /dev/null || fail "simulator poppy not on PATH"
 command -v python3 > /dev/null || fail "python3 not on PATH"
 NETLISTS=("$TILE_NETLIST")
 [ "$LEVEL" = top ] && NETLISTS+=("$TOP_NETLIST")
-for file in "${NETLISTS[@]}" "$BENCH"; do
+for file in "${NETLISTS[@]}" "$BENCH" "$PACKAGE" "$EXCLUSIONS" ${DUT_EDIT:+"$DUT_EDIT"}; do
   [ -s "$file" ] || fail "missing $file"
 done
+[[ "$PATTERNS" =~ ^[1-9][0-9]*$ ]] || fail "PATTERNS must be a positive count, not '$PATTERNS'"
 MODELS=("$PLATFORM_DIR"/verilog/stdcell/asap7sc7p5t_*.v)
 [ -s "${MODELS[0]}" ] || fail "no cell models in $PLATFORM_DIR/verilog/stdcell"
 mkdir -p "$BUILD" || fail "cannot make $BUILD"
-rm -f "$BUILD"/rvt_*.v "$BUILD/chains.txt" "$BUILD/sim.f" "$BUILD/sim.log"
+rm -f "$BUILD"/rvt_*.v "$BUILD"/chains.txt "$BUILD"/capture_map.txt "$BUILD"/capture_flops.svh "$BUILD"/sim.f \
+      "$BUILD"/sim.log
 
 # NETLIST COPIES
 # The kit's models exist only under the RVT names. The LVT and SLVT cells have the same function, so
@@ -58,13 +64,43 @@ for netlist in "${NETLISTS[@]}"; do
   copies+=("$copy")
 done
 
+# REFERENCE COPIES
+# The capture check compares the design under test with a second copy of the same netlists, whose
+# modules get a _reference suffix. DUT_EDIT, a sed script, changes the copies under test alone, so
+# that a bad netlist can be shown to fail against a good reference.
+references=()
+for copy in "${copies[@]}"; do
+  reference=${copy%.v}_reference.v
+  sed -E -e 's/^module (rxpt_tile|rxpt_top) /module \1_reference /' \
+         -e 's/^( *)rxpt_tile( +[^ ]+ +\()/\1rxpt_tile_reference\2/' "$copy" > "$reference" \
+    || fail "cannot copy $copy"
+  grep -Eq '^module rxpt_(tile|top)_reference ' "$reference" || fail "no module renamed in $reference"
+  if grep -Eq '^ *rxpt_tile +[^ ]+ +\(' "$reference"; then
+    fail "$reference still holds a tile under test"
+  fi
+  references+=("$reference")
+done
+if [ -n "$DUT_EDIT" ]; then
+  edited=0
+  for copy in "${copies[@]}"; do
+    sed -E -f "$DUT_EDIT" "$copy" > "$copy.edited" || fail "cannot apply $DUT_EDIT"
+    edited=$((edited + $(diff "$copy" "$copy.edited" | grep -c '^>')))
+    mv "$copy.edited" "$copy"
+  done
+  [ $edited -gt 0 ] || fail "$DUT_EDIT changes no line of the netlists"
+  echo "scan_shift: $DUT_EDIT changed the copies under test (lines changed: $edited)"
+fi
+
 # CHAIN TRACE
 # Each chain is followed back from scan_out through flops (QN to SI), buffers, inverters, the
 # isolation clamps and the tiles' own chains to scan_in. Its length and the inversions on the way
-# go to the bench. Every scan flop must sit on a chain, every tile chain must be used once, and
-# every SE pin of a flop or clock gate must follow scan_en.
+# go to the bench, and so does each flop's place. Every cell that holds state must sit on a chain or
+# match a line of the exclusion list, every tile chain must be used once, and every SE pin of a
+# flop or clock gate must follow scan_en.
 MODEL_LIST=$(IFS=,; echo "${MODELS[*]}")
-python3 - "$LEVEL" "$BUILD/chains.txt" "$MODEL_LIST" "${copies[@]}" <<'PYTHON' || fail "chain trace"
+python3 - "$LEVEL" "$BUILD" "$EXCLUSIONS" "$MODEL_LIST" "$(IFS=,; echo "${copies[*]}")" \
+  "$(IFS=,; echo "${references[*]}")" <<'PYTHON' || fail "chain trace"
+import fnmatch
 import re
 import sys
 
@@ -86,20 +122,58 @@ def read_tokens(path):
     return TOKEN.findall(text)
 
 
-def read_cell_outputs(paths):
+# Output pins of every cell model, and the cells that hold state: those built on a primitive with a
+# reg output (the kit's flop and latch tables).
+def read_cell_models(paths):
     outputs = {}
+    primitives = {}
+    instances = {}
     for path in paths:
         module = None
+        primitive = None
         for line in open(path, errors="replace"):
+            found = re.match(r"\s*primitive\s+(\w+)", line)
+            if found:
+                primitive = found.group(1)
+                primitives[primitive] = False
+                continue
+            if primitive:
+                if re.match(r"\s*(output\s+)?reg\b", line):
+                    primitives[primitive] = True
+                if re.match(r"\s*endprimitive", line):
+                    primitive = None
+                continue
             found = re.match(r"\s*module\s+(\w+)", line)
             if found:
                 module = found.group(1)
                 outputs[module] = set()
+                instances[module] = set()
                 continue
             found = re.match(r"\s*output\s+(?:reg\s+)?([\w\s,]+);", line)
             if found and module:
                 outputs[module].update(name.strip() for name in found.group(1).split(","))
-    return outputs
+                continue
+            found = re.match(r"\s*(\w+)\s*(?:#\s*\([^)]*\)\s*)?\w*\s*\(", line)
+            if found and module:
+                instances[module].add(found.group(1))
+    sequential = {module for module, used in instances.items()
+                  if any(primitives.get(name) for name in used)}
+    return outputs, sequential
+
+
+# Cells that may stay off the chains: level, cell glob, instance glob and the reason.
+def read_exclusions(path):
+    rules = []
+    for number, line in enumerate(open(path), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        fields = line.split(None, 3)
+        if len(fields) < 4 or fields[0] not in ("rxpt_tile", "rxpt_top"):
+            fail(f"{path}:{number}: not LEVEL CELL INSTANCE REASON")
+        rules.append({"line": number, "level": fields[0], "cell": fields[1], "instance": fields[2],
+                      "reason": fields[3], "cells": []})
+    return rules
 
 
 class Module:
@@ -310,8 +384,9 @@ def trace_chain(module, drivers, chain, blocks, block_chains):
             if not found:
                 fail(f"{module.name} chain {chain}: net {net} is driven by {instance}.{port_bit}")
             inner = int(found.group(1))
-            length, inner_inversions = block_chains[cell][inner]
+            length, inner_inversions, inner_flops = block_chains[cell][inner]
             segments.append((instance, inner, length))
+            flops.extend(((instance,) + path, (inversions + parity) & 1) for path, parity in inner_flops)
             inversions += inner_inversions
             inputs = dict(zip(bits_of("scan_in", blocks[cell].widths), pins["scan_in"]))
             net = inputs[f"scan_in[{inner}]"]
@@ -322,8 +397,8 @@ def trace_chain(module, drivers, chain, blocks, block_chains):
         kind = cell_kind(cell)
         reader = f"{instance}.{'SI' if kind == 'SDFH' else 'A'}"
         if kind == "SDFH" and pin == "QN":
-            flops.append(instance)
             inversions += 1
+            flops.append(((instance,), inversions & 1))
             net = pins["SI"][0]
         elif kind in BUFFERS and pin == "Y":
             net = pins["A"][0]
@@ -339,7 +414,7 @@ def trace_chain(module, drivers, chain, blocks, block_chains):
         else:
             fail(f"{module.name} chain {chain}: net {net} is driven by {cell} {instance}.{pin}")
     return {"flops": flops, "segments": segments, "inversions": inversions, "clamps": clamps,
-            "length": len(flops) + sum(segment[2] for segment in segments)}
+            "length": len(flops)}
 
 
 # The cell or port that drives a clock pin through buffers and inverters.
@@ -394,17 +469,64 @@ def enable_source(module, drivers, net, memo):
     return port, parity
 
 
-level, chains_path, model_list = sys.argv[1], sys.argv[2], sys.argv[3]
-outputs = read_cell_outputs(model_list.split(","))
+def display(path):
+    return ".".join(part.lstrip("\\") for part in path)
+
+
+# A hierarchical name in the bench. An escaped name ends at a space.
+def hierarchical(prefix, path):
+    return prefix + ".".join(part + " " if part.startswith("\\") else part for part in path)
+
+
+# Each scan flop of a reference copy takes SI from its own bit of a new reg, reference_si, which the
+# bench sets before one load clock, so the copy's chains are cut and it never shifts. A flop on no
+# chain keeps its SI. Forcing every SI pin instead made the tile's run about 30 times slower.
+def cut_reference(path, own_index):
+    text = open(path).read()
+    pieces = []
+    for block in re.split(r"(?m)^(?=module )", text):
+        found = re.match(r"module (\w+)_reference\b", block)
+        if not found:
+            pieces.append(block)
+            continue
+        index = own_index.get(found.group(1))
+        if index is None:
+            fail(f"{path}: module {found.group(1)} was not traced")
+        taken = set()
+
+        def connect(instance):
+            name = instance.group(2)
+            if name not in index:
+                return instance.group(0)
+            pins, count = re.subn(r"\.SI\s*\([^()]*\)", f".SI(reference_si[{index[name]}])", instance.group(3))
+            if count != 1:
+                fail(f"{path}: {name} has {count} SI pins")
+            taken.add(name)
+            return instance.group(1) + pins + instance.group(4)
+
+        block = re.sub(r"(^\s*SDFH\w*\s+(\\\S+|\w+)\s*\()(.*?)(\);)", connect, block, flags=re.S | re.M)
+        if len(taken) != len(index):
+            fail(f"{path}: {len(taken)} of the {len(index)} chained flops of {found.group(1)} found")
+        header = block.index(");\n") + 3
+        pieces.append(block[:header] + f" reg [{len(index) - 1}:0] reference_si;\n" + block[header:])
+    with open(path, "w") as copy:
+        copy.write("".join(pieces))
+
+
+level, output, exclusions_path, model_list, netlists, references = sys.argv[1:7]
+outputs, sequential = read_cell_models(model_list.split(","))
+rules = read_exclusions(exclusions_path)
 modules = {}
-for path in sys.argv[4:]:
+for path in netlists.split(","):
     modules.update(parse_netlist(path))
 levels = ["rxpt_tile"] + (["rxpt_top"] if level == "top" else [])
+level_module = levels[-1]
 for name in levels:
     if name not in modules:
         fail(f"no module {name} in the netlists")
 
 block_chains = {}
+own_index = {}
 for name in levels:
     module = modules[name]
     blocks = {"rxpt_tile": modules["rxpt_tile"]} if name == "rxpt_top" else {}
@@ -415,13 +537,10 @@ for name in levels:
     chains = [trace_chain(module, drivers, chain, blocks, block_chains) for chain in range(abs(msb - lsb) + 1)]
 
     # COVERAGE
-    on_chains = [flop for chain in chains for flop in chain["flops"]]
+    on_chains = [path[0] for chain in chains for path, _ in chain["flops"] if len(path) == 1]
     scan_flops = [inst for inst, (cell, _) in module.instances.items() if cell_kind(cell) == "SDFH"]
     if len(set(on_chains)) != len(on_chains):
         fail(f"{name}: a scan flop sits on two chains")
-    missing = sorted(set(scan_flops) - set(on_chains))
-    if missing:
-        fail(f"{name}: {len(missing)} scan flops on no chain, among them {missing[0]}")
     used = [segment[:2] for chain in chains for segment in chain["segments"]]
     if len(set(used)) != len(used):
         fail(f"{name}: a tile chain is used twice")
@@ -430,6 +549,39 @@ for name in levels:
             for inner in range(len(block_chains[cell])):
                 if (inst, inner) not in used:
                     fail(f"{name}: chain {inner} of {inst} reaches no scan output")
+
+    # CELLS OFF THE CHAINS
+    # Every cell that holds state and is on no chain needs a listed reason.
+    chained = set(on_chains)
+    unlisted = []
+    off_chains = 0
+    for inst, (cell, _) in module.instances.items():
+        if cell not in sequential or inst in chained:
+            continue
+        off_chains += 1
+        plain = inst.lstrip("\\")
+        master = re.sub(r"_ASAP7_75t_\w+$", "", cell)
+        for rule in rules:
+            if (rule["level"] == name and fnmatch.fnmatchcase(master, rule["cell"])
+                    and fnmatch.fnmatchcase(plain, rule["instance"])):
+                rule["cells"].append(plain)
+                break
+        else:
+            unlisted.append((plain, master))
+    print(f"scan_shift: {name}: {len(on_chains)} flops on the chains, {off_chains} cells that hold state off them")
+    for rule in rules:
+        if rule["level"] == name:
+            print(f"scan_shift: {name}: off the chains, {len(rule['cells'])} {rule['cell']} {rule['instance']}: "
+                  f"{rule['reason']}")
+            if not rule["cells"]:
+                fail(f"{exclusions_path}:{rule['line']}: matches no cell off the chains of {name}")
+    if unlisted:
+        for inst, master in unlisted[:10]:
+            print(f"scan_shift: {name}: off the chains with no listed reason: {inst} ({master})")
+        scan_flops_off = sorted(inst for inst, master in unlisted if master.startswith("SDFH"))
+        if scan_flops_off:
+            print(f"scan_shift: {name}: {len(scan_flops_off)} scan flops on no chain, among them {scan_flops_off[0]}")
+        fail(f"{name}: {len(unlisted)} cells that hold state are off the chains with no listed reason")
 
     # SCAN ENABLES
     memo = {}
@@ -448,32 +600,57 @@ for name in levels:
     print(f"scan_shift: {name}: {len(chains)} chains, {len(scan_flops)} scan flops ({gated} behind "
           f"{gates} clock gates), {enables} SE pins on scan_en")
 
-    block_chains[name] = [(chain["length"], chain["inversions"]) for chain in chains]
-    if name == levels[-1]:
-        with open(chains_path, "w") as report:
-            for index, chain in enumerate(chains):
-                through = ",".join(f"{segment[0]}.{segment[1]}" for segment in chain["segments"])
-                print(index, chain["length"], chain["inversions"], chain["clamps"], through or "-", file=report)
+    block_chains[name] = [(chain["length"], chain["inversions"], chain["flops"]) for chain in chains]
+    own_index[name] = {flop: number for number, flop in enumerate(on_chains)}
+
+# CHAIN LIST AND CAPTURE MAP
+# The flops of each chain go out from the scan_out end, with the inversions on the way. The bench
+# sets the same flops of its reference copy through reference_si and reads their QN back.
+for path in references.split(","):
+    cut_reference(path, own_index)
+prefix = f"g_{level}.reference."
+with open(f"{output}/chains.txt", "w") as report, open(f"{output}/capture_map.txt", "w") as capture_map, \
+        open(f"{output}/capture_flops.svh", "w") as tasks:
+    for index, chain in enumerate(chains):
+        through = ",".join(f"{segment[0]}.{segment[1]}" for segment in chain["segments"])
+        print(index, chain["length"], chain["inversions"], chain["clamps"], through or "-", file=report)
+        for distance, (path, parity) in enumerate(chain["flops"]):
+            print(index, distance, parity, display(path), file=capture_map)
+    flops = [path for chain in chains for path, _ in chain["flops"]]
+    print("task set_reference();", file=tasks)
+    for number, path in enumerate(flops):
+        block = "rxpt_tile" if len(path) > 1 else level_module
+        bit = f"reference_si[{own_index[block][path[-1]]}]"
+        print(f"  {hierarchical(prefix, path[:-1] + (bit,))} = deposit_bits[{number}];", file=tasks)
+    print("endtask\n\ntask read_reference();", file=tasks)
+    for number, path in enumerate(flops):
+        print(f"  next_state[{number}] = ~{hierarchical(prefix, path)}.QN;", file=tasks)
+    print("endtask", file=tasks)
 PYTHON
-[ -s "$BUILD/chains.txt" ] || fail "no chains traced"
+for file in chains.txt capture_map.txt capture_flops.svh; do
+  [ -s "$BUILD/$file" ] || fail "chain trace wrote no $file"
+done
 CHAIN_COUNT=$(wc -l < "$BUILD/chains.txt")
+FLOP_COUNT=$(wc -l < "$BUILD/capture_map.txt")
 
 # SIMULATION
 # The kit's flops are zero-delay tables. Verilator lets data race through them into the flops
 # behind the clock gates, one stage early, so the netlist runs in the event-driven simulator.
 {
-  printf '%s\n' "${MODELS[@]}" "${copies[@]}" "$BENCH"
+  printf '%s\n' "$PACKAGE" "${MODELS[@]}" "${copies[@]}" "${references[@]}" "$BENCH"
 } > "$BUILD/sim.f"
 SETTINGS=()
 while read -r chain length inversions clamps through; do
   SETTINGS+=("+length_$chain=$length" "+inversions_$chain=$inversions")
 done < "$BUILD/chains.txt"
 
-echo "scan_shift: $LEVEL, seed $SEED, log $BUILD/sim.log"
+echo "scan_shift: $LEVEL, seed $SEED, $PATTERNS capture patterns, log $BUILD/sim.log"
 SECONDS=0
 timeout --kill-after=30 "$TIME_LIMIT" \
-  poppy sim -f "$BUILD/sim.f" --top rxpt_scan_tb -G LEVEL="\"$LEVEL\"" -G CHAINS="$CHAIN_COUNT" -nospecify \
-    --seed "$SEED" --threads "$THREADS" --build-threads "$THREADS" +seed="$SEED" "${SETTINGS[@]}" \
+  poppy sim -f "$BUILD/sim.f" +define+CAPTURE_TASKS=\""$BUILD/capture_flops.svh"\" --top rxpt_scan_tb \
+    -G LEVEL="\"$LEVEL\"" -G CHAINS="$CHAIN_COUNT" -G FLOPS="$FLOP_COUNT" -nospecify --seed "$SEED" \
+    --threads "$THREADS" --build-threads "$THREADS" +seed="$SEED" +patterns="$PATTERNS" \
+    +capture_map="$BUILD/capture_map.txt" "${SETTINGS[@]}" \
     > "$BUILD/sim.log" 2>&1
 status=$?
 elapsed=$SECONDS
@@ -482,26 +659,43 @@ if [ $status -eq 124 ] || [ $status -eq 137 ]; then
 fi
 
 # RESULT
-# One line a chain, taken from the log and checked against the trace.
-grep '^MISMATCH' "$BUILD/sim.log" | head -20
+# Lines a chain for the shift and for the capture, taken from the log and checked against the trace.
+grep -E '^(CAPTURE )?MISMATCH' "$BUILD/sim.log" | head -20
 misses=0
 while read -r chain length inversions clamps through; do
   line=$(grep -E "^CHAIN $chain length [0-9]+ compared [0-9]+ errors [0-9]+$" "$BUILD/sim.log")
-  if [ "$(printf '%s' "$line" | grep -c '^CHAIN')" -ne 1 ]; then
+  capture=$(grep -E "^CAPTURE chain $chain patterns [0-9]+ compared [0-9]+ errors [0-9]+$" "$BUILD/sim.log")
+  if [ "$(printf '%s' "$line" | grep -c '^CHAIN')" -ne 1 ] || [ "$(printf '%s' "$capture" | grep -c '^CAPTURE')" -ne 1 ]
+  then
     echo "scan_shift: chain $chain: no result"
     misses=$((misses + 1))
     continue
   fi
   read -r _ _ _ sim_length _ compared _ errors <<< "$line"
+  read -r _ _ _ _ patterns _ captured _ capture_errors <<< "$capture"
   via=""
   [ "$through" = - ] || via="  through $through"
   [ "$clamps" -eq 0 ] || via="$via, $clamps clamp"
-  printf 'scan_shift: chain %2d  length %4d  inversions %4d  compared %4d  errors %d%s\n' \
-    "$chain" "$length" "$inversions" "$compared" "$errors" "$via"
-  if [ "$sim_length" -ne "$length" ] || [ "$compared" -lt 1 ] || [ "$errors" -ne 0 ]; then
+  printf 'scan_shift: chain %2d  length %4d  inversions %4d  compared %4d  errors %d  captured %5d  errors %d%s\n' \
+    "$chain" "$length" "$inversions" "$compared" "$errors" "$captured" "$capture_errors" "$via"
+  if [ "$sim_length" -ne "$length" ] || [ "$compared" -lt 1 ] || [ "$errors" -ne 0 ] \
+     || [ "$patterns" -ne "$PATTERNS" ] || [ "$captured" -ne $((PATTERNS * length)) ] || [ "$capture_errors" -ne 0 ]; then
     misses=$((misses + 1))
   fi
 done < "$BUILD/chains.txt"
+# A capture that changes no bit at all has lost its clock edge.
+flops=$(grep -E "^CAPTURE flops [0-9]+ patterns [0-9]+ unknowns [0-9]+ changed [0-9]+$" "$BUILD/sim.log")
+if [ "$(printf '%s' "$flops" | grep -c '^CAPTURE')" -ne 1 ]; then
+  echo "scan_shift: capture: no result"
+  misses=$((misses + 1))
+else
+  read -r _ _ flop_count _ _ _ unknowns _ changed <<< "$flops"
+  echo "scan_shift: capture: $flop_count flops, $PATTERNS patterns, $changed captured bits unlike the loaded ones," \
+    "$unknowns unknown in the reference"
+  if [ "$flop_count" -ne "$FLOP_COUNT" ] || [ "$unknowns" -ne 0 ] || [ "$changed" -eq 0 ]; then
+    misses=$((misses + 1))
+  fi
+fi
 if [ "$LEVEL" = top ]; then
   power=$(grep -E '^PWR_RX_ON checked [0-9]+ edges, drops [0-9]+$' "$BUILD/sim.log")
   if [ -z "$power" ]; then
@@ -514,16 +708,17 @@ if [ "$LEVEL" = top ]; then
 fi
 
 if [ $status -ne 0 ]; then
-  grep -v '^MISMATCH' "$BUILD/sim.log" | tail -10
+  grep -Ev '^(CAPTURE )?MISMATCH' "$BUILD/sim.log" | tail -10
 fi
 if [ $misses -ne 0 ]; then
-  fail "$misses of $CHAIN_COUNT chains or checks missed, simulator exit code $status, $elapsed s"
+  fail "results missed: $misses ($CHAIN_COUNT chains), simulator exit code $status, $elapsed s"
 fi
 if [ $status -ne 0 ]; then
   fail "simulator exit code $status after $elapsed s"
 fi
-if [ "$(grep -c '^SCAN SHIFT PASS$' "$BUILD/sim.log")" -ne 1 ]; then
+if [ "$(grep -c '^SCAN SHIFT PASS$' "$BUILD/sim.log")" -ne 1 ] || [ "$(grep -c '^SCAN CAPTURE PASS$' "$BUILD/sim.log")" -ne 1 ]
+then
   tail -20 "$BUILD/sim.log"
   fail "no result line in the log after $elapsed s"
 fi
-echo "scan_shift: PASS ($LEVEL, $CHAIN_COUNT chains, seed $SEED, $elapsed s)"
+echo "scan_shift: PASS ($LEVEL, $CHAIN_COUNT chains, $FLOP_COUNT flops, $PATTERNS captures, seed $SEED, $elapsed s)"

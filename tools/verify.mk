@@ -1,5 +1,7 @@
-# SCAN SHIFT
-# Random data through every chain of the routed netlists. The top runs with the tile netlist in each tile.
+# SCAN SHIFT AND CAPTURE
+# Random data through every chain of the routed netlists, then capture patterns held to a reference copy
+# of the same netlists. Every cell that holds state sits on a chain or matches flow/scan_exclusions.txt.
+# The top runs with the tile netlist in each tile.
 .PHONY: scan-shift-tile scan-shift-top
 scan-shift-tile: $(TILE_DIR)/final.v
 	tools/scan_shift.sh tile $<
