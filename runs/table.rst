@@ -25,4 +25,6 @@ d07bfba     top        IR trial     n/a      n/a        n/a     n/a       n/a   
 aaf31de     top        routed       +40.3    0          +16.0   0         0       25,237                     08_top_routing
 54b5117     tile       sign-off     +36.0    0          +3.8    0         0       43,566      70.3%          08_top_routing
 54b5117     top        sign-off     +54.3    0          +15.7   0         0       25,229                     08_top_routing
+84091c3     tile       scan         n/a      n/a        n/a     n/a       n/a     n/a                        09_scan_capture
+84091c3     top        scan         n/a      n/a        n/a     n/a       n/a     n/a                        09_scan_capture
 ==========  =========  ===========  =======  =========  ======  ========  ======  ==========  =============  ========================
