@@ -1,0 +1,1 @@
+s/router_markers [0-9]*/router_markers 3/

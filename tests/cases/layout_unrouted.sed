@@ -1,0 +1,1 @@
+s/unrouted_nets [0-9]*/unrouted_nets 1/
