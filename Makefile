@@ -146,6 +146,7 @@ tile-early: $(TILE_DIR)/placed.def
 -include tools/top.mk
 -include tools/checks.mk
 -include tools/verify.mk
+include tests/cases/cases.mk
 
 # HAND-OFF VIEWS
 # What chip integration takes for each level: the GDS, the abstract (the tile's), the timing views (the
