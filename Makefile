@@ -155,6 +155,7 @@ tile-early: $(TILE_DIR)/placed.def
 -include tools/checks.mk
 -include tools/verify.mk
 include views/fe/fe.mk
+include tests/cases/cases.mk
 
 # HAND-OFF VIEWS
 # What chip integration takes for each level: the GDS, the abstract, the timing views (one a corner), the
