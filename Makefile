@@ -207,14 +207,15 @@ checks-ir:
 
 # SIGN-OFF
 # Rebuilds every level, runs the sign-off command on the tile and then on the top, each whole, and then
-# the project's own scripts: flat timing and the clock tree, the netlist checks, the scan shift, the
-# equivalence of each level and the four-state power cycle.
+# the project's own scripts: flat timing and the clock tree, the netlist checks, the IR sum, the scan
+# shift and capture, the equivalence of each level, the four-state power cycle, the front-end view's
+# timing, and every own check on its bad input.
 .PHONY: signoff
 signoff: tile top handoff
 	signoff run signoff/$(TILE).toml -j $(THREADS)
 	signoff run signoff/$(TOP).toml -j $(THREADS)
 	$(MAKE) checks scan-shift-tile scan-shift-top equivalence-tile equivalence-top power-cycle fe-view-balance \
-	    fe-integration
+	    fe-integration check-cases
 
 # FUNCTION
 # The lock, the design descriptions, the bench on the RTL, its coverage (from RTL freeze on) and its

@@ -10,7 +10,7 @@ CASE_TOP := $(CASE_SOURCE)/$(TOP)
 comma := ,
 CHECK_CASES += clamp_removed clamp_vdd_rx slvt_share utilization_upsized bump_off_grid flat_late_tile \
                clock_late_tile floorplan_pin floorplan_mirrored layout_markers layout_unrouted layout_slack shift_swap \
-               shift_clock shift_power power_unclamped
+               shift_clock shift_power scan_capture_gate scan_exclusions power_unclamped ir_sum_over
 
 # Writes a case's faulty input with the command given. A generator that fails, or an edit that
 # leaves its source as it was, means that the case can't be built.
@@ -144,6 +144,30 @@ $(CASES)/shift_power/$(TOP).v: FORCE
 .PHONY: case-shift_power
 case-shift_power: $(CASES)/shift_power/$(TOP).v
 	$(call expect_failure,shift_power,BUILD=$(abspath $(CASES)/shift_power/sim) tools/scan_shift.sh top $< $(CASE_TILE)/final.v,^scan_shift: PWR_RX_ON checked [0-9]+ edges$(comma) drops [1-9])
+
+# SCAN CAPTURE
+# One gate changed in the copy under test alone, so that the captured state differs from the
+# reference copy's, and a reason list that leaves out the checker's clock gates.
+.PHONY: case-scan_capture_gate case-scan_exclusions
+case-scan_capture_gate:
+	@mkdir -p $(CASES)/scan_capture_gate
+	$(call expect_failure,scan_capture_gate,DUT_EDIT=tests/cases/scan_capture_bad_gate.sed \
+	    BUILD=$(abspath $(CASES)/scan_capture_gate/sim) tools/scan_shift.sh tile $(CASE_TILE)/final.v,CAPTURE MISMATCH)
+
+case-scan_exclusions:
+	@mkdir -p $(CASES)/scan_exclusions
+	$(call expect_failure,scan_exclusions,EXCLUSIONS=tests/cases/scan_exclusions_no_check_gate.txt \
+	    BUILD=$(abspath $(CASES)/scan_exclusions/sim) tools/scan_shift.sh tile $(CASE_TILE)/final.v,with no listed reason)
+
+# IR DROP OF BOTH LEVELS
+# The top's last sign-off report with its VDD_RX drop raised to 2.2%, over its share, which with the
+# tile's drop and the factor of 1.25 passes 3%.
+$(CASES)/ir_sum_over/report.json: FORCE
+	$(call case_input,ir_sum_over,$(PYTHON) tests/cases/ir_over.py $(CASE_SOURCE)/signoff/$(TOP)/report.json VDD_RX 2.2 $@)
+.PHONY: case-ir_sum_over
+case-ir_sum_over: $(CASES)/ir_sum_over/report.json
+	$(call expect_failure,ir_sum_over,$(PYTHON) flow/checks/ir_sum.py --tile $(CASE_SOURCE)/signoff/$(TILE)/report.json \
+	    --top $<,^ir_sum: FAIL: over the limit: VDD_RX)
 
 # POWER CYCLE
 # A copy of the RTL in which the clamp of one tile error bit always passes.
