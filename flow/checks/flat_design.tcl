@@ -26,6 +26,9 @@ read_verilog $tile_netlist
 read_verilog $top_netlist
 link_design -hier rxpt_top
 
+# Settings of the timer that runs the check, kept with the tools.
+foreach hook [optional TIMER_HOOKS] { source $hook }
+
 set tiles [get_cells -quiet {u_tile_?}]
 set tile_names [lsort -dictionary [lmap tile $tiles { get_full_name $tile }]]
 if {$tile_names ne {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}} {

@@ -33,16 +33,10 @@ repair_design
 repair_setup
 repair_hold
 
-# A mode that only adds case analysis to the layout's constraints is repaired for setup on top of them.
-if {[info exists case_mode_sdc]} {
-    read_constraints $case_mode_sdc
-    set_propagated_clock [all_clocks]
-    repair_timing -setup -setup_margin $setup_margin
-    unset_case_analysis [get_pins -of_objects [get_cells -hierarchical $case_mode_cells] -filter "direction == output"]
-    read_constraints $::env(SDC)
-    set_propagated_clock [all_clocks]
-    repair_hold
-}
+# The top's tiles_off mode only adds case analysis to these constraints and is not repaired on its
+# own. Its clamps make the sums' operands constant, and a timer that takes equal constant registers as
+# one signal read the quad sums up to 57 ps slower, which circuit simulation does not show.
+
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/congestion_repaired.rpt

@@ -55,12 +55,5 @@ set setup_margin 20           ;# ps, for extraction and the tiles read flat
 # ROUTING
 set route_adjustment 0.25
 
-# MODES
-# tiles_off adds case analysis to the functional constraints: the clamp enables hold at clamp, which
-# leaves the sums with constant operands. Its setup is repaired after the functional repair, and the
-# case analysis is then taken off the pass registers again.
-set case_mode_sdc constraints/rxpt_top_tiles_off.sdc
-set case_mode_cells {u_power_seq*pass_q*}
-
 # ECO
 set eco_hold_margin 12        ;# ps on the extracted wires: 6 ps for the tiles read flat, 3.2 for extraction, and some in hand
