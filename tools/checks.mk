@@ -49,11 +49,14 @@ CLOCK_CHECKS := checks-clock-SS checks-clock-FF
 .PHONY: checks
 checks: $(FLAT_CHECKS) $(if $(filter placed,$(CHECK_STAGE)),,$(CLOCK_CHECKS) checks-ir) checks-netlist
 
+# tiles_off is timed one input at a time (tools/joint_inputs_off.tcl).
+FLAT_HOOKS = $(if $(filter tiles_off,$(1)),TIMER_HOOKS=tools/joint_inputs_off.tcl)
+
 checks-flat-%-SS: $(CHECK_INPUTS) FORCE
-	$(call check,$(call FLAT_ENV,SS) $(FLAT_STAGE) MODE=$* $(PNR) flow/checks/flat_timing.tcl,$(CHECKS)/flat_$*_SS.log)
+	$(call check,$(call FLAT_ENV,SS) $(call FLAT_HOOKS,$*) $(FLAT_STAGE) MODE=$* $(PNR) flow/checks/flat_timing.tcl,$(CHECKS)/flat_$*_SS.log)
 
 checks-flat-%-FF: $(CHECK_INPUTS) FORCE
-	$(call check,$(call FLAT_ENV,FF) $(FLAT_STAGE) MODE=$* $(PNR) flow/checks/flat_timing.tcl,$(CHECKS)/flat_$*_FF.log)
+	$(call check,$(call FLAT_ENV,FF) $(call FLAT_HOOKS,$*) $(FLAT_STAGE) MODE=$* $(PNR) flow/checks/flat_timing.tcl,$(CHECKS)/flat_$*_FF.log)
 
 checks-clock-%: $(CHECK_INPUTS) FORCE
 	$(call check,$(call FLAT_ENV,$*) $(CLOCK_STAGE) MODE=func $(PNR) flow/checks/clock_tree.tcl,$(CHECKS)/clock_$*.log)
