@@ -206,3 +206,84 @@ Findings from our own runs
        attempt repeats.
      - ``mgmt_reset`` with a random start (seed 13, a run of our own);
        ``window_edges`` covers the rule's cases
+
+Findings of the closure runs
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - Static IR drop was judged over the whole workload (a power-up and
+       about 3,000 cycles of steady data), not at the specification's point
+       of every lane retraining at once, and the drops of the two levels
+       were never added.
+     - high
+     - The workload ends with a retraining window of every lane, whose
+       start and end it prints, and sign-off's power and IR drop are judged
+       over that window at both levels. An own script adds the drops of
+       both levels per rail, times 1.25, against 3%.
+     - Record "IR drop at the power point"; ``make checks-ir`` and its bad
+       input
+   * - 19
+     - The tile's route stage repaired hold to 10 ps, but detailed routing
+       took 2.6 ps of it and sign-off's extraction 3.2 ps more, so sign-off
+       read +3.8 ps at FF and flat timing +5.5 ps.
+     - medium
+     - A hold ECO stage on the routed database repairs hold on the
+       extracted wires to 13 ps at the tile and 12 ps at the top, before
+       fill.
+     - Record "Hold at FF and the ECO stage"; sign-off's slack check
+   * - 20
+     - The layout timer took the top's 44 clamped pair-sum registers as one
+       signal in tiles_off and read the quad sums up to 57 ps slower, so
+       the route stage spent cells and SLVT on a slowdown that circuit
+       simulation does not show.
+     - medium
+     - The route stage no longer repairs tiles_off; the flat check times
+       that mode one input at a time. A net tied to two pins stays a joint
+       input in func.
+     - Record "Joint inputs in tiles_off"; sign-off's slack check in
+       tiles_off
+   * - 21
+     - The top's core reached the die edge, so its rails, the grid's strap
+       ends and their vias stood 9 nm outside the outline (2,835 shapes),
+       and the abstract's supply pins with them.
+     - medium
+     - The core stops a row inside the south and north edges, with the mesh
+       offsets taken from the core.
+     - Read-back of the top's abstract in ``make handoff``
+   * - 22
+     - The specification gave 21 x 2 bump sites with 21 VSS and 5 VDD,
+       while the grid script generates 22 x 2 with 22 VSS and 6 VDD.
+     - low
+     - The specification follows the generated map.
+     - Bump checks in ``make checks``
+   * - 23
+     - The scan simulation shifted alone: a flop that captures from the
+       wrong input, or one left off every chain, was not seen.
+     - low
+     - A capture cycle against a reference copy of the netlist, and a list
+       of the cells that may stay off the chains, with reasons.
+     - Record "Scan capture and cells off the chains"; ``make check-cases``
+   * - 24
+     - No own check had a kept bad input, so a check that had stopped
+       failing would not be noticed.
+     - low
+     - Every own check has a faulty input built from the real results in
+       ``tests/cases``, and ``make check-cases`` expects each to fail with
+       its own message.
+     - Record "Check cases: every own check on a faulty input"
+   * - 25
+     - A net tied to two input pins of one gate switches them together, a
+       slowdown of 3 to 5 ps that sign-off's timer does not count.
+     - low
+     - None in sign-off. The layout flow keeps its joint reading in func,
+       so the layout carries that margin.
+     - Record "Joint inputs in tiles_off"
