@@ -38,17 +38,17 @@ output stage of each tile and the shared control.
 * The block uses M1 to M7 for signals and M8 and M9 for its grid, with M9
   straps across the whole die. The chip routes nothing over it.
 
-=================================================  =====  ======  ============================================
-Ports                                              Edge   Layer   Position
-=================================================  =====  ======  ============================================
-``fe_data``, ``fe_edge``, ``fe_pi_code``           south  M3, M5  in line with the tile pin that each reaches
-``rx_clk``, ``fe_ilo_code``                        south  M7      middle, x = 535.18 to 536.21 um
-``ad_data``                                        north  M3, M5  in line with the tile pin that each reaches
-``ad_valid``, ``ad_train``, ``mg_``, ``pwr_``      north  M7      middle, x = 526.48 to 544.91 um, 0.128 um
-                                                                  pitch, with ``mgmt_clk``, the resets and the
-                                                                  scan ports
-VDD, VDD_RX, VSS                                   face   M9      straps over the whole die
-=================================================  =====  ======  ============================================
+=============================================  =====  ======  ============================================
+Ports                                          Edge   Layer   Position
+=============================================  =====  ======  ============================================
+``fe_data``, ``fe_edge``, ``fe_pi_code``       south  M3, M5  in line with the tile pin that each reaches
+``rx_clk``, ``fe_ilo_code``                    south  M7      middle, x = 535.18 to 536.21 um
+``ad_data``                                    north  M3, M5  in line with the tile pin that each reaches
+``ad_valid``, ``ad_train``, ``mg_``, ``pwr_``  north  M7      middle, x = 526.48 to 544.91 um, 0.128 um
+                                                              pitch, with ``mgmt_clk``, the resets and the
+                                                              scan ports
+VDD, VDD_RX, VSS                               face   M9      straps over the whole die
+=============================================  =====  ======  ============================================
 
 Each lane's 39 FE pins lie on the south edge in front of its column in the
 tile, and its 16 output pins on the north edge above it. Over the 122 um of
@@ -73,13 +73,13 @@ over a tile is VDD_RX or VSS, alternating like a chessboard. The other sites,
 over the channels and the ends, are VDD in the upper row and VSS in the
 lower one.
 
-=======  =====  ==============  ==========================================
-Rail     Sites  Over each tile  Elsewhere
-=======  =====  ==============  ==========================================
-VDD_RX   16     2               none
-VSS      22     2               6, lower row, over the channels and ends
-VDD      6      0               6, upper row, over the channels and ends
-=======  =====  ==============  ==========================================
+======  =====  ==============  ========================================
+Rail    Sites  Over each tile  Elsewhere
+======  =====  ==============  ========================================
+VDD_RX  16     2               none
+VSS     22     2               6, lower row, over the channels and ends
+VDD     6      0               6, upper row, over the channels and ends
+======  =====  ==============  ========================================
 
 The bump script writes the map from the power grid, one row per site (site,
 x, y, rail and tile), to ``flow/top/bumps.csv``. The block draws no pads.
@@ -102,12 +102,12 @@ The UPF (``constraints/rxpt.upf``) has two power domains. PD_TOP is the top
 itself on VDD and VSS, and PD_TILE holds ``u_tile_0`` to ``u_tile_7`` on
 VDD_RX and VSS. Its power state table has two states, and none with VDD off.
 
-=========  =======  =======  =====  =================================================
-State      VDD      VDD_RX   VSS    Block
-=========  =======  =======  =====  =================================================
-RUN        0.70 V   0.70 V   0 V    tiles on, clamps open once the sequencer releases
-TILES_OFF  0.70 V   off      0 V    clamps set, tile reset held, tile state lost
-=========  =======  =======  =====  =================================================
+=========  ======  ======  ===  =================================================
+State      VDD     VDD_RX  VSS  Block
+=========  ======  ======  ===  =================================================
+RUN        0.70 V  0.70 V  0 V  tiles on, clamps open once the sequencer releases
+TILES_OFF  0.70 V  off     0 V  clamps set, tile reset held, tile state lost
+=========  ======  ======  ===  =================================================
 
 * Every tile output passes an AND2 clamp (``rxpt_clamp``) in the top, placed
   beside its tile pin, on VDD, with clamp value 0. That is 288 clamps a tile
@@ -131,12 +131,12 @@ enable held at clamp, so that only the always-on logic is timed.
 Clocks
 ------
 
-=============  ==========  ================================  ========  =====================
-Clock          Source      Pin                               Period    Relation
-=============  ==========  ================================  ========  =====================
-``rx_clk``     FE          south middle, M7, x = 535.70 um   666 ps
-``mgmt_clk``   management  north middle, M7, x = 526.74 um   2.5 ns    asynchronous
-=============  ==========  ================================  ========  =====================
+============  ==========  ===============================  ======  ============
+Clock         Source      Pin                              Period  Relation
+============  ==========  ===============================  ======  ============
+``rx_clk``    FE          south middle, M7, x = 535.70 um  666 ps
+``mgmt_clk``  management  north middle, M7, x = 526.74 um  2.5 ns  asynchronous
+============  ==========  ===============================  ======  ============
 
 In the shift mode both pins carry the 200 MHz test clock. Inside, a BUFx16f
 at the rx_clk pin drives the climb up the middle channel to an H-tree in the
@@ -164,19 +164,19 @@ inside the block, not from the clock pin. The outside of the block (the FE or th
 adapter, with the chip's wires) gets the share below, and the block uses the
 rest of the period. Sign-off meets the shares in every mode at SS, TT and FF.
 
-=========================================================  =========  ===================  =======
-Ports                                                      Clock      Outside, max         min
-=========================================================  =========  ===================  =======
-``fe_data``, ``fe_edge`` (in)                              rx_clk     233 ps (35%)         0
-``fe_pi_code``, ``fe_ilo_code`` (out)                      rx_clk     233 ps (35%)         0
-``ad_data``, ``ad_valid``, ``ad_train`` (out)              rx_clk     300 ps (45%)         0
-``pwr_rx_on`` (out)                                        rx_clk     333 ps (50%)         0
-``mg_req_valid``, ``mg_req_data``, ``mg_rsp_ready`` (in)   mgmt_clk   1,250 ps (50%)       0
-``mg_req_ready``, ``mg_rsp_valid``, ``mg_rsp_data`` (out)  mgmt_clk   1,250 ps (50%)       0
-``scan_in``, ``scan_out``, ``scan_en`` (shift mode)        test       2,500 ps (50%)       0
-``scan_in``, ``scan_out`` (functional modes)               own clock  5% of its period     0
+=========================================================  =========  ================  ===
+Ports                                                      Clock      Outside, max      min
+=========================================================  =========  ================  ===
+``fe_data``, ``fe_edge`` (in)                              rx_clk     233 ps (35%)      0
+``fe_pi_code``, ``fe_ilo_code`` (out)                      rx_clk     233 ps (35%)      0
+``ad_data``, ``ad_valid``, ``ad_train`` (out)              rx_clk     300 ps (45%)      0
+``pwr_rx_on`` (out)                                        rx_clk     333 ps (50%)      0
+``mg_req_valid``, ``mg_req_data``, ``mg_rsp_ready`` (in)   mgmt_clk   1,250 ps (50%)    0
+``mg_req_ready``, ``mg_rsp_valid``, ``mg_rsp_data`` (out)  mgmt_clk   1,250 ps (50%)    0
+``scan_in``, ``scan_out``, ``scan_en`` (shift mode)        test       2,500 ps (50%)    0
+``scan_in``, ``scan_out`` (functional modes)               own clock  5% of its period  0
 ``rx_rst_n``, ``mgmt_rst_n``, ``pwr_rx_good``              none       asynchronous
-=========================================================  =========  ===================  =======
+=========================================================  =========  ================  ===
 
 Taking the rx_clk edge at the registers inside the block as time 0, this
 means:
@@ -249,9 +249,9 @@ keeps the block in OFF. A fall of ``pwr_rx_good`` from SETTLE on is taken
 as a power-down. rx_clk must run through the whole sequence, the tile reset
 included.
 
-====  ==========  ============================================================
+====  ==========  ===========================================================
 Code  State       Action and exit
-====  ==========  ============================================================
+====  ==========  ===========================================================
 0     OFF         clamps set, tile reset and ``pwr_rx_on`` low, until
                   ``CONTROL.power_on`` is set, the rail has been seen low and
                   64 cycles have passed since entry
@@ -264,19 +264,19 @@ Code  State       Action and exit
 6     ON          retraining, then data
 7     DOWN        ``ad_valid`` low, clamps set, tile reset asserted and
                   ``pwr_rx_on`` low, one edge after the other, then OFF
-====  ==========  ============================================================
+====  ==========  ===========================================================
 
 The minimum off time is thus 64 rx_clk cycles (42.6 ns) with the rail seen
 low inside it. The code is ``STATUS[3:0]``. Software drives the sequence
 through two top registers.
 
-=============  =======  ==================================================================
-Register       Address  Fields used here
-=============  =======  ==================================================================
-``CONTROL``    0x01     [0] power_on (reset 1), [1] pause, [9] resume (write 1)
-``STATUS``     0x02     [3:0] power state, [4] locked, [5] ad_valid, [6] paused,
-                        [15:8] lock failures, [16] rail good
-=============  =======  ==================================================================
+===========  =======  ========================================================
+Register     Address  Fields used here
+===========  =======  ========================================================
+``CONTROL``  0x01     [0] power_on (reset 1), [1] pause, [9] resume (write 1)
+``STATUS``   0x02     [3:0] power state, [4] locked, [5] ad_valid, [6] paused,
+                      [15:8] lock failures, [16] rail good
+===========  =======  ========================================================
 
 * After both resets the block powers up by itself, trains with the default
   header and seed, and raises ``ad_valid`` once every enabled lane has
@@ -326,13 +326,13 @@ The chip brings the 200 MHz test clock to both clock pins. ``scan_en`` is
 the shift enable and also the test enable of every clock gate. No chain
 mixes clocks or rails, so there are no lockup latches.
 
-================  ========  ======  ===============================================
-Chains            Clock     Rail    Flops
-================  ========  ======  ===============================================
-4t to 4t+3        rx_clk    VDD_RX  1,825, 1,742, 1,824 and 1,752 (tile t, 0 to 7)
-32                rx_clk    VDD     1,999 (the top's own)
-33                mgmt_clk  VDD     133 (the top's own)
-================  ========  ======  ===============================================
+==========  ========  ======  ==============================================
+Chains      Clock     Rail    Flops
+==========  ========  ======  ==============================================
+4t to 4t+3  rx_clk    VDD_RX  1,825, 1,742, 1,824 and 1,752 (tile t, 0 to 7)
+32          rx_clk    VDD     1,999 (the top's own)
+33          mgmt_clk  VDD     133 (the top's own)
+==========  ========  ======  ==============================================
 
 There are 34 chains on ``scan_in[33:0]`` and ``scan_out[33:0]``. Each tile
 chain leaves the tile through one clamp in the top. The chains hold
@@ -357,8 +357,8 @@ marked *not on record* has no such run yet.
 View                    Files                                    For                               Read back
 ======================  =======================================  ================================  =====================================
 Top GDS                 ``rxpt_top.gds``                         the chip's GDS merge              top sign-off (drc, lvs), ``54b5117``
-Top LEF                 ``rxpt_top.lef``                         chip floorplan and routing        *not on record*
-Top Liberty             ``rxpt_top_{ss,tt,ff}.lib``              chip timing at each corner        *not on record*
+Top LEF                 ``rxpt_top.lef``                         chip floorplan and routing        abstract read-back in make handoff
+Top Liberty             ``rxpt_top_{ss,tt,ff}.lib``              chip timing at each corner        timing read-back in make handoff
 Top netlist             ``rxpt_top.v``                           chip timing and simulation        equivalence, scan shift and flat
                                                                                                    timing, ``9badadb``
 Top netlist, supplies   ``rxpt_top_pg.v``                        power-aware simulation, LVS       *not on record*
@@ -373,10 +373,11 @@ Tile netlist            ``rxpt_tile.v``                          flat timing and
 Tile netlist, supplies  ``rxpt_tile_pg.v``                       power-aware simulation, LVS       *not on record*
 Tile SPEF               ``rxpt_tile.spef``                       flat timing                       flat timing, ``9badadb``
 Tile SDC                ``rxpt_tile_{func,model,shift}.sdc``     the tile's budgets and its model  tile sign-off and views, ``54b5117``
-FE black box            Verilog                                  the chip netlist                  *not on record*
-FE Liberty              SS, TT and FF                            timing the FE side at its budget  *not on record*
+Top model SDC           ``rxpt_top_model.sdc``                   the top's timing views            timing read-back in make handoff
+FE black box            ``rxpt_fe.v``                            the chip netlist                  linked to the FE Liberty, fe-view
+FE Liberty              ``rxpt_fe_{ss,tt,ff}.lib``               timing the FE side at its budget  fe-view and fe-integration
 FE model                ``rxpt_fe_model.sv``                     chip simulation                   the bench in sign-off, ``54b5117``
-Manifest                every file with commit and SHA-256       checking a delivery               *not on record*
+Manifest                ``MANIFEST.tsv``                         checking a delivery               written last by make handoff
 ======================  =======================================  ================================  =====================================
 
 Measured figures
@@ -390,29 +391,29 @@ layouts, with flat timing and the clock tree check of ``make checks`` and
 the sign-off reports of that run. Power and IR drop were taken at the power
 of the whole workload at TT.
 
-=======================================  ==================================  ==============  ============
+=======================================  ==================================  ==============  ============================
 Figure                                   Value                               Limit           Run
-=======================================  ==================================  ==============  ============
+=======================================  ==================================  ==============  ============================
 rx_clk insertion, all registers, SS      452.0 to 479.6 ps                   650 ps          make signoff
 rx_clk insertion, all registers, FF      285.1 to 301.9 ps                   650 ps          make signoff
 rx_clk skew, all registers               27.6 ps at SS, 16.7 ps at FF        120 ps          make signoff
 rx_clk pin to the tile clock pins, SS    281.7 to 287.8 ps                   350 ps (share)  make signoff
-Mean rx_clk arrival at port registers    445, 342 and 283 ps (SS, TT, FF),                   make signoff
-                                         top registers
-Mean mgmt_clk arrival at port registers  78, 56 and 44 ps (SS, TT, FF)                       make signoff
+Mean rx_clk arrival at port registers    445, 342 and 283 ps (SS, TT, FF),   make signoff
+                                                                                             top registers
+Mean mgmt_clk arrival at port registers  78, 56 and 44 ps (SS, TT, FF)       make signoff
 Setup slack at SS                        tile +36.0 ps, top +54.3 ps         0               sign-off
-                                         (func, tiles_off), top shift
-                                         +512.9 ps
+                                                                                             (func, tiles_off), top shift
+                                                                                             +512.9 ps
 Hold slack at FF                         tile +3.8 ps, top +15.7 ps          0               sign-off
 Flat setup slack at SS                   func +29.4 ps, tiles_off +14.6 ps,  0               make signoff
-                                         shift +511.0 ps
+                                                                                             shift +511.0 ps
 Flat hold slack at FF                    +5.5 ps in every mode               0               make signoff
 IR drop, tile                            VDD_RX 0.38%, VSS 0.34%             0.5% (share)    make signoff
 IR drop, top                             VDD 1.57%, VDD_RX 1.56%,            1.9% (share)    make signoff
-                                         VSS 1.36%
-Power at TT on the workload              297.5 mW, tiles 278.7 mW                            sign-off
-                                         (34.8 mW each)
-=======================================  ==================================  ==============  ============
+                                                                                             VSS 1.36%
+Power at TT on the workload              297.5 mW, tiles 278.7 mW            sign-off
+                                                                                             (34.8 mW each)
+=======================================  ==================================  ==============  ============================
 
 What was not checked
 --------------------

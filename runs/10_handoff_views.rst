@@ -130,9 +130,12 @@ Corner without kit libraries (views session)         error while reading, exit 1
 Open points
 -----------
 
-* The M9 straps run 9 nm past the north and south die edges in the layout
-  itself, so the abstract's supply pins do too, and its obstructions reach
-  23 nm past the outline. A neighbour must keep clear of the block's edges.
+* The M9 straps ran 9 nm past the north and south die edges in the layout
+  itself, so the abstract's supply pins did too, and its obstructions
+  reached 23 nm past the outline. The top's core now stops a row inside
+  those edges (``f29938f``), every shape of the rebuilt abstract lies
+  inside the outline, and the read-back judges that (``inside``). It was
+  seen failing on the abstract above (0.023 um past the outline).
 * The Liberty area (53,126.7 um2) is the cell area of the top and its tiles,
   not the outline (104,425.9 um2). The footprint comes from the abstract.
 * The timing views carry no power figures.

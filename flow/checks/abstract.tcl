@@ -26,7 +26,7 @@ verdict outline [expr {[$master getType] eq "BLOCK" && $width == [$die dx] && $h
     [format "class %s, %.3f x %.3f um; layout die %.3f x %.3f um" [$master getType] [um $width] [um $height] \
         [um [$die dx]] [um [$die dy]]]
 
-# Shapes past the outline are listed, not judged: the abstract copies the layout's own shapes.
+# Pins and obstructions that reach past the outline would overlap a neighbour.
 set overhang 0
 proc note_overhang {box} {
     global overhang width height
@@ -171,5 +171,5 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 verdict obstructions [expr {![llength $open]}] "on [lsort -unique $blocked], [llength $open] routing layers open[sample $open]"
 
-puts [format "shapes reach at most %.3f um past the outline" [um $overhang]]
+verdict inside [expr {$overhang <= 0}] [format "shapes reach at most %.3f um past the outline" [um $overhang]]
 finish
