@@ -661,14 +661,14 @@ as a clock balance B on top of the budget:
 =========================================  ============  =========================
 Arc from ``rx_clk``                        Value         SS / TT / FF (ps)
 =========================================  ============  =========================
-``fe_data``, ``fe_edge`` launch, latest    B + 233.1     677.7 / 575.1 / 516.2
-``fe_data``, ``fe_edge`` launch, earliest  B             444.6 / 342.0 / 283.1
-``fe_pi_code``, ``fe_ilo_code`` setup      233.1 - B     -211.5 / -108.9 / -50.0
-``fe_pi_code``, ``fe_ilo_code`` hold       B             444.6 / 342.0 / 283.1
+``fe_data``, ``fe_edge`` launch, latest    B + 233.1     668.2 / 567.4 / 509.6
+``fe_data``, ``fe_edge`` launch, earliest  B             435.1 / 334.3 / 276.5
+``fe_pi_code``, ``fe_ilo_code`` setup      233.1 - B     -202.0 / -101.2 / -43.4
+``fe_pi_code``, ``fe_ilo_code`` hold       B             435.1 / 334.3 / 276.5
 =========================================  ============  =========================
 
 * B is the block's mean rx_clk arrival at its registers, taken from the
-  top's sign-off in ``make signoff`` at commit ``9badadb``. It follows the
+  top's whole sign-off run at commit ``9f20340``. It follows the
   block's clock tree and must be renewed with every new tree.
   ``make fe-view-balance`` compares it with the latest sign-off report.
 * The earliest launch carries an always-true ``sdf_cond``, because OpenSTA
@@ -690,16 +690,16 @@ the bad inputs in ``tests/cases/fe_*`` and passes only if each fails.
 ``make fe-integration`` times the FE paths of the routed top at each corner,
 first alone under its functional constraints and then as a chip with the
 FE instance, the block's uncertainty and derates, and no derate on the FE's
-arcs. With the layouts of commit ``54b5117`` and the scripts of commit
-``eb1fd5a``, the worst slacks were (ps):
+arcs. With the layouts of commit ``9f20340`` and that balance, the worst
+slacks were (ps):
 
 ======  ===============  ===============  ===============  ===============
 Corner  Samples, setup   Samples, hold    Codes, setup     Codes, hold
         (block / chip)   (block / chip)   (block / chip)   (block / chip)
 ======  ===============  ===============  ===============  ===============
-SS      127.2 / 132.9    45.6 / 102.2     78.5 / 74.3      145.3 / 94.4
-TT      210.6 / 214.5    30.8 / 74.9      173.2 / 170.7    98.8 / 58.6
-FF      261.3 / 263.8    16.3 / 53.1      221.3 / 220.1    72.7 / 38.9
+SS      133.7 / 145.6    45.4 / 96.1      62.0 / 52.6      114.2 / 68.7
+TT      218.0 / 225.5    29.8 / 69.9      159.8 / 154.5    83.4 / 46.9
+FF      267.5 / 273.8    17.8 / 50.7      212.1 / 207.7    65.1 / 34.3
 ======  ===============  ===============  ===============  ===============
 
 The hold slacks differ most, because the block counts its budget from the

@@ -27,4 +27,9 @@ aaf31de     top        routed       +40.3    0          +16.0   0         0     
 54b5117     top        sign-off     +54.3    0          +15.7   0         0       25,229                     08_top_routing
 84091c3     tile       scan         n/a      n/a        n/a     n/a       n/a     n/a                        09_scan_capture
 84091c3     top        scan         n/a      n/a        n/a     n/a       n/a     n/a                        09_scan_capture
+fd17638     tile       ECO          +29.4    0          +14.1   0         0       44,383      70.9%          13_hold_eco
+fd17638     tile       sign-off     +36.1    0          +13.8   0         0       44,383      70.9%          13_hold_eco
+f29938f     top        routed       +14.4    0          +18.6   0         0       26,718                     12_joint_inputs
+9f20340     top        routed       +23.3    0          +18.9   0         0       25,220                     12_joint_inputs
+9f20340     top        sign-off     +35.5    0          +18.0   0         0       25,220                     14_power_point
 ==========  =========  ===========  =======  =========  ======  ========  ======  ==========  =============  ========================
