@@ -93,4 +93,5 @@ delay cells, since the layout tool pads ends that meet narrowly (FF hold
 +17.6 to +18.6 ps in the flow). After the tiles_off change (record "Joint
 inputs in tiles_off") the top's whole sign-off run at ``9f20340`` read
 +18.0 ps of hold at FF (+15.7 ps at ``54b5117``) and +35.5 ps of setup at
-SS in func and tiles_off, and flat timing +10.2 ps of hold at FF.
+SS in func and tiles_off, and flat timing +7.4 ps of hold at FF (every mode), where
+the tiles read 4 to 6 ps worse inside the top than alone.
