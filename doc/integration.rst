@@ -147,8 +147,8 @@ enable is ``scan_en``. Every crossing between the two clocks lies inside the
 block, in the management bridge and its synchronizers, so the chip only
 keeps the two clocks asynchronous.
 
-The registers of the block see rx_clk about 480 ps after the pin at SS and about
-300 ps after it at FF, with under 30 ps of skew (`Measured figures`_). The
+The registers of the block see rx_clk about 470 ps after the pin at SS and about
+300 ps after it at FF, with under 35 ps of skew (`Measured figures`_). The
 FE launches the samples and takes the codes, and the adapter takes the
 words, on edges that must line up with these registers. The chip must
 balance the FE's sample and code registers and the adapter's input
@@ -293,7 +293,7 @@ Register     Address  Fields used here
   or cycles the power with pause set.
 
 In the four-state power-cycle run (``make power-cycle``, seed 1, within
-``make signoff`` at ``9badadb``) ``ad_valid`` returned 422 rx_clk cycles
+``make signoff`` on the layouts of ``9f20340``) ``ad_valid`` returned 422 rx_clk cycles
 after the write of ``CONTROL.power_on``, 44 of them until the bench's
 regulator reported the rail good.
 
@@ -339,7 +339,9 @@ chain leaves the tile through one clamp in the top. The chains hold
 inversions, because the kit's scan flops have only an inverted output. The
 lengths and inversions come from the scan shift simulation of the routed
 netlists, which passed on every chain with ``pwr_rx_on`` held high
-throughout (``make signoff`` at ``9badadb``).
+throughout, and captured every chain against a reference copy (run record
+"Scan capture and cells off the chains", and ``make signoff`` on the
+layouts of ``9f20340``).
 
 Hand-off views
 --------------
@@ -356,89 +358,92 @@ marked *not on record* has no such run yet.
 ======================  =======================================  ================================  =====================================
 View                    Files                                    For                               Read back
 ======================  =======================================  ================================  =====================================
-Top GDS                 ``rxpt_top.gds``                         the chip's GDS merge              top sign-off (drc, lvs), ``54b5117``
+Top GDS                 ``rxpt_top.gds``                         the chip's GDS merge              top sign-off (drc, lvs), ``9f20340``
 Top LEF                 ``rxpt_top.lef``                         chip floorplan and routing        abstract read-back in make handoff
 Top Liberty             ``rxpt_top_{ss,tt,ff}.lib``              chip timing at each corner        timing read-back in make handoff
 Top netlist             ``rxpt_top.v``                           chip timing and simulation        equivalence, scan shift and flat
-                                                                                                   timing, ``9badadb``
+                                                                                                   timing, ``9f20340``
 Top netlist, supplies   ``rxpt_top_pg.v``                        power-aware simulation, LVS       *not on record*
-Top SPEF                ``rxpt_top.spef``                        flat timing with the tiles        flat timing, ``9badadb``
-Top SDC                 ``rxpt_top_{func,tiles_off,shift}.sdc``  the block's budgets in each mode  top sign-off, ``54b5117``
+Top SPEF                ``rxpt_top.spef``                        flat timing with the tiles        flat timing, ``9f20340``
+Top SDC                 ``rxpt_top_{func,tiles_off,shift}.sdc``  the block's budgets in each mode  top sign-off, ``9f20340``
 UPF                     ``rxpt.upf``                             the chip's power intent           *not on record*
-Tile GDS                ``rxpt_tile.gds``                        reference (inside the top's GDS)  tile sign-off (drc, lvs), ``54b5117``
-Tile LEF                ``rxpt_tile.lef``                        the top's layout                  top layout and sign-off, ``54b5117``
-Tile Liberty            ``rxpt_tile_{ss,tt,ff}.lib``             the top's timing                  top sign-off, ``54b5117``
+Tile GDS                ``rxpt_tile.gds``                        reference (inside the top's GDS)  tile sign-off (drc, lvs), ``9f20340``
+Tile LEF                ``rxpt_tile.lef``                        the top's layout                  top layout and sign-off, ``9f20340``
+Tile Liberty            ``rxpt_tile_{ss,tt,ff}.lib``             the top's timing                  top sign-off, ``9f20340``
 Tile netlist            ``rxpt_tile.v``                          flat timing and simulation        equivalence, scan shift and flat
-                                                                                                   timing, ``9badadb``
+                                                                                                   timing, ``9f20340``
 Tile netlist, supplies  ``rxpt_tile_pg.v``                       power-aware simulation, LVS       *not on record*
-Tile SPEF               ``rxpt_tile.spef``                       flat timing                       flat timing, ``9badadb``
-Tile SDC                ``rxpt_tile_{func,model,shift}.sdc``     the tile's budgets and its model  tile sign-off and views, ``54b5117``
+Tile SPEF               ``rxpt_tile.spef``                       flat timing                       flat timing, ``9f20340``
+Tile SDC                ``rxpt_tile_{func,model,shift}.sdc``     the tile's budgets and its model  tile sign-off and views, ``9f20340``
 Top model SDC           ``rxpt_top_model.sdc``                   the top's timing views            timing read-back in make handoff
 FE black box            ``rxpt_fe.v``                            the chip netlist                  linked to the FE Liberty, fe-view
 FE Liberty              ``rxpt_fe_{ss,tt,ff}.lib``               timing the FE side at its budget  fe-view and fe-integration
-FE model                ``rxpt_fe_model.sv``                     chip simulation                   the bench in sign-off, ``54b5117``
+FE model                ``rxpt_fe_model.sv``                     chip simulation                   the bench in sign-off, ``9f20340``
 Manifest                ``MANIFEST.tsv``                         checking a delivery               written last by make handoff
 ======================  =======================================  ================================  =====================================
 
 Measured figures
 ----------------
 
-The figures below come from the layouts of ``54b5117``, which later commits
-rebuild byte for byte. "Sign-off" is the whole run of each level at that
-commit (``signoff run signoff/NAME.toml --record``, run record "Top: H-tree,
-routing and sign-off"). "make signoff" is the run at ``9badadb`` on the same
-layouts, with flat timing and the clock tree check of ``make checks`` and
-the sign-off reports of that run. Power and IR drop were taken at the power
-of the whole workload at TT.
+The figures below come from the layouts of ``9f20340``, which later commits
+rebuild byte for byte. "Sign-off" is the whole run of each level on those
+layouts (``signoff run signoff/NAME.toml --record``, run records "Hold at
+FF and the ECO stage" and "IR drop at the power point"). "Own checks" is
+``make checks`` and the other scripts of ``make signoff`` on the same
+layouts. Power and IR drop are taken over the retraining window of every
+lane at TT, the specification's power point.
 
-=======================================  ==================================  ==============  ============================
-Figure                                   Value                               Limit           Run
-=======================================  ==================================  ==============  ============================
-rx_clk insertion, all registers, SS      452.0 to 479.6 ps                   650 ps          make signoff
-rx_clk insertion, all registers, FF      285.1 to 301.9 ps                   650 ps          make signoff
-rx_clk skew, all registers               27.6 ps at SS, 16.7 ps at FF        120 ps          make signoff
-rx_clk pin to the tile clock pins, SS    281.7 to 287.8 ps                   350 ps (share)  make signoff
-Mean rx_clk arrival at port registers    445, 342 and 283 ps (SS, TT, FF),   make signoff
-                                                                                             top registers
-Mean mgmt_clk arrival at port registers  78, 56 and 44 ps (SS, TT, FF)       make signoff
-Setup slack at SS                        tile +36.0 ps, top +54.3 ps         0               sign-off
-                                                                                             (func, tiles_off), top shift
-                                                                                             +512.9 ps
-Hold slack at FF                         tile +3.8 ps, top +15.7 ps          0               sign-off
-Flat setup slack at SS                   func +29.4 ps, tiles_off +14.6 ps,  0               make signoff
-                                                                                             shift +511.0 ps
-Flat hold slack at FF                    +5.5 ps in every mode               0               make signoff
-IR drop, tile                            VDD_RX 0.38%, VSS 0.34%             0.5% (share)    make signoff
-IR drop, top                             VDD 1.57%, VDD_RX 1.56%,            1.9% (share)    make signoff
-                                                                                             VSS 1.36%
-Power at TT on the workload              297.5 mW, tiles 278.7 mW            sign-off
-                                                                                             (34.8 mW each)
-=======================================  ==================================  ==============  ============================
+=======================================  ========================================  ==============  ===============================
+Figure                                   Value                                     Limit           Run
+=======================================  ========================================  ==============  ===============================
+rx_clk insertion, all registers, SS      438.3 to 473.1 ps                         650 ps          own checks
+rx_clk insertion, all registers, FF      277.8 to 299.2 ps                         650 ps          own checks
+rx_clk skew, all registers               34.8 ps at SS, 21.4 ps at FF              120 ps          own checks
+rx_clk pin to the tile clock pins, SS    277.9 to 283.9 ps                         350 ps (share)  own checks
+Mean rx_clk arrival at port registers    435.1, 334.3 and 276.5 ps (SS, TT, FF)    sign-off
+Mean mgmt_clk arrival at port registers  69.1, 50.3 and 39.5 ps (SS, TT, FF)       sign-off
+Setup slack at SS                        tile +36.1 ps, top +35.5 ps (func and     0               sign-off
+                                                                                                   tiles_off), top shift +517.1 ps
+Hold slack at FF                         tile +13.8 ps, top +18.0 ps               0               sign-off
+Flat setup slack at SS                   func +19.4 ps, tiles_off +28.9 ps, shift  0               own checks
+                                                                                                   +514.5 ps
+Flat hold slack at FF                    +7.4 ps in every mode                     0               own checks
+IR drop, tile                            VDD_RX 0.34%, VSS 0.31%                   0.5% (share)    sign-off
+IR drop, top                             VDD 1.35%, VDD_RX 1.25%, VSS 1.16%        1.9% (share)    sign-off
+IR drop, both levels, 1.25 times         VDD_RX 2.00%, VSS 1.83%, VDD 1.69%        3%              own checks
+Power at TT in the retraining window     245.7 mW, tiles 230.7 mW (28.8 mW each)   sign-off
+Power at TT over the whole workload      296.4 mW, tiles 277.6 mW (34.7 mW each)   record 14
+=======================================  ========================================  ==============  ===============================
 
 What was not checked
 --------------------
 
 * Sign-off's drc check ran on 36 of the tile's 104 windows and 216 of the
-  top's 1,080, its default. The other windows were not checked.
+  top's 1,080, the command's sample. The other windows were not checked.
 * The kit has no LVS deck. Sign-off traced the metal and vias of each GDS to
   the cells' pins and extracted no device, and the top's trace stops at the
   tile pins.
 * The kit has no antenna rules, so antennas were not checked.
-* Hold at FF is thin inside the tile (+3.8 ps at sign-off, +5.5 ps in flat
-  timing).
-* The scan shift simulation shifts alone, at zero delay, with no capture
-  cycle. No ATPG was run, so no patterns or fault coverage come with the
+* The top's hold at FF (+18.0 ps) stays under its route stage's margin of
+  20 ps, and flat hold reads +7.4 ps, since the tiles read 4 to 6 ps worse
+  inside the top than alone.
+* Sign-off's timer does not count a net tied to two input pins of one gate,
+  which slows it by 3 to 5 ps (run record "Joint inputs in tiles_off").
+* The scan simulation shifts and captures at zero delay with random
+  patterns. No ATPG was run, so no patterns or fault coverage come with the
   block.
 * The UPF is read by no tool in the flow. The clamps that it names were
   checked instead by the project's netlist check (2,304 clamps on 2,304 tile
-  outputs, all on VDD, ``make signoff`` at ``9badadb``).
+  outputs, all on VDD).
 * One RC extraction serves every corner, so SS and FF see the same wire
   capacitance.
 * Power comes from activity without cell delays, so glitch power is left
-  out. Each level's drop was judged against its own share, not as one sum
-  per rail.
-* Three mutants survive at the top and two at the tile (run record
-  "Mutants").
+  out. The top counts each tile at the power of the tile's own run.
+* The timing views of the top carry no power data, and their area is the
+  cell area, not the outline. The SDCs of the top, its model's included,
+  source sign-off's helper for the mean clock arrival (``at_mean_arrival``),
+  which an integrator without it must replace by fixed latencies.
+* Mutants that survive are listed in the run record "Mutants".
 * The locked planned sizes state twice the specification's cell estimates
   (74,000 cells for the tile and 60,000 for the top, against 37,000 and
   30,000). Sign-off's size check passes against either.
