@@ -63,7 +63,7 @@ fe-view-cases: $(FE_HANDOFF)/rxpt_fe_ss.lib
 	$(call fe_case,fe_narrow_window,$(FE_CHECK) --work $(FE_WORK)/cases/fe_narrow_window --blackbox views/fe/rxpt_fe.v \
 	    tests/cases/fe_narrow_window.lib,not a 233.1 ps window)
 	$(call fe_case,fe_balance_report,$(FE_CHECK_BALANCE) --report tests/cases/fe_balance_report.json \
-	    $(FE_BALANCE_PS),FAIL ss: balance 444.6 ps)
+	    $(FE_BALANCE_PS),FAIL ss: balance $(call fe_balance,ss) ps)
 
 # BALANCE AGAINST SIGN-OFF
 # The clock balance of each corner against the mean arrival that a later sign-off of the top measured.
