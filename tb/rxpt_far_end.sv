@@ -47,7 +47,7 @@ module rxpt_far_end
     while (stream_words <= longint'(cycle) + WORD_OFFSET + LOOKAHEAD) begin
       if (start_word >= 0 && stream_words >= start_word) begin
         mode = FILLER;
-        words_left = FILLER_WORDS;
+        words_left = filler_words;
         start_word = -1;
         response_start = stream_words;
         responses++;

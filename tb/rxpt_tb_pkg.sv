@@ -38,6 +38,7 @@ package rxpt_tb_pkg;
   longint phase_start = 64'd20000;
 
   // FAR END
+  int filler_words = FILLER_WORDS;
   logic [31:0] far_header = HEADER_RESET;
   logic [30:0] far_seed = SEED_RESET[30:0];
   logic [15:0] stream_ring [RING_WORDS];
@@ -55,6 +56,7 @@ package rxpt_tb_pkg;
   longint invert_to [N_LANES];
   logic [15:0] flip_mask [longint];         // by word index times 128 plus lane
   int flip_count = 0;
+  longint flip_last [N_LANES];              // last word of a lane with a flip
 
   // CAPTURE RECORD
   // First stream bit of every data word that the front end delivered, by
@@ -114,20 +116,26 @@ package rxpt_tb_pkg;
             stream_ring[int'(word & (RING_WORDS - 1))]};
     bits = 32'(span >> offset);
     if (lane_exception[lane]) begin
-      for (int k = 0; k < 32; k++) begin
-        if (bit_index + longint'(k) >= zero_from[lane] && bit_index + longint'(k) < zero_to[lane]) begin
-          bits[k] = 1'b0;
-        end
-        if (bit_index + longint'(k) >= invert_from[lane] && bit_index + longint'(k) < invert_to[lane]) begin
-          bits[k] = ~bits[k];
-        end
-      end
-      if (flip_count > 0) begin
+      bits &= ~range_mask(bit_index, zero_from[lane], zero_to[lane]);
+      bits ^= range_mask(bit_index, invert_from[lane], invert_to[lane]);
+      if (word <= flip_last[lane]) begin
         span = {flip_word(lane, word + 2), flip_word(lane, word + 1), flip_word(lane, word)};
         bits = bits ^ 32'(span >> offset);
       end
     end
     return bits;
+  endfunction
+
+  // Bits of the 32 from bit_index on that lie in [from_bit, to_bit).
+  function automatic logic [31:0] range_mask(longint bit_index, longint from_bit, longint to_bit);
+    longint low;
+    longint high;
+    low = (from_bit > bit_index) ? from_bit - bit_index : 0;
+    high = (to_bit < bit_index + 32) ? to_bit - bit_index : 32;
+    if (low >= high) begin
+      return 32'h0;
+    end
+    return 32'(((64'd1 << high) - 64'd1) & ~((64'd1 << low) - 64'd1));
   endfunction
 
   function automatic logic [15:0] flip_word(int lane, longint word);
@@ -141,6 +149,9 @@ package rxpt_tb_pkg;
     key = (bit_index >>> 4) * 128 + longint'(lane);
     flip_mask[key] = flip_word(lane, bit_index >>> 4) ^ (16'h0001 << (bit_index & 15));
     flip_count++;
+    if ((bit_index >>> 4) > flip_last[lane]) begin
+      flip_last[lane] = bit_index >>> 4;
+    end
     lane_exception[lane] = 1'b1;
   endfunction
 
