@@ -1166,6 +1166,94 @@ module rxpt_tb;
     wait_rx(300);
   endtask
 
+  // ARRIVAL ORDERS
+  // A tile's arrival maximum compares the latest arrivals of four quarters
+  // of its lanes, and the top takes the largest of the tiles. Each attempt
+  // gives one tile the only arrival of eight words, in one quarter, and its
+  // other quarters maxima of four to six words in rising or falling order.
+  // Every other lane arrives zero to three words late, so a tile maximum
+  // that is off by a word or more leaves a lane out of the delay range and
+  // the attempt fails. Skews change by whole words only, so that the lanes
+  // keep their sampling phase.
+  localparam int ORDER_LEAD = 36;
+  localparam int ORDER_WINDOW = 32;
+  localparam int ORDER_PERIOD = 124;
+  localparam int ORDER_FILLER = 16;
+
+  function automatic int quarter_first(int quarter);
+    return quarter * LANES_PER_TILE / 4;
+  endfunction
+
+  task automatic set_arrival_order(int order, longint base);
+    int tile;
+    int latest;
+    int descending;
+    int late_quarter;
+    int rank;
+    int lane;
+    int lead_lane;
+    tile = order % N_TILES;
+    late_quarter = (order / N_TILES) % 4;
+    descending = (order / (4 * N_TILES)) % 2;
+    for (lane = 0; lane < N_LANES; lane++) begin
+      lane_skew[lane] = base + longint'(16 * (lane % 4)) * UNIT;
+    end
+    rank = 0;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      int count;
+      count = quarter_first(quarter + 1) - quarter_first(quarter);
+      lead_lane = tile * LANES_PER_TILE + quarter_first(quarter) + order % count;
+      for (lane = quarter_first(quarter); lane < quarter_first(quarter + 1); lane++) begin
+        lane_skew[tile * LANES_PER_TILE + lane] = base + longint'(16 * 2) * UNIT;
+      end
+      if (quarter == late_quarter) begin
+        latest = 8;
+      end else begin
+        latest = descending ? 6 - rank : 4 + rank;
+        rank++;
+      end
+      lane_skew[lead_lane] = base + longint'(16 * latest) * UNIT;
+    end
+  endtask
+
+  task automatic arrival_orders();
+    logic [31:0] status;
+    logic [31:0] data [16];
+    longint base;
+    int orders;
+    orders = 8 * N_TILES;
+
+    // one long attempt that moves every lane to the common phase
+    base = (64'd16 * 16 + 64'd8) * UNIT + longint'(random_below(65536));
+    write_checked(16'h0001, 32'h101, "retrain for the arrival orders");
+    wait_train(1'b1, 300, "retrain for the arrival orders");
+    set_arrival_order(0, base);
+    wait_valid(1500, "lock in the first arrival order");
+    read_registers(lane_address(0, 3), 2, status, data);
+    expect_done(status, "lane 0 STATUS and ARRIVAL");
+
+    // short periodic attempts, the next order set at each rise
+    filler_words = ORDER_FILLER;
+    write_checked(16'h0005, ORDER_LEAD, "short lead");
+    write_checked(16'h0004, ORDER_WINDOW, "short window");
+    write_checked(16'h0006, 32'h1, "short tail");
+    write_checked(16'h0003, ORDER_PERIOD, "period of the arrival orders");
+    write_checked(16'h0001, 32'h5, "periodic attempts for the arrival orders");
+    for (int order = 1; order < orders; order++) begin
+      wait_train(1'b1, 2 * ORDER_PERIOD, "attempt of an arrival order");
+      set_arrival_order(order, base);
+      wait_train(1'b0, ORDER_PERIOD, "end of an arrival order attempt");
+    end
+    write_checked(16'h0001, 32'h1, "periodic attempts off");
+    write_checked(16'h0003, 32'h0, "no period");
+    write_checked(16'h0005, 32'h80, "lead back");
+    write_checked(16'h0004, 32'h60, "window back");
+    write_checked(16'h0006, 32'h10, "tail back");
+    filler_words = FILLER_WORDS;
+    wait_valid(1500, "lock after the arrival orders");
+    wait_rx(100);
+  endtask
+
   task automatic test_skew9();
     logic [31:0] status;
     logic [31:0] data [16];
@@ -1197,7 +1285,8 @@ module rxpt_tb;
       end
     end
     wait_valid(3000, "lock with the skew at eight words");
-    wait_rx(400);
+    wait_rx(200);
+    arrival_orders();
   endtask
 
   task automatic write_all_headers(logic [31:0] header);
