@@ -1408,6 +1408,124 @@ module rxpt_tb;
     wait_rx(200);
   endtask
 
+  // TILE READS CUT BY A RAIL LOSS
+  // The rail is lost at a swept point of a lane register read. The
+  // sequencer holds DOWN while the access is outstanding, so pwr_rx_on falls
+  // up to seven edges late. Held two edges or more, the read had left the
+  // bridge with the tiles ready, and it must end done with its data.
+  int rail_loss_probe = -1;
+
+  task automatic read_with_rail_loss(int offset, int lane);
+    logic [31:0] status;
+    logic [31:0] data [16];
+    int cut_at;
+    int fall_at;
+    int held;
+    string what;
+    what = $sformatf("lane %0d HEADER read with the rail lost %0d cycles after its header", lane, offset);
+    fork
+      read_registers(lane_address(lane, 2), 1, status, data);
+      begin
+        @(header_sent);
+        wait_rx(offset);
+        #(0.05);
+        rail_cut = 1'b1;
+        @(negedge rx_clk);
+        cut_at = rx_cycle;
+        wait_rail_request(1'b0, 40, what, fall_at);
+      end
+    join
+    held = fall_at - cut_at - RAIL_LOSS_EDGES;
+    if (rail_loss_probe >= 0) begin
+      $display("BENCH: %s: DOWN held %0d, status %08h, data %08h", what, held, status, data[0]);
+    end
+    if (held < 0 || held > 7) begin
+      fail($sformatf("%s: pwr_rx_on fell %0d edges after the rail cut, expected %0d to %0d", what,
+                     fall_at - cut_at, RAIL_LOSS_EDGES, RAIL_LOSS_EDGES + 7));
+    end
+    if (status[3:0] == ST_DONE && data[0] != HEADER_RESET) begin
+      fail($sformatf("%s: done with %08h", what, data[0]));
+    end else if (status[3:0] == ST_UNAVAILABLE && data[0] != 0) begin
+      fail($sformatf("%s: unavailable with %08h", what, data[0]));
+    end else if (status[3:0] != ST_DONE && status[3:0] != ST_UNAVAILABLE) begin
+      fail($sformatf("%s: status %08h", what, status));
+    end
+    if (held >= 2 && status[3:0] != ST_DONE) begin
+      fail($sformatf("%s: DOWN held %0d edges for the access, which was then answered %08h", what, held, status));
+    end
+    rail_cut = 1'b0;
+    wait_train(1'b1, 400, $sformatf("power-up after %s", what));
+  endtask
+
+  task automatic rail_loss_reads();
+    int first;
+    int last;
+    first = 3;
+    last = 18;
+    if ($value$plusargs("rail_loss_probe=%d", rail_loss_probe)) begin
+      first = 0;
+      last = 50;
+    end
+    for (int offset = first; offset <= last; offset++) begin
+      read_with_rail_loss(offset, (offset * 7) % N_LANES);
+    end
+    wait_valid(1500, "lock after the rail losses");
+  endtask
+
+  // SCAN MODE THROUGH A POWER-UP
+  // scan_mode opens every clamp and holds pwr_rx_on high. Every lane is
+  // first made to sample a quarter of a unit interval late, so that all its
+  // votes are late, and an rx reset then clears the top and the tiles. In
+  // the power-up that follows, the tile outputs pass the open clamps from
+  // the tile reset on. The far end is idle, so every vote and tile error
+  // after the tile reset is zero and the ILO code stays at 128 until the
+  // first attempt, while the lanes' codes already show.
+  bit scan_watch = 1'b0;
+  bit scan_reported = 1'b0;
+  bit scan_codes_seen = 1'b0;
+  bit scan_before_attempt = 1'b0;
+
+  always @(posedge rx_clk) begin
+    if (scan_watch && !scan_reported && pwr_rx_on !== 1'b1) begin
+      fail("pwr_rx_on low while scan_mode is high");
+      scan_reported = 1'b1;
+    end
+    if (scan_before_attempt && fe_pi_code !== '0) begin
+      scan_codes_seen = 1'b1;
+    end
+  end
+
+  task automatic scan_mode_power_up();
+    int at;
+    scan_mode = 1'b1;
+    scan_watch = 1'b1;
+    wait_rx(20);
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      lane_skew[lane] = lane_skew[lane] - UNIT / 4;
+    end
+    wait_rx(12);
+    rail_cut = 1'b1;
+    scan_codes_seen = 1'b0;
+    rx_reset_pulse(MIN_RX_RESET);
+    scan_before_attempt = 1'b1;
+    first_access("access after an rx reset in scan mode");
+
+    // The rail must be seen low in OFF, and comes back after RAMP is entered,
+    // as in a power-up with the rail request.
+    wait_rx(90);
+    rail_cut = 1'b0;
+    wait_train(1'b1, 400, "power-up in scan mode");
+    scan_before_attempt = 1'b0;
+    if (!scan_codes_seen) begin
+      fail("no lane code passed the clamps before the first attempt in scan mode");
+    end
+    wait_valid(1500, "lock in scan mode");
+    wait_rx(100);
+    scan_watch = 1'b0;
+    scan_mode = 1'b0;
+    wait_rx(100);
+  endtask
+
   task automatic test_power_header();
     logic [31:0] status;
     logic [31:0] value;
@@ -1465,6 +1583,8 @@ module rxpt_tb;
     wait_rx(200);
 
     power_aborts();
+    rail_loss_reads();
+    scan_mode_power_up();
   endtask
 
   // ATTEMPT STARTS
