@@ -1164,6 +1164,175 @@ module rxpt_tb;
     end
     read_checked(lane_address(2, 3), status, "status after the timed retrains");
     wait_rx(300);
+    carry_at_load();
+  endtask
+
+  // DELAY OF ZERO AT THE LOAD
+  // Every lane takes one skew, so that every lane arrives last and locks at
+  // delay 1, and all drift later together while the ILO code is held. Slip
+  // steps then come at a steady interval, and a periodic attempt is placed
+  // so that the carry up from slip 15 comes after the target is taken and
+  // before the delay is loaded. Those lanes load a delay of 0, which is in
+  // range. The period counter reloads at every start, so two starts one
+  // period apart fix its phase, and the period written between them places
+  // the third start exactly.
+  localparam int STEP_LANES = 8;          // one lane of each tile
+  localparam int FIRST_PERIOD = 400;
+  localparam int ATTEMPT_CLEAR = 320;     // cycles from a start to the end of its attempt and more
+  localparam int LOAD_LEAD = 128;         // TRAIN_LEAD and WINDOW_LENGTH as they reset
+  localparam int LOAD_WINDOW = 96;
+  localparam int LOAD_CARRY_FIRST = 4;    // carry's slip change after the end of the window
+  localparam int LOAD_CARRY_LAST = 11;
+  int load_carry_offset = 7;              // aimed at, counted the same way
+  int step_times [$];                     // mean cycle of each step of the step lanes
+  int step_slips [$];                     // slip after it
+  bit step_collect = 1'b0;
+  int step_last [STEP_LANES];
+  int step_sum = 0;
+  int step_count = 0;
+
+  always @(posedge rx_clk) begin
+    if (step_collect) begin
+      for (int n = 0; n < STEP_LANES; n++) begin
+        if (model.slip[n * LANES_PER_TILE] != step_last[n]) begin
+          step_last[n] = model.slip[n * LANES_PER_TILE];
+          step_sum += rx_cycle;
+          step_count++;
+        end
+      end
+      if (step_count == STEP_LANES) begin
+        step_times.push_back((step_sum + STEP_LANES / 2) / STEP_LANES);
+        step_slips.push_back(model.slip[0]);
+        step_sum = 0;
+        step_count = 0;
+      end
+    end else begin
+      for (int n = 0; n < STEP_LANES; n++) begin
+        step_last[n] = model.slip[n * LANES_PER_TILE];
+      end
+      step_sum = 0;
+      step_count = 0;
+    end
+  end
+
+  // Cycle of the first carry up at or after a cycle, from a line fitted
+  // through the step times.
+  function automatic int next_carry(int after);
+    real mean_index;
+    real mean_time;
+    real covariance;
+    real variance;
+    real interval;
+    real at;
+    int count;
+    int slip;
+    count = step_times.size();
+    mean_index = 0.0;
+    mean_time = 0.0;
+    for (int n = 0; n < count; n++) begin
+      mean_index += real'(n) / real'(count);
+      mean_time += real'(step_times[n]) / real'(count);
+    end
+    covariance = 0.0;
+    variance = 0.0;
+    for (int n = 0; n < count; n++) begin
+      covariance += (real'(n) - mean_index) * (real'(step_times[n]) - mean_time);
+      variance += (real'(n) - mean_index) * (real'(n) - mean_index);
+    end
+    interval = covariance / variance;
+    slip = step_slips[count - 1];
+    for (int n = count; n < count + 64; n++) begin
+      slip = (slip + 1) % 16;
+      at = mean_time + (real'(n) - mean_index) * interval;
+      if (slip == 0 && at >= real'(after)) begin
+        return int'(at + 0.5);
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic carry_at_load();
+    logic [31:0] status;
+    logic [31:0] data [16];
+    longint common;
+    int rise_a;
+    int rise_b;
+    int rise_c;
+    int carry_at;
+    int window_end;
+    void'($value$plusargs("load_carry_offset=%d", load_carry_offset));
+    window_end = LOAD_LEAD + LOAD_WINDOW;
+
+    write_checked(16'h0007, 32'h0094_0102, "ILO code held at the frequency error");
+    write_checked(16'h0001, 32'h101, "retrain with one skew");
+    wait_train(1'b1, 300, "retrain with one skew");
+    common = lane_skew[0];
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      lane_skew[lane] = common;
+      lane_drift[lane] = 0;
+    end
+    wait_valid(2500, "lock with one skew");
+    for (int step = 1; step <= 1200; step++) begin
+      @(posedge rx_clk);
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        lane_drift[lane] = WRAP_DRIFT * longint'(step) / 1200;
+      end
+    end
+    wait_rx(200);
+
+    // steady steps, then the two starts that fix the counter's phase
+    step_times.delete();
+    step_slips.delete();
+    step_collect = 1'b1;
+    while (step_times.size() < 8 && rx_cycle < 100000) begin
+      wait_rx(20);
+    end
+    write_checked(16'h0003, FIRST_PERIOD, "period that fixes the counter's phase");
+    write_checked(16'h0001, 32'h5, "periodic attempts for the timed carry");
+    wait_train(1'b1, 2 * FIRST_PERIOD, "first periodic start");
+    rise_a = rx_cycle;
+    carry_at = next_carry(rise_a + FIRST_PERIOD + ATTEMPT_CLEAR + window_end + load_carry_offset);
+    rise_c = carry_at - window_end - load_carry_offset;
+    write_checked(16'h0003, rise_c - rise_a - FIRST_PERIOD, "period that places the timed start");
+    wait_train(1'b0, 2 * FIRST_PERIOD, "end of the first periodic attempt");
+    wait_train(1'b1, 2 * FIRST_PERIOD, "second periodic start");
+    rise_b = rx_cycle;
+    write_checked(16'h0003, 32'd60000, "period past the timed start");
+    wait_train(1'b0, 2 * FIRST_PERIOD, "end of the second periodic attempt");
+    wait_train(1'b1, 4000, "timed start");
+    if (rise_b - rise_a != FIRST_PERIOD || rx_cycle != rise_c) begin
+      fail($sformatf("periodic starts at %0d, %0d and %0d, expected %0d apart and then at %0d", rise_a, rise_b,
+                     rx_cycle, FIRST_PERIOD, rise_c));
+    end
+    wait_train(1'b0, 2 * FIRST_PERIOD, "end of the timed attempt");
+    step_collect = 1'b0;
+    carry_at = -1;
+    for (int n = 0; n < step_times.size(); n++) begin
+      if (step_slips[n] == 0 && step_times[n] > rise_c) begin
+        carry_at = step_times[n] - rise_c - window_end;
+        break;
+      end
+    end
+    $display("BENCH: carry up %0d cycles after the window of the timed attempt, aimed at %0d", carry_at,
+             load_carry_offset);
+    if (carry_at < LOAD_CARRY_FIRST || carry_at > LOAD_CARRY_LAST) begin
+      fail($sformatf("carry up %0d cycles after the window, not between the target and the load", carry_at));
+    end
+
+    // drift off, ILO and attempts back to normal
+    for (int step = 1; step <= 600; step++) begin
+      @(posedge rx_clk);
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        lane_drift[lane] = WRAP_DRIFT * longint'(600 - step) / 600;
+      end
+    end
+    write_checked(16'h0001, 32'h1, "periodic attempts off");
+    write_checked(16'h0003, 32'h0, "no period");
+    write_checked(16'h0007, 32'h2, "ILO code free");
+    write_checked(16'h0001, 32'h101, "retrain after the timed carry");
+    wait_train(1'b1, 300, "retrain after the timed carry");
+    wait_valid(2500, "lock after the timed carry");
+    wait_rx(100);
   endtask
 
   // ARRIVAL ORDERS
