@@ -56,7 +56,6 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=rx_reset +seed=2",
-      "+test=mgmt_reset +seed=3",
       "+test=both_resets +seed=4 +verilator+rand+reset+2",
       "+test=mgmt_packets +seed=5",
       "+test=lane_toggle +seed=6",

@@ -637,12 +637,20 @@ module rxpt_tb;
   endtask
 
   task automatic test_mgmt_reset();
+    start_and_lock();
+    wait_rx(150);
+    mgmt_reset_sweeps(CTRL_RESET, SEED_RESET, HEADER_RESET, 32'h80);
+  endtask
+
+  // Management resets alone, while the rx side runs on: in traffic, at every
+  // mgmt cycle of a write and of a read, and in tile reads. Lane 37 and the
+  // top registers must keep the values given.
+  task automatic mgmt_reset_sweeps(logic [31:0] ctrl, logic [31:0] seed_value, logic [31:0] header,
+                                   logic [31:0] lead);
     logic [31:0] tail;
     logic [31:0] value;
     logic [31:0] status;
     logic [31:0] data [16];
-    start_and_lock();
-    wait_rx(150);
 
     // alone in mid-traffic, then an access in its first cycle
     mgmt_reset_pulse(MIN_MGMT_RESET);
@@ -664,7 +672,7 @@ module rxpt_tb;
     end
     read_registers(lane_address(37, 0), 3, status, data);
     expect_done(status, "lane registers after mgmt resets");
-    if (data[0] != CTRL_RESET || data[1] != SEED_RESET || data[2] != HEADER_RESET) begin
+    if (data[0] != ctrl || data[1] != {1'b0, seed_value[30:0]} || data[2] != header) begin
       fail($sformatf("lane 37 CTRL, SEED and HEADER %08h %08h %08h after mgmt resets in reads", data[0], data[1],
                      data[2]));
     end
@@ -675,7 +683,7 @@ module rxpt_tb;
       fail($sformatf("WINDOW_PERIOD %08h after mgmt resets", value));
     end
     read_checked(16'h0005, value, "TRAIN_LEAD");
-    if (value != 32'h80) begin
+    if (value != lead) begin
       fail($sformatf("TRAIN_LEAD %08h after mgmt resets", value));
     end
     write_checked(16'h0006, 32'h10, "TRAIN_TAIL back");
@@ -2093,6 +2101,7 @@ module rxpt_tb;
     wait_valid(2000, "lock with the first header");
     wait_rx(200);
     read_target("first header");
+    payload_inverted(1'b1);
 
     // multi-bit errors on every lane, counted exactly, and the integrals
     $display("BENCH: injected errors on every lane");
@@ -2117,23 +2126,57 @@ module rxpt_tb;
     end
     far_header = header_b;
     write_checked(16'h0005, 32'h7E, "a shorter lead, for later arrivals");
+    payload_inverted(1'b0);
     write_checked(16'h0001, 32'h101, "retrain with the second header");
     wait_train(1'b1, 300, "retrain with the second header");
     set_latest_lane(LANES_PER_TILE + 2);
     wait_valid(2500, "lock with the second header");
     wait_rx(200);
     read_target("second header");
+    payload_inverted(1'b1);
+
+    // Every word stays errored until the high half of every WORD_ERRORS
+    // counter has counted up.
+    $display("BENCH: inverted payload until every lane has counted %0d errored words", ERRORED_WORDS);
+    read_registers(lane_address(37, 0), 3, status, data);
+    expect_done(status, "lane 37 registers before the mgmt resets");
+    mgmt_reset_sweeps(data[0], data[1], data[2], 32'h7E);
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      while (model.word_errors[lane] < ERRORED_WORDS && rx_cycle < ERRORED_CYCLES_MAX) begin
+        wait_rx(1000);
+      end
+    end
     inject_lane_errors(0, N_LANES - 1);
     wait_rx(250);
     for (int lane = 0; lane < N_LANES; lane++) begin
-      read_counters(lane, "counters after the second header", data[0]);
+      read_registers(lane_address(lane, 5), 2, status, data);
+      expect_status(status, ST_DONE, 2, $sformatf("lane %0d counters after the second header", lane));
+      if (data[0] <= 32'h0000_FFFF || data[1] <= 32'h0000_FFFF) begin
+        fail($sformatf("lane %0d BIT_ERRORS %0d and WORD_ERRORS %0d, the errored words should carry both past 65535",
+                       lane, data[0], data[1]));
+      end
     end
     wait_rx(100);
   endtask
 
+  // Every lane's payload from the next words on is sent inverted, or no
+  // longer inverted, so that the checkers count every word as errored.
+  localparam int ERRORED_WORDS = 65536 + 1000;
+  localparam int ERRORED_CYCLES_MAX = 105000;
+  localparam longint INVERTED_FOREVER = 64'h0100_0000_0000;
+
+  task automatic payload_inverted(bit on);
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (on) begin
+        set_inverted_run(lane, 16 * (stream_words + 2), INVERTED_FOREVER);
+      end else begin
+        set_inverted_run(lane, invert_from[lane], 16 * (stream_words + 2));
+      end
+    end
+  endtask
+
   task automatic test_checker();
     localparam int TILE_LANES = LANES_PER_TILE;
-    localparam int INVERTED_WORDS = 4200;
     logic [31:0] ctrl [N_LANES];
     logic [31:0] seeds [N_LANES];
     logic [31:0] headers [N_LANES];
@@ -2212,20 +2255,6 @@ module rxpt_tb;
     wait_valid(2500, "lock after the overrides");
     wait_rx(100);
     read_target("overrides");
-
-    // Every word inverted for a while, 16 bit errors each, so that the low
-    // half of every BIT_ERRORS counter carries into the high half.
-    $display("BENCH: inverted words on every lane");
-    for (int lane = 0; lane < N_LANES; lane++) begin
-      set_inverted_run(lane, 16 * (stream_words + 2), 16 * (stream_words + 2 + INVERTED_WORDS));
-    end
-    wait_rx(INVERTED_WORDS + 100);
-    for (int lane = 0; lane < N_LANES; lane++) begin
-      read_counters(lane, "counters after the inverted words", value);
-      if (value <= 32'h0000_FFFF) begin
-        fail($sformatf("lane %0d BIT_ERRORS %0d, the inverted words should carry it past 65535", lane, value));
-      end
-    end
 
     // lanes off and on again: the checker stays disarmed until an attempt
     $display("BENCH: lanes off and on");
@@ -2348,7 +2377,7 @@ module rxpt_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     seed_random(seed);
     if (test_name == "registers") begin
-      watchdog_cycles = 90000;
+      watchdog_cycles = 120000;
     end
     trace_on = $test$plusargs("trace");
     set_skews(8);
