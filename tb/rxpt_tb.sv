@@ -1189,9 +1189,13 @@ module rxpt_tb;
   localparam int ATTEMPT_CLEAR = 320;     // cycles from a start to the end of its attempt and more
   localparam int LOAD_LEAD = 128;         // TRAIN_LEAD and WINDOW_LENGTH as they reset
   localparam int LOAD_WINDOW = 96;
-  localparam int LOAD_CARRY_FIRST = 4;    // carry's slip change after the end of the window
+  // A carry whose slip change the model sees 4 to 11 cycles after the window
+  // closes acts after the target is taken and no later than the load. The
+  // range was found by sweeping the aim (+load_carry_offset) against a lane
+  // that refuses a load of 0, and the run aims at its middle.
+  localparam int LOAD_CARRY_FIRST = 4;
   localparam int LOAD_CARRY_LAST = 11;
-  int load_carry_offset = 7;              // aimed at, counted the same way
+  int load_carry_offset = 7;
   int step_times [$];                     // mean cycle of each step of the step lanes
   int step_slips [$];                     // slip after it
   bit step_collect = 1'b0;
@@ -1347,7 +1351,7 @@ module rxpt_tb;
   // A tile's arrival maximum compares the latest arrivals of four quarters
   // of its lanes, and the top takes the largest of the tiles. Each attempt
   // gives one tile the only arrival of eight words, in one quarter, and its
-  // other quarters maxima of four to six words in rising or falling order.
+  // other quarters' maxima of four to six words in rising or falling order.
   // Every other lane arrives zero to three words late, so a tile maximum
   // that is off by a word or more leaves a lane out of the delay range and
   // the attempt fails. Skews change by whole words only, so that the lanes
