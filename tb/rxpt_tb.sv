@@ -637,12 +637,20 @@ module rxpt_tb;
   endtask
 
   task automatic test_mgmt_reset();
+    start_and_lock();
+    wait_rx(150);
+    mgmt_reset_sweeps(CTRL_RESET, SEED_RESET, HEADER_RESET, 32'h80);
+  endtask
+
+  // Management resets alone, while the rx side runs on: in traffic, at every
+  // mgmt cycle of a write and of a read, and in tile reads. Lane 37 and the
+  // top registers must keep the values given.
+  task automatic mgmt_reset_sweeps(logic [31:0] ctrl, logic [31:0] seed_value, logic [31:0] header,
+                                   logic [31:0] lead);
     logic [31:0] tail;
     logic [31:0] value;
     logic [31:0] status;
     logic [31:0] data [16];
-    start_and_lock();
-    wait_rx(150);
 
     // alone in mid-traffic, then an access in its first cycle
     mgmt_reset_pulse(MIN_MGMT_RESET);
@@ -664,7 +672,7 @@ module rxpt_tb;
     end
     read_registers(lane_address(37, 0), 3, status, data);
     expect_done(status, "lane registers after mgmt resets");
-    if (data[0] != CTRL_RESET || data[1] != SEED_RESET || data[2] != HEADER_RESET) begin
+    if (data[0] != ctrl || data[1] != {1'b0, seed_value[30:0]} || data[2] != header) begin
       fail($sformatf("lane 37 CTRL, SEED and HEADER %08h %08h %08h after mgmt resets in reads", data[0], data[1],
                      data[2]));
     end
@@ -675,7 +683,7 @@ module rxpt_tb;
       fail($sformatf("WINDOW_PERIOD %08h after mgmt resets", value));
     end
     read_checked(16'h0005, value, "TRAIN_LEAD");
-    if (value != 32'h80) begin
+    if (value != lead) begin
       fail($sformatf("TRAIN_LEAD %08h after mgmt resets", value));
     end
     write_checked(16'h0006, 32'h10, "TRAIN_TAIL back");
@@ -1164,6 +1172,267 @@ module rxpt_tb;
     end
     read_checked(lane_address(2, 3), status, "status after the timed retrains");
     wait_rx(300);
+    carry_at_load();
+  endtask
+
+  // DELAY OF ZERO AT THE LOAD
+  // Every lane takes one skew, so that every lane arrives last and locks at
+  // delay 1, and all drift later together while the ILO code is held. Slip
+  // steps then come at a steady interval, and a periodic attempt is placed
+  // so that the carry up from slip 15 comes after the target is taken and
+  // before the delay is loaded. Those lanes load a delay of 0, which is in
+  // range. The period counter reloads at every start, so two starts one
+  // period apart fix its phase, and the period written between them places
+  // the third start exactly.
+  localparam int STEP_LANES = 8;          // one lane of each tile
+  localparam int FIRST_PERIOD = 400;
+  localparam int ATTEMPT_CLEAR = 320;     // cycles from a start to the end of its attempt and more
+  localparam int LOAD_LEAD = 128;         // TRAIN_LEAD and WINDOW_LENGTH as they reset
+  localparam int LOAD_WINDOW = 96;
+  // A carry whose slip change the model sees 4 to 11 cycles after the window
+  // closes acts after the target is taken and no later than the load. The
+  // range was found by sweeping the aim (+load_carry_offset) against a lane
+  // that refuses a load of 0, and the run aims at its middle.
+  localparam int LOAD_CARRY_FIRST = 4;
+  localparam int LOAD_CARRY_LAST = 11;
+  int load_carry_offset = 7;
+  int step_times [$];                     // mean cycle of each step of the step lanes
+  int step_slips [$];                     // slip after it
+  bit step_collect = 1'b0;
+  int step_last [STEP_LANES];
+  int step_sum = 0;
+  int step_count = 0;
+
+  always @(posedge rx_clk) begin
+    if (step_collect) begin
+      for (int n = 0; n < STEP_LANES; n++) begin
+        if (model.slip[n * LANES_PER_TILE] != step_last[n]) begin
+          step_last[n] = model.slip[n * LANES_PER_TILE];
+          step_sum += rx_cycle;
+          step_count++;
+        end
+      end
+      if (step_count == STEP_LANES) begin
+        step_times.push_back((step_sum + STEP_LANES / 2) / STEP_LANES);
+        step_slips.push_back(model.slip[0]);
+        step_sum = 0;
+        step_count = 0;
+      end
+    end else begin
+      for (int n = 0; n < STEP_LANES; n++) begin
+        step_last[n] = model.slip[n * LANES_PER_TILE];
+      end
+      step_sum = 0;
+      step_count = 0;
+    end
+  end
+
+  // Cycle of the first carry up at or after a cycle, from a line fitted
+  // through the step times.
+  function automatic int next_carry(int after);
+    real mean_index;
+    real mean_time;
+    real covariance;
+    real variance;
+    real interval;
+    real at;
+    int count;
+    int slip;
+    count = step_times.size();
+    mean_index = 0.0;
+    mean_time = 0.0;
+    for (int n = 0; n < count; n++) begin
+      mean_index += real'(n) / real'(count);
+      mean_time += real'(step_times[n]) / real'(count);
+    end
+    covariance = 0.0;
+    variance = 0.0;
+    for (int n = 0; n < count; n++) begin
+      covariance += (real'(n) - mean_index) * (real'(step_times[n]) - mean_time);
+      variance += (real'(n) - mean_index) * (real'(n) - mean_index);
+    end
+    interval = covariance / variance;
+    slip = step_slips[count - 1];
+    for (int n = count; n < count + 64; n++) begin
+      slip = (slip + 1) % 16;
+      at = mean_time + (real'(n) - mean_index) * interval;
+      if (slip == 0 && at >= real'(after)) begin
+        return int'(at + 0.5);
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic carry_at_load();
+    logic [31:0] status;
+    logic [31:0] data [16];
+    longint common;
+    int rise_a;
+    int rise_b;
+    int rise_c;
+    int carry_at;
+    int window_end;
+    void'($value$plusargs("load_carry_offset=%d", load_carry_offset));
+    window_end = LOAD_LEAD + LOAD_WINDOW;
+
+    write_checked(16'h0007, 32'h0094_0102, "ILO code held at the frequency error");
+    write_checked(16'h0001, 32'h101, "retrain with one skew");
+    wait_train(1'b1, 300, "retrain with one skew");
+    common = lane_skew[0];
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      lane_skew[lane] = common;
+      lane_drift[lane] = 0;
+    end
+    wait_valid(2500, "lock with one skew");
+    for (int step = 1; step <= 1200; step++) begin
+      @(posedge rx_clk);
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        lane_drift[lane] = WRAP_DRIFT * longint'(step) / 1200;
+      end
+    end
+    wait_rx(200);
+
+    // steady steps, then the two starts that fix the counter's phase
+    step_times.delete();
+    step_slips.delete();
+    step_collect = 1'b1;
+    while (step_times.size() < 8 && rx_cycle < 100000) begin
+      wait_rx(20);
+    end
+    write_checked(16'h0003, FIRST_PERIOD, "period that fixes the counter's phase");
+    write_checked(16'h0001, 32'h5, "periodic attempts for the timed carry");
+    wait_train(1'b1, 2 * FIRST_PERIOD, "first periodic start");
+    rise_a = rx_cycle;
+    carry_at = next_carry(rise_a + FIRST_PERIOD + ATTEMPT_CLEAR + window_end + load_carry_offset);
+    rise_c = carry_at - window_end - load_carry_offset;
+    write_checked(16'h0003, rise_c - rise_a - FIRST_PERIOD, "period that places the timed start");
+    wait_train(1'b0, 2 * FIRST_PERIOD, "end of the first periodic attempt");
+    wait_train(1'b1, 2 * FIRST_PERIOD, "second periodic start");
+    rise_b = rx_cycle;
+    write_checked(16'h0003, 32'd60000, "period past the timed start");
+    wait_train(1'b0, 2 * FIRST_PERIOD, "end of the second periodic attempt");
+    wait_train(1'b1, 4000, "timed start");
+    if (rise_b - rise_a != FIRST_PERIOD || rx_cycle != rise_c) begin
+      fail($sformatf("periodic starts at %0d, %0d and %0d, expected %0d apart and then at %0d", rise_a, rise_b,
+                     rx_cycle, FIRST_PERIOD, rise_c));
+    end
+    wait_train(1'b0, 2 * FIRST_PERIOD, "end of the timed attempt");
+    step_collect = 1'b0;
+    carry_at = -1;
+    for (int n = 0; n < step_times.size(); n++) begin
+      if (step_slips[n] == 0 && step_times[n] > rise_c) begin
+        carry_at = step_times[n] - rise_c - window_end;
+        break;
+      end
+    end
+    $display("BENCH: carry up %0d cycles after the window of the timed attempt, aimed at %0d", carry_at,
+             load_carry_offset);
+    if (carry_at < LOAD_CARRY_FIRST || carry_at > LOAD_CARRY_LAST) begin
+      fail($sformatf("carry up %0d cycles after the window, not between the target and the load", carry_at));
+    end
+
+    // drift off, ILO and attempts back to normal
+    for (int step = 1; step <= 600; step++) begin
+      @(posedge rx_clk);
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        lane_drift[lane] = WRAP_DRIFT * longint'(600 - step) / 600;
+      end
+    end
+    write_checked(16'h0001, 32'h1, "periodic attempts off");
+    write_checked(16'h0003, 32'h0, "no period");
+    write_checked(16'h0007, 32'h2, "ILO code free");
+    write_checked(16'h0001, 32'h101, "retrain after the timed carry");
+    wait_train(1'b1, 300, "retrain after the timed carry");
+    wait_valid(2500, "lock after the timed carry");
+    wait_rx(100);
+  endtask
+
+  // ARRIVAL ORDERS
+  // A tile's arrival maximum compares the latest arrivals of four quarters
+  // of its lanes, and the top takes the largest of the tiles. Each attempt
+  // gives one tile the only arrival of eight words, in one quarter, and its
+  // other quarters' maxima of four to six words in rising or falling order.
+  // Every other lane arrives zero to three words late, so a tile maximum
+  // that is off by a word or more leaves a lane out of the delay range and
+  // the attempt fails. Skews change by whole words only, so that the lanes
+  // keep their sampling phase.
+  localparam int ORDER_LEAD = 36;
+  localparam int ORDER_WINDOW = 32;
+  localparam int ORDER_PERIOD = 124;
+  localparam int ORDER_FILLER = 16;
+
+  function automatic int quarter_first(int quarter);
+    return quarter * LANES_PER_TILE / 4;
+  endfunction
+
+  task automatic set_arrival_order(int order, longint base);
+    int tile;
+    int latest;
+    int descending;
+    int late_quarter;
+    int rank;
+    int lane;
+    int lead_lane;
+    tile = order % N_TILES;
+    late_quarter = (order / N_TILES) % 4;
+    descending = (order / (4 * N_TILES)) % 2;
+    for (lane = 0; lane < N_LANES; lane++) begin
+      lane_skew[lane] = base + longint'(16 * (lane % 4)) * UNIT;
+    end
+    rank = 0;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      int count;
+      count = quarter_first(quarter + 1) - quarter_first(quarter);
+      lead_lane = tile * LANES_PER_TILE + quarter_first(quarter) + order % count;
+      for (lane = quarter_first(quarter); lane < quarter_first(quarter + 1); lane++) begin
+        lane_skew[tile * LANES_PER_TILE + lane] = base + longint'(16 * 2) * UNIT;
+      end
+      if (quarter == late_quarter) begin
+        latest = 8;
+      end else begin
+        latest = descending ? 6 - rank : 4 + rank;
+        rank++;
+      end
+      lane_skew[lead_lane] = base + longint'(16 * latest) * UNIT;
+    end
+  endtask
+
+  task automatic arrival_orders();
+    logic [31:0] status;
+    logic [31:0] data [16];
+    longint base;
+    int orders;
+    orders = 8 * N_TILES;
+
+    // one long attempt that moves every lane to the common phase
+    base = (64'd16 * 16 + 64'd8) * UNIT + longint'(random_below(65536));
+    write_checked(16'h0001, 32'h101, "retrain for the arrival orders");
+    wait_train(1'b1, 300, "retrain for the arrival orders");
+    set_arrival_order(0, base);
+    wait_valid(1500, "lock in the first arrival order");
+    read_registers(lane_address(0, 3), 2, status, data);
+    expect_done(status, "lane 0 STATUS and ARRIVAL");
+
+    // short periodic attempts, the next order set at each rise
+    filler_words = ORDER_FILLER;
+    write_checked(16'h0005, ORDER_LEAD, "short lead");
+    write_checked(16'h0004, ORDER_WINDOW, "short window");
+    write_checked(16'h0006, 32'h1, "short tail");
+    write_checked(16'h0003, ORDER_PERIOD, "period of the arrival orders");
+    write_checked(16'h0001, 32'h5, "periodic attempts for the arrival orders");
+    for (int order = 1; order < orders; order++) begin
+      wait_train(1'b1, 2 * ORDER_PERIOD, "attempt of an arrival order");
+      set_arrival_order(order, base);
+      wait_train(1'b0, ORDER_PERIOD, "end of an arrival order attempt");
+    end
+    write_checked(16'h0001, 32'h1, "periodic attempts off");
+    write_checked(16'h0003, 32'h0, "no period");
+    write_checked(16'h0005, 32'h80, "lead back");
+    write_checked(16'h0004, 32'h60, "window back");
+    write_checked(16'h0006, 32'h10, "tail back");
+    filler_words = FILLER_WORDS;
+    wait_valid(1500, "lock after the arrival orders");
+    wait_rx(100);
   endtask
 
   task automatic test_skew9();
@@ -1197,7 +1466,8 @@ module rxpt_tb;
       end
     end
     wait_valid(3000, "lock with the skew at eight words");
-    wait_rx(400);
+    wait_rx(200);
+    arrival_orders();
   endtask
 
   task automatic write_all_headers(logic [31:0] header);
@@ -1319,6 +1589,124 @@ module rxpt_tb;
     wait_rx(200);
   endtask
 
+  // TILE READS CUT BY A RAIL LOSS
+  // The rail is lost at a swept point of a lane register read. The
+  // sequencer holds DOWN while the access is outstanding, so pwr_rx_on falls
+  // up to seven edges late. Held two edges or more, the read had left the
+  // bridge with the tiles ready, and it must end done with its data.
+  int rail_loss_probe = -1;
+
+  task automatic read_with_rail_loss(int offset, int lane);
+    logic [31:0] status;
+    logic [31:0] data [16];
+    int cut_at;
+    int fall_at;
+    int held;
+    string what;
+    what = $sformatf("lane %0d HEADER read with the rail lost %0d cycles after its header", lane, offset);
+    fork
+      read_registers(lane_address(lane, 2), 1, status, data);
+      begin
+        @(header_sent);
+        wait_rx(offset);
+        #(0.05);
+        rail_cut = 1'b1;
+        @(negedge rx_clk);
+        cut_at = rx_cycle;
+        wait_rail_request(1'b0, 40, what, fall_at);
+      end
+    join
+    held = fall_at - cut_at - RAIL_LOSS_EDGES;
+    if (rail_loss_probe >= 0) begin
+      $display("BENCH: %s: DOWN held %0d, status %08h, data %08h", what, held, status, data[0]);
+    end
+    if (held < 0 || held > 7) begin
+      fail($sformatf("%s: pwr_rx_on fell %0d edges after the rail cut, expected %0d to %0d", what,
+                     fall_at - cut_at, RAIL_LOSS_EDGES, RAIL_LOSS_EDGES + 7));
+    end
+    if (status[3:0] == ST_DONE && data[0] != HEADER_RESET) begin
+      fail($sformatf("%s: done with %08h", what, data[0]));
+    end else if (status[3:0] == ST_UNAVAILABLE && data[0] != 0) begin
+      fail($sformatf("%s: unavailable with %08h", what, data[0]));
+    end else if (status[3:0] != ST_DONE && status[3:0] != ST_UNAVAILABLE) begin
+      fail($sformatf("%s: status %08h", what, status));
+    end
+    if (held >= 2 && status[3:0] != ST_DONE) begin
+      fail($sformatf("%s: DOWN held %0d edges for the access, which was then answered %08h", what, held, status));
+    end
+    rail_cut = 1'b0;
+    wait_train(1'b1, 400, $sformatf("power-up after %s", what));
+  endtask
+
+  task automatic rail_loss_reads();
+    int first;
+    int last;
+    first = 3;
+    last = 18;
+    if ($value$plusargs("rail_loss_probe=%d", rail_loss_probe)) begin
+      first = 0;
+      last = 50;
+    end
+    for (int offset = first; offset <= last; offset++) begin
+      read_with_rail_loss(offset, (offset * 7) % N_LANES);
+    end
+    wait_valid(1500, "lock after the rail losses");
+  endtask
+
+  // SCAN MODE THROUGH A POWER-UP
+  // scan_mode opens every clamp and holds pwr_rx_on high. Every lane is
+  // first made to sample a quarter of a unit interval late, so that all its
+  // votes are late, and an rx reset then clears the top and the tiles. In
+  // the power-up that follows, the tile outputs pass the open clamps from
+  // the tile reset on. The far end is idle, so every vote and tile error
+  // after the tile reset is zero and the ILO code stays at 128 until the
+  // first attempt, while the lanes' codes already show.
+  bit scan_watch = 1'b0;
+  bit scan_reported = 1'b0;
+  bit scan_codes_seen = 1'b0;
+  bit scan_before_attempt = 1'b0;
+
+  always @(posedge rx_clk) begin
+    if (scan_watch && !scan_reported && pwr_rx_on !== 1'b1) begin
+      fail("pwr_rx_on low while scan_mode is high");
+      scan_reported = 1'b1;
+    end
+    if (scan_before_attempt && fe_pi_code !== '0) begin
+      scan_codes_seen = 1'b1;
+    end
+  end
+
+  task automatic scan_mode_power_up();
+    int at;
+    scan_mode = 1'b1;
+    scan_watch = 1'b1;
+    wait_rx(20);
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      lane_skew[lane] = lane_skew[lane] - UNIT / 4;
+    end
+    wait_rx(12);
+    rail_cut = 1'b1;
+    scan_codes_seen = 1'b0;
+    rx_reset_pulse(MIN_RX_RESET);
+    scan_before_attempt = 1'b1;
+    first_access("access after an rx reset in scan mode");
+
+    // The rail must be seen low in OFF, and comes back after RAMP is entered,
+    // as in a power-up with the rail request.
+    wait_rx(90);
+    rail_cut = 1'b0;
+    wait_train(1'b1, 400, "power-up in scan mode");
+    scan_before_attempt = 1'b0;
+    if (!scan_codes_seen) begin
+      fail("no lane code passed the clamps before the first attempt in scan mode");
+    end
+    wait_valid(1500, "lock in scan mode");
+    wait_rx(100);
+    scan_watch = 1'b0;
+    scan_mode = 1'b0;
+    wait_rx(100);
+  endtask
+
   task automatic test_power_header();
     logic [31:0] status;
     logic [31:0] value;
@@ -1376,6 +1764,8 @@ module rxpt_tb;
     wait_rx(200);
 
     power_aborts();
+    rail_loss_reads();
+    scan_mode_power_up();
   endtask
 
   // ATTEMPT STARTS
@@ -1715,6 +2105,7 @@ module rxpt_tb;
     wait_valid(2000, "lock with the first header");
     wait_rx(200);
     read_target("first header");
+    payload_inverted(1'b1);
 
     // multi-bit errors on every lane, counted exactly, and the integrals
     $display("BENCH: injected errors on every lane");
@@ -1739,23 +2130,57 @@ module rxpt_tb;
     end
     far_header = header_b;
     write_checked(16'h0005, 32'h7E, "a shorter lead, for later arrivals");
+    payload_inverted(1'b0);
     write_checked(16'h0001, 32'h101, "retrain with the second header");
     wait_train(1'b1, 300, "retrain with the second header");
     set_latest_lane(LANES_PER_TILE + 2);
     wait_valid(2500, "lock with the second header");
     wait_rx(200);
     read_target("second header");
+    payload_inverted(1'b1);
+
+    // Every word stays errored until the high half of every WORD_ERRORS
+    // counter has counted up.
+    $display("BENCH: inverted payload until every lane has counted %0d errored words", ERRORED_WORDS);
+    read_registers(lane_address(37, 0), 3, status, data);
+    expect_done(status, "lane 37 registers before the mgmt resets");
+    mgmt_reset_sweeps(data[0], data[1], data[2], 32'h7E);
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      while (model.word_errors[lane] < ERRORED_WORDS && rx_cycle < ERRORED_CYCLES_MAX) begin
+        wait_rx(1000);
+      end
+    end
     inject_lane_errors(0, N_LANES - 1);
     wait_rx(250);
     for (int lane = 0; lane < N_LANES; lane++) begin
-      read_counters(lane, "counters after the second header", data[0]);
+      read_registers(lane_address(lane, 5), 2, status, data);
+      expect_status(status, ST_DONE, 2, $sformatf("lane %0d counters after the second header", lane));
+      if (data[0] <= 32'h0000_FFFF || data[1] <= 32'h0000_FFFF) begin
+        fail($sformatf("lane %0d BIT_ERRORS %0d and WORD_ERRORS %0d, the errored words should carry both past 65535",
+                       lane, data[0], data[1]));
+      end
     end
     wait_rx(100);
   endtask
 
+  // Every lane's payload from the next words on is sent inverted, or no
+  // longer inverted, so that the checkers count every word as errored.
+  localparam int ERRORED_WORDS = 65536 + 1000;
+  localparam int ERRORED_CYCLES_MAX = 105000;
+  localparam longint INVERTED_FOREVER = 64'h0100_0000_0000;
+
+  task automatic payload_inverted(bit on);
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (on) begin
+        set_inverted_run(lane, 16 * (stream_words + 2), INVERTED_FOREVER);
+      end else begin
+        set_inverted_run(lane, invert_from[lane], 16 * (stream_words + 2));
+      end
+    end
+  endtask
+
   task automatic test_checker();
     localparam int TILE_LANES = LANES_PER_TILE;
-    localparam int INVERTED_WORDS = 4200;
     logic [31:0] ctrl [N_LANES];
     logic [31:0] seeds [N_LANES];
     logic [31:0] headers [N_LANES];
@@ -1834,20 +2259,6 @@ module rxpt_tb;
     wait_valid(2500, "lock after the overrides");
     wait_rx(100);
     read_target("overrides");
-
-    // Every word inverted for a while, 16 bit errors each, so that the low
-    // half of every BIT_ERRORS counter carries into the high half.
-    $display("BENCH: inverted words on every lane");
-    for (int lane = 0; lane < N_LANES; lane++) begin
-      set_inverted_run(lane, 16 * (stream_words + 2), 16 * (stream_words + 2 + INVERTED_WORDS));
-    end
-    wait_rx(INVERTED_WORDS + 100);
-    for (int lane = 0; lane < N_LANES; lane++) begin
-      read_counters(lane, "counters after the inverted words", value);
-      if (value <= 32'h0000_FFFF) begin
-        fail($sformatf("lane %0d BIT_ERRORS %0d, the inverted words should carry it past 65535", lane, value));
-      end
-    end
 
     // lanes off and on again: the checker stays disarmed until an attempt
     $display("BENCH: lanes off and on");
@@ -1970,7 +2381,7 @@ module rxpt_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     seed_random(seed);
     if (test_name == "registers") begin
-      watchdog_cycles = 90000;
+      watchdog_cycles = 120000;
     end
     trace_on = $test$plusargs("trace");
     set_skews(8);
