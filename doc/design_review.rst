@@ -46,9 +46,9 @@ Plan review
      - Four-phase level handshake, a side in reset reads as idle, a caught
        transfer ends aborted, each side takes a new request only after
        seeing the other idle. Reset minimums cover the round trip.
-     - ``rx_reset``, ``mgmt_reset``, ``both_resets`` (each reset alone at
-       each cycle of a transfer, both together, an access in the first cycle
-       after each reset)
+     - ``rx_reset``, the mgmt reset sweeps of ``registers``,
+       ``both_resets`` (each reset alone at each cycle of a transfer, both
+       together, an access in the first cycle after each reset)
    * - 4
      - The latest lane got delay 0 and the earliest delay 8, so a wrap that
        carried past either end asked for delay -1 or 9, and a 9-word skew
@@ -159,8 +159,8 @@ Second review
        words only after 16 rx or 4 mgmt cycles, and the reset minimums
        include that hold.
      - ``rx_reset`` (an rx reset at every cycle of a one-word read and
-       through a 10-word read); ``mgmt_reset`` (an mgmt reset at every
-       cycle of a write and a read)
+       through a 10-word read); the mgmt reset sweeps of ``registers`` (an
+       mgmt reset at every cycle of a write and a read)
 
 Findings from our own runs
 --------------------------
@@ -204,7 +204,7 @@ Findings from our own runs
      - A match whose bits run across the start of a raw word that carries a
        slip step is dropped. The lane may then miss the header, and the
        attempt repeats.
-     - ``mgmt_reset`` with a random start (seed 13, a run of our own);
+     - ``+test=mgmt_reset`` with a random start (seed 13, a run of our own);
        ``window_edges`` covers the rule's cases
 
 Findings of the closure runs
