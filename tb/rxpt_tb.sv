@@ -1263,6 +1263,18 @@ module rxpt_tb;
     return -1;
   endfunction
 
+  // Whether ad_train rises again within the retry gap after its fall, as it
+  // does only after a failed attempt.
+  task automatic check_retry(output bit retried);
+    retried = 1'b0;
+    repeat (24) begin
+      @(posedge rx_clk);
+      if (ad_train === 1'b1) begin
+        retried = 1'b1;
+      end
+    end
+  endtask
+
   task automatic carry_at_load();
     logic [31:0] status;
     logic [31:0] data [16];
@@ -1272,6 +1284,8 @@ module rxpt_tb;
     int rise_c;
     int carry_at;
     int window_end;
+    bit placed;
+    bit retried;
     void'($value$plusargs("load_carry_offset=%d", load_carry_offset));
     window_end = LOAD_LEAD + LOAD_WINDOW;
 
@@ -1299,18 +1313,39 @@ module rxpt_tb;
     while (step_times.size() < 8 && rx_cycle < 100000) begin
       wait_rx(20);
     end
-    write_checked(16'h0003, FIRST_PERIOD, "period that fixes the counter's phase");
-    write_checked(16'h0001, 32'h5, "periodic attempts for the timed carry");
-    wait_train(1'b1, 2 * FIRST_PERIOD, "first periodic start");
-    rise_a = rx_cycle;
-    carry_at = next_carry(rise_a + FIRST_PERIOD + ATTEMPT_CLEAR + window_end + load_carry_offset);
-    rise_c = carry_at - window_end - load_carry_offset;
-    write_checked(16'h0003, rise_c - rise_a - FIRST_PERIOD, "period that places the timed start");
-    wait_train(1'b0, 2 * FIRST_PERIOD, "end of the first periodic attempt");
-    wait_train(1'b1, 2 * FIRST_PERIOD, "second periodic start");
-    rise_b = rx_cycle;
-    write_checked(16'h0003, 32'd60000, "period past the timed start");
-    wait_train(1'b0, 2 * FIRST_PERIOD, "end of the second periodic attempt");
+
+    // A slip step inside a window can cost every lane its header, and the
+    // retry that follows is no start of the period counter, so the two
+    // starts are taken again until neither attempt failed.
+    placed = 1'b0;
+    for (int round = 0; round < 4 && !placed; round++) begin
+      write_checked(16'h0003, FIRST_PERIOD, "period that fixes the counter's phase");
+      write_checked(16'h0001, 32'h5, "periodic attempts for the timed carry");
+      wait_train(1'b1, 2 * FIRST_PERIOD, "first periodic start");
+      rise_a = rx_cycle;
+      carry_at = next_carry(rise_a + FIRST_PERIOD + ATTEMPT_CLEAR + window_end + load_carry_offset);
+      rise_c = carry_at - window_end - load_carry_offset;
+      write_checked(16'h0003, rise_c - rise_a - FIRST_PERIOD, "period that places the timed start");
+      wait_train(1'b0, 2 * FIRST_PERIOD, "end of the first periodic attempt");
+      check_retry(retried);
+      if (!retried) begin
+        wait_train(1'b1, 2 * FIRST_PERIOD, "second periodic start");
+        rise_b = rx_cycle;
+        write_checked(16'h0003, 32'd60000, "period past the timed start");
+        wait_train(1'b0, 2 * FIRST_PERIOD, "end of the second periodic attempt");
+        check_retry(retried);
+      end
+      if (retried) begin
+        $display("BENCH: a periodic attempt of round %0d failed and was retried, placing again", round);
+        write_checked(16'h0001, 32'h1, "periodic attempts off after a retry");
+        wait_valid(2500, "lock after the retried attempt");
+      end else begin
+        placed = 1'b1;
+      end
+    end
+    if (!placed) begin
+      fail("no two periodic attempts in a row passed");
+    end
     wait_train(1'b1, 4000, "timed start");
     if (rise_b - rise_a != FIRST_PERIOD || rx_cycle != rise_c) begin
       fail($sformatf("periodic starts at %0d, %0d and %0d, expected %0d apart and then at %0d", rise_a, rise_b,
