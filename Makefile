@@ -210,10 +210,12 @@ checks-ir:
 # the project's own scripts: flat timing and the clock tree, the netlist checks, the IR sum, the scan
 # shift and capture, the equivalence of each level, the four-state power cycle, the front-end view's
 # timing, and every own check on its bad input.
+# SIGNOFF_ARGS = --release applies the release bars to both whole runs.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: tile top handoff
-	signoff run signoff/$(TILE).toml -j $(THREADS)
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) checks scan-shift-tile scan-shift-top equivalence-tile equivalence-top power-cycle fe-view-balance \
 	    fe-integration check-cases
 
