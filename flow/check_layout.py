@@ -22,11 +22,15 @@ def read_summary(path):
 
 
 def pending_keys(path):
+    # The locked catch-all row '*' lets sign-off stay open while the design changes. It names no item,
+    # so only the rows that name a level and check excuse a miss here.
     keys = []
     with open(path) as pending:
         for line in pending:
             if line.strip() and not line.startswith("#"):
-                keys.append(line.split()[0])
+                key = line.split()[0]
+                if key != "*":
+                    keys.append(key)
     return keys
 
 
@@ -34,7 +38,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--summary", required=True)
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
 
     try:

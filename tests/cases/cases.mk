@@ -111,7 +111,7 @@ case-floorplan_mirrored: $(CASES)/floorplan_mirrored/$(TOP).def
 
 # ROUTING AND SLACK CHECK
 # The routed tile's summary with router markers, an unrouted net or a setup miss, judged against a
-# pending list that holds only a row of the top.
+# pending list that holds only a row of the top and the catch-all row.
 CASE_LAYOUT = $(PYTHON) flow/check_layout.py --level $(TILE) --summary $(1) --pending tests/cases/layout_pending
 
 $(CASES)/layout_%/summary.txt: FORCE
