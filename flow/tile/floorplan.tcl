@@ -56,6 +56,13 @@ set row_height 0.27
 set site_width 0.054
 set core_area [expr {$total_area * $growth / $utilization}]
 set rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
+
+# The bump floor binds where the cells would give a narrower die.
+set floor_rows [expr {int(ceil(($floor_width - 2 * $core_margin) / $aspect_ratio / $row_height - 1e-9))}]
+if {$rows < $floor_rows} {
+    puts [format "bump floor: %d rows in place of %d, for a die at least %.1f um wide" $floor_rows $rows $floor_width]
+    set rows $floor_rows
+}
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(round($core_height * $aspect_ratio / $site_width))}]
 set core_width [expr {$sites * $site_width}]

@@ -5,6 +5,13 @@ set aspect_ratio 1.6          ;# core width over height
 set core_margin 1.08          ;# um from core to die on every side
 set band_utilization 0.55     ;# north band, which also takes the port buffers and reset fanout
 
+# BUMP FLOOR
+# The top's bumps stand on a 50 um grid with 20 um pads, and VDD_RX pads must lie wholly over a tile.
+# A die of two pitches and a pad across holds two whole pad columns wherever the grid falls.
+set bump_pitch 50.0
+set bump_pad 20.0
+set floor_width [expr {2 * $bump_pitch + $bump_pad}]
+
 # LAYERS
 set signal_layers M2-M6
 set top_layer M6
