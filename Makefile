@@ -150,6 +150,14 @@ tile-layout-check: $(TILE_DIR)/final.def
 tile-early: $(TILE_DIR)/placed.def
 	signoff run signoff/$(TILE).toml --early $<
 
+# CELL COUNT
+# The synthesized tile's cells by unit and by kind, for one lane and for the tile, against the
+# specification's estimate.
+.PHONY: cell-count
+cell-count: $(TILE_DIR)/reports/cell_count.rst
+$(TILE_DIR)/reports/cell_count.rst: $(TILE_DIR)/synth.v flow/cell_count.py
+	$(PYTHON) flow/cell_count.py $< --out $@
+
 # TOP
 -include tools/top.mk
 -include tools/checks.mk
