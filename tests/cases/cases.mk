@@ -10,7 +10,8 @@ CASE_TOP := $(CASE_SOURCE)/$(TOP)
 comma := ,
 CHECK_CASES += clamp_removed clamp_vdd_rx slvt_share utilization_upsized bump_off_grid flat_late_tile \
                clock_late_tile floorplan_pin floorplan_mirrored layout_markers layout_unrouted layout_slack shift_swap \
-               shift_clock shift_power scan_capture_gate scan_exclusions power_unclamped ir_sum_over
+               shift_clock shift_power scan_capture_gate scan_exclusions power_unclamped ir_sum_over \
+               cell_count_truncated
 
 # Writes a case's faulty input with the command given. A generator that fails, or an edit that
 # leaves its source as it was, means that the case can't be built.
@@ -168,6 +169,14 @@ $(CASES)/ir_sum_over/report.json: FORCE
 case-ir_sum_over: $(CASES)/ir_sum_over/report.json
 	$(call expect_failure,ir_sum_over,$(PYTHON) flow/checks/ir_sum.py --tile $(CASE_SOURCE)/signoff/$(TILE)/report.json \
 	    --top $<,^ir_sum: FAIL: over the limit: VDD_RX)
+
+# CELL COUNT
+# The synthesized tile cut at half its size, inside a cell, as a full disk would leave it.
+$(CASES)/cell_count_truncated/synth.v: FORCE
+	$(call case_input,cell_count_truncated,head -c $$(($$(stat -c %s $(CASE_TILE)/synth.v) / 2)) $(CASE_TILE)/synth.v > $@,$(CASE_TILE)/synth.v)
+.PHONY: case-cell_count_truncated
+case-cell_count_truncated: $(CASES)/cell_count_truncated/synth.v
+	$(call expect_failure,cell_count_truncated,$(PYTHON) flow/cell_count.py $<,^cell_count: FAIL: .* ends inside a statement)
 
 # POWER CYCLE
 # A copy of the RTL in which the clamp of one tile error bit always passes.
