@@ -1,6 +1,7 @@
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common/asap7.tcl
 source $flow/tile/settings.tcl
+source $flow/common/row_plan.tcl
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
@@ -57,12 +58,22 @@ set site_width 0.054
 set core_area [expr {$total_area * $growth / $utilization}]
 set rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
 
-# The bump floor binds where the cells would give a narrower die.
-set floor_rows [expr {int(ceil(($floor_width - 2 * $core_margin) / $aspect_ratio / $row_height - 1e-9))}]
-if {$rows < $floor_rows} {
-    puts [format "bump floor: %d rows in place of %d, for a die at least %.1f um wide" $floor_rows $rows $floor_width]
-    set rows $floor_rows
+# The bump floor: the top's bump map, made for the row of these tiles, must hold whole VDD_RX pads over
+# every tile. The grid is centred on the top's die, so a smaller tile can lose a pad at the end tiles
+# where a larger one keeps it. Rows are added until every tile has its pads.
+set top_plan [top_settings]
+for {set tries 0} {$tries < 40} {incr tries} {
+    set trial_sites [expr {int(round($rows * $row_height * $aspect_ratio / $site_width))}]
+    set trial_width [expr {$trial_sites * $site_width + 2 * $core_margin}]
+    set trial_height [expr {$rows * $row_height + 2 * $core_margin}]
+    set row [row_plan $top_plan $trial_width $trial_height]
+    set pads [supply_pads_per_tile [bump_sites [dict get $row die_width] [dict get $row die_height] \
+        [dict get $row tiles] [dict get $top_plan bump_pitch] [dict get $top_plan bump_pad]]]
+    puts [format "bump floor: %d rows, VDD_RX pads over tiles 0 to 7: %s" $rows [join $pads " "]]
+    if {[tcl::mathfunc::min {*}$pads] >= $supply_pads} break
+    incr rows
 }
+if {[tcl::mathfunc::min {*}$pads] < $supply_pads} { error "no outline within 40 rows gives every tile $supply_pads VDD_RX pads" }
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(round($core_height * $aspect_ratio / $site_width))}]
 set core_width [expr {$sites * $site_width}]

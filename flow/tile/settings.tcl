@@ -6,11 +6,7 @@ set core_margin 1.08          ;# um from core to die on every side
 set band_utilization 0.55     ;# north band, which also takes the port buffers and reset fanout
 
 # BUMP FLOOR
-# The top's bumps stand on a 50 um grid with 20 um pads, and VDD_RX pads must lie wholly over a tile.
-# A die of two pitches and a pad across holds two whole pad columns wherever the grid falls.
-set bump_pitch 50.0
-set bump_pad 20.0
-set floor_width [expr {2 * $bump_pitch + $bump_pad}]
+set supply_pads 2             ;# whole VDD_RX pads of the top's bump map over every tile, at the least
 
 # LAYERS
 set signal_layers M2-M6

@@ -1,5 +1,6 @@
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/top/settings.tcl
+source $flow/common/row_plan.tcl
 set build $::env(BUILD)
 
 read_db $build/grid.odb
@@ -20,44 +21,11 @@ foreach inst [$block getInsts] {
 }
 set tiles [lsort -integer -index 0 $tiles]
 
-# The tile that a whole pad at (x, y) lies over, or -1.
-proc tile_under {x y} {
-    global tiles bump_pad
-    set half [expr {$bump_pad / 2}]
-    foreach tile $tiles {
-        lassign $tile index x0 y0 x1 y1
-        if {$x - $half >= $x0 && $x + $half <= $x1 && $y - $half >= $y0 && $y + $half <= $y1} {
-            return $index
-        }
-    }
-    return -1
-}
-
 # SITES
-# A grid of the bump pitch, centred on the die across and on the row of tiles up the die, so that
-# whole pads fit over the tiles. Sites whose pad lies wholly over a tile alternate VDD_RX and VSS
-# like a chessboard. The others, over the channels and the ends, are VDD in the upper row, nearer
-# the north strip, and VSS below.
-set columns [expr {int(floor(($width - $bump_pad) / $bump_pitch)) + 1}]
-set rows [expr {int(floor(($height - $bump_pad) / $bump_pitch)) + 1}]
-set x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
-set band_bottom [tcl::mathfunc::min {*}[lmap tile $tiles { lindex $tile 2 }]]
-set band_top [tcl::mathfunc::max {*}[lmap tile $tiles { lindex $tile 4 }]]
-set y0 [expr {($band_bottom + $band_top - ($rows - 1) * $bump_pitch) / 2}]
-set sites {}
-for {set column 0} {$column < $columns} {incr column} {
-    for {set row 0} {$row < $rows} {incr row} {
-        set x [expr {$x0 + $column * $bump_pitch}]
-        set y [expr {$y0 + $row * $bump_pitch}]
-        set tile [tile_under $x $y]
-        if {$tile >= 0} {
-            set rail [expr {($column + $row) % 2 ? "VSS" : "VDD_RX"}]
-        } else {
-            set rail [expr {$row == $rows - 1 ? "VDD" : "VSS"}]
-        }
-        lappend sites [list [format "%d_%d" $column $row] $x $y $rail $tile]
-    }
-}
+# The grid of the row plan, from the placed tiles.
+set sites [bump_sites $width $height $tiles $bump_pitch $bump_pad]
+set columns [llength [lsort -unique [lmap site $sites { lindex $site 1 }]]]
+set rows [llength [lsort -unique [lmap site $sites { lindex $site 2 }]]]
 
 # FEED POINTS
 # Each pad feeds every M9 strap of its rail under it, at each M8 strap that crosses the pad.

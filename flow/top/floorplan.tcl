@@ -1,6 +1,7 @@
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common/asap7.tcl
 source $flow/top/settings.tcl
+source $flow/common/row_plan.tcl
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
@@ -22,20 +23,14 @@ set tile_height [expr {[$master getHeight] / double($dbu)}]
 puts [format "tile %s: %.3f x %.3f um" [$master getName] $tile_width $tile_height]
 
 # OUTLINE
-# The row of tiles on a step of whole tile grid units, with a channel of at least the target between
-# them, over a south strip and under a north strip of whole rows.
 set row_height 0.27
-proc ceil_to {value step} {
-    return [expr {ceil($value / $step - 1e-9) * $step}]
+set plan [row_plan [top_settings] $tile_width $tile_height]
+foreach name {die_width die_height tile_step west tile_bottom} {
+    set $name [dict get $plan $name]
 }
-set tile_step [ceil_to [expr {$tile_width + $channel}] $tile_grid]
 set channel_width [expr {$tile_step - $tile_width}]
-set west [ceil_to $side_margin $tile_grid]
 set row_length [expr {7 * $tile_step + $tile_width}]
-set die_width [ceil_to [expr {$west + $row_length + $side_margin}] $tile_grid]
-set tile_bottom [ceil_to $south_strip $row_height]
 set tile_top [expr {$tile_bottom + $tile_height}]
-set die_height [expr {$tile_top + [ceil_to $north_strip $row_height]}]
 puts [format "die %.3f x %.3f um, channels %.3f um, row %.3f um" $die_width $die_height $channel_width $row_length]
 puts [format "south strip %.3f um, north strip %.3f um" $tile_bottom [expr {$die_height - $tile_top}]]
 
@@ -53,6 +48,21 @@ foreach tile $tiles {
     $tile setPlacementStatus FIRM
     incr index
 }
+
+# BUMP FLOOR
+# The bump map that the grid stage writes must hold two whole VDD_RX pads over every tile; the tile's
+# floorplan sized the tile for it, and this checks the placed row before any grid is built.
+set placed_tiles {}
+set index 0
+foreach tile $tiles {
+    set box [$tile getBBox]
+    lappend placed_tiles [list $index [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    incr index
+}
+set pads [supply_pads_per_tile [bump_sites $die_width $die_height $placed_tiles $bump_pitch $bump_pad]]
+puts "VDD_RX pads over tiles 0 to 7: [join $pads { }]"
+if {[tcl::mathfunc::min {*}$pads] < 2} { error "a tile has fewer than two whole VDD_RX pads: $pads" }
 
 # TAPS
 # Rows stop short of the tiles above and below, and leave the channels and the ends, which carry only
