@@ -27,7 +27,7 @@ $(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.stamp
 	$(call run,$(TOP_ENV) $(PNR) flow/top/scan.tcl,$(TOP_DIR)/scan.log)
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/scan.odb FORCE
-	$(call stamp,$< flow/top/floorplan.tcl $(TOP_SETTINGS),$(PNR_VERSION))
+	$(call stamp,$< flow/top/floorplan.tcl flow/common/row_plan.tcl $(TOP_SETTINGS),$(PNR_VERSION))
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	$(call run,$(TOP_ENV) $(PNR) flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log)
 
@@ -43,7 +43,7 @@ $(TOP_DIR)/grid.odb: $(TOP_DIR)/grid.stamp
 
 # The bump map is generated from the grid into flow/top, where it is kept with the scripts.
 $(TOP_DIR)/bumps.stamp: $(TOP_DIR)/grid.odb FORCE
-	$(call stamp,$< flow/top/bumps.tcl $(TOP_SETTINGS),$(PNR_VERSION))
+	$(call stamp,$< flow/top/bumps.tcl flow/common/row_plan.tcl $(TOP_SETTINGS),$(PNR_VERSION))
 flow/top/bumps.csv flow/top/bumps.toml &: $(TOP_DIR)/bumps.stamp
 	$(call run,$(TOP_ENV) $(PNR) flow/top/bumps.tcl,$(TOP_DIR)/bumps.log)
 
