@@ -12,20 +12,18 @@ proc top_settings {} {
     set reader [interp create]
     $reader eval [list source $::top_settings_file]
     set values {}
-    foreach name {channel side_margin south_strip north_strip tile_grid bump_pitch bump_pad} {
+    foreach name {channel channel_limit side_margin south_strip north_strip tile_grid bump_pitch bump_pad} {
         dict set values $name [$reader eval [list set $name]]
     }
     interp delete $reader
     return $values
 }
 
-# Die and tile boxes (um) of the top for tiles of the given size. The row of tiles stands on a step
-# of whole tile grid units, with a channel of at least the target between them, over a south strip
-# and under a north strip of whole rows.
-proc row_plan {settings tile_width tile_height} {
+# Die and tile boxes (um) of the top for tiles of the given size and a tile step. The row of tiles
+# stands on a step of whole tile grid units over a south strip and under a north strip of whole rows.
+proc row_at_step {settings tile_width tile_height tile_step} {
     set row_height 0.27
     dict with settings {}
-    set tile_step [ceil_to [expr {$tile_width + $channel}] $tile_grid]
     set west [ceil_to $side_margin $tile_grid]
     set row_length [expr {7 * $tile_step + $tile_width}]
     set die_width [ceil_to [expr {$west + $row_length + $side_margin}] $tile_grid]
@@ -37,8 +35,24 @@ proc row_plan {settings tile_width tile_height} {
         set x [expr {$west + $index * $tile_step}]
         lappend tiles [list $index $x $tile_bottom [expr {$x + $tile_width}] $tile_top]
     }
+    set sites [bump_sites $die_width $die_height $tiles $bump_pitch $bump_pad]
     return [dict create die_width $die_width die_height $die_height tile_step $tile_step west $west \
-        tile_bottom $tile_bottom tiles $tiles]
+        tile_bottom $tile_bottom tiles $tiles pads [supply_pads_per_tile $sites]]
+}
+
+# The row for tiles of the given size. The channel starts at its target and widens, one tile grid unit
+# at a time up to its limit, until every tile has two whole VDD_RX pads, since the bump grid is centred
+# on the die and the step between tiles decides where it falls on each of them. Where no channel
+# serves, the row at the target channel is returned and its pads show the shortfall.
+proc row_plan {settings tile_width tile_height} {
+    dict with settings {}
+    set first [ceil_to [expr {$tile_width + $channel}] $tile_grid]
+    set last [expr {floor(($tile_width + $channel_limit) / $tile_grid + 1e-9) * $tile_grid}]
+    for {set step $first} {$step <= $last + 1e-9} {set step [expr {$step + $tile_grid}]} {
+        set row [row_at_step $settings $tile_width $tile_height $step]
+        if {[tcl::mathfunc::min {*}[dict get $row pads]] >= 2} { return $row }
+    }
+    return [row_at_step $settings $tile_width $tile_height $first]
 }
 
 # Bump sites as {name x y rail tile}, tile -1 where the pad lies wholly over no tile. A grid of the

@@ -60,16 +60,17 @@ set rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
 
 # The bump floor: the top's bump map, made for the row of these tiles, must hold whole VDD_RX pads over
 # every tile. The grid is centred on the top's die, so a smaller tile can lose a pad at the end tiles
-# where a larger one keeps it. Rows are added until every tile has its pads.
+# where a larger one keeps it. The top's channel may widen to its limit for that; where no channel
+# serves, rows are added until every tile has its pads.
 set top_plan [top_settings]
 for {set tries 0} {$tries < 40} {incr tries} {
     set trial_sites [expr {int(round($rows * $row_height * $aspect_ratio / $site_width))}]
     set trial_width [expr {$trial_sites * $site_width + 2 * $core_margin}]
     set trial_height [expr {$rows * $row_height + 2 * $core_margin}]
     set row [row_plan $top_plan $trial_width $trial_height]
-    set pads [supply_pads_per_tile [bump_sites [dict get $row die_width] [dict get $row die_height] \
-        [dict get $row tiles] [dict get $top_plan bump_pitch] [dict get $top_plan bump_pad]]]
-    puts [format "bump floor: %d rows, VDD_RX pads over tiles 0 to 7: %s" $rows [join $pads " "]]
+    set pads [dict get $row pads]
+    puts [format "bump floor: %d rows, tile step %.3f um, VDD_RX pads over tiles 0 to 7: %s" $rows \
+        [dict get $row tile_step] [join $pads " "]]
     if {[tcl::mathfunc::min {*}$pads] >= $supply_pads} break
     incr rows
 }

@@ -1,5 +1,6 @@
 # FLOORPLAN
-set channel 10.0              ;# um between neighbouring tiles, at most 12
+set channel 10.0              ;# um between neighbouring tiles, the least
+set channel_limit 12.0        ;# um, the most; the bump map may need a channel wider than the least
 set side_margin 10.0          ;# um from the east and west die edges to the end tiles
 set south_strip 5.0           ;# um under the tiles for the front-end port buffers and code clamps
 set north_strip 15.0          ;# um over the tiles for the output stages, sums and control
