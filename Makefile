@@ -154,6 +154,7 @@ tile-early: $(TILE_DIR)/placed.def
 -include tools/top.mk
 -include tools/checks.mk
 -include tools/verify.mk
+include tools/sweep.mk
 include views/fe/fe.mk
 include tests/cases/cases.mk
 
