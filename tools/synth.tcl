@@ -17,6 +17,14 @@ if {[info exists ::env(BLOCK_LIBS)]} {
 # used. Clock gates and clamps come only from the RTL's own instances.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 
+# The weak sizes of the inverting gates, XOR, XNOR and the half adder are freed, so that logic can read
+# a flop's QN without an inverter. INVxp stays barred, since freeing it gave more cells and a slower
+# tile. The layout's repair still bars all of them.
+unset_dont_use {NAND*xp*_ASAP7_75t_L NAND*x1p*_ASAP7_75t_L NOR*xp*_ASAP7_75t_L NOR*x1p*_ASAP7_75t_L
+                AOI*xp*_ASAP7_75t_L OAI*xp*_ASAP7_75t_L A2O1A1Ixp33_ASAP7_75t_L A2O1A1O1Ixp25_ASAP7_75t_L
+                O2A1O1Ixp33_ASAP7_75t_L O2A1O1Ixp5_ASAP7_75t_L MAJIxp5_ASAP7_75t_L XOR2xp5_ASAP7_75t_L
+                XNOR2xp5_ASAP7_75t_L HAxp5_ASAP7_75t_L}
+
 # DESIGN
 set_register_policy keep
 set_keep_registers
