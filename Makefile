@@ -162,6 +162,7 @@ $(TILE_DIR)/reports/cell_count.rst: $(TILE_DIR)/synth.v flow/cell_count.py
 -include tools/top.mk
 -include tools/checks.mk
 -include tools/verify.mk
+include tools/sweep.mk
 include views/fe/fe.mk
 include tests/cases/cases.mk
 
