@@ -74,7 +74,7 @@ $(TILE_DIR)/grid.odb: $(TILE_DIR)/grid.stamp
 	$(call run,$(TILE_ENV) $(PNR) flow/tile/grid.tcl,$(TILE_DIR)/grid.log)
 
 $(TILE_DIR)/place.stamp: $(TILE_DIR)/grid.odb FORCE
-	$(call stamp,$< flow/tile/place.tcl flow/common/scan.tcl flow/common/constraints.tcl $(TILE_SETTINGS) \
+	$(call stamp,$< flow/tile/place.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/constraints.tcl $(TILE_SETTINGS) \
 	    $(TILE_SDC),$(PNR_VERSION) threads $(THREADS))
 $(TILE_DIR)/placed.odb $(TILE_DIR)/placed.def &: $(TILE_DIR)/place.stamp
 	$(call run,$(TILE_ENV) SDC=constraints/rxpt_tile_flow.sdc $(PNR) flow/tile/place.tcl,$(TILE_DIR)/place.log)

@@ -7,6 +7,21 @@ set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQN* DFFHQx4* DFFL* 
 # The kit's delay cells, which the weak-variant pattern above bars, are freed for hold repair alone.
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# Spare cells: a set holds the gates of the usual metal fixes at the drive that synthesis picks for
+# them, and the scan flop of the smallest drive.
+set spare_gates {
+    inv   INVx2_ASAP7_75t_L   2
+    buf   BUFx2_ASAP7_75t_L   1
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2  NOR2x1_ASAP7_75t_L  2
+    ao22  AO22x1_ASAP7_75t_L  1
+    oa22  OA22x2_ASAP7_75t_L  1
+    xor2  XOR2x2_ASAP7_75t_L  1
+    xnor2 XNOR2x2_ASAP7_75t_L 1
+}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_L
+
 # Fill, decap first, in both flavors, since a gap next to an SLVT cell takes SLVT fill.
 set fill_cells {}
 foreach vt {L SL} {

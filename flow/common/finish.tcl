@@ -65,5 +65,7 @@ foreach corner {ss ff} {
         [sta::worst_slack -min -corner $corner]]
 }
 puts $summary [format "cells %d slvt_cells %d slvt_pct %.1f" {*}[slvt_share]]
+set spares [lsearch -all -regexp [lmap inst [$block getInsts] { $inst getName }] {^spare_.+_x\d+_y\d+_\d+$}]
+puts $summary "spare_cells [llength $spares]"
 puts $summary "router_markers $markers unrouted_nets $unrouted"
 close $summary

@@ -2,6 +2,7 @@ set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common/asap7.tcl
 source $flow/common/constraints.tcl
 source $flow/common/scan.tcl
+source $flow/common/spares.tcl
 source $flow/tile/settings.tcl
 set build $::env(BUILD)
 set reports $build/reports
@@ -34,6 +35,11 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# SPARE CELLS
+# The location stitching below puts the spare flops on the chains, so their room is all four chains'.
+set flop_count [llength [lsearch -all -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]]
+insert_spare_cells $spare_share $spare_bin [dict create rx_clk [expr {$scan_chains * $chain_limit - $flop_count}]]
 
 # SCAN CHAINS
 # One chain a quarter of the core's width, stitched by location.
@@ -80,9 +86,11 @@ foreach inst [$block getInsts] {
     if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
 }
 set share [expr {100.0 * $slvt / $cells}]
+set kinds [report_spare_cells $reports/spare_cells.txt]
 set summary [open $reports/place_summary.txt w]
-puts $summary [format "cells %d\nslvt_cells %d\nslvt_pct %.1f\nwns_ps %.1f\ntns_ps %.1f\nscan_chains %s" \
-    $cells $slvt $share [sta::worst_slack -max] [sta::total_negative_slack -max] $lengths]
+puts $summary [format "cells %d\nspare_cells %d\nslvt_cells %d\nslvt_pct %.1f\nwns_ps %.1f\ntns_ps %.1f\nscan_chains %s\nspare_kinds %s" \
+    $cells [tcl::mathop::+ 0 {*}[dict values $kinds]] $slvt $share [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    $lengths $kinds]
 close $summary
 
 write_db $build/placed.odb

@@ -28,6 +28,10 @@ set chain_limit 2000          ;# flops a chain
 # PLACEMENT
 set place_density 0.70
 
+# SPARE CELLS
+set spare_share 0.01          ;# of the cells at global placement, held low by the utilization limit after routing
+set spare_bin 15.0            ;# um, side of the bins that the sets are spread over
+
 # CLOCK TREE
 set clock_layers M4-M6
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

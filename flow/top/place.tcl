@@ -2,6 +2,7 @@ set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common/asap7.tcl
 source $flow/common/constraints.tcl
 source $flow/common/scan.tcl
+source $flow/common/spares.tcl
 source $flow/top/settings.tcl
 set build $::env(BUILD)
 set reports $build/reports
@@ -118,6 +119,18 @@ foreach inst $held {
 # The regions have done their work: legalization and repair may use the whole core.
 drop_regions
 
+# SPARE CELLS
+# Each clock has one chain, so its spare flops take only what is left of that chain's limit. The tiles
+# are registers of rx_clk too and are left out.
+set room [dict create]
+foreach {chain clock} $top_chains {
+    set flops [lmap inst [all_registers -clock $clock -cells -edge_triggered] {
+        expr {[[[sta::sta_to_db_inst $inst] getMaster] isBlock] ? [continue] : 1}
+    }]
+    dict set room $clock [expr {$chain_limit - [llength $flops]}]
+}
+insert_spare_cells $spare_share $spare_bin $room
+
 # SCAN CHAINS
 # The top's own flops form one chain a clock, in bands of 2 um snaking from the south edge up. No chain
 # may end on the first stage of a synchronizer, so such a flop is moved off the end.
@@ -207,9 +220,11 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
+set kinds [report_spare_cells $reports/spare_cells.txt]
 set summary [open $reports/place_summary.txt w]
-puts $summary [format "cells %d\ncell_area_um2 %.1f\nslvt_cells %d\nslvt_pct %.1f\nwns_ps %.1f\ntns_ps %.1f\nscan_chains %s" \
-    $cells $area $slvt [expr {100.0 * $slvt / $cells}] [sta::worst_slack -max] [sta::total_negative_slack -max] $lengths]
+puts $summary [format "cells %d\nspare_cells %d\ncell_area_um2 %.1f\nslvt_cells %d\nslvt_pct %.1f\nwns_ps %.1f\ntns_ps %.1f\nscan_chains %s\nspare_kinds %s" \
+    $cells [tcl::mathop::+ 0 {*}[dict values $kinds]] $area $slvt [expr {100.0 * $slvt / $cells}] \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] $lengths $kinds]
 close $summary
 
 write_db $build/placed.odb

@@ -35,9 +35,14 @@ set ir_share 1.9              ;# percent of the supply that the top may drop, bu
 
 # SCAN
 set top_chains {32 rx_clk 33 mgmt_clk}
+set chain_limit 2000          ;# flops a chain
 
 # PLACEMENT
 set place_density 0.60
+
+# SPARE CELLS
+set spare_share 0.02          ;# of the cells at global placement; the top's own area is mostly free
+set spare_bin 50.0            ;# um, which gives one row of bins for each strip
 
 # CLOCK TREE
 set clock_layers M4-M7
