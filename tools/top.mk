@@ -48,7 +48,7 @@ flow/top/bumps.csv flow/top/bumps.toml &: $(TOP_DIR)/bumps.stamp
 	$(call run,$(TOP_ENV) $(PNR) flow/top/bumps.tcl,$(TOP_DIR)/bumps.log)
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/grid.odb FORCE
-	$(call stamp,$< $(TILE_LIB_SS) flow/top/place.tcl flow/common/scan.tcl flow/common/constraints.tcl \
+	$(call stamp,$< $(TILE_LIB_SS) flow/top/place.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/constraints.tcl \
 	    $(TOP_SETTINGS) $(TOP_SDC) $(TOP_PLACE_SDC),$(PNR_VERSION) threads $(THREADS) $(TOP_PLACE_SDC))
 $(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def &: $(TOP_DIR)/place.stamp
 	$(call run,$(TOP_ENV) SDC=$(TOP_PLACE_SDC) $(PNR) flow/top/place.tcl,$(TOP_DIR)/place.log)
