@@ -59,7 +59,7 @@ $(TILE_DIR)/scan.odb: $(TILE_DIR)/scan.stamp
 	$(call run,$(TILE_ENV) $(PNR) flow/tile/scan.tcl,$(TILE_DIR)/scan.log)
 
 $(TILE_DIR)/floorplan.stamp: $(TILE_DIR)/scan.odb FORCE
-	$(call stamp,$< flow/tile/floorplan.tcl $(TILE_SETTINGS),$(PNR_VERSION))
+	$(call stamp,$< flow/tile/floorplan.tcl flow/common/spares.tcl $(TILE_SETTINGS),$(PNR_VERSION))
 $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.stamp
 	$(call run,$(TILE_ENV) $(PNR) flow/tile/floorplan.tcl,$(TILE_DIR)/floorplan.log)
 

@@ -30,10 +30,26 @@ proc insert_spare_cells {share bin_size flop_room} {
         dict lappend weights $bin [list $inst [expr {[$master getWidth] * double([$master getHeight])}]]
     }
 
+    # OCCUPANCY
+    # Share of every square of ten rows a side that cells and blocks take, so that a set goes into a
+    # gap near its logic and legalization moves few placed cells.
+    set pitch [ord::microns_to_dbu 2.7]
+    set occupancy [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set i [expr {[$box xMin] / $pitch}]} {$i <= ([$box xMax] - 1) / $pitch} {incr i} {
+            for {set j [expr {[$box yMin] / $pitch}]} {$j <= ([$box yMax] - 1) / $pitch} {incr j} {
+                set dx [expr {min([$box xMax], ($i + 1) * $pitch) - max([$box xMin], $i * $pitch)}]
+                set dy [expr {min([$box yMax], ($j + 1) * $pitch) - max([$box yMin], $j * $pitch)}]
+                dict set occupancy $i $j [expr {([dict exists $occupancy $i $j] ? [dict get $occupancy $i $j] : 0.0)
+                                                + double($dx) * $dy / $pitch / $pitch}]
+            }
+        }
+    }
+    set occupancy [list $pitch $occupancy [expr {max($bin_width, $bin_height)}]]
+
     # SETS
-    set set_size 1
-    foreach {kind master count} $spare_gates { incr set_size $count }
-    set sets [expr {int(round($share * $cells / $set_size))}]
+    set sets [spare_sets $share $cells]
     set bins [lsort -dictionary [dict keys $weights]]
     set shares [share_out $sets [lmap bin $bins { bin_weight [dict get $weights $bin] }]]
     set ties [dict create]
@@ -42,7 +58,7 @@ proc insert_spare_cells {share bin_size flop_room} {
         if {!$count} continue
         lassign $bin column row
         set index 0
-        foreach anchor [spare_anchors [dict get $weights $bin] $count] {
+        foreach anchor [spare_anchors [dict get $weights $bin] $count $occupancy] {
             lassign $anchor x y
             set tie [spare_tie_net $block $db "spare_tie_x${column}_y${row}_$index" $x $y]
             dict lappend ties $bin $tie
@@ -108,7 +124,7 @@ proc insert_spare_cells {share bin_size flop_room} {
             if {!$number} continue
             lassign $bin column row
             set index 0
-            foreach anchor [spare_anchors [dict get $by_bin $bin] $number] {
+            foreach anchor [spare_anchors [dict get $by_bin $bin] $number $occupancy] {
                 lassign $anchor x y
                 if {[dict exists $ties $bin]} {
                     set tie [lindex [dict get $ties $bin] 0]
@@ -136,6 +152,29 @@ proc insert_spare_cells {share bin_size flop_room} {
     global_connect
     puts "spare cells: $cells cells at global placement, $sets sets on a grid of $columns x $rows bins; $inserted"
     return [dict create sets $sets bins [list $columns $rows] cells $inserted flops $flops]
+}
+
+# Sets for a level of this many cells, each counted with the flop that it asks for.
+proc spare_sets {share cells} {
+    global spare_gates
+    set size 1
+    foreach {kind master count} $spare_gates { incr size $count }
+    return [expr {int(round($share * $cells / $size))}]
+}
+
+# Area in um2 of the sets for a level of this many cells, with a flop and a tie cell each.
+proc spare_area {share cells} {
+    global spare_gates spare_flop spare_tie
+    set db [ord::get_db]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set masters [list $spare_flop 1 $spare_tie 1]
+    foreach {kind master count} $spare_gates { lappend masters $master $count }
+    set area 0.0
+    foreach {name count} $masters {
+        set master [$db findMaster $name]
+        set area [expr {$area + $count * [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    }
+    return [expr {[spare_sets $share $cells] * $area}]
 }
 
 # Column and row of the bin that holds an instance's origin.
@@ -177,7 +216,7 @@ proc share_out {count weights} {
 
 # One place for each of count spares in a bin: the bin's cells are cut from west to east into count
 # groups of equal weight, and each place is the cell nearest its group's centre of weight.
-proc spare_anchors {members count} {
+proc spare_anchors {members count occupancy} {
     set members [lsort -integer -index 0 [lmap member $members {
         lassign [[lindex $member 0] getLocation] x y
         list $x $y [lindex $member 1]
@@ -192,7 +231,7 @@ proc spare_anchors {members count} {
         lappend group $member
         set sum [expr {$sum + [lindex $member 2]}]
         if {$sum >= $total * ($done + 1) / $count - 1e-9 || $member eq [lindex $members end]} {
-            lappend anchors [group_anchor $group]
+            lappend anchors [group_anchor $group $occupancy]
             set group {}
             incr done
             if {$done == $count} break
@@ -202,7 +241,10 @@ proc spare_anchors {members count} {
     return $anchors
 }
 
-proc group_anchor {group} {
+# The place of a group: among its cells, the one in the emptiest square, a square's share of the
+# bin's size from the group's centre of weight counting as much as a fifth of it filled.
+proc group_anchor {group occupancy} {
+    lassign $occupancy pitch filled_share reach
     set weight 0.0
     set x_sum 0.0
     set y_sum 0.0
@@ -215,12 +257,15 @@ proc group_anchor {group} {
     set x_mean [expr {$x_sum / $weight}]
     set y_mean [expr {$y_sum / $weight}]
     set best {}
-    set distance 1e30
+    set lowest 1e30
     foreach member $group {
         lassign $member x y
-        set here [expr {abs($x - $x_mean) + abs($y - $y_mean)}]
-        if {$here < $distance} {
-            set distance $here
+        set i [expr {$x / $pitch}]
+        set j [expr {$y / $pitch}]
+        set filled [expr {[dict exists $filled_share $i $j] ? [dict get $filled_share $i $j] : 0.0}]
+        set score [expr {$filled + 0.2 * (abs($x - $x_mean) + abs($y - $y_mean)) / $reach}]
+        if {$score < $lowest} {
+            set lowest $score
             set best [list $x $y]
         }
     }

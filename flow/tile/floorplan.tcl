@@ -1,5 +1,6 @@
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common/asap7.tcl
+source $flow/common/spares.tcl
 source $flow/tile/settings.tcl
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
@@ -50,11 +51,14 @@ set band_area [cell_area $band_cells]
 puts [format "cell area %.1f um2, band %.1f um2" $total_area $band_area]
 
 # OUTLINE
-# The core holds the scan netlist with its growth at the target utilization, 1.6 times as wide as high,
-# in whole rows and sites.
+# The core holds the scan netlist with its growth and the spare cells at the target utilization, 1.6
+# times as wide as high, in whole rows and sites. The spares are counted from the cells at global
+# placement, which the growth also estimates.
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {$total_area * $growth / $utilization}]
+set spare_area [spare_area $spare_share [expr {[llength [$block getInsts]] * $growth}]]
+set core_area [expr {($total_area * $growth + $spare_area) / $utilization}]
+puts [format "spare cells %.1f um2" $spare_area]
 set rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(round($core_height * $aspect_ratio / $site_width))}]

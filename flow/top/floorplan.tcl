@@ -153,14 +153,15 @@ proc tile_behind {inst} {
 # stages, clamp enables and the registers that take a tile's outputs above their tile, the sums over
 # their channel (the maxima of the arrivals are flat buses of one arrival a tile), the read data of
 # each half of the row over the channel in its middle, and the other registers of the shared units in
-# the middle. Their gates follow the registers that they feed.
+# the middle. Their gates follow the registers that they feed, and so does a gate that synthesis
+# leaves in a clamp's module beside its AND (an enable inverter).
 set arrival_bits [llength [lsearch -all -glob [lmap mterm [$master getMTerms] { $mterm getName }] rt_arrival_max*]]
 set members {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst isBlock] || [string match TAPCELL* [[$inst getMaster] getName]]} continue
     set box ""
-    if {[regexp {^u_\w+_clamp\\?\[\d+\\?\]\.} $name]} {
+    if {[regexp {^u_\w+_clamp\\?\[\d+\\?\]\.u_gate$} $name]} {
         set t [tile_of $inst]
         if {$t < 0} { error "clamp $name is not fed by a tile" }
         set box [expr {[regexp {^u_code_clamp} $name] ? "south_$t" : "north_$t"}]

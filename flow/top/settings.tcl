@@ -41,7 +41,7 @@ set chain_limit 2000          ;# flops a chain
 set place_density 0.60
 
 # SPARE CELLS
-set spare_share 0.02          ;# of the cells at global placement; the top's own area is mostly free
+set spare_share 0.01          ;# of the cells at global placement; at 0.02 the middle's repair fell short
 set spare_bin 50.0            ;# um, which gives one row of bins for each strip
 
 # CLOCK TREE
