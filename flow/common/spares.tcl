@@ -1,9 +1,7 @@
-# Spreads sets of spare gates over the core on a grid of bins, in proportion to the placed logic of
-# each bin, and spare scan flops in proportion to each clock's registers. Every input is tied low by
-# a tie cell of its set, and gates and ties are dont_touch. Flops stay free for the tree builder, and
-# the chains pick them up by location. Names carry the kind and the bin: spare_nand2_x3_y1_0 is the
-# first NAND2 of bin column 3, bin row 1 (from the core's south-west corner), spare_flop_rx_clk_x3_y1_0
-# a flop of that bin on rx_clk, and spare_tie_x3_y1_0 the tie cell of its first set.
+# Sets of spare gates, tied low and dont_touch, spread over bins by the placed logic of each, and spare
+# scan flops by each clock's registers. Flops stay free, since a dont_touch flop stops the tree builder.
+# Names carry the kind and the bin, counted from the core's south-west corner: spare_nand2_x3_y1_0,
+# spare_flop_rx_clk_x3_y1_0, spare_tie_x3_y1_0.
 proc insert_spare_cells {share bin_size flop_room} {
     global spare_gates spare_flop spare_tie
     set block [ord::get_db_block]
