@@ -329,19 +329,21 @@ mixes clocks or rails, so there are no lockup latches.
 ==========  ========  ======  ==============================================
 Chains      Clock     Rail    Flops
 ==========  ========  ======  ==============================================
-4t to 4t+3  rx_clk    VDD_RX  1,825, 1,742, 1,824 and 1,752 (tile t, 0 to 7)
-32          rx_clk    VDD     1,999 (the top's own)
-33          mgmt_clk  VDD     133 (the top's own)
+4t to 4t+3  rx_clk    VDD_RX  1,824, 1,767, 1,834 and 1,752 (tile t, 0 to 7)
+32          rx_clk    VDD     2,000 (the top's own)
+33          mgmt_clk  VDD     134 (the top's own)
 ==========  ========  ======  ==============================================
 
-There are 34 chains on ``scan_in[33:0]`` and ``scan_out[33:0]``. Each tile
+The lengths count the spare flops, 34 in each tile and one on each of the
+top's chains, which load like any other flop and hold 0 after the first
+functional edge (run record "Spare cells"). There are 34 chains on
+``scan_in[33:0]`` and ``scan_out[33:0]``. Each tile
 chain leaves the tile through one clamp in the top. The chains hold
 inversions, because the kit's scan flops have only an inverted output. The
 lengths and inversions come from the scan shift simulation of the routed
 netlists, which passed on every chain with ``pwr_rx_on`` held high
-throughout, and captured every chain against a reference copy (run record
-"Scan capture and cells off the chains", and ``make signoff`` on the
-layouts of ``9f20340``).
+throughout, and captured every chain against a reference copy (run records
+"Scan capture and cells off the chains" and "Spare cells").
 
 Hand-off views
 --------------

@@ -742,8 +742,9 @@ Floorplan and clocking
 Tile
 ~~~~
 
-* Core 120.10 x 75.06 um (1.6:1), die 122.26 x 77.22 um, 68.6% utilization
-  after placement with repair. Routing and grid use M1 to M6 only.
+* Core 120.53 x 75.33 um (1.6:1), die 122.69 x 77.49 um, 69.0% utilization
+  after placement with repair and spare cells. Routing and grid use M1 to M6
+  only.
 * Ten lane columns of about 12 um from south to north. A lane's 39 FE pins lie
   on the south edge in front of its column, and its 16 output pins on the
   north edge above it.
@@ -756,14 +757,15 @@ Tile
   the west edge the east row ends were fed from one side and the tile
   dropped 0.77% against its 0.5% share.
 * The clock tree starts at the north pin and is built with a skew bound of
-  30 ps. It reaches the 7,143 flops and 20 lane clock gates through about
+  30 ps. It reaches the 7,143 flops, the 34 spare flops and 20 lane clock
+  gates through about
   270 buffers, at a mean arrival of 175 ps at SS and 10 ps of skew.
 * Every port but the clock has a buffer beside its pin.
 
 Top
 ~~~
 
-* Outline 1,071.4 x 97.5 um. The eight tiles stand unmirrored in a row from
+* Outline 1,074.8 x 97.7 um. The eight tiles stand unmirrored in a row from
   y = 5.13 um, with 10.37 um channels. Tile origins sit on a 0.432 um grid
   so that tile pins land on the top's routing tracks.
 * The south strip (5.13 um) holds the FE port buffers and the code clamps
@@ -816,6 +818,76 @@ kit's delay cells freed for hold alone. Flat timing read the tiles'
 front-end inputs up to 6 ps worse than the tile's model, so the top takes
 the larger hold margin. The clamps and the nets from tile outputs into
 them are dont_touch from placement on.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that the next functional fix can be made
+in metal alone. The placement stage inserts them after global placement and
+before it stitches the chains, and they are legalized, routed and filled
+around like every other cell. A set holds the gates that small fixes use, at
+the drive that synthesis picks for each, all LVT and none of the barred
+weak variants:
+
+=====  ============  ======  ===============================================
+Kind   Cell          A set   Typical use in a fix
+=====  ============  ======  ===============================================
+inv    INVx2         2       a lost or wrong polarity
+buf    BUFx2         1       a longer wire, a hold repair
+nand2  NAND2x1       2       a new term or gate of an enable
+nor2   NOR2x1        2       the same in the other polarity
+ao22   AO22x1        1       a mux or a second source, in one cell
+oa22   OA22x2        1       a gated condition, in one cell
+xor2   XOR2x2        1       compares, parity and PRBS terms
+xnor2  XNOR2x2       1       the same, inverted
+flop   SDFHx1        1       a missing pipeline stage or state bit
+=====  ============  ======  ===============================================
+
+Together these make any small function, and the AND-OR, OR-AND and XOR
+cells are those that synthesis uses most (6,275 AO32, 2,328 AO221, 507
+OA22 and 694 XOR2 in the tile), so a fix needs few of them. A set counts
+12 cells with its flop. Each level gets 1% of its cells at global placement
+in whole sets, the low end of the custom: 34 sets for the tile's 41,012
+cells and 13 for the top's 16,130. The tile's outline takes their area
+(about 51 um2) at the planned 68%, since the routed tile stood 1.1 points
+under the netlist check's 72% and reached 72.1% with the spares in the old
+outline. The top's area is mostly free, but a trial at 2% left the middle's
+repair 15 ps short of setup, against 16 ps to spare at 1% and 5 ps with no
+spares on the same tile views. The top's slack moves by about 20 ps with any
+change of its placement (run record "Spare cells").
+
+Flops are scan flops like all others. Each clock asks for its share of one
+flop a set, by its registers among all, and gets at most the room that its
+chains have under 2,000 flops. The tile's 34 go on rx_clk and the four
+chains take them by location. At the top rx_clk would take 12, but its
+chain already holds 1,999 flops, so it gets one, and mgmt_clk gets one. The
+D pin is tied low and the clock is the root net of its clock, so a spare
+flop holds 0 after the first edge and shifts with its chain.
+
+Sets are shared over a grid of bins (15 um in the tile, 8 x 5 bins; 50 um at
+the top, 21 x 2) in proportion to the placed logic of each bin, by area and
+without buffers and dont_touch cells such as port buffers and clamps. Flops
+are shared out in the same way by their clock's registers. Within a bin the
+logic is cut from west to east into one group a set, and the set starts at
+the cell of its group that lies in the emptiest square of ten rows, with
+the distance from the group's centre counted in, so that legalization moves
+few placed cells.
+
+Every input of a set sits on a TIELOx1 of the set's own, and the D pin of a
+flop on the tie of the first set in its bin, or on one of its own. Gates,
+ties and tie nets are dont_touch. Flops stay free,
+since a dont_touch flop stops the tree builder. The names give the kind and
+the bin, with the column and row counted from the south-west corner of the
+core, so a fix finds the nearest of a kind by its name and then its place:
+
+* ``spare_nand2_x3_y1_0`` and ``spare_nand2_x3_y1_1`` are the NAND2s of the
+  first set of bin (3, 1), and the next set's start at 2;
+* ``spare_flop_rx_clk_x3_y1_0`` is the first rx_clk flop of that bin;
+* ``spare_tie_x3_y1_0`` is the tie cell of its first set.
+
+The placement stage writes every spare with its cell and place to
+``reports/spare_cells.txt``. Its summary and the final summary count them
+as ``spare_cells``, and the placement summary also by kind.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -899,8 +971,9 @@ M9 mesh and feeds across whole pads.
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The tile outline is sized from the placed cell area with scan, repair and
-taps in, at 68%, with room for the clock tree and hold buffers to come. The
+The tile outline is sized from the placed cell area with scan, repair, taps
+and spare cells in, at 68%, with room for the clock tree and hold buffers to
+come. The
 top's row is 8 x 122.26 um of tiles and 7 x 10.37 um of channels plus
 10.37 um at each end, and its height the tile plus both strips.
 

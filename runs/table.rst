@@ -34,4 +34,6 @@ f29938f     top        routed       +14.4    0          +18.6   0         0     
 9f20340     top        sign-off     +35.5    0          +18.0   0         0       25,220                     14_power_point
 a8e9db4     tile       release      +36.1    0          +13.8   0         0       44,383      70.9%          15_release
 a8e9db4     top        release      +35.5    0          +18.0   0         0       25,220                     15_release
+813eac9     tile       routed       +30.2    0          +14.1   0         0       45,291      71.4%          16_spare_cells
+813eac9     top        routed       +15.5    0          +17.6   0         0       26,233                     16_spare_cells
 ==========  =========  ===========  =======  =========  ======  ========  ======  ==========  =============  ========================
