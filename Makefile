@@ -59,7 +59,7 @@ $(TILE_DIR)/scan.odb: $(TILE_DIR)/scan.stamp
 	$(call run,$(TILE_ENV) $(PNR) flow/tile/scan.tcl,$(TILE_DIR)/scan.log)
 
 $(TILE_DIR)/floorplan.stamp: $(TILE_DIR)/scan.odb FORCE
-	$(call stamp,$< flow/tile/floorplan.tcl flow/common/row_plan.tcl flow/top/settings.tcl $(TILE_SETTINGS),$(PNR_VERSION))
+	$(call stamp,$< flow/tile/floorplan.tcl flow/common/row_plan.tcl flow/common/spares.tcl flow/top/settings.tcl $(TILE_SETTINGS),$(PNR_VERSION))
 $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.stamp
 	$(call run,$(TILE_ENV) $(PNR) flow/tile/floorplan.tcl,$(TILE_DIR)/floorplan.log)
 
@@ -74,7 +74,7 @@ $(TILE_DIR)/grid.odb: $(TILE_DIR)/grid.stamp
 	$(call run,$(TILE_ENV) $(PNR) flow/tile/grid.tcl,$(TILE_DIR)/grid.log)
 
 $(TILE_DIR)/place.stamp: $(TILE_DIR)/grid.odb FORCE
-	$(call stamp,$< flow/tile/place.tcl flow/common/scan.tcl flow/common/constraints.tcl $(TILE_SETTINGS) \
+	$(call stamp,$< flow/tile/place.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/constraints.tcl $(TILE_SETTINGS) \
 	    $(TILE_SDC),$(PNR_VERSION) threads $(THREADS))
 $(TILE_DIR)/placed.odb $(TILE_DIR)/placed.def &: $(TILE_DIR)/place.stamp
 	$(call run,$(TILE_ENV) SDC=constraints/rxpt_tile_flow.sdc $(PNR) flow/tile/place.tcl,$(TILE_DIR)/place.log)
