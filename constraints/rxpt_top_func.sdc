@@ -54,11 +54,12 @@ set_output_delay {*}$mgmt_outside -min 0 $mg_outputs
 
 # Scan ports. In functional use scan_en holds at 0 and the chains carry nothing, and the specification
 # gives these ports no budget. They get a nominal 5% of the period each way, which keeps their paths
-# timed and hold-checked within the cycle. Chains 0 to 32 shift on rx_clk (four a tile, then the top's
-# own), chain 33 on mgmt_clk.
+# timed and hold-checked within the cycle. Every chain but the last shifts on rx_clk (four a tile, then
+# the top's two), and the last, the top's own, on mgmt_clk.
 set rx_scan_in {}
 set rx_scan_out {}
-for {set chain 0} {$chain < 33} {incr chain} {
+set mgmt_chain [expr {[llength [get_ports scan_in*]] - 1}]
+for {set chain 0} {$chain < $mgmt_chain} {incr chain} {
     lappend rx_scan_in "scan_in\[$chain\]"
     lappend rx_scan_out "scan_out\[$chain\]"
 }
@@ -66,10 +67,10 @@ set_input_delay {*}$rx_outside -max [expr {0.05 * $rx_period}] [get_ports $rx_sc
 set_input_delay {*}$rx_outside -min 0 [get_ports $rx_scan_in]
 set_output_delay {*}$rx_outside -max [expr {0.05 * $rx_period}] [get_ports $rx_scan_out]
 set_output_delay {*}$rx_outside -min 0 [get_ports $rx_scan_out]
-set_input_delay {*}$mgmt_outside -max [expr {0.05 * $mgmt_period}] [get_ports {scan_in[33]}]
-set_input_delay {*}$mgmt_outside -min 0 [get_ports {scan_in[33]}]
-set_output_delay {*}$mgmt_outside -max [expr {0.05 * $mgmt_period}] [get_ports {scan_out[33]}]
-set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[33]}]
+set_input_delay {*}$mgmt_outside -max [expr {0.05 * $mgmt_period}] [get_ports "scan_in\[$mgmt_chain\]"]
+set_input_delay {*}$mgmt_outside -min 0 [get_ports "scan_in\[$mgmt_chain\]"]
+set_output_delay {*}$mgmt_outside -max [expr {0.05 * $mgmt_period}] [get_ports "scan_out\[$mgmt_chain\]"]
+set_output_delay {*}$mgmt_outside -min 0 [get_ports "scan_out\[$mgmt_chain\]"]
 
 # ASYNCHRONOUS INPUTS
 # rx_rst_n, mgmt_rst_n and pwr_rx_good enter through three-flop synchronizers. Their delay counts from the

@@ -42,11 +42,12 @@ set mg_outputs [get_ports {mg_req_ready mg_rsp_valid mg_rsp_data[*]}]
 set_output_delay {*}$mgmt_outside -max [expr {0.5 * $mgmt_period}] $mg_outputs
 set_output_delay {*}$mgmt_outside -min 0 $mg_outputs
 
-# Scan ports, a nominal 5% of the period, as in the functional constraints. Chains 0 to 32 shift on
-# rx_clk and chain 33 on mgmt_clk.
+# Scan ports, a nominal 5% of the period, as in the functional constraints. Every chain but the last
+# shifts on rx_clk and the last on mgmt_clk.
 set rx_scan_in {}
 set rx_scan_out {}
-for {set chain 0} {$chain < 33} {incr chain} {
+set mgmt_chain [expr {[llength [get_ports scan_in*]] - 1}]
+for {set chain 0} {$chain < $mgmt_chain} {incr chain} {
     lappend rx_scan_in "scan_in\[$chain\]"
     lappend rx_scan_out "scan_out\[$chain\]"
 }
@@ -54,10 +55,10 @@ set_input_delay {*}$rx_outside -max [expr {0.05 * $rx_period}] [get_ports $rx_sc
 set_input_delay {*}$rx_outside -min 0 [get_ports $rx_scan_in]
 set_output_delay {*}$rx_outside -max [expr {0.05 * $rx_period}] [get_ports $rx_scan_out]
 set_output_delay {*}$rx_outside -min 0 [get_ports $rx_scan_out]
-set_input_delay {*}$mgmt_outside -max [expr {0.05 * $mgmt_period}] [get_ports {scan_in[33]}]
-set_input_delay {*}$mgmt_outside -min 0 [get_ports {scan_in[33]}]
-set_output_delay {*}$mgmt_outside -max [expr {0.05 * $mgmt_period}] [get_ports {scan_out[33]}]
-set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[33]}]
+set_input_delay {*}$mgmt_outside -max [expr {0.05 * $mgmt_period}] [get_ports "scan_in\[$mgmt_chain\]"]
+set_input_delay {*}$mgmt_outside -min 0 [get_ports "scan_in\[$mgmt_chain\]"]
+set_output_delay {*}$mgmt_outside -max [expr {0.05 * $mgmt_period}] [get_ports "scan_out\[$mgmt_chain\]"]
+set_output_delay {*}$mgmt_outside -min 0 [get_ports "scan_out\[$mgmt_chain\]"]
 
 # ASYNCHRONOUS INPUTS
 # rx_rst_n, mgmt_rst_n and pwr_rx_good enter through three-flop synchronizers, bounded by one rx_clk

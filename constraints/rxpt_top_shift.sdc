@@ -53,15 +53,16 @@ set mg_outputs [get_ports {mg_req_ready mg_rsp_valid mg_rsp_data[*]}]
 set_output_delay {*}$mgmt_outside -max [expr {0.5 * $mgmt_period}] $mg_outputs
 set_output_delay {*}$mgmt_outside -min 0 $mg_outputs
 
-# Scan ports, 50% of the period. Chains 0 to 32 shift on rx_clk (four a tile, then the top's own),
-# chain 33 on mgmt_clk, and scan_en serves both.
+# Scan ports, 50% of the period. Every chain but the last shifts on rx_clk (four a tile, then the top's
+# two), the last on mgmt_clk, and scan_en serves both.
 set_input_delay {*}$rx_outside -max [expr {0.5 * $rx_period}] [get_ports scan_en]
 set_input_delay {*}$rx_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$mgmt_outside -max [expr {0.5 * $mgmt_period}] -add_delay [get_ports scan_en]
 set_input_delay {*}$mgmt_outside -min 0 -add_delay [get_ports scan_en]
 set rx_scan_in {}
 set rx_scan_out {}
-for {set chain 0} {$chain < 33} {incr chain} {
+set mgmt_chain [expr {[llength [get_ports scan_in*]] - 1}]
+for {set chain 0} {$chain < $mgmt_chain} {incr chain} {
     lappend rx_scan_in "scan_in\[$chain\]"
     lappend rx_scan_out "scan_out\[$chain\]"
 }
@@ -69,10 +70,10 @@ set_input_delay {*}$rx_outside -max [expr {0.5 * $rx_period}] [get_ports $rx_sca
 set_input_delay {*}$rx_outside -min 0 [get_ports $rx_scan_in]
 set_output_delay {*}$rx_outside -max [expr {0.5 * $rx_period}] [get_ports $rx_scan_out]
 set_output_delay {*}$rx_outside -min 0 [get_ports $rx_scan_out]
-set_input_delay {*}$mgmt_outside -max [expr {0.5 * $mgmt_period}] [get_ports {scan_in[33]}]
-set_input_delay {*}$mgmt_outside -min 0 [get_ports {scan_in[33]}]
-set_output_delay {*}$mgmt_outside -max [expr {0.5 * $mgmt_period}] [get_ports {scan_out[33]}]
-set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[33]}]
+set_input_delay {*}$mgmt_outside -max [expr {0.5 * $mgmt_period}] [get_ports "scan_in\[$mgmt_chain\]"]
+set_input_delay {*}$mgmt_outside -min 0 [get_ports "scan_in\[$mgmt_chain\]"]
+set_output_delay {*}$mgmt_outside -max [expr {0.5 * $mgmt_period}] [get_ports "scan_out\[$mgmt_chain\]"]
+set_output_delay {*}$mgmt_outside -min 0 [get_ports "scan_out\[$mgmt_chain\]"]
 
 # ASYNCHRONOUS INPUTS
 # rx_rst_n, mgmt_rst_n and pwr_rx_good enter through three-flop synchronizers. Their delay counts from the

@@ -38,12 +38,13 @@ Port                   Dir     Width       Clock     Meaning
 ``pwr_rx_good``        in      1           async     VDD_RX is up
 ``scan_mode``          in      1           static    test mode: clamps open, ``pwr_rx_on`` high
 ``scan_en``            in      1           shift     scan shift enable
-``scan_in``            in      34          shift     chain inputs
-``scan_out``           out     34          shift     chain outputs
+``scan_in``            in      35          shift     chain inputs
+``scan_out``           out     35          shift     chain outputs
 =====================  ======  ==========  ========  ==================================================
 
-Scan chain ``4t+j`` is chain ``j`` of tile ``t``. Chain 32 holds the top's
-rx_clk flops and chain 33 its mgmt_clk flops. ``scan_mode`` is held at 0 in
+Scan chain ``4t+j`` is chain ``j`` of tile ``t``. Chains 32 and 33 hold the
+top's rx_clk flops west and east of the die's middle, and chain 34 its
+mgmt_clk flops. ``scan_mode`` is held at 0 in
 functional use and at 1 for the whole of a test.
 
 ``mg_req_ready`` and ``mg_rsp_valid`` are low while either reset is applied.

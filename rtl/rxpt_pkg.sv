@@ -23,7 +23,7 @@ package rxpt_pkg;
 
   // SCAN
   localparam int TILE_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 2;
+  localparam int TOP_SCAN_CHAINS = 3;   // rx_clk west and east, then mgmt_clk
   localparam int SCAN_CHAINS = N_TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // POWER SEQUENCE

@@ -120,29 +120,38 @@ foreach inst $held {
 drop_regions
 
 # SPARE CELLS
-# Each clock has one chain, so its spare flops take only what is left of that chain's limit. The tiles
-# are registers of rx_clk too and are left out.
+# A clock's spare flops take only what is left of the limits of its chains. The tiles are registers of
+# rx_clk too and are left out.
+set chain_count [dict create]
+foreach {chain clock side} $top_chains {
+    dict incr chain_count $clock
+}
 set room [dict create]
-foreach {chain clock} $top_chains {
+dict for {clock count} $chain_count {
     set flops [lmap inst [all_registers -clock $clock -cells -edge_triggered] {
         expr {[[[sta::sta_to_db_inst $inst] getMaster] isBlock] ? [continue] : 1}
     }]
-    dict set room $clock [expr {$chain_limit - [llength $flops]}]
+    dict set room $clock [expr {$count * $chain_limit - [llength $flops]}]
 }
 insert_spare_cells $spare_share $spare_bin $room
 
 # SCAN CHAINS
-# The top's own flops form one chain a clock, in bands of 2 um snaking from the south edge up. No chain
-# may end on the first stage of a synchronizer, so such a flop is moved off the end.
-proc stitch_clock_chain {chain clock} {
+# The top's own flops of rx_clk form two chains, one for each half of the die, since they are more than
+# one chain's limit; those of mgmt_clk form one. Each runs in bands of 2 um snaking from the south edge
+# up. No chain may end on the first stage of a synchronizer, so such a flop is moved off the end.
+proc stitch_clock_chain {chain clock side} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
     set flops {}
     foreach pin [get_pins -of_objects [all_registers -clock $clock -cells] -filter "name == CLK"] {
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         lassign [$inst getLocation] x y
+        if {($side eq "west" && $x >= $middle) || ($side eq "east" && $x < $middle)} continue
         lappend flops [list $inst $x $y]
     }
-    if {![llength $flops]} { error "no scan flops on $clock" }
+    if {![llength $flops]} { error "no scan flops on $clock ($side)" }
     set band [ord::microns_to_dbu 2.0]
     set rows {}
     foreach flop $flops {
@@ -160,7 +169,6 @@ proc stitch_clock_chain {chain clock} {
         set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
     }
     # The chain input had no load when the ports were buffered, so it gets its buffer here, at the port.
-    set block [ord::get_db_block]
     set port [$block findBTerm "scan_in\[$chain\]"]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_${chain}_buffer"]
     [$buffer findITerm A] connect [port_net [$port getName]]
@@ -181,8 +189,8 @@ proc stitch_clock_chain {chain clock} {
     return [llength $ordered]
 }
 set lengths {}
-foreach {chain clock} $top_chains {
-    lappend lengths [stitch_clock_chain $chain $clock]
+foreach {chain clock side} $top_chains {
+    lappend lengths [stitch_clock_chain $chain $clock $side]
 }
 puts "top scan chains: $lengths"
 

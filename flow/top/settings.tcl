@@ -35,7 +35,7 @@ set bump_pad 20.0             ;# um, square pad on M9
 set ir_share 1.9              ;# percent of the supply that the top may drop, bumps to tile pins and cells
 
 # SCAN
-set top_chains {32 rx_clk 33 mgmt_clk}
+set top_chains {32 rx_clk west 33 rx_clk east 34 mgmt_clk all}   ;# chain, clock and half of the die
 set chain_limit 2000          ;# flops a chain
 
 # PLACEMENT
