@@ -241,6 +241,7 @@ module rxpt_lane
   rxpt_lane_regs u_lane_regs (
     .clk               (rx_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .reg_sel           (reg_sel),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),

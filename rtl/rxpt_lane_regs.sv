@@ -4,6 +4,7 @@ module rxpt_lane_regs
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // REGISTER PORT
   input  logic                 reg_sel,
@@ -54,6 +55,9 @@ module rxpt_lane_regs
   logic        write_ctrl;
   logic        write_seed;
   logic        write_header;
+  logic        ctrl_clk;
+  logic        seed_clk;
+  logic        header_clk;
   logic        clear_bits;
   logic        clear_words;
   logic        count_en;
@@ -70,7 +74,31 @@ module rxpt_lane_regs
   assign clear_bits = reg_sel & reg_write & (reg_addr == BIT_ERRORS);
   assign clear_words = reg_sel & reg_write & (reg_addr == WORD_ERRORS);
 
-  always_ff @(posedge clk) begin
+  // WORD CLOCK GATES
+  // Each word's gate opens for its write strobe, and the reset opens all of
+  // them, so that the reset values load behind a closed gate too.
+  rxpt_clock_gate u_ctrl_gate (
+    .clk         (clk),
+    .enable      (write_ctrl | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (ctrl_clk)
+  );
+
+  rxpt_clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (write_seed | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (seed_clk)
+  );
+
+  rxpt_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (write_header | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (header_clk)
+  );
+
+  always_ff @(posedge ctrl_clk) begin
     if (!rst_n) begin
       lane_en <= CTRL_RESET[0];
       check_en <= CTRL_RESET[1];
@@ -81,7 +109,7 @@ module rxpt_lane_regs
       kp_shift <= CTRL_RESET[14:12];
       ki_shift <= CTRL_RESET[18:16];
       integral_en <= CTRL_RESET[19];
-    end else if (write_ctrl) begin
+    end else begin
       lane_en <= reg_wdata[0];
       check_en <= reg_wdata[1];
       slip_override_en <= reg_wdata[2];
@@ -94,18 +122,18 @@ module rxpt_lane_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seed_clk) begin
     if (!rst_n) begin
       seed <= SEED_RESET[30:0];
-    end else if (write_seed) begin
+    end else begin
       seed <= reg_wdata[30:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge header_clk) begin
     if (!rst_n) begin
       header <= HEADER_RESET;
-    end else if (write_header) begin
+    end else begin
       header <= reg_wdata;
     end
   end
