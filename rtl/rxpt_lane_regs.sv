@@ -61,6 +61,8 @@ module rxpt_lane_regs
   logic        clear_bits;
   logic        clear_words;
   logic        count_en;
+  logic        bit_errors_clk;
+  logic        word_errors_clk;
   logic [31:0] bit_errors;
   logic [31:0] word_errors;
   logic [31:0] bit_errors_next;
@@ -161,18 +163,32 @@ module rxpt_lane_regs
   assign bit_errors_next = saturating_add(bit_errors, bit_count);
   assign word_errors_next = saturating_add(word_errors, {4'b0000, word_error});
 
-  always_ff @(posedge clk) begin
+  rxpt_clock_gate u_bit_errors_gate (
+    .clk         (clk),
+    .enable      (count_en | clear_bits | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (bit_errors_clk)
+  );
+
+  rxpt_clock_gate u_word_errors_gate (
+    .clk         (clk),
+    .enable      (count_en | clear_words | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (word_errors_clk)
+  );
+
+  always_ff @(posedge bit_errors_clk) begin
     if (!rst_n || clear_bits) begin
       bit_errors <= '0;
-    end else if (count_en) begin
+    end else begin
       bit_errors <= bit_errors_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_errors_clk) begin
     if (!rst_n || clear_words) begin
       word_errors <= '0;
-    end else if (count_en) begin
+    end else begin
       word_errors <= word_errors_next;
     end
   end
