@@ -31,7 +31,7 @@ module rxpt_lane
 
   // REGISTER PORT
   input  logic                     reg_sel,
-  input  logic                     reg_write,
+  input  logic [7:0]               reg_writes,     // one-hot by register
   input  logic [3:0]               reg_addr,
   input  logic [31:0]              reg_wdata,
   output logic [31:0]              reg_rdata       // one cycle after reg_sel
@@ -243,7 +243,7 @@ module rxpt_lane
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .reg_sel           (reg_sel),
-    .reg_write         (reg_write),
+    .reg_writes        (reg_writes),
     .reg_addr          (reg_addr),
     .reg_wdata         (reg_wdata),
     .reg_rdata         (reg_rdata),

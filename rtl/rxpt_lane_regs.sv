@@ -8,7 +8,7 @@ module rxpt_lane_regs
 
   // REGISTER PORT
   input  logic                 reg_sel,
-  input  logic                 reg_write,
+  input  logic [7:0]           reg_writes,      // one-hot by register
   input  logic [3:0]           reg_addr,
   input  logic [31:0]          reg_wdata,
   output logic [31:0]          reg_rdata,       // one cycle after reg_sel
@@ -70,11 +70,11 @@ module rxpt_lane_regs
   logic [31:0] read_data;
 
   // WRITES
-  assign write_ctrl = reg_sel & reg_write & (reg_addr == CTRL);
-  assign write_seed = reg_sel & reg_write & (reg_addr == SEED);
-  assign write_header = reg_sel & reg_write & (reg_addr == HEADER);
-  assign clear_bits = reg_sel & reg_write & (reg_addr == BIT_ERRORS);
-  assign clear_words = reg_sel & reg_write & (reg_addr == WORD_ERRORS);
+  assign write_ctrl = reg_sel & reg_writes[CTRL];
+  assign write_seed = reg_sel & reg_writes[SEED];
+  assign write_header = reg_sel & reg_writes[HEADER];
+  assign clear_bits = reg_sel & reg_writes[BIT_ERRORS];
+  assign clear_words = reg_sel & reg_writes[WORD_ERRORS];
 
   // WORD CLOCK GATES
   // Each word's gate opens for its write strobe, and the reset opens all of

@@ -59,7 +59,7 @@ module rxpt_tile
   logic [LANES-1:0]           lane_en;
 
   logic [LANES-1:0]           reg_sel;
-  logic                       reg_write;
+  logic [7:0]                 reg_writes;
   logic [3:0]                 reg_addr;
   logic [31:0]                reg_wdata;
   logic [LANES*32-1:0]        reg_rdata;
@@ -122,7 +122,7 @@ module rxpt_tile
       .lane_error   (lane_error[i]),
       .lane_en      (lane_en[i]),
       .reg_sel      (reg_sel[i]),
-      .reg_write    (reg_write),
+      .reg_writes   (reg_writes),
       .reg_addr     (reg_addr),
       .reg_wdata    (reg_wdata),
       .reg_rdata    (reg_rdata[i*32 +: 32])
@@ -163,7 +163,7 @@ module rxpt_tile
     .rb_ack    (rb_ack),
     .rb_rdata  (rb_rdata),
     .reg_sel   (reg_sel),
-    .reg_write (reg_write),
+    .reg_writes (reg_writes),
     .reg_addr  (reg_addr),
     .reg_wdata (reg_wdata),
     .reg_rdata (reg_rdata)

@@ -17,7 +17,7 @@ module rxpt_tile_bus
 
   // LANES
   output logic [LANES-1:0]       reg_sel,
-  output logic                   reg_write,
+  output logic [7:0]             reg_writes,   // a write to register k, one-hot
   output logic [3:0]             reg_addr,
   output logic [31:0]            reg_wdata,
   input  logic [LANES*32-1:0]    reg_rdata     // one cycle after reg_sel
@@ -28,6 +28,7 @@ module rxpt_tile_bus
   logic [LANE_ADDR_W+3:0] request_addr;
   logic [31:0]            request_wdata;
   logic [LANES-1:0]       lane_hit;
+  logic                   reg_write;
   logic                   issued;
   logic                   answered;
   logic [LANES-1:0]       read_pick;
@@ -73,8 +74,13 @@ module rxpt_tile_bus
     end
   end
 
+  // The register decode is registered here once for all lanes, so that a
+  // lane's write strobe, which opens a clock gate, is one gate deep.
   always_ff @(posedge clk) begin
     reg_wdata <= request_wdata;
+    for (int k = 0; k < 8; k++) begin
+      reg_writes[k] <= request_write & (request_addr[3:0] == 4'(k));
+    end
   end
 
   // READ SELECT
