@@ -52,3 +52,6 @@ report_results > $reports/synth_results.txt
 report_cell_usage -flat > $reports/synth_cells.txt
 report_estimate > $reports/synth_estimate.txt
 report_checks -path_count 20 > $reports/synth_checks.txt
+
+# Gating checks on the clock gates' enables, one line a gate
+report_checks -path_count 1000 -format end -to [get_pins -quiet -hierarchical */ENA] > $reports/synth_gating.txt
