@@ -3,6 +3,7 @@ module rxpt_deskew
   import rxpt_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 line_clk,        // stopped by a carry up
   input  logic                 rst_n,
 
   // RAW WORDS
@@ -60,8 +61,6 @@ module rxpt_deskew
   logic [WORD_W-1:0]     second_word;
   logic [3:0]            slip_next;
   logic [WORD_W-1:0]     held_next;
-  logic                  move_one;
-  logic                  move_two;
   logic [WORD_W-1:0]     line [LINE];
   logic signed [ARRIVAL_W+1:0] load_delay;
   logic                  load_in_range;
@@ -167,22 +166,13 @@ module rxpt_deskew
   end
 
   // DELAY LINE
-  // Every entry holds, moves by one or moves by two. The selects are decoded
-  // once for the whole line, so that each bit is a single AND-OR.
-  assign move_one = ~carry_up & ~carry_down;
-  assign move_two = carry_down;
-
-  always_ff @(posedge clk) begin
-    line[0] <= (line[0] & {WORD_W{carry_up}})
-             | (first_word & {WORD_W{move_one}})
-             | (second_word & {WORD_W{move_two}});
-    line[1] <= (line[1] & {WORD_W{carry_up}})
-             | (line[0] & {WORD_W{move_one}})
-             | (first_word & {WORD_W{move_two}});
+  // A carry up holds every entry, which the line's clock gate does. Each
+  // entry then moves by one word, or by two after a carry down.
+  always_ff @(posedge line_clk) begin
+    line[0] <= carry_down ? second_word : first_word;
+    line[1] <= carry_down ? first_word : line[0];
     for (int i = 2; i < LINE; i++) begin
-      line[i] <= (line[i] & {WORD_W{carry_up}})
-               | (line[i-1] & {WORD_W{move_one}})
-               | (line[i-2] & {WORD_W{move_two}});
+      line[i] <= carry_down ? line[i-2] : line[i-1];
     end
   end
 

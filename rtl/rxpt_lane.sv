@@ -38,6 +38,7 @@ module rxpt_lane
 );
 
   logic                     datapath_clk;
+  logic                     line_clk;
   logic                     check_clk;
   logic                     check_en;
   logic                     slip_override_en;
@@ -90,6 +91,13 @@ module rxpt_lane
     .enable      (lane_en | ~rst_n),
     .test_enable (scan_en),
     .gclk        (datapath_clk)
+  );
+
+  rxpt_clock_gate u_line_gate (
+    .clk         (rx_clk),
+    .enable      ((lane_en & ~carry_up) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
   );
 
   rxpt_clock_gate u_check_gate (
@@ -188,6 +196,7 @@ module rxpt_lane
   // DESKEW
   rxpt_deskew u_deskew (
     .clk               (datapath_clk),
+    .line_clk          (line_clk),
     .rst_n             (rst_n),
     .raw_word          (data_word),
     .raw_step_up       (step_up),
