@@ -232,6 +232,7 @@ module rxpt_lane
     .rx_clk           (rx_clk),
     .clk              (check_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .lane_en          (lane_en),
     .check_en         (check_en),
     .active           (active),

@@ -5,6 +5,7 @@ module rxpt_prbs_checker
   input  logic              rx_clk,           // arming state
   input  logic              clk,              // gated, compare pipeline
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              lane_en,
   input  logic              check_en,
   input  logic              active,
@@ -25,6 +26,7 @@ module rxpt_prbs_checker
   logic              header_seen;
   logic              disarm;
   logic              arm;
+  logic              sequence_clk;
   logic [30:0]       sequence_bits;
   logic [30:0]       sequence_base;
   logic [30:0]       advanced_once;
@@ -103,15 +105,21 @@ module rxpt_prbs_checker
 
   assign expected = (new_words == 2'd2) ? advanced_once[WORD_W-1:0] : sequence_base[WORD_W-1:0];
 
-  always_ff @(posedge clk) begin
-    if (arm || (armed && new_word)) begin
-      if (!new_word) begin
-        sequence_bits <= sequence_base;
-      end else if (new_words == 2'd2) begin
-        sequence_bits <= advanced_twice;
-      end else begin
-        sequence_bits <= advanced_once;
-      end
+  // The gate opens where the compare clock runs and the sequence moves.
+  rxpt_clock_gate u_sequence_gate (
+    .clk         (rx_clk),
+    .enable      (arm | (armed & new_word & (check_en | active)) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
+    if (!new_word) begin
+      sequence_bits <= sequence_base;
+    end else if (new_words == 2'd2) begin
+      sequence_bits <= advanced_twice;
+    end else begin
+      sequence_bits <= advanced_once;
     end
   end
 
