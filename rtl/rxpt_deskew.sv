@@ -82,14 +82,11 @@ module rxpt_deskew
     aligner_word <= oldest_word;
   end
 
+  // The step pipes and the carries below take zeros from the loop filter's
+  // steps within the reset, which lasts far longer than they are deep.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      up_pipe <= '0;
-      down_pipe <= '0;
-    end else begin
-      up_pipe <= {up_pipe[1:0], raw_step_up};
-      down_pipe <= {down_pipe[1:0], raw_step_down};
-    end
+    up_pipe <= {up_pipe[1:0], raw_step_up};
+    down_pipe <= {down_pipe[1:0], raw_step_down};
   end
 
   assign middle_step = up_pipe[0] | down_pipe[0];
@@ -146,17 +143,17 @@ module rxpt_deskew
   assign carry_down_next = down_pipe[1] & ~slip_override_en & (slip_next == 4'd0);
 
   always_ff @(posedge clk) begin
+    override <= slip_override_en;
+    carry_up <= carry_up_next;
+    carry_down <= carry_down_next;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      override <= 1'b0;
       slip <= '0;
-      carry_up <= 1'b0;
-      carry_down <= 1'b0;
       new_words <= '0;
     end else begin
-      override <= slip_override_en;
       slip <= slip_next;
-      carry_up <= carry_up_next;
-      carry_down <= carry_down_next;
       new_words <= {carry_down, ~carry_up & ~carry_down};
     end
   end

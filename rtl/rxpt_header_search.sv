@@ -47,14 +47,11 @@ module rxpt_header_search
   // stream order and is dropped. Offset 0 ends with the middle word.
   assign usable = {{15{~newest_step}}, 1'b1} & {16{~middle_step}};
 
+  // The window flag and its count are reset in the tile, so these clear
+  // within the reset without one of their own.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      match <= '0;
-      match_count <= '0;
-    end else begin
-      match <= hit & usable & {16{window & lane_en}};
-      match_count <= window_count;
-    end
+    match <= hit & usable & {16{window & lane_en}};
+    match_count <= window_count;
   end
 
   // FIRST MATCH

@@ -159,11 +159,7 @@ module rxpt_lane
 
   // WINDOW START
   always_ff @(posedge rx_clk) begin
-    if (!rst_n) begin
-      window_last <= 1'b0;
-    end else begin
-      window_last <= window;
-    end
+    window_last <= window;
   end
 
   assign window_start = window & ~window_last;

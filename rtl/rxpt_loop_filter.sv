@@ -47,17 +47,13 @@ module rxpt_loop_filter
 
   // GAIN SHIFTS
   // Both terms are shifted in the net vote stage, because the shift and the
-  // three-operand phase add do not fit one cycle together.
+  // three-operand phase add do not fit one cycle together. They need no reset
+  // of their own, since the reset clears the partial sums a cycle before them.
   assign vote_wide = 16'(net_vote);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      proportional_term <= '0;
-      integral_term <= '0;
-    end else begin
-      proportional_term <= vote_wide <<< kp_shift;
-      integral_term <= vote_wide <<< ki_shift;
-    end
+    proportional_term <= vote_wide <<< kp_shift;
+    integral_term <= vote_wide <<< ki_shift;
   end
 
   // INTEGRAL AND PHASE
@@ -113,20 +109,15 @@ module rxpt_loop_filter
   // point by a whole unit interval: a rise one earlier, a fall one later.
   // The step and the swap reach the lane's input selection with the first
   // word that the front end samples at the new code, FE_CODE_DELAY edges
-  // after the code register changes.
+  // after the code register changes. The pipes fill with zeros from the
+  // reset swap flag and phase within the reset, so they have no reset.
   assign swap_up = swap & ~code_swap & phase[15];
   assign swap_down = ~swap & code_swap & phase[15];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      swap_pipe <= '0;
-      up_pipe <= '0;
-      down_pipe <= '0;
-    end else begin
-      swap_pipe <= {swap_pipe[STEP_STAGES-2:0], swap};
-      up_pipe <= {up_pipe[STEP_STAGES-2:0], swap_up};
-      down_pipe <= {down_pipe[STEP_STAGES-2:0], swap_down};
-    end
+    swap_pipe <= {swap_pipe[STEP_STAGES-2:0], swap};
+    up_pipe <= {up_pipe[STEP_STAGES-2:0], swap_up};
+    down_pipe <= {down_pipe[STEP_STAGES-2:0], swap_down};
   end
 
   assign code_swap = swap_pipe[0];

@@ -42,12 +42,8 @@ module rxpt_prbs_checker
   assign new_word = (new_words != 2'd0) & lane_en;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      header_seen <= 1'b0;
-    end else begin
-      header_seen <= new_word && (previous_aligned == header[15:0])
-                     && (newest_aligned == header[31:16]);
-    end
+    header_seen <= new_word && (previous_aligned == header[15:0])
+                   && (newest_aligned == header[31:16]);
   end
 
   // ARMING
@@ -58,22 +54,22 @@ module rxpt_prbs_checker
   assign arm = searching & header_seen & ~disarm;
 
   always_ff @(posedge rx_clk) begin
+    active_last <= active;
+  end
+
+  always_ff @(posedge rx_clk) begin
     if (!rst_n) begin
-      active_last <= 1'b0;
       searching <= 1'b0;
       armed <= 1'b0;
-    end else begin
-      active_last <= active;
-      if (active && !active_last) begin
-        searching <= 1'b1;
-        armed <= 1'b0;
-      end else if (disarm) begin
-        searching <= 1'b0;
-        armed <= 1'b0;
-      end else if (arm) begin
-        searching <= 1'b0;
-        armed <= 1'b1;
-      end
+    end else if (active && !active_last) begin
+      searching <= 1'b1;
+      armed <= 1'b0;
+    end else if (disarm) begin
+      searching <= 1'b0;
+      armed <= 1'b0;
+    end else if (arm) begin
+      searching <= 1'b0;
+      armed <= 1'b1;
     end
   end
 
@@ -135,16 +131,12 @@ module rxpt_prbs_checker
     end
   end
 
+  // The compare stages take no reset: the reset clears new_words, which
+  // holds counted and both outputs at zero until it is released.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      counted <= 1'b0;
-      bit_count <= '0;
-      word_error <= 1'b0;
-    end else begin
-      counted <= (armed | arm) & new_word & check_en & locked & ~active;
-      bit_count <= counted ? ones : 5'd0;
-      word_error <= counted & (|difference);
-    end
+    counted <= (armed | arm) & new_word & check_en & locked & ~active;
+    bit_count <= counted ? ones : 5'd0;
+    word_error <= counted & (|difference);
   end
 
 endmodule

@@ -67,18 +67,12 @@ module rxpt_skew_max
       end
     end
 
+    // No reset: the lanes' reset state gives the reset values here.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        group_max[g] <= '0;
-        group_found[g] <= 1'b0;
-        group_locked[g] <= 1'b0;
-        group_error[g] <= 1'b0;
-      end else begin
-        group_max[g] <= pick;
-        group_found[g] <= &(found[FIRST +: COUNT] | ~lane_en[FIRST +: COUNT]);
-        group_locked[g] <= &(locked[FIRST +: COUNT] | ~lane_en[FIRST +: COUNT]);
-        group_error[g] <= |(lane_error[FIRST +: COUNT] & lane_en[FIRST +: COUNT]);
-      end
+      group_max[g] <= pick;
+      group_found[g] <= &(found[FIRST +: COUNT] | ~lane_en[FIRST +: COUNT]);
+      group_locked[g] <= &(locked[FIRST +: COUNT] | ~lane_en[FIRST +: COUNT]);
+      group_error[g] <= |(lane_error[FIRST +: COUNT] & lane_en[FIRST +: COUNT]);
     end
   end
 

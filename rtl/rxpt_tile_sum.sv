@@ -47,12 +47,9 @@ module rxpt_tile_sum
       end
     end
 
+    // No reset: the lanes' votes are held at 0 in the reset.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        group_sum[g] <= '0;
-      end else begin
-        group_sum[g] <= pair_sum[0] + pair_sum[1] + pair_sum[2];
-      end
+      group_sum[g] <= pair_sum[0] + pair_sum[1] + pair_sum[2];
     end
   end
 
