@@ -3,6 +3,7 @@ module rxpt_deskew
   import rxpt_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 line_clk,        // stopped by a carry up
   input  logic                 rst_n,
 
   // RAW WORDS
@@ -60,8 +61,6 @@ module rxpt_deskew
   logic [WORD_W-1:0]     second_word;
   logic [3:0]            slip_next;
   logic [WORD_W-1:0]     held_next;
-  logic                  move_one;
-  logic                  move_two;
   logic [WORD_W-1:0]     line [LINE];
   logic signed [ARRIVAL_W+1:0] load_delay;
   logic                  load_in_range;
@@ -83,14 +82,11 @@ module rxpt_deskew
     aligner_word <= oldest_word;
   end
 
+  // The step pipes and the carries below take zeros from the loop filter's
+  // steps within the reset, which lasts far longer than they are deep.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      up_pipe <= '0;
-      down_pipe <= '0;
-    end else begin
-      up_pipe <= {up_pipe[1:0], raw_step_up};
-      down_pipe <= {down_pipe[1:0], raw_step_down};
-    end
+    up_pipe <= {up_pipe[1:0], raw_step_up};
+    down_pipe <= {down_pipe[1:0], raw_step_down};
   end
 
   assign middle_step = up_pipe[0] | down_pipe[0];
@@ -147,17 +143,17 @@ module rxpt_deskew
   assign carry_down_next = down_pipe[1] & ~slip_override_en & (slip_next == 4'd0);
 
   always_ff @(posedge clk) begin
+    override <= slip_override_en;
+    carry_up <= carry_up_next;
+    carry_down <= carry_down_next;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      override <= 1'b0;
       slip <= '0;
-      carry_up <= 1'b0;
-      carry_down <= 1'b0;
       new_words <= '0;
     end else begin
-      override <= slip_override_en;
       slip <= slip_next;
-      carry_up <= carry_up_next;
-      carry_down <= carry_down_next;
       new_words <= {carry_down, ~carry_up & ~carry_down};
     end
   end
@@ -167,22 +163,13 @@ module rxpt_deskew
   end
 
   // DELAY LINE
-  // Every entry holds, moves by one or moves by two. The selects are decoded
-  // once for the whole line, so that each bit is a single AND-OR.
-  assign move_one = ~carry_up & ~carry_down;
-  assign move_two = carry_down;
-
-  always_ff @(posedge clk) begin
-    line[0] <= (line[0] & {WORD_W{carry_up}})
-             | (first_word & {WORD_W{move_one}})
-             | (second_word & {WORD_W{move_two}});
-    line[1] <= (line[1] & {WORD_W{carry_up}})
-             | (line[0] & {WORD_W{move_one}})
-             | (first_word & {WORD_W{move_two}});
+  // A carry up holds every entry, which the line's clock gate does. Each
+  // entry then moves by one word, or by two after a carry down.
+  always_ff @(posedge line_clk) begin
+    line[0] <= carry_down ? second_word : first_word;
+    line[1] <= carry_down ? first_word : line[0];
     for (int i = 2; i < LINE; i++) begin
-      line[i] <= (line[i] & {WORD_W{carry_up}})
-               | (line[i-1] & {WORD_W{move_one}})
-               | (line[i-2] & {WORD_W{move_two}});
+      line[i] <= carry_down ? line[i-2] : line[i-1];
     end
   end
 

@@ -31,13 +31,14 @@ module rxpt_lane
 
   // REGISTER PORT
   input  logic                     reg_sel,
-  input  logic                     reg_write,
+  input  logic [7:0]               reg_writes,     // one-hot by register
   input  logic [3:0]               reg_addr,
   input  logic [31:0]              reg_wdata,
   output logic [31:0]              reg_rdata       // one cycle after reg_sel
 );
 
   logic                     datapath_clk;
+  logic                     line_clk;
   logic                     check_clk;
   logic                     check_en;
   logic                     slip_override_en;
@@ -90,6 +91,13 @@ module rxpt_lane
     .enable      (lane_en | ~rst_n),
     .test_enable (scan_en),
     .gclk        (datapath_clk)
+  );
+
+  rxpt_clock_gate u_line_gate (
+    .clk         (rx_clk),
+    .enable      ((lane_en & ~carry_up) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
   );
 
   rxpt_clock_gate u_check_gate (
@@ -151,11 +159,7 @@ module rxpt_lane
 
   // WINDOW START
   always_ff @(posedge rx_clk) begin
-    if (!rst_n) begin
-      window_last <= 1'b0;
-    end else begin
-      window_last <= window;
-    end
+    window_last <= window;
   end
 
   assign window_start = window & ~window_last;
@@ -188,6 +192,7 @@ module rxpt_lane
   // DESKEW
   rxpt_deskew u_deskew (
     .clk               (datapath_clk),
+    .line_clk          (line_clk),
     .rst_n             (rst_n),
     .raw_word          (data_word),
     .raw_step_up       (step_up),
@@ -223,6 +228,7 @@ module rxpt_lane
     .rx_clk           (rx_clk),
     .clk              (check_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .lane_en          (lane_en),
     .check_en         (check_en),
     .active           (active),
@@ -241,8 +247,9 @@ module rxpt_lane
   rxpt_lane_regs u_lane_regs (
     .clk               (rx_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .reg_sel           (reg_sel),
-    .reg_write         (reg_write),
+    .reg_writes        (reg_writes),
     .reg_addr          (reg_addr),
     .reg_wdata         (reg_wdata),
     .reg_rdata         (reg_rdata),

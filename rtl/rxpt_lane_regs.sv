@@ -4,10 +4,11 @@ module rxpt_lane_regs
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // REGISTER PORT
   input  logic                 reg_sel,
-  input  logic                 reg_write,
+  input  logic [7:0]           reg_writes,      // one-hot by register
   input  logic [3:0]           reg_addr,
   input  logic [31:0]          reg_wdata,
   output logic [31:0]          reg_rdata,       // one cycle after reg_sel
@@ -54,9 +55,14 @@ module rxpt_lane_regs
   logic        write_ctrl;
   logic        write_seed;
   logic        write_header;
+  logic        ctrl_clk;
+  logic        seed_clk;
+  logic        header_clk;
   logic        clear_bits;
   logic        clear_words;
   logic        count_en;
+  logic        bit_errors_clk;
+  logic        word_errors_clk;
   logic [31:0] bit_errors;
   logic [31:0] word_errors;
   logic [31:0] bit_errors_next;
@@ -64,13 +70,37 @@ module rxpt_lane_regs
   logic [31:0] read_data;
 
   // WRITES
-  assign write_ctrl = reg_sel & reg_write & (reg_addr == CTRL);
-  assign write_seed = reg_sel & reg_write & (reg_addr == SEED);
-  assign write_header = reg_sel & reg_write & (reg_addr == HEADER);
-  assign clear_bits = reg_sel & reg_write & (reg_addr == BIT_ERRORS);
-  assign clear_words = reg_sel & reg_write & (reg_addr == WORD_ERRORS);
+  assign write_ctrl = reg_sel & reg_writes[CTRL];
+  assign write_seed = reg_sel & reg_writes[SEED];
+  assign write_header = reg_sel & reg_writes[HEADER];
+  assign clear_bits = reg_sel & reg_writes[BIT_ERRORS];
+  assign clear_words = reg_sel & reg_writes[WORD_ERRORS];
 
-  always_ff @(posedge clk) begin
+  // WORD CLOCK GATES
+  // Each word's gate opens for its write strobe, and the reset opens all of
+  // them, so that the reset values load behind a closed gate too.
+  rxpt_clock_gate u_ctrl_gate (
+    .clk         (clk),
+    .enable      (write_ctrl | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (ctrl_clk)
+  );
+
+  rxpt_clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (write_seed | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (seed_clk)
+  );
+
+  rxpt_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (write_header | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (header_clk)
+  );
+
+  always_ff @(posedge ctrl_clk) begin
     if (!rst_n) begin
       lane_en <= CTRL_RESET[0];
       check_en <= CTRL_RESET[1];
@@ -81,7 +111,7 @@ module rxpt_lane_regs
       kp_shift <= CTRL_RESET[14:12];
       ki_shift <= CTRL_RESET[18:16];
       integral_en <= CTRL_RESET[19];
-    end else if (write_ctrl) begin
+    end else begin
       lane_en <= reg_wdata[0];
       check_en <= reg_wdata[1];
       slip_override_en <= reg_wdata[2];
@@ -94,18 +124,18 @@ module rxpt_lane_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seed_clk) begin
     if (!rst_n) begin
       seed <= SEED_RESET[30:0];
-    end else if (write_seed) begin
+    end else begin
       seed <= reg_wdata[30:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge header_clk) begin
     if (!rst_n) begin
       header <= HEADER_RESET;
-    end else if (write_header) begin
+    end else begin
       header <= reg_wdata;
     end
   end
@@ -133,18 +163,32 @@ module rxpt_lane_regs
   assign bit_errors_next = saturating_add(bit_errors, bit_count);
   assign word_errors_next = saturating_add(word_errors, {4'b0000, word_error});
 
-  always_ff @(posedge clk) begin
+  rxpt_clock_gate u_bit_errors_gate (
+    .clk         (clk),
+    .enable      (count_en | clear_bits | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (bit_errors_clk)
+  );
+
+  rxpt_clock_gate u_word_errors_gate (
+    .clk         (clk),
+    .enable      (count_en | clear_words | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (word_errors_clk)
+  );
+
+  always_ff @(posedge bit_errors_clk) begin
     if (!rst_n || clear_bits) begin
       bit_errors <= '0;
-    end else if (count_en) begin
+    end else begin
       bit_errors <= bit_errors_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_errors_clk) begin
     if (!rst_n || clear_words) begin
       word_errors <= '0;
-    end else if (count_en) begin
+    end else begin
       word_errors <= word_errors_next;
     end
   end

@@ -5,6 +5,7 @@ module rxpt_prbs_checker
   input  logic              rx_clk,           // arming state
   input  logic              clk,              // gated, compare pipeline
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              lane_en,
   input  logic              check_en,
   input  logic              active,
@@ -25,6 +26,7 @@ module rxpt_prbs_checker
   logic              header_seen;
   logic              disarm;
   logic              arm;
+  logic              sequence_clk;
   logic [30:0]       sequence_bits;
   logic [30:0]       sequence_base;
   logic [30:0]       advanced_once;
@@ -40,12 +42,8 @@ module rxpt_prbs_checker
   assign new_word = (new_words != 2'd0) & lane_en;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      header_seen <= 1'b0;
-    end else begin
-      header_seen <= new_word && (previous_aligned == header[15:0])
-                     && (newest_aligned == header[31:16]);
-    end
+    header_seen <= new_word && (previous_aligned == header[15:0])
+                   && (newest_aligned == header[31:16]);
   end
 
   // ARMING
@@ -56,22 +54,22 @@ module rxpt_prbs_checker
   assign arm = searching & header_seen & ~disarm;
 
   always_ff @(posedge rx_clk) begin
+    active_last <= active;
+  end
+
+  always_ff @(posedge rx_clk) begin
     if (!rst_n) begin
-      active_last <= 1'b0;
       searching <= 1'b0;
       armed <= 1'b0;
-    end else begin
-      active_last <= active;
-      if (active && !active_last) begin
-        searching <= 1'b1;
-        armed <= 1'b0;
-      end else if (disarm) begin
-        searching <= 1'b0;
-        armed <= 1'b0;
-      end else if (arm) begin
-        searching <= 1'b0;
-        armed <= 1'b1;
-      end
+    end else if (active && !active_last) begin
+      searching <= 1'b1;
+      armed <= 1'b0;
+    end else if (disarm) begin
+      searching <= 1'b0;
+      armed <= 1'b0;
+    end else if (arm) begin
+      searching <= 1'b0;
+      armed <= 1'b1;
     end
   end
 
@@ -103,15 +101,21 @@ module rxpt_prbs_checker
 
   assign expected = (new_words == 2'd2) ? advanced_once[WORD_W-1:0] : sequence_base[WORD_W-1:0];
 
-  always_ff @(posedge clk) begin
-    if (arm || (armed && new_word)) begin
-      if (!new_word) begin
-        sequence_bits <= sequence_base;
-      end else if (new_words == 2'd2) begin
-        sequence_bits <= advanced_twice;
-      end else begin
-        sequence_bits <= advanced_once;
-      end
+  // The gate opens where the compare clock runs and the sequence moves.
+  rxpt_clock_gate u_sequence_gate (
+    .clk         (rx_clk),
+    .enable      (arm | (armed & new_word & (check_en | active)) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
+    if (!new_word) begin
+      sequence_bits <= sequence_base;
+    end else if (new_words == 2'd2) begin
+      sequence_bits <= advanced_twice;
+    end else begin
+      sequence_bits <= advanced_once;
     end
   end
 
@@ -127,16 +131,12 @@ module rxpt_prbs_checker
     end
   end
 
+  // The compare stages take no reset: the reset clears new_words, which
+  // holds counted and both outputs at zero until it is released.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      counted <= 1'b0;
-      bit_count <= '0;
-      word_error <= 1'b0;
-    end else begin
-      counted <= (armed | arm) & new_word & check_en & locked & ~active;
-      bit_count <= counted ? ones : 5'd0;
-      word_error <= counted & (|difference);
-    end
+    counted <= (armed | arm) & new_word & check_en & locked & ~active;
+    bit_count <= counted ? ones : 5'd0;
+    word_error <= counted & (|difference);
   end
 
 endmodule
