@@ -38,7 +38,8 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$rail_pitch / 2}] -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $rail_pitch -offset 0.513 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$rail_pitch / 2 - 0.544}] -pitch $rail_pitch -offset 1.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$rail_pitch / 2 - $m7_width}] -pitch $rail_pitch \
+    -offset [expr {$m7_offset - $m7_width / 2}] -nets {VDD VSS}
 
 # MESH
 # M8 straps of 1.6 um on a 2.7 um slot grid: VDD and VSS in the strips, and over the tiles VDD_RX and
@@ -79,7 +80,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # TILES
 # Over each tile the M7 pairs are VDD_RX and VSS and drop onto the tile's M6 straps.
 define_pdn_grid -name tiles -macro -cells $tile_cell -grid_over_boundary
-add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing [expr {$rail_pitch / 2 - 0.544}] -pitch $rail_pitch -offset 1.0 -nets {VDD_RX VSS}
+add_pdn_stripe -grid tiles -layer M7 -width $m7_width -spacing [expr {$rail_pitch / 2 - $m7_width}] -pitch $rail_pitch \
+    -offset [expr {$m7_offset - $m7_width / 2}] -nets {VDD_RX VSS}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8}
 

@@ -86,12 +86,31 @@ foreach name $middle_ports {
     if {$name ni $north_ports && $name ni $south_ports} { error "port $name has no place" }
 }
 
+# The grid's M7 straps run up to the core's edges, a row inside the die, so a pin on M7 beside a strap's
+# end breaks the spacing rule there. Pins keep out of a column about each strap.
+set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set strap_clearance [expr {$m7_width / 2 + 0.1}]
+proc clear_of_straps {x} {
+    global core_west m7_offset rail_pitch strap_clearance
+    set phase [expr {fmod($x - $core_west - $m7_offset, $rail_pitch / 2)}]
+    if {$phase < 0} { set phase [expr {$phase + $rail_pitch / 2}] }
+    return [expr {$phase > $strap_clearance && $phase < $rail_pitch / 2 - $strap_clearance}]
+}
 proc place_row {names y} {
     global middle middle_pin_layer middle_pin_pitch
-    set x [expr {$middle - ([llength $names] - 1) * $middle_pin_pitch / 2.0}]
-    foreach name $names {
+    set slots {}
+    set span 0
+    while {[llength $slots] < [llength $names]} {
+        set slots {}
+        incr span
+        for {set i [expr {-$span}]} {$i <= $span} {incr i} {
+            set x [expr {$middle + $i * $middle_pin_pitch}]
+            if {[clear_of_straps $x]} { lappend slots $x }
+        }
+    }
+    set first [expr {([llength $slots] - [llength $names]) / 2}]
+    foreach name $names x [lrange $slots $first [expr {$first + [llength $names] - 1}]] {
         place_pin -pin_name $name -layer $middle_pin_layer -location [list $x $y] -force_to_die_boundary
-        set x [expr {$x + $middle_pin_pitch}]
     }
 }
 # rx_clk in the very middle, the code bits either side of it.

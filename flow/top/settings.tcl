@@ -25,6 +25,8 @@ set middle_pin_pitch 0.128    ;# um, two M7 tracks
 
 # POWER GRID
 set rail_pitch 5.4            ;# um between pairs of M5, M6 and M7 straps
+set m7_offset 1.0             ;# um from the core's west edge to the first M7 strap's centre
+set m7_width 0.544            ;# um, M7 straps
 set mesh_width 1.6            ;# um, M8 and M9 straps
 set mesh_slot 2.7             ;# um between neighbouring M8 straps
 set top_mesh_pitch 9.6        ;# um between M9 triples (VDD_RX, VSS, VDD)
