@@ -20,6 +20,7 @@ LANE_UNITS = {
     "": "lane level",
     "u_datapath_gate": "clock gates",
     "u_check_gate": "clock gates",
+    "u_line_gate": "clock gates",
 }
 TILE_UNITS = {
     "u_tile_sum": "tile sum",
