@@ -287,3 +287,126 @@ Findings of the closure runs
      - None in sign-off. The layout flow keeps its joint reading in func,
        so the layout carries that margin.
      - Record "Joint inputs in tiles_off"
+
+Release 2.0 job plan review
+---------------------------
+
+The job plan for release 2.0 (a smaller lane, the lane count set again,
+both levels laid out at the new size) was reviewed against the requirements
+and the released design before it was started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - Absorbing the inverters behind QN-only flops by storing each
+       register's complement breaks sign-off's register-by-register
+       equivalence, and the one Q-output flop has no scan twin, so it would
+       stay off the chains.
+     - high
+     - Same polarity and scan-capable flops only. Inverters are absorbed in
+       the logic that reads QN (synthesis may use the kit's weak inverting
+       gates), and the hold multiplexers go with clock gates on
+       shared-enable banks.
+     - Equivalence of each routed netlist; scan shift and capture with no
+       unscanned state but the clock gates
+   * - 27
+     - A tile below about 120 x 75 um leaves some tiles with one whole
+       VDD_RX pad or none, so the top's VDD_RX drop roughly doubles on that
+       tile and breaks its share and the 3% sum.
+     - high
+     - The tile's outline has a floor from the bump map: every tile keeps
+       two whole VDD_RX pads, counted on the top's map before the grid.
+     - Bump floor in the tile's and the top's floorplan stages; IR drop at
+       the retraining window with both levels added
+   * - 28
+     - A test for a new mutant survivor in an extra bench is not counted at
+       a release run, and the bench holds twelve runs at most, so a third
+       survivor at the top would pass CI and fail the release.
+     - high
+     - Coverage and mutants of each RTL change are judged with the locked
+       bench alone. A new survivor is listed with its reason.
+     - Mutants and coverage in CI on each RTL change
+   * - 29
+     - Spare flops with tied inputs and off the chains stay unknown in the
+       four-state run, and a flop taken into use by a metal fix is then
+       unscanned.
+     - high
+     - Spare flops are scan flops on their own rail's chains with D tied,
+       clocked by their domain, inserted in the layout flow, within about
+       2,000 flops a chain.
+     - Four-state power cycle on the layout netlists; scan shift and
+       capture
+
+Lesser findings taken into the job plan: rx_clk at 1.5 GHz binds in func
+and tiles_off while shift keeps its 200 MHz; the list of open items moves to
+``tb/pending``, which the README and CI name; the datapath registers carry
+no reset without need and ``CTRL.lane_en`` resets to 1, so the reset
+candidates are few; a new lane count would move every front-end and adapter
+pin and the front-end view's clock balance, so release 2.0 is a derivative
+with new views, not a drop-in for release 1.0.
+
+Release 2.0 plan review
+-----------------------
+
+The changed plan (clock gates on shared-enable banks, resets, lane count,
+floorplan, spare cells) was reviewed by working its cases through the
+released files before its RTL changes were merged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - The bump floor was taken as a fixed 120 x 75 um. The bump map is
+       made afresh for each outline, centred on the top's die: cores of
+       255 to 267 and 270 to 277 rows give every tile two whole VDD_RX
+       pads, while 268 and 269 rows give the end tiles one. The plan's own
+       estimate of the smaller lane lands at 269 rows, and holding the
+       release 1.0 outline instead leaves 64.5% utilization, which fails
+       the floorplan check's 68% within 2 points.
+     - high
+     - The tile is sized at 68% and the bump map of the top's row for that
+       outline is counted at the floorplan. The top's channel widens, a
+       tile grid unit at a time up to 12 um, and then rows are added,
+       until every tile has two whole VDD_RX pads. The top's floorplan
+       counts them again on the placed row before the grid.
+     - Tile and top floorplan stages (the top stops on a tile with fewer
+       than two pads); floorplan check (utilization); bump map check; IR
+       sum of both levels
+   * - 31
+     - The top's rx_clk chain holds 1,999 flops, so its share of spare
+       flops (about 12) takes it past the 2,000 that the floorplan check
+       holds, and a third chain added by index would leave its ports
+       unconstrained or time an rx_clk chain against mgmt_clk.
+     - medium
+     - Three top chains: rx_clk west and east of the die's middle and
+       mgmt_clk last. The constraints of every mode find the mgmt_clk
+       chain as the last port.
+     - Floorplan check (scan chains); early sign-off's constrained check;
+       scan shift and capture through all 35 chains
+
+Lesser findings taken into the plan: the area saved by the clock gates was
+estimated from the cell count, so the outline is sized from the
+synthesized area instead; the spare cells' area joins the outline's sizing,
+since at release 1.0's 68.6% they would have taken the routed tile to the
+netlist check's limit; the front-end view's clock balance is renewed from
+the top's sign-off at 2.0, and its integration timing rerun at every
+corner; the lane has nine clock gates (90 in the tile), not seven to nine;
+CTRL has 19 field bits; release 1.0 placed 1.085 times its synthesized
+cells and ended at 1.16 after the clock tree and the hold ECO, so the lane
+count is judged on the final cells; every reset removed is listed register
+by register with the reason its unknown start can't reach a port; and the
+count of VDD_RX pads before the grid is computed from the row plan, since
+the bump map itself is written from the grid.
