@@ -235,6 +235,16 @@ if {$level eq "top"} {
     }
     verdict macros [expr {[llength $tiles] == 8 && ![llength $problems]}] \
         "[llength $tiles] tiles, channels $channels um; [expr {[llength $problems] ? $problems : {orientation, row and channels as planned}}]"
+
+    # Two whole VDD_RX pads of the bump map over every tile, as the row plan lays the sites.
+    source $flow/common/row_plan.tcl
+    set boxes [lmap entry $tiles {
+        set box [[lindex $entry 1] getBBox]
+        list [lindex $entry 0] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+    }]
+    set pads [supply_pads_per_tile [bump_sites [um [$die xMax]] [um [$die yMax]] $boxes $bump_pitch $bump_pad]]
+    verdict bump_floor [expr {[llength $boxes] == 8 && [tcl::mathfunc::min {*}$pads] >= 2}] \
+        "whole VDD_RX pads over tiles 0 to 7: $pads (at least 2 each)"
 }
 
 # SCAN CHAINS

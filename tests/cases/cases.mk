@@ -9,7 +9,7 @@ CASE_TILE := $(CASE_SOURCE)/$(TILE)
 CASE_TOP := $(CASE_SOURCE)/$(TOP)
 comma := ,
 CHECK_CASES += clamp_removed clamp_vdd_rx slvt_share utilization_upsized bump_off_grid flat_late_tile \
-               clock_late_tile floorplan_pin floorplan_mirrored layout_markers layout_unrouted layout_slack shift_swap \
+               clock_late_tile floorplan_pin floorplan_mirrored floorplan_shifted layout_markers layout_unrouted layout_slack shift_swap \
                shift_clock shift_power scan_capture_gate scan_exclusions power_unclamped ir_sum_over \
                cell_count_truncated
 
@@ -109,6 +109,13 @@ $(CASES)/floorplan_mirrored/$(TOP).def: FORCE
 case-floorplan_mirrored: $(CASES)/floorplan_mirrored/$(TOP).def
 	$(call expect_failure,floorplan_mirrored,LEVEL=top DEF=$< SETTINGS=flow/top/settings.tcl BLOCK_LEFS=$(CASE_TILE)/$(TILE).lef \
 	    $(VIEW) flow/check_floorplan.tcl,^FAIL macros: .*u_tile_7 is )
+
+$(CASES)/floorplan_shifted/$(TOP).def: FORCE
+	$(call case_input,floorplan_shifted,awk -f tests/cases/floorplan_shifted.awk $(CASE_TOP)/placed.def > $@,$(CASE_TOP)/placed.def)
+.PHONY: case-floorplan_shifted
+case-floorplan_shifted: $(CASES)/floorplan_shifted/$(TOP).def
+	$(call expect_failure,floorplan_shifted,LEVEL=top DEF=$< SETTINGS=flow/top/settings.tcl BLOCK_LEFS=$(CASE_TILE)/$(TILE).lef \
+	    $(VIEW) flow/check_floorplan.tcl,^FAIL bump_floor: )
 
 # ROUTING AND SLACK CHECK
 # The routed tile's summary with router markers, an unrouted net or a setup miss, judged against a
