@@ -65,3 +65,8 @@ checks-netlist: $(TOP_DIR)/$(CHECK_STAGE).odb $(TILE_DIR)/$(CHECK_STAGE).def flo
 	$(call check,TOP_LAYOUT=$< TILE_DEF=$(word 2,$^) BUMPS=$(word 3,$^) \
 	    TILE_UTIL_MAX_PCT=$(TILE_UTIL_MAX_PCT) TOP_UTIL_MAX_PCT=$(TOP_UTIL_MAX_PCT) \
 	    $(PNR) flow/checks/netlist.tcl,$(CHECKS)/netlist.log)
+
+# The clock gates' enables and their clock arrivals at SS in func, for the run records.
+.PHONY: checks-gates
+checks-gates: $(CHECK_INPUTS) FORCE
+	$(call check,$(call FLAT_ENV,SS) MODE=func $(PNR) flow/checks/gate_enables.tcl,$(CHECKS)/gates_SS.log)
