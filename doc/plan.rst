@@ -34,7 +34,7 @@ Parameter              Value      Meaning
 ``ARRIVAL_W``          8          window cycle counter and arrival bits
 ``FE_CODE_DELAY``      3          code-to-sample delay of the FE, in cycles
 ``TILE_SCAN_CHAINS``   4          scan chains a tile
-``TOP_SCAN_CHAINS``    2          the top's own chains (rx_clk and mgmt_clk)
+``TOP_SCAN_CHAINS``    3          the top's own chains (rx_clk west and east, mgmt_clk)
 =====================  =========  =========================================
 
 Bit order
@@ -285,13 +285,34 @@ armed and enabled then.
 Clock gates
 ~~~~~~~~~~~
 
-Each lane has two clock gates: one for the datapath (phase detector, loop
-filter, deskew), enabled by ``CTRL.lane_en``, and one for the header search
-and checker, enabled while retraining runs or ``CTRL.check_en`` is set. The
-lane registers, the bus endpoint, the net vote register and the checker's
-arming state run on the ungated clock. The tile reset forces every gate
-open, so the synchronous reset reaches every flop. The gates' test enable
-is ``scan_en``.
+Each lane has nine clock gates, each in front of a bank of registers that
+loads under one enable, so that no register of the bank holds its value
+through a multiplexer of its own:
+
+=====================  ===============================================  ==========================
+Gate                   Enable                                           Registers
+=====================  ===============================================  ==========================
+``u_datapath_gate``    ``CTRL.lane_en``                                 phase detector, loop
+                                                                        filter, deskew
+``u_check_gate``       attempt flag or ``CTRL.check_en``                header search, checker
+                                                                        compare
+``u_line_gate``        ``CTRL.lane_en`` without a carry up              delay line
+``u_sequence_gate``    arming, or an armed checker taking a word        PRBS sequence
+                       while its compare clock runs
+``u_ctrl_gate``        write of CTRL                                    CTRL fields
+``u_seed_gate``        write of SEED                                    SEED
+``u_header_gate``      write of HEADER                                  HEADER
+``u_bit_errors_gate``  count enable or write of BIT_ERRORS              BIT_ERRORS
+``u_word_errors_gate`` count enable or write of WORD_ERRORS             WORD_ERRORS
+=====================  ===============================================  ==========================
+
+The count enable is ``CTRL.check_en`` and the checker armed. The lane
+registers, the bus endpoint, the net vote register and the checker's
+arming state never sit behind the lane_en gate, so a lane written off can
+be written on again. The tile reset opens every gate, so the synchronous
+reset reaches every flop. The bus endpoint hands each lane a registered
+one-hot write strobe for each register, so every gate's enable is at most
+two gates behind registers. The gates' test enable is ``scan_en``.
 
 Tile
 ----
@@ -711,12 +732,13 @@ misses hold by 230 ps at FF, which ``make fe-integration-case`` shows.
 Size and lane count
 -------------------
 
-The lane came out larger than the plan's 2,400 cells. Its 671 flops are
+The lane came out larger than the plan's 2,400 cells. Its 688 flops are
 mostly the 11-word delay line, the three-word header window, the register
-file and the two 32-bit counters, and on ASAP7 every flop with a reset or an
-enable also needs a mux and an inverter, because the scan flops have only QN
-and no enable. We set ``LANES_PER_TILE`` from the first synthesis of the
-tile, at the slow corner with LVT cells:
+file and the two 32-bit counters. On ASAP7 the scan flop has only QN and no
+enable, so a register read by logic needs an inverter, and at release 1.0
+every register that held under an enable was rebuilt each cycle through an
+AND-OR gate as well. The first synthesis of the tile set
+``LANES_PER_TILE``, at the slow corner with LVT cells:
 
 ==============  ==============  ===========  ===================================
 Lanes a tile    Tile cells      Registers    Note
@@ -726,15 +748,23 @@ Lanes a tile    Tile cells      Registers    Note
 10              37,122          7,033        chosen, nearest 37,000
 ==============  ==============  ===========  ===================================
 
-A lane is about 3,700 cells: deskew 1,150, registers and counters 775,
-header search 730, checker 320, loop filter 310, phase detector 130 and
-300 at the lane level. The tile's own units add about 1,700. At 10 lanes the
-block has 80 lanes and 1,280 output bits. With the sampler swap the tile
-synthesizes to 38,143 cells and holds 41,390 after placement with repair,
-taps aside. The top synthesizes to about 8,200
-cells of its own and places at about 17,000 with its port and repair
-buffers, well below the plan's 30,000, because only the clamps, output
-registers and control sit there.
+Release 2.0 made the lane smaller at the same function: clock gates on the
+banks that share an enable, no reset where the pipeline is flushed with the
+clock running in reset, and the kit's weak inverting gates free for
+synthesis, so that logic reads QN without an inverter. A lane is now 3,417
+cells against 3,694: deskew 872, header search 732, registers and counters
+683, loop filter 348, checker 324, lane level 289, phase detector 163 and
+six cells of clock gates. The tile's own units add about 1,270. The tile
+synthesizes to 35,444 cells and 4,473 um2, against 38,143 and 5,354.
+
+The sweep of the lane count with this lane still puts 10 lanes nearest the
+tile's estimate of 37,000 placed cells (41,100 estimated at 1.16 times the
+synthesized cells, 11 lanes 45,200), so the block keeps 80 lanes and 1,280
+output bits. The routed tile holds 43,068 cells, 42,662 without its spare
+cells. The top synthesizes to about 8,100 cells of its own and ends at
+about 25,900 with its clock tree, port, repair and hold buffers, well below
+the plan's 30,000, because only the clamps, output registers and control
+sit there.
 
 Floorplan and clocking
 ----------------------
@@ -742,10 +772,16 @@ Floorplan and clocking
 Tile
 ~~~~
 
-* Core 120.53 x 75.33 um (1.6:1), die 122.69 x 77.49 um, 69.0% utilization
-  after placement with repair and spare cells. Routing and grid use M1 to M6
-  only.
-* Ten lane columns of about 12 um from south to north. A lane's 39 FE pins lie
+* Core 111.46 x 69.66 um (258 rows, 1.6:1), die 113.62 x 71.82 um, 68.0%
+  utilization after placement with repair and spare cells. Routing and
+  grid use M1 to M6 only.
+* The core is sized at 68% from the scan netlist's cells and the spare
+  cells, and has a floor from the top's bump map: the top's row laid for
+  that outline (``flow/common/row_plan.tcl``) must hold two whole VDD_RX
+  pads over every tile. The top's channel may widen from 10 um to 12 um
+  for that, and rows are added where no channel serves. Two pad rows need
+  a die at least 70 um high, so 252 rows is the least.
+* Ten lane columns of 11.15 um from south to north. A lane's 39 FE pins lie
   on the south edge in front of its column, and its 16 output pins on the
   north edge above it.
 * A north band of 11 rows holds the tile sum, skew maximum, bus endpoint,
@@ -757,15 +793,14 @@ Tile
   the west edge the east row ends were fed from one side and the tile
   dropped 0.77% against its 0.5% share.
 * The clock tree starts at the north pin and is built with a skew bound of
-  30 ps. It reaches the 7,143 flops, the 34 spare flops and 20 lane clock
-  gates through about
-  270 buffers, at a mean arrival of 175 ps at SS and 10 ps of skew.
+  30 ps. It reaches the 7,148 flops, the 31 spare flops and 90 lane clock
+  gates through 355 buffers.
 * Every port but the clock has a buffer beside its pin.
 
 Top
 ~~~
 
-* Outline 1,074.8 x 97.7 um. The eight tiles stand unmirrored in a row from
+* Outline 1,002.2 x 92.1 um. The eight tiles stand unmirrored in a row from
   y = 5.13 um, with 10.37 um channels. Tile origins sit on a 0.432 um grid
   so that tile pins land on the top's routing tracks.
 * The south strip (5.13 um) holds the FE port buffers and the code clamps
@@ -844,12 +879,12 @@ flop   SDFHx1        1       a missing pipeline stage or state bit
 =====  ============  ======  ===============================================
 
 Together these make any small function, and the AND-OR, OR-AND and XOR
-cells are those that synthesis uses most (6,275 AO32, 2,328 AO221, 507
-OA22 and 694 XOR2 in the tile), so a fix needs few of them. A set counts
+cells are those that synthesis used most at release 1.0 (6,275 AO32, 2,328
+AO221, 507 OA22 and 694 XOR2 in the tile), so a fix needs few of them. A set counts
 12 cells with its flop. Each level gets 1% of its cells at global placement
-in whole sets, the low end of the custom: 34 sets for the tile's 41,012
-cells and 13 for the top's 16,130. The tile's outline takes their area
-(about 51 um2) at the planned 68%, since the routed tile stood 1.1 points
+in whole sets, the low end of the custom: 31 sets for the tile's 37,748
+cells and 14 for the top's 16,520. The tile's outline takes their area
+(48 um2) at the planned 68%, since at release 1.0 the routed tile stood 1.1 points
 under the netlist check's 72% and reached 72.1% with the spares in the old
 outline. The top's area is mostly free, but a trial at 2% left the middle's
 repair 15 ps short of setup, against 16 ps to spare at 1% and 5 ps with no
@@ -858,14 +893,14 @@ change of its placement (run record "Spare cells").
 
 Flops are scan flops like all others. Each clock asks for its share of one
 flop a set, by its registers among all, and gets at most the room that its
-chains have under 2,000 flops. The tile's 34 go on rx_clk and the four
-chains take them by location. At the top rx_clk would take 12, but its
-chain already holds 1,999 flops, so it gets one, and mgmt_clk gets one. The
+chains have under 2,000 flops. The tile's 31 go on rx_clk and the four
+chains take them by location. At the top rx_clk takes 13 on its two chains
+and mgmt_clk one. The
 D pin is tied low and the clock is the root net of its clock, so a spare
 flop holds 0 after the first edge and shifts with its chain.
 
-Sets are shared over a grid of bins (15 um in the tile, 8 x 5 bins; 50 um at
-the top, 21 x 2) in proportion to the placed logic of each bin, by area and
+Sets are shared over a grid of bins (15 um in the tile, 7 x 5 bins; 50 um at
+the top, 20 x 2) in proportion to the placed logic of each bin, by area and
 without buffers and dont_touch cells such as port buffers and clamps. Flops
 are shared out in the same way by their clock's registers. Within a bin the
 logic is cut from west to east into one group a set, and the set starts at
@@ -899,9 +934,10 @@ Power grid and bumps
 * M8 straps of 1.6 um on a 2.7 um grid (over each tile VDD_RX, VSS, VDD_RX,
   VSS, VDD), and M9 straps of 1.6 um in VDD_RX, VSS and VDD triples at
   9.6 um.
-* Bumps on a 50 um grid, 22 x 2 sites with 20 um pads, one rail a site:
-  VDD_RX 16 (two over each tile, none elsewhere), VSS 22 and VDD 6 (over
-  the channels). The map is generated by the grid script.
+* Bumps on a 50 um grid, 20 x 2 sites with 20 um pads, one rail a site:
+  VDD_RX 16 (two over each tile, none elsewhere), VSS 20 and VDD 4 (over
+  the channels). The map is generated by the grid script from the row
+  plan.
 
 Budgets
 -------
