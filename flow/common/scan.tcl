@@ -53,20 +53,41 @@ proc stitch_scan_chains {ranges scan_in scan_out} {
         set members [expr {[dict exists $chains $chain] ? [dict get $chains $chain] : {}}]
         if {![llength $members]} { error "scan chain $chain has no flops" }
 
-        # Bands 2 um high from the south edge up, taken left to right and right to left in turn.
+        # Flops behind a clock gate take their clock through it, so a step from one clock branch to
+        # another needs hold buffers on the scan input. The chain takes the flops of one clock net at a
+        # time, the nets in the order of their flops' mean place along the chain, and each net's flops
+        # in bands 2 um high from the south edge up, left to right and right to left in turn.
         set band [ord::microns_to_dbu 2.0]
-        set ordered {}
-        set rows {}
+        set groups {}
         foreach member $members {
-            lassign $member inst x y
-            dict lappend rows [expr {$y / $band}] $member
+            set clock_net [[[lindex $member 0] findITerm CLK] getNet]
+            dict lappend groups [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}] $member
         }
+        set keys {}
+        dict for {name group} $groups {
+            set total_x 0.0
+            set total_y 0.0
+            foreach member $group {
+                set total_x [expr {$total_x + [lindex $member 1]}]
+                set total_y [expr {$total_y + [lindex $member 2]}]
+            }
+            set count [llength $group]
+            lappend keys [list $name [expr {int($total_y / $count / $band)}] [expr {$total_x / $count}]]
+        }
+        set ordered {}
         set odd 0
-        foreach row [lsort -integer [dict keys $rows]] {
-            set sorted [lsort -integer -index 1 [dict get $rows $row]]
-            if {$odd} { set sorted [lreverse $sorted] }
-            lappend ordered {*}$sorted
-            set odd [expr {!$odd}]
+        foreach key [lsort -integer -index 1 [lsort -real -index 2 $keys]] {
+            set rows {}
+            foreach member [dict get $groups [lindex $key 0]] {
+                lassign $member inst x y
+                dict lappend rows [expr {$y / $band}] $member
+            }
+            foreach row [lsort -integer [dict keys $rows]] {
+                set sorted [lsort -integer -index 1 [dict get $rows $row]]
+                if {$odd} { set sorted [lreverse $sorted] }
+                lappend ordered {*}$sorted
+                set odd [expr {!$odd}]
+            }
         }
 
         set previous [port_net [format "%s\[%d\]" $scan_in $chain]]
