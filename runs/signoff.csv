@@ -7,18 +7,18 @@ rxpt_tile,bench_retrain_end_ns,4228.77
 rxpt_tile,bench_retrain_fe_data_toggle_pct,36.26
 rxpt_tile,bench_retrain_fe_edge_toggle_pct,38.91
 rxpt_tile,bench_retrain_start_ns,4071.66
-rxpt_tile,cell_area_um2,5601.94
+rxpt_tile,cell_area_um2,5515.34
 rxpt_tile,core_area_um2,7764.02
 rxpt_tile,die_area_um2,8159.9
 rxpt_tile,excepted_endpoints,0
 rxpt_tile,exceptions,1
-rxpt_tile,hold_slack_ns,0.013123
+rxpt_tile,hold_slack_ns,0.013594
 rxpt_tile,period_ns,0.666
-rxpt_tile,power_mw,23.9822
-rxpt_tile,setup_slack_ns,0.033274
+rxpt_tile,power_mw,24.1159
+rxpt_tile,setup_slack_ns,0.032451
 rxpt_tile,synth_cells,35444
 rxpt_tile,timed_endpoints,36679
-rxpt_tile,wire_length_um,226135
+rxpt_tile,wire_length_um,230704
 rxpt_top,bench_ilo_code_latency_cycles,9
 rxpt_top,bench_lane_bits_per_cycle,16
 rxpt_top,bench_lane_code_latency_cycles,5
@@ -27,16 +27,16 @@ rxpt_top,bench_retrain_end_ns,4228.77
 rxpt_top,bench_retrain_fe_data_toggle_pct,36.26
 rxpt_top,bench_retrain_fe_edge_toggle_pct,38.91
 rxpt_top,bench_retrain_start_ns,4071.66
-rxpt_top,cell_area_um2,2762.92
+rxpt_top,cell_area_um2,2658.05
 rxpt_top,core_area_um2,91735
 rxpt_top,die_area_um2,92276.2
 rxpt_top,excepted_endpoints,2680
 rxpt_top,exceptions,16
-rxpt_top,hold_slack_ns,0.017119
+rxpt_top,hold_slack_ns,0.017415
 rxpt_top,max_delays_ns,0.666
 rxpt_top,period_ns,0.666
-rxpt_top,power_mw,206.47
-rxpt_top,setup_slack_ns,0.043373
+rxpt_top,power_mw,207.598
+rxpt_top,setup_slack_ns,0.045005
 rxpt_top,synth_cells,8065
 rxpt_top,timed_endpoints,27757
-rxpt_top,wire_length_um,229352
+rxpt_top,wire_length_um,230052
