@@ -178,9 +178,9 @@ case-ir_sum_over: $(CASES)/ir_sum_over/report.json
 	    --top $<,^ir_sum: FAIL: over the limit: VDD_RX)
 
 # CELL COUNT
-# The synthesized tile cut at half its size, inside a cell, as a full disk would leave it.
+# The synthesized tile cut at half its lines, inside a statement, as a full disk would leave it.
 $(CASES)/cell_count_truncated/synth.v: FORCE
-	$(call case_input,cell_count_truncated,head -c $$(($$(stat -c %s $(CASE_TILE)/synth.v) / 2)) $(CASE_TILE)/synth.v > $@,$(CASE_TILE)/synth.v)
+	$(call case_input,cell_count_truncated,head -n $$(($$(wc -l < $(CASE_TILE)/synth.v) / 2)) $(CASE_TILE)/synth.v > $@,$(CASE_TILE)/synth.v)
 .PHONY: case-cell_count_truncated
 case-cell_count_truncated: $(CASES)/cell_count_truncated/synth.v
 	$(call expect_failure,cell_count_truncated,$(PYTHON) flow/cell_count.py $<,^cell_count: FAIL: .* ends inside a statement)
