@@ -682,14 +682,14 @@ as a clock balance B on top of the budget:
 =========================================  ============  =========================
 Arc from ``rx_clk``                        Value         SS / TT / FF (ps)
 =========================================  ============  =========================
-``fe_data``, ``fe_edge`` launch, latest    B + 233.1     668.8 / 566.0 / 507.0
-``fe_data``, ``fe_edge`` launch, earliest  B             435.7 / 332.9 / 273.9
-``fe_pi_code``, ``fe_ilo_code`` setup      233.1 - B     -202.6 / -99.8 / -40.8
-``fe_pi_code``, ``fe_ilo_code`` hold       B             435.7 / 332.9 / 273.9
+``fe_data``, ``fe_edge`` launch, latest    B + 233.1     670.4 / 567.3 / 508.2
+``fe_data``, ``fe_edge`` launch, earliest  B             437.3 / 334.2 / 275.1
+``fe_pi_code``, ``fe_ilo_code`` setup      233.1 - B     -204.2 / -101.1 / -42.0
+``fe_pi_code``, ``fe_ilo_code`` hold       B             437.3 / 334.2 / 275.1
 =========================================  ============  =========================
 
 * B is the block's mean rx_clk arrival at its registers, taken from the
-  top's whole sign-off run at commit ``5fea3a9`` (release 2.0). It follows the
+  top's whole sign-off run at commit ``cfa870f`` (release 2.0). It follows the
   block's clock tree and must be renewed with every new tree.
   ``make fe-view-balance`` compares it with the latest sign-off report.
 * The earliest launch carries an always-true ``sdf_cond``, because OpenSTA
