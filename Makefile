@@ -217,16 +217,16 @@ checks-ir:
 # SIGN-OFF
 # Rebuilds every level, runs the sign-off command on the tile and then on the top, each whole, and then
 # the project's own scripts: flat timing and the clock tree, the netlist checks, the IR sum, the scan
-# shift and capture, the equivalence of each level, the four-state power cycle, the front-end view's
-# timing, and every own check on its bad input.
+# shift and capture, the equivalence of each level, the four-state power cycle on the RTL and on the
+# routed netlists, the front-end view's timing, and every own check on its bad input.
 # SIGNOFF_ARGS = --release applies the release bars to both whole runs.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: tile top handoff
 	signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_ARGS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) checks scan-shift-tile scan-shift-top equivalence-tile equivalence-top power-cycle fe-view-balance \
-	    fe-integration check-cases
+	$(MAKE) checks scan-shift-tile scan-shift-top equivalence-tile equivalence-top power-cycle power-cycle-layout \
+	    fe-view-balance fe-integration check-cases
 
 # FUNCTION
 # The lock, the design descriptions, the bench on the RTL, its coverage (from RTL freeze on) and its
@@ -249,7 +249,10 @@ clean-tile:
 	rm -rf $(TILE_DIR)
 
 # ACCEPTANCE
-# The four-state power cycle: rail off with every tile net unknown, power-up through retraining.
-.PHONY: power-cycle
+# The four-state power cycle: rail off with every tile net unknown, power-up through retraining. The
+# layout run takes the routed netlists of both levels, spare cells included, in place of the RTL.
+.PHONY: power-cycle power-cycle-layout
 power-cycle:
 	tools/power_cycle.sh
+power-cycle-layout: $(TOP_DIR)/final.v $(TILE_DIR)/final.v
+	NETLISTS="$^" tools/power_cycle.sh

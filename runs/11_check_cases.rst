@@ -157,6 +157,13 @@ took at most 2 s.
      - 0 unknowns
      - 59,709, the first at cycle 64
      - 10
+   * - power_clamp_buffer
+     - four-state power cycle, routed netlists, 600 cycles
+     - routed top with ``u_err_clamp[0]`` made a buffer (record 18)
+     - ``POWER CYCLE FAIL:`` with unknowns above 0
+     - 0 unknowns
+     - 112,111, the first at cycle 64
+     - 164
    * - equivalence_gate
      - equivalence, tile
      - one AND2 that feeds a flop made OR2

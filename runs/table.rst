@@ -37,4 +37,5 @@ a8e9db4     top        release      +35.5    0          +18.0   0         0     
 a8e9db4     tile       synthesis    +4       0          n/a     n/a       n/a     38,143                     16_cell_count
 813eac9     tile       routed       +30.2    0          +14.1   0         0       45,291      71.4%          17_spare_cells
 813eac9     top        routed       +15.5    0          +17.6   0         0       26,233                     17_spare_cells
+d987838     top        power cycle  n/a      n/a        n/a     n/a       n/a     n/a                        18_power_cycle_layout
 ==========  =========  ===========  =======  =========  ======  ========  ======  ==========  =============  ========================

@@ -10,7 +10,7 @@ CASE_TOP := $(CASE_SOURCE)/$(TOP)
 comma := ,
 CHECK_CASES += clamp_removed clamp_vdd_rx slvt_share utilization_upsized bump_off_grid flat_late_tile \
                clock_late_tile floorplan_pin floorplan_mirrored layout_markers layout_unrouted layout_slack shift_swap \
-               shift_clock shift_power scan_capture_gate scan_exclusions power_unclamped ir_sum_over \
+               shift_clock shift_power scan_capture_gate scan_exclusions power_unclamped power_clamp_buffer ir_sum_over \
                cell_count_truncated
 
 # Writes a case's faulty input with the command given. A generator that fails, or an edit that
@@ -179,11 +179,20 @@ case-cell_count_truncated: $(CASES)/cell_count_truncated/synth.v
 	$(call expect_failure,cell_count_truncated,$(PYTHON) flow/cell_count.py $<,^cell_count: FAIL: .* ends inside a statement)
 
 # POWER CYCLE
-# A copy of the RTL in which the clamp of one tile error bit always passes.
+# A copy of the RTL in which the clamp of one tile error bit always passes, and the routed top with
+# that clamp made a buffer, run with the routed tile. The netlist case stops at 600 cycles, since its
+# unknowns start with the unknown check and the whole sequence takes about 45 minutes.
 $(CASES)/power_unclamped/rtl/rxpt_top.sv: FORCE
 	$(call case_input,power_unclamped,mkdir -p $(dir $@) && cp rtl/*.sv $(dir $@) && sed -f tests/cases/power_unclamped.sed rtl/rxpt_top.sv > $@,rtl/rxpt_top.sv)
 .PHONY: case-power_unclamped
 case-power_unclamped: $(CASES)/power_unclamped/rtl/rxpt_top.sv
 	$(call expect_failure,power_unclamped,RTL=$(abspath $(dir $<)) BUILD=$(abspath $(CASES)/power_unclamped/sim) tools/power_cycle.sh,POWER CYCLE FAIL: [1-9][0-9]* unknowns)
+
+$(CASES)/power_clamp_buffer/$(TOP).v: FORCE
+	$(call case_input,power_clamp_buffer,$(PYTHON) tests/cases/netlist_cases.py buffer_clamp $(CASE_TOP)/final.v $@,$(CASE_TOP)/final.v)
+.PHONY: case-power_clamp_buffer
+case-power_clamp_buffer: $(CASES)/power_clamp_buffer/$(TOP).v
+	$(call expect_failure,power_clamp_buffer,NETLISTS="$< $(CASE_TILE)/final.v" BUILD=$(abspath $(CASES)/power_clamp_buffer/sim) \
+	    tools/power_cycle.sh +cycle_limit=600,POWER CYCLE FAIL: [1-9][0-9]* unknowns)
 
 -include tools/cases.mk

@@ -15,6 +15,7 @@ class Instance:
         self.cell = cell
         self.name = name
         self.cell_span = cell_span
+        self.span = cell_span
         self.pins = {}
 
     def kind(self):
@@ -64,6 +65,7 @@ def parse(text):
                 span = (tokens[position][1], tokens[position][1])
                 instance.pins[pin] = ("", span)
             position += 1
+        instance.span = (cell_start, tokens[position][2])
         instances[instance.name] = instance
         position += 1
     return instances
@@ -164,12 +166,30 @@ def slow_clock(instances, tile="u_tile_3", depth=2):
     return edits, f"{' and '.join(changes)} to HB4xp67 on the clock path of {tile}"
 
 
+# The first clamp of a tile error bit becomes a buffer from its tile-side input, so that the tile's
+# unknown passes while the rail is down. The tile side is the input that no cell drives.
+def buffer_clamp(instances):
+    drivers = drivers_of(instances)
+    clamps = sorted((instance for instance in instances.values()
+                     if instance.name.startswith("\\u_err_clamp[") and instance.kind() == "AND2"),
+                    key=lambda i: i.name)
+    for clamp in clamps:
+        tile_side = [pin for pin in ("A", "B") if clamp.net(pin) not in drivers]
+        if len(tile_side) != 1:
+            continue
+        cell = re.sub(r"^\w+?_ASAP7", "BUFx2_ASAP7", clamp.cell)
+        text = f"{cell} {clamp.name} (.A({clamp.net(tile_side[0])}), .Y({clamp.net('Y')}));"
+        return [(clamp.span, text)], f"{clamp.name} ({clamp.cell}) made a {cell} from its pin {tile_side[0]}"
+    fail("no error clamp with one input from a tile")
+
+
 CASES = {
     "swap_links": swap_links,
     "stop_clock": stop_clock,
     "change_gate": change_gate,
     "release_power": release_power,
     "slow_clock": slow_clock,
+    "buffer_clamp": buffer_clamp,
 }
 
 
