@@ -1016,10 +1016,13 @@ top's row is 8 x 122.26 um of tiles and 7 x 10.37 um of channels plus
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``13f11e0``, its last change (the sampler swap
-near the code wrap). The routed timing of both levels, the whole sign-off
-runs, the scan shift through every chain and the review findings called for
-no further change. From here on an RTL change needs a reason from a report,
+Release 1.0's RTL was frozen at commit ``13f11e0`` (the sampler swap near
+the code wrap). Release 2.0's RTL is frozen at commit ``a56752f``, which
+brings together its last changes: the clock gates on shared-enable banks,
+the resets that the function does not need, and the top's three scan
+chains. The routed timing of both levels, the whole sign-off runs of
+release 2.0, the scan shift and capture through every chain and the review
+findings called for no further change. From here on an RTL change needs a reason from a report,
 a review or a failing test, written in its commit and in ``runs/``. Coverage
 of the bench runs in CI from the freeze on.
 

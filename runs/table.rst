@@ -38,4 +38,12 @@ a8e9db4     tile       synthesis    +4       0          n/a     n/a       n/a   
 813eac9     tile       routed       +30.2    0          +14.1   0         0       45,291      71.4%          17_spare_cells
 813eac9     top        routed       +15.5    0          +17.6   0         0       26,233                     17_spare_cells
 d987838     top        power cycle  n/a      n/a        n/a     n/a       n/a     n/a                        22_power_cycle_layout
+e52f01e     tile       synthesis    -9       0          n/a     n/a       n/a     36,139                     18_smaller_lane
+a56752f     tile       synthesis    -3       0          n/a     n/a       n/a     35,444                     19_lane_count
+e58511f     tile       sign-off     +33.3    0          +13.1   0         0       43,068      72.5%          21_first_signoff
+e58511f     top        sign-off     +43.4    0          +17.1   0         0       25,890                     21_first_signoff
+e0c2b01     tile       routed       +23.9    0          +14.0   0         0       41,167      71.4%          21_first_signoff
+e0c2b01     top        routed       +35.0    0          +17.9   0         0       25,410                     21_first_signoff
+e0c2b01     tile       sign-off     +32.5    0          +13.6   0         0       41,167      71.4%          21_first_signoff
+e0c2b01     top        sign-off     +45.0    0          +17.4   0         0       25,402                     21_first_signoff
 ==========  =========  ===========  =======  =========  ======  ========  ======  ==========  =============  ========================
