@@ -11,6 +11,39 @@ own logic (clamps, common loop, retraining, management port and power
 sequencer) stays on VDD. ``LANES_PER_TILE`` is 10, so the block has 80 lanes
 and ``fe_data``, ``fe_edge`` and ``ad_data`` are 1,280 bits wide each.
 
+Release 2.0
+-----------
+
+These notes describe the hand-off of release 1.0 (commit ``a8e9db4``),
+except where this section says otherwise. Release 2.0 is a derivative, not
+a drop-in: the function, the ports' names and the register map are those
+of release 1.0, while these change:
+
+==========================  =======================  ==============================
+Item                        Release 1.0              Release 2.0
+==========================  =======================  ==============================
+Outline                     1,071.36 x 97.47 um      1,002.24 x 92.07 um
+Tile                        122.256 x 77.22 um       113.616 x 71.82 um
+Tile step, channels         132.624, 10.368 um       123.984, 10.368 um
+FE and adapter pins         in line with the tiles   in line with the narrower
+                                                     tiles, so every one moves
+Middle pins on M7           a row at 0.128 um        the same, kept out of a
+                                                     column about each M7 strap
+Scan ports                  34 bits, chain 33 on     35 bits, chains 32 and 33 on
+                            mgmt_clk                 rx_clk, chain 34 on mgmt_clk
+Bump map                    22 x 2 sites             20 x 2 sites: VDD_RX 16,
+                                                     VSS 20, VDD 4
+FE view clock balance       435.1, 334.3, 276.5 ps   437.3, 334.2, 275.1 ps
+                            (SS, TT, FF)
+Power at the power point    245.7 mW                 207.6 mW (tiles 8 x 24.1 mW)
+Spare cells                 none                     31 sets a tile, 14 at the top
+==========================  =======================  ==============================
+
+The figures of release 2.0 come from the layouts of ``e0c2b01`` and their
+sign-off runs (run record "First layouts and sign-off at release 2.0").
+Release 2.0 has not been released, so its hand-off views are built by
+``make handoff`` but carry no release.
+
 Ports and registers are specified in the interface description (sections
 "Top ports" and "Register map"), and the behaviour behind them in the design
 specification. Figures that the closing runs can still move stand in one
