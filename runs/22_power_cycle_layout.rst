@@ -48,6 +48,21 @@ falling edge from the end of the resets on. The 32 spare flops of each tile
 are unknown at each rail rise and read 0 after the first rx_clk edge. No
 top flop or port was unknown after the reset, with the rail down or up.
 
+On the layouts of release 2.0
+-----------------------------
+
+The same run on the routed netlists of ``e0c2b01`` (the frozen RTL of
+release 2.0, 31 spare flops a tile, tile chains grouped by clock net), with
+``make power-cycle-layout THREADS=8`` on a machine that also ran CI::
+
+  power_cycle: tiles: 10 output ports forced and 7269 cells that hold state (90 clock gates) fed through tile_rail in each of 8 tiles, 31 spare flops a tile
+  TILE STATE at the rail rise, cycle 3816: 57432 of 57432 tile flops unknown
+  SPARE FLOPS rail rise 2, cycle 3817: 248 tile spare flops, 248 unknown at the rise; after the first rx_clk edge 248 at 0, 0 at 1, 0 unknown
+  UNKNOWN CHECK 23400 top signals in 7034 cycles (436 with the rail down), 58232 tile variables forced, 0 unknowns
+  PAYLOAD CHECK 5848 words on all 80 lanes (1508 before the power cycle), 0 lane words in error (0 after the power cycle, first at cycle 0 on lane -1), 0 bits, 0 lanes
+  SPARE FLOPS 14 top spare flops checked in 7034 cycles, 248 tile spare flops in 6598 cycles after 2 rail rises, 0 not at 0
+  power_cycle: PASS (seed 1, 3532 s)
+
 Speed
 -----
 
