@@ -166,20 +166,31 @@ include tools/sweep.mk
 include views/fe/fe.mk
 include tests/cases/cases.mk
 
+# SPARE-CELL VIEWS
+# Every spare cell of a routed level with its kind, cell, place and input nets, for the next functional
+# fix, checked against placement's list of spares on the way.
+SPARE_VIEW = LAYOUT=$(1)/final.odb SPARES=$(1)/reports/spare_cells.txt OUT=$@ $(PNR) flow/common/spare_view.tcl
+$(TILE_DIR)/$(TILE)_spares.tsv: $(TILE_DIR)/final.odb flow/common/spare_view.tcl flow/checks/inputs.tcl
+	$(call run,$(call SPARE_VIEW,$(TILE_DIR)),$(TILE_DIR)/spare_view.log)
+$(TOP_DIR)/$(TOP)_spares.tsv: $(TOP_DIR)/final.odb flow/common/spare_view.tcl flow/checks/inputs.tcl
+	$(call run,$(call SPARE_VIEW,$(TOP_DIR)),$(TOP_DIR)/spare_view.log)
+.PHONY: spare-views
+spare-views: $(TILE_DIR)/$(TILE)_spares.tsv $(TOP_DIR)/$(TOP)_spares.tsv
+
 # HAND-OFF VIEWS
 # What chip integration takes for each level: the GDS, the abstract, the timing views (one a corner), the
 # routed netlist with and without supplies, the extracted parasitics, and the constraints of every mode.
 # The kit's extraction rules hold one process model, so one SPEF serves every corner. The top's abstract
 # and timing views are read back from the hand-off folder, the abstract by the layout tool against the
-# layout and the bump map, and each timing view by OpenSTA inside a wrapper. A manifest then lists every
-# file with its commit and SHA-256.
+# layout and the bump map, and each timing view by OpenSTA inside a wrapper. Each level's spare-cell view
+# goes with them. A manifest then lists every file with its commit and SHA-256.
 HANDOFF := $(BUILD)/handoff
 READBACK := $(BUILD)/readback
 STA ?= sta -no_init -no_splash -exit
 TIMING_READBACK = LIBRARY=$(HANDOFF)/$(TOP)/$(TOP)_$(1).lib DESIGN=$(TOP) \
     SDC=$(HANDOFF)/$(TOP)/rxpt_top_model.sdc WRAPPER=$(READBACK)/$(TOP)_$(1)_wrapper.v
 .PHONY: handoff
-handoff: tile-views top-views $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
+handoff: tile-views top-views spare-views $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
 	rm -rf $(HANDOFF) $(READBACK)
 	mkdir -p $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP) $(READBACK)
 	cp $(TILE_DIR)/final.gds $(HANDOFF)/$(TILE)/$(TILE).gds
@@ -187,12 +198,14 @@ handoff: tile-views top-views $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
 	cp $(TILE_DIR)/final.v $(HANDOFF)/$(TILE)/$(TILE).v
 	cp $(TILE_DIR)/final_pg.v $(HANDOFF)/$(TILE)/$(TILE)_pg.v
 	cp $(TILE_DIR)/final.spef $(HANDOFF)/$(TILE)/$(TILE).spef
+	cp $(TILE_DIR)/$(TILE)_spares.tsv $(HANDOFF)/$(TILE)
 	cp constraints/rxpt_tile_func.sdc constraints/rxpt_tile_model.sdc constraints/rxpt_tile_shift.sdc $(HANDOFF)/$(TILE)
 	cp $(TOP_DIR)/final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
 	cp $(TOP_DIR)/$(TOP).lef $(TOP_DIR)/$(TOP)_ss.lib $(TOP_DIR)/$(TOP)_tt.lib $(TOP_DIR)/$(TOP)_ff.lib $(HANDOFF)/$(TOP)
 	cp $(TOP_DIR)/final.v $(HANDOFF)/$(TOP)/$(TOP).v
 	cp $(TOP_DIR)/final_pg.v $(HANDOFF)/$(TOP)/$(TOP)_pg.v
 	cp $(TOP_DIR)/final.spef $(HANDOFF)/$(TOP)/$(TOP).spef
+	cp $(TOP_DIR)/$(TOP)_spares.tsv $(HANDOFF)/$(TOP)
 	cp constraints/rxpt_top_func.sdc constraints/rxpt_top_tiles_off.sdc constraints/rxpt_top_shift.sdc \
 	    constraints/rxpt_top_model.sdc constraints/rxpt.upf $(HANDOFF)/$(TOP)
 	$(call run,LAYOUT=$(TOP_DIR)/final.odb ABSTRACT=$(HANDOFF)/$(TOP)/$(TOP).lef BUMPS=flow/top/bumps.csv \

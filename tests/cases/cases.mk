@@ -11,7 +11,7 @@ comma := ,
 CHECK_CASES += clamp_removed clamp_vdd_rx slvt_share utilization_upsized bump_off_grid flat_late_tile \
                clock_late_tile floorplan_pin floorplan_mirrored floorplan_shifted layout_markers layout_unrouted layout_slack shift_swap \
                shift_clock shift_power scan_capture_gate scan_exclusions power_unclamped power_clamp_buffer ir_sum_over \
-               cell_count_truncated
+               cell_count_truncated spare_untied
 
 # Writes a case's faulty input with the command given. A generator that fails, or an edit that
 # leaves its source as it was, means that the case can't be built.
@@ -184,6 +184,15 @@ $(CASES)/cell_count_truncated/synth.v: FORCE
 .PHONY: case-cell_count_truncated
 case-cell_count_truncated: $(CASES)/cell_count_truncated/synth.v
 	$(call expect_failure,cell_count_truncated,$(PYTHON) flow/cell_count.py $<,^cell_count: FAIL: .* ends inside a statement)
+
+# SPARE-CELL VIEW
+# The routed tile with one spare gate's input taken off its tie net.
+$(CASES)/spare_untied/$(TILE).odb: FORCE
+	$(call case_input,spare_untied,LAYOUT=$(CASE_TILE)/final.odb OUT=$@ $(PNR) tests/cases/spare_untied.tcl)
+.PHONY: case-spare_untied
+case-spare_untied: $(CASES)/spare_untied/$(TILE).odb
+	$(call expect_failure,spare_untied,LAYOUT=$< SPARES=$(CASE_TILE)/reports/spare_cells.txt \
+	    OUT=$(CASES)/spare_untied/$(TILE)_spares.tsv $(PNR) flow/common/spare_view.tcl,^FAIL spare_inputs: 1 spare inputs)
 
 # POWER CYCLE
 # A copy of the RTL in which the clamp of one tile error bit always passes, and the routed top with
