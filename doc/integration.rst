@@ -414,8 +414,63 @@ Top model SDC           ``rxpt_top_model.sdc``                   the top's timin
 FE black box            ``rxpt_fe.v``                            the chip netlist                  linked to the FE Liberty, fe-view
 FE Liberty              ``rxpt_fe_{ss,tt,ff}.lib``               timing the FE side at its budget  fe-view and fe-integration
 FE model                ``rxpt_fe_model.sv``                     chip simulation                   the bench in sign-off, ``9f20340``
+Spare-cell views        ``rxpt_{tile,top}_spares.tsv``           the next functional fix           written from each routed database
+                                                                                                   and checked against it in make handoff
 Manifest                ``MANIFEST.tsv``                         checking a delivery               written last by make handoff
 ======================  =======================================  ================================  =====================================
+
+Spare cells for a fix
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 carries spare cells at both levels (design specification,
+section "Spare cells"): 31 sets in each tile and 14 at the top. A set holds
+two INVx2, one BUFx2, two NAND2x1, two NOR2x1, one AO22x1, one OA22x2, one
+XOR2x2, one XNOR2x2 and one TIELOx1 whose low net holds every input of the
+set; each level also has scan flops (SDFHx1) with D on a tie net. Each
+level's view ``NAME_spares.tsv`` lists every spare, a row each:
+
+=============  ================================================================
+Column         Meaning
+=============  ================================================================
+instance       name in the level, ``spare_KIND_xCOL_yROW_N``
+kind           inv, buf, nand2, nor2, ao22, oa22, xor2, xnor2, tie, or
+               ``flop_CLOCK`` for a flop on that clock
+cell           the cell, which for a flop may be any SDFH drive
+x_um, y_um     lower-left corner in the level, before any mirroring
+centre_*_um    centre of the cell
+orient         placement orientation
+bin            column and row of the spare grid, counted from the south-west
+               corner of the core
+inputs         ``PIN=NET`` for every input, so the tie net of each gate
+outputs        ``PIN=NET``, ``-`` for an open output
+=============  ================================================================
+
+``make handoff`` writes it from the routed database with
+``flow/common/spare_view.tcl``, which first checks that the spares are those
+placement inserted, each inside the core, every gate input and every flop's
+D on a spare tie net, and every gate dont_touch. It writes no view when a
+check fails.
+
+A fix picks its spares as follows:
+
+#. Find the place of the change: the centre of the pins that the new gate
+   will join (the driver of each new input and each load of the new output),
+   in the level's coordinates. A fix inside the tile is made once in the
+   tile and reaches all eight copies; the tile's view is read in the tile's
+   coordinates.
+#. Among the view's rows of the kind needed, take the one whose centre is
+   nearest by Manhattan distance. For a flop, take only ``flop_CLOCK`` of the
+   clock that the new register needs, since its clock pin already sits on
+   that clock's tree.
+#. Move the spare's inputs from the tie net to the fix's nets and connect
+   its output. The other cells of the set keep their tie. A flop keeps its
+   scan input, scan enable and output on its chain, so the chain's length
+   and order stay as the scan ports' description gives them; only D moves.
+#. Rename the used spare out of the ``spare_`` pattern in the same change, so
+   that the next view lists only the cells still free and its checks hold.
+#. Route the changed nets in metal alone and run the whole sign-off of the
+   level, and of the top after a tile fix.
+
 
 Measured figures
 ----------------

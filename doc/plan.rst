@@ -760,11 +760,43 @@ synthesizes to 35,444 cells and 4,473 um2, against 38,143 and 5,354.
 The sweep of the lane count with this lane still puts 10 lanes nearest the
 tile's estimate of 37,000 placed cells (41,100 estimated at 1.16 times the
 synthesized cells, 11 lanes 45,200), so the block keeps 80 lanes and 1,280
-output bits. The routed tile holds 43,068 cells, 42,662 without its spare
-cells. The top synthesizes to about 8,100 cells of its own and ends at
+output bits. The routed tile holds 41,167 cells, 40,761 without its spare
+cells, 1.15 times its synthesized cells. The top synthesizes to about 8,100 cells of its own and ends at
 about 25,900 with its clock tree, port, repair and hold buffers, well below
 the plan's 30,000, because only the clamps, output registers and control
 sit there.
+
+Planned size with this lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's sizes (a tile of 16 lanes in about 37,000 placed cells, the
+block in about 330,000) rest on a lane of about 1,900 to 2,300 cells. With
+the lane of this function (3,417 synthesized cells), the sizes at the
+specification's 128 lanes are, estimated from the lane-count sweep (run
+record "The lane count at release 2.0") and the routed tile of release 2.0
+(1.15 placed cells for each synthesized one):
+
+=======================  ================  =================================
+Item                     Plan              With this lane, 128 lanes
+=======================  ================  =================================
+Cells a lane             about 2,300       3,417 synthesized
+Tile of 16 lanes         about 37,000      56,359 synthesized, about 64,800
+                                           placed
+Top's own cells          about 30,000      about 40,600 at most (release
+                                           2.0's 25,402 scaled by 128/80)
+Block                    about 330,000     about 559,000
+Tile outline at 68%      -                 about 13,000 um2 (release 2.0:
+                                           8,160 um2 for 10 lanes)
+=======================  ================  =================================
+
+The top's figure scales all its cells with the lanes, though its
+management, retraining and power control do not grow, so it is an upper
+estimate. The outline scales release 2.0's tile by the synthesized area
+(7,101.2 um2 at 16 lanes against 4,473.0 at 10). Release 2.0 keeps 10 lanes
+a tile, the count nearest the plan's tile of 37,000 placed cells, and so
+80 lanes. 128 lanes at this lane need eight tiles of 16 lanes as in the
+last column, or sixteen tiles of 8 lanes, which is a change of the plan,
+not of this release.
 
 Floorplan and clocking
 ----------------------
