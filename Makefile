@@ -263,9 +263,21 @@ clean-tile:
 
 # ACCEPTANCE
 # The four-state power cycle: rail off with every tile net unknown, power-up through retraining. The
-# layout run takes the routed netlists of both levels, spare cells included, in place of the RTL.
+# layout run takes the routed netlists of both levels, spare cells included, in place of the RTL, once
+# for each seed of POWER_CYCLE_SEEDS, side by side with the threads shared out, each in a folder of its
+# own; it fails if any seed fails or does not end.
+POWER_CYCLE_SEEDS ?= 1 2
 .PHONY: power-cycle power-cycle-layout
 power-cycle:
 	tools/power_cycle.sh
 power-cycle-layout: $(TOP_DIR)/final.v $(TILE_DIR)/final.v
-	NETLISTS="$^" tools/power_cycle.sh
+	@seeds="$(POWER_CYCLE_SEEDS)"; set -- $$seeds; threads=$$(( $(THREADS) / $$# > 0 ? $(THREADS) / $$# : 1 )); \
+	pids=""; for seed in $$seeds; do \
+	    mkdir -p $(BUILD)/fourstate_layout_seed$$seed; \
+	    SEED=$$seed THREADS=$$threads BUILD=$(abspath $(BUILD))/fourstate_layout_seed$$seed NETLISTS="$^" \
+	        tools/power_cycle.sh > $(BUILD)/fourstate_layout_seed$$seed/run.log 2>&1 & pids="$$pids $$!"; \
+	    echo "power cycle on the routed netlists: seed $$seed, $$threads threads, log $(BUILD)/fourstate_layout_seed$$seed/run.log"; \
+	done; failed=0; set -- $$seeds; for pid in $$pids; do \
+	    if wait $$pid; then tail -1 $(BUILD)/fourstate_layout_seed$$1/run.log; \
+	    else tail -5 $(BUILD)/fourstate_layout_seed$$1/run.log; echo "power cycle seed $$1: FAIL"; failed=1; fi; shift; \
+	done; [ $$failed -eq 0 ]
