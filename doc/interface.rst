@@ -47,6 +47,12 @@ top's rx_clk flops west and east of the die's middle, and chain 34 its
 mgmt_clk flops. ``scan_mode`` is held at 0 in
 functional use and at 1 for the whole of a test.
 
+Release 2.0 changes one port against release 1.0: ``scan_in`` and
+``scan_out`` are 35 bits wide, where release 1.0 had 34 with chain 33 on
+mgmt_clk. Every other port, width and register is that of release 1.0. The
+pins move with the narrower tiles, as the integration notes give in their
+section "Release 2.0".
+
 ``mg_req_ready`` and ``mg_rsp_valid`` are low while either reset is applied.
 A request word is taken in each cycle with ``mg_req_valid`` and
 ``mg_req_ready`` high. ``mg_rsp_data`` is held while ``mg_rsp_valid`` is high
