@@ -100,7 +100,7 @@ Chains         Release 1.0           Release 2.0
 =============  ====================  ====================
 Tile           1,825 1,742 1,824     1,845 1,752 1,827
                1,752                 1,755
-Top            1,999 and 133         1,031, 981 and 134
+Top            1,999 and 133         1,020, 992 and 134
 =============  ====================  ====================
 
 The counts include the spare flops, 31 in each tile, and 13 on rx_clk and
