@@ -190,167 +190,18 @@ else
   # tile side of the clamps (the nets that tile outputs drive), and so is every output pin of a top
   # register that drives no net. Each spare flop, whose D pin is tied low, must read 0 (QN high): the
   # top's once the resets are over, and the tiles' from the first rx_clk edge after each rail rise.
-  python3 - "$BUILD/rxpt_power_cycle_nets.svh" "$(IFS=,; echo "${MODELS[*]}")" "${copies[@]}" <<'PYTHON' \
-    || fail "signal lists not written"
-import re
+  PYTHONPATH="$ROOT/flow" python3 -B - "$BUILD/rxpt_power_cycle_nets.svh" "$(IFS=,; echo "${MODELS[*]}")" \
+    "${copies[@]}" <<'PYTHON' || fail "signal lists not written"
 import sys
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
+from netlist_read import NetlistError, bits_of, parse_netlist, read_cell_models
+
 TILES = 8
 
 
 def fail(message):
     print(f"power_cycle: {message}")
     sys.exit(1)
-
-
-def read_tokens(path):
-    with open(path) as source:
-        text = source.read()
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
-    text = re.sub(r"//[^\n]*", " ", text)
-    return TOKEN.findall(text)
-
-
-# Output pins of every cell model, and the cells that hold state: those built on a primitive with a
-# reg output (the kit's flop and latch tables).
-def read_cell_models(paths):
-    outputs = {}
-    primitives = {}
-    instances = {}
-    for path in paths:
-        module = None
-        primitive = None
-        for line in open(path, errors="replace"):
-            found = re.match(r"\s*primitive\s+(\w+)", line)
-            if found:
-                primitive = found.group(1)
-                primitives[primitive] = False
-                continue
-            if primitive:
-                if re.match(r"\s*(output\s+)?reg\b", line):
-                    primitives[primitive] = True
-                if re.match(r"\s*endprimitive", line):
-                    primitive = None
-                continue
-            found = re.match(r"\s*module\s+(\w+)", line)
-            if found:
-                module = found.group(1)
-                outputs[module] = set()
-                instances[module] = set()
-                continue
-            found = re.match(r"\s*output\s+(?:reg\s+)?([\w\s,]+);", line)
-            if found and module:
-                outputs[module].update(name.strip() for name in found.group(1).split(","))
-                continue
-            found = re.match(r"\s*(\w+)\s*(?:#\s*\([^)]*\)\s*)?\w*\s*\(", line)
-            if found and module:
-                instances[module].add(found.group(1))
-    sequential = {module for module, used in instances.items() if any(primitives.get(name) for name in used)}
-    return outputs, sequential
-
-
-class Module:
-    def __init__(self, name):
-        self.name = name
-        self.ports = {}
-        self.nets = []
-        self.widths = {}
-        self.instances = {}
-
-
-def bits_of(name, widths):
-    if name not in widths:
-        return [name]
-    msb, lsb = widths[name]
-    step = -1 if msb >= lsb else 1
-    return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
-
-
-# Net bits of a connection, most significant first. Constants give no net.
-def expression_bits(tokens, position, widths):
-    token = tokens[position]
-    if token == "{":
-        bits = []
-        position += 1
-        while True:
-            if tokens[position].isdigit() and tokens[position + 1] == "{":
-                count = int(tokens[position])
-                inner, position = expression_bits(tokens, position + 1, widths)
-                bits.extend(inner * count)
-                position += 1
-            else:
-                inner, position = expression_bits(tokens, position, widths)
-                bits.extend(inner)
-            if tokens[position] == ",":
-                position += 1
-            elif tokens[position] == "}":
-                return bits, position + 1
-            else:
-                fail(f"unexpected {tokens[position]} in a concatenation")
-    if "'" in token:
-        return [None] * int(token.split("'")[0]), position + 1
-    if tokens[position + 1] == "[":
-        if tokens[position + 3] == ":":
-            msb, lsb = int(tokens[position + 2]), int(tokens[position + 4])
-            step = -1 if msb >= lsb else 1
-            return [f"{token}[{index}]" for index in range(msb, lsb + step, step)], position + 6
-        return [f"{token}[{tokens[position + 2]}]"], position + 4
-    return bits_of(token, widths), position + 1
-
-
-def parse_netlist(path):
-    tokens = read_tokens(path)
-    modules = {}
-    position = 0
-    while position < len(tokens):
-        if tokens[position] != "module":
-            position += 1
-            continue
-        module = Module(tokens[position + 1])
-        modules[module.name] = module
-        position = tokens.index(";", position) + 1
-        while tokens[position] != "endmodule":
-            keyword = tokens[position]
-            end = tokens.index(";", position)
-            if keyword == "assign":
-                fail(f"{module.name}: assignments are not expected in a routed netlist")
-            if keyword in ("input", "output", "inout", "wire", "reg"):
-                statement = tokens[position + 1:end]
-                if statement and statement[0] in ("wire", "reg"):
-                    statement = statement[1:]
-                msb = None
-                if statement and statement[0] == "[":
-                    msb, lsb = int(statement[1]), int(statement[3])
-                    statement = statement[5:]
-                for name in statement:
-                    if name == ",":
-                        continue
-                    if msb is not None:
-                        module.widths[name] = (msb, lsb)
-                    if keyword in ("wire", "reg"):
-                        if name not in module.ports:
-                            module.nets.append(name)
-                    else:
-                        module.ports[name] = keyword
-            else:
-                here = position + 1
-                name = tokens[here]
-                pins = {}
-                here += 2
-                while here < end:
-                    if tokens[here] != ".":
-                        here += 1
-                    elif tokens[here + 3] == ")":
-                        pins[tokens[here + 1]] = []
-                        here += 4
-                    else:
-                        pins[tokens[here + 1]], here = expression_bits(tokens, here + 3, module.widths)
-                        here += 1
-                module.instances[name] = (keyword, pins)
-            position = end + 1
-    return modules
 
 
 # A hierarchical name in the bench. An escaped name ends at a space.
@@ -366,7 +217,10 @@ output_path, model_list = sys.argv[1:3]
 outputs, sequential = read_cell_models(model_list.split(","))
 modules = {}
 for path in sys.argv[3:]:
-    modules.update(parse_netlist(path))
+    try:
+        modules.update(parse_netlist(path, assigns=False, name_constants=False))
+    except NetlistError as error:
+        fail(error)
 for name in ("rxpt_top", "rxpt_tile"):
     if name not in modules:
         fail(f"no module {name} in the netlists")
