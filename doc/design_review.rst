@@ -6,6 +6,16 @@ through it. Each row gives the failing case, its severity, the fix taken into
 the specification (or the reason for none), and the bench run or flow run
 that covers it. Bench runs are named by their ``+test=`` argument.
 
+At release 2.0 every bench run named below is one of the locked bench's
+eleven runs, and all of them ran on the RTL and on the gate-level netlists
+in both levels' sign-off with the release bars. The flow runs named below
+(the IR sum, the read-back of the views, the scan shift and capture, the
+bump checks and the check cases) ran in ``make signoff`` of the same
+release run (record "Release 2.0"). The one exception is row 17's
+``mgmt_reset`` run with seed 13, a run of our own outside the bench's list,
+which was not run again at release 2.0; ``window_edges``, which covers that
+rule's cases, was.
+
 Plan review
 -----------
 
@@ -315,7 +325,7 @@ and the released design before it was started.
        gates), and the hold multiplexers go with clock gates on
        shared-enable banks.
      - Equivalence of each routed netlist; scan shift and capture with no
-       unscanned state but the clock gates
+       unscanned state but the clock gates (record "Release 2.0")
    * - 27
      - A tile below about 120 x 75 um leaves some tiles with one whole
        VDD_RX pad or none, so the top's VDD_RX drop roughly doubles on that
@@ -323,8 +333,9 @@ and the released design before it was started.
      - high
      - The tile's outline has a floor from the bump map: every tile keeps
        two whole VDD_RX pads, counted on the top's map before the grid.
-     - Bump floor in the tile's and the top's floorplan stages; IR drop at
-       the retraining window with both levels added
+     - Bump floor in the tile's and the top's floorplan stages (record
+       "Floorplan at release 2.0"); IR drop at the retraining window with
+       both levels added (record "Release 2.0")
    * - 28
      - A test for a new mutant survivor in an extra bench is not counted at
        a release run, and the bench holds twelve runs at most, so a third
@@ -332,7 +343,8 @@ and the released design before it was started.
      - high
      - Coverage and mutants of each RTL change are judged with the locked
        bench alone. A new survivor is listed with its reason.
-     - Mutants and coverage in CI on each RTL change
+     - Mutants and coverage in CI on each RTL change; both levels'
+       sign-off with the release bars (record "Release 2.0")
    * - 29
      - Spare flops with tied inputs and off the chains stay unknown in the
        four-state run, and a flop taken into use by a metal fix is then
@@ -341,8 +353,9 @@ and the released design before it was started.
      - Spare flops are scan flops on their own rail's chains with D tied,
        clocked by their domain, inserted in the layout flow, within about
        2,000 flops a chain.
-     - Four-state power cycle on the layout netlists; scan shift and
-       capture
+     - Four-state power cycle on the layout netlists, seeds 1 and 2; scan
+       shift and capture (records "Power cycle on the routed netlists" and
+       "Release 2.0")
 
 Lesser findings taken into the job plan: rx_clk at 1.5 GHz binds in func
 and tiles_off while shift keeps its 200 MHz; the list of open items moves to
@@ -384,7 +397,8 @@ released files before its RTL changes were merged.
        counts them again on the placed row before the grid.
      - Tile and top floorplan stages (the top stops on a tile with fewer
        than two pads); floorplan check (utilization); bump map check; IR
-       sum of both levels
+       sum of both levels (records "Floorplan at release 2.0" and "Release
+       2.0")
    * - 31
      - The top's rx_clk chain holds 1,999 flops, so its share of spare
        flops (about 12) takes it past the 2,000 that the floorplan check
@@ -395,7 +409,7 @@ released files before its RTL changes were merged.
        mgmt_clk last. The constraints of every mode find the mgmt_clk
        chain as the last port.
      - Floorplan check (scan chains); early sign-off's constrained check;
-       scan shift and capture through all 35 chains
+       scan shift and capture through all 35 chains (record "Release 2.0")
 
 Lesser findings taken into the plan: the area saved by the clock gates was
 estimated from the cell count, so the outline is sized from the
