@@ -289,22 +289,22 @@ Each lane has nine clock gates, each in front of a bank of registers that
 loads under one enable, so that no register of the bank holds its value
 through a multiplexer of its own:
 
-=====================  ===============================================  ==========================
-Gate                   Enable                                           Registers
-=====================  ===============================================  ==========================
-``u_datapath_gate``    ``CTRL.lane_en``                                 phase detector, loop
-                                                                        filter, deskew
-``u_check_gate``       attempt flag or ``CTRL.check_en``                header search, checker
-                                                                        compare
-``u_line_gate``        ``CTRL.lane_en`` without a carry up              delay line
-``u_sequence_gate``    arming, or an armed checker taking a word        PRBS sequence
-                       while its compare clock runs
-``u_ctrl_gate``        write of CTRL                                    CTRL fields
-``u_seed_gate``        write of SEED                                    SEED
-``u_header_gate``      write of HEADER                                  HEADER
-``u_bit_errors_gate``  count enable or write of BIT_ERRORS              BIT_ERRORS
-``u_word_errors_gate`` count enable or write of WORD_ERRORS             WORD_ERRORS
-=====================  ===============================================  ==========================
+======================  ===============================================  ==========================
+Gate                    Enable                                           Registers
+======================  ===============================================  ==========================
+``u_datapath_gate``     ``CTRL.lane_en``                                 phase detector, loop
+                                                                         filter, deskew
+``u_check_gate``        attempt flag or ``CTRL.check_en``                header search, checker
+                                                                         compare
+``u_line_gate``         ``CTRL.lane_en`` without a carry up              delay line
+``u_sequence_gate``     arming, or an armed checker taking a word        PRBS sequence
+                        while its compare clock runs
+``u_ctrl_gate``         write of CTRL                                    CTRL fields
+``u_seed_gate``         write of SEED                                    SEED
+``u_header_gate``       write of HEADER                                  HEADER
+``u_bit_errors_gate``   count enable or write of BIT_ERRORS              BIT_ERRORS
+``u_word_errors_gate``  count enable or write of WORD_ERRORS             WORD_ERRORS
+======================  ===============================================  ==========================
 
 The count enable is ``CTRL.check_en`` and the checker armed. The lane
 registers, the bus endpoint, the net vote register and the checker's

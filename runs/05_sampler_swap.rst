@@ -15,17 +15,17 @@ near the lane's wrap and falls 24 or more codes away from it, so the FE's
 code never dithers across its own wrap, and a slip step is left only once
 for each full turn of the lane's phase.
 
-==========================  ===============  ===============
-Figure                      Before           After
-==========================  ===============  ===============
-Power cycle, seed 1         11 bits, 1 lane  0
-Power cycle, seed 2         124 bits, 1 lane 0
-Power cycle, seed 3         34 bits, 2 lanes 0
-Unknowns at the top         0                0
-Tile cells (synthesis)      37,414           38,143
-Tile placed WNS at SS       +19.5 ps         +27.3 ps
-Top placed WNS at SS        +48.3 ps         +25.7 ps
-==========================  ===============  ===============
+==========================  ================  ===============
+Figure                      Before            After
+==========================  ================  ===============
+Power cycle, seed 1         11 bits, 1 lane   0
+Power cycle, seed 2         124 bits, 1 lane  0
+Power cycle, seed 3         34 bits, 2 lanes  0
+Unknowns at the top         0                 0
+Tile cells (synthesis)      37,414            38,143
+Tile placed WNS at SS       +19.5 ps          +27.3 ps
+Top placed WNS at SS        +48.3 ps          +25.7 ps
+==========================  ================  ===============
 
 The tile's latest path at synthesis now runs from the word's swap flag
 through the input selection into the phase detector, with 4 ps to spare

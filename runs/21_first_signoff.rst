@@ -19,23 +19,23 @@ Verdicts
 The record check reads N/A in both runs because they wrote the figures of
 ``runs/signoff.csv`` (commit ``cfa870f``). Later runs compare with them.
 
-==================================  =================  ================  =================
-Figure                              Tile               Top               Release 1.0
-==================================  =================  ================  =================
-Setup at SS, func                   +32.5 ps           +45.0 ps          +36.1 / +35.5 ps
-Setup at SS, tiles_off / shift      (none) / +1.93 ns  +45.0 / +522.8    top +35.5 / n/a
-Hold at FF                          +13.6 ps           +17.4 ps          +13.8 / +18.0 ps
-Clock latency (own registers), SS   187 ps             437 ps            175 / 435 ps
-Clock skew (own registers)          19.7 ps            46.2 ps           tile 10 ps
-Power at the retraining window, TT  24.1 mW            207.6 mW          28.8 / 245.7 mW
-Static IR drop at that power        0.345%             1.344%            0.34 / 1.35%
-Synthesized cells                   35,444             8,065             38,143 / 8,209
-Cells at the end (no fill, taps)    41,167             25,402            44,383 / 25,212
-Die area                            8,160 um2          92,276 um2        9,441 / 104,425
-Coverage, lines and branches        100%, 98.4%        99.6%, 98.6%      100/98.6, 99.6/98.7
-Mutants, all and control            96.7%, 95%         96.7%, 95%        96.7/100, 93.3/95
+==================================  =================  =================  =================
+Figure                              Tile               Top                Release 1.0
+==================================  =================  =================  =================
+Setup at SS, func                   +32.5 ps           +45.0 ps           +36.1 / +35.5 ps
+Setup at SS, tiles_off / shift      (none) / +1.93 ns  +45.0 / +522.8     top +35.5 / n/a
+Hold at FF                          +13.6 ps           +17.4 ps           +13.8 / +18.0 ps
+Clock latency (own registers), SS   187 ps             437 ps             175 / 435 ps
+Clock skew (own registers)          19.7 ps            46.2 ps            tile 10 ps
+Power at the retraining window, TT  24.1 mW            207.6 mW           28.8 / 245.7 mW
+Static IR drop at that power        0.345%             1.344%             0.34 / 1.35%
+Synthesized cells                   35,444             8,065              38,143 / 8,209
+Cells at the end (no fill, taps)    41,167             25,402             44,383 / 25,212
+Die area                            8,160 um2          92,276 um2         9,441 / 104,425
+Coverage, lines and branches        100%, 98.4%        99.6%, 98.6%       100/98.6, 99.6/98.7
+Mutants, all and control            96.7%, 95%         96.7%, 95%         96.7/100, 93.3/95
 DRC (sampled windows)               0 in 36 of 96      0 in 202 of 1,010
-==================================  =================  ================  =================
+==================================  =================  =================  =================
 
 The block holds 291,573 synthesized cells at all levels, and 354,738 cells
 at the end (8 x 41,167 and 25,402), against the specification's about
@@ -116,16 +116,16 @@ chain, the nets in the order of their flops' mean place. The tile then took
 41,167 cells and 71.4%, and both levels passed sign-off again with the
 figures above.
 
-=====================  ===========  ===========
-Tile                   By location  By clock
-=====================  ===========  ===========
-Hold buffers, tree     1,223        280
-Hold buffers, ECO      837          676
-Cells at the end       43,068       41,167
-Routed utilization     72.5%        71.4%
-Setup / hold, flow     +28.4 / 13.1 +23.9 / 14.0
-Sign-off setup / hold  +33.3 / 13.1 +32.5 / 13.6
-=====================  ===========  ===========
+=====================  ============  ===========
+Tile                   By location   By clock
+=====================  ============  ===========
+Hold buffers, tree     1,223         280
+Hold buffers, ECO      837           676
+Cells at the end       43,068        41,167
+Routed utilization     72.5%         71.4%
+Setup / hold, flow     +28.4 / 13.1  +23.9 / 14.0
+Sign-off setup / hold  +33.3 / 13.1  +32.5 / 13.6
+=====================  ============  ===========
 
 Not checked
 -----------
