@@ -9,15 +9,21 @@ word per lane to the adapter on its north edge. Inside, eight copies of the
 hardened tile ``rxpt_tile`` sit on the switched rail VDD_RX, and the top's
 own logic (clamps, common loop, retraining, management port and power
 sequencer) stays on VDD. ``LANES_PER_TILE`` is 10, so the block has 80 lanes
-and ``fe_data``, ``fe_edge`` and ``ad_data`` are 1,280 bits wide each.
+against the specification's 128 (run record "The lane count at release
+2.0"), and ``fe_data``, ``fe_edge`` and ``ad_data`` are 1,280 bits wide each.
 
-Release 2.0
------------
+These notes describe release 2.0 (commit ``30e64c4``), whose layouts are
+byte for byte those of ``e0c2b01``. Ports and registers are specified in the
+interface description (sections "Top ports" and "Register map"), and the
+behaviour behind them in the design specification. Measured figures stand
+in one table under `Measured figures`_, each with the run that gave it.
 
-These notes describe the hand-off of release 1.0 (commit ``a8e9db4``),
-except where this section says otherwise. Release 2.0 is a derivative, not
-a drop-in: the function, the ports' names and the register map are those
-of release 1.0, while these change:
+Changes from release 1.0
+------------------------
+
+Release 2.0 is a derivative of release 1.0 (commit ``a8e9db4``), not a
+drop-in. The function, the ports' names and the register map are those of
+release 1.0, while these change:
 
 ==========================  =======================  ==============================
 Item                        Release 1.0              Release 2.0
@@ -27,8 +33,8 @@ Tile                        122.256 x 77.22 um       113.616 x 71.82 um
 Tile step, channels         132.624, 10.368 um       123.984, 10.368 um
 FE and adapter pins         in line with the tiles   in line with the narrower
                                                      tiles, so every one moves
-Middle pins on M7           a row at 0.128 um        the same, kept out of a
-                                                     column about each M7 strap
+Middle pins on M7           a row at 0.128 um        the same, with a wider step
+                                                     at each M7 strap
 Scan ports                  34 bits, chain 33 on     35 bits, chains 32 and 33 on
                             mgmt_clk                 rx_clk, chain 34 on mgmt_clk
 Bump map                    22 x 2 sites             20 x 2 sites: VDD_RX 16,
@@ -39,25 +45,20 @@ Power at the power point    245.7 mW                 207.6 mW (tiles 8 x 24.1 mW
 Spare cells                 none                     31 sets a tile, 14 at the top
 ==========================  =======================  ==============================
 
-The figures of release 2.0 come from the layouts of ``e0c2b01`` and their
-sign-off runs (run record "First layouts and sign-off at release 2.0").
-Release 2.0 has not been released, so its hand-off views are built by
-``make handoff`` but carry no release.
-
-Ports and registers are specified in the interface description (sections
-"Top ports" and "Register map"), and the behaviour behind them in the design
-specification. Figures that the closing runs can still move stand in one
-table under `Measured figures`_, each with the run that gave it.
+The figures of release 2.0 in this table come from the layouts of
+``e0c2b01`` and their sign-off runs (run record "First layouts and sign-off
+at release 2.0").
 
 Outline and placement
 ---------------------
 
-The outline is 1,071.36 x 97.47 um (104,425 um2), and the core fills the
-die. The tiles (122.256 x 77.22 um each) stand unmirrored in a row at
-y = 5.13 um, from x = 10.368 um on a step of 132.624 um, which leaves
-10.368 um channels between them. The 5.13 um strip under the row holds the
-FE port buffers and the code clamps. The 15.12 um strip over it holds the
-output stage of each tile and the shared control.
+The outline is 1,002.24 x 92.07 um (92,276 um2), and the core fills the die
+but for 0.27 um at the south and north edges. The tiles (113.616 x 71.82 um
+each) stand unmirrored in a row at y = 5.13 um, from x = 10.368 um on a step
+of 123.984 um, which leaves 10.368 um channels between them and at each
+end. The 5.13 um strip under the row holds the FE port buffers and the code
+clamps. The 15.12 um strip over it holds the output stage of each tile and
+the shared control.
 
 * We built and signed off the block in R0 only, with the FE to the south and
   the adapter to the north. The east and west edges carry no pins.
@@ -75,17 +76,21 @@ output stage of each tile and the shared control.
 Ports                                          Edge   Layer   Position
 =============================================  =====  ======  ============================================
 ``fe_data``, ``fe_edge``, ``fe_pi_code``       south  M3, M5  in line with the tile pin that each reaches
-``rx_clk``, ``fe_ilo_code``                    south  M7      middle, x = 535.18 to 536.21 um
+``rx_clk``, ``fe_ilo_code``                    south  M7      middle, x = 501.01 to 502.03 um, 0.128 um
+                                                              pitch
 ``ad_data``                                    north  M3, M5  in line with the tile pin that each reaches
-``ad_valid``, ``ad_train``, ``mg_``, ``pwr_``  north  M7      middle, x = 526.48 to 544.91 um, 0.128 um
-                                                              pitch, with ``mgmt_clk``, the resets and the
-                                                              scan ports
+``ad_valid``, ``ad_train``, ``mg_``, ``pwr_``  north  M7      middle, x = 488.21 to 513.55 um, with
+                                                              ``mgmt_clk``, the resets and the scan ports
 VDD, VDD_RX, VSS                               face   M9      straps over the whole die
 =============================================  =====  ======  ============================================
 
+The positions are pin centres. The north middle row stands on a 0.128 um
+pitch with nine wider steps (0.768 or 0.896 um), one at each of the nine M7
+straps of the grid that the row spans.
+
 Each lane's 39 FE pins lie on the south edge in front of its column in the
-tile, and its 16 output pins on the north edge above it. Over the 122 um of
-each tile the block has 390 pins on its south edge and 160 on its north
+tile, and its 16 output pins on the north edge above it. Over the 113.6 um
+of each tile the block has 390 pins on its south edge and 160 on its north
 edge. The FE and the adapter reach them straight across the edge, on the
 layer of the pin.
 
@@ -99,20 +104,20 @@ on a 9.6 um pitch (at x = 2.0, 5.2 and 8.4 um plus multiples of 9.6 um).
 Below them an M8 mesh of 1.6 um straps on 2.7 um slots and M7 pairs carry
 the rails to the strips and onto the tiles' M6 straps.
 
-The bumps stand on a 50 um grid of 22 x 2 sites, with 20 um square pads and
-one rail a site. The sites lie at x = 10.68 + 50k um (k = 0 to 21) and at
-y = 18.74 and 68.74 um from the block's origin. A site whose whole pad lies
-over a tile is VDD_RX or VSS, alternating like a chessboard. The other sites,
-over the channels and the ends, are VDD in the upper row and VSS in the
-lower one.
+The bumps stand on a 50 um grid of 20 x 2 sites, with 20 um square pads and
+one rail a site. The pad centres lie at x = 26.12 + 50k um (k = 0 to 19) and
+at y = 16.04 and 66.04 um from the block's origin. A site whose whole pad
+lies over a tile is VDD_RX or VSS, alternating like a chessboard. The other
+four columns of sites, over the channels, are VDD in the upper row and VSS
+in the lower one.
 
-======  =====  ==============  ========================================
+======  =====  ==============  ==================================
 Rail    Sites  Over each tile  Elsewhere
-======  =====  ==============  ========================================
+======  =====  ==============  ==================================
 VDD_RX  16     2               none
-VSS     22     2               6, lower row, over the channels and ends
-VDD     6      0               6, upper row, over the channels and ends
-======  =====  ==============  ========================================
+VSS     20     2               4, lower row, over the channels
+VDD     4      0               4, upper row, over the channels
+======  =====  ==============  ==================================
 
 The bump script writes the map from the power grid, one row per site (site,
 x, y, rail and tile), to ``flow/top/bumps.csv``. The block draws no pads.
@@ -124,9 +129,10 @@ The specification allows a static drop of 3% per rail at 1.25 times the
 power of all lanes retraining, which is 2.4% at that power. We give 0.5% to
 the tile (M6 pins to cells) and 1.9% to the top (bumps to the tile pins and
 to its own cells). Sign-off holds every pad at its ideal voltage, fed at the
-crossings of its rail's M9 straps with the M8 straps under it (96 points on
-VDD, 255 on VDD_RX and 339 on VSS). Drop in the bumps, the package and the
-chip's own grid is therefore outside the block's 2.4%.
+crossings of its rail's M9 straps with the M8 straps under it (64 points on
+VDD, 240 on VDD_RX and 304 on VSS in the top's sign-off at release 2.0).
+Drop in the bumps, the package and the chip's own grid is therefore outside
+the block's 2.4%.
 
 Power intent
 ------------
@@ -167,8 +173,8 @@ Clocks
 ============  ==========  ===============================  ======  ============
 Clock         Source      Pin                              Period  Relation
 ============  ==========  ===============================  ======  ============
-``rx_clk``    FE          south middle, M7, x = 535.70 um  666 ps
-``mgmt_clk``  management  north middle, M7, x = 526.74 um  2.5 ns  asynchronous
+``rx_clk``    FE          south middle, M7, x = 501.52 um  666 ps
+``mgmt_clk``  management  north middle, M7, x = 488.46 um  2.5 ns  asynchronous
 ============  ==========  ===============================  ======  ============
 
 In the shift mode both pins carry the 200 MHz test clock. Inside, a BUFx16f
@@ -180,14 +186,14 @@ enable is ``scan_en``. Every crossing between the two clocks lies inside the
 block, in the management bridge and its synchronizers, so the chip only
 keeps the two clocks asynchronous.
 
-The registers of the block see rx_clk about 470 ps after the pin at SS and about
-300 ps after it at FF, with under 35 ps of skew (`Measured figures`_). The
-FE launches the samples and takes the codes, and the adapter takes the
-words, on edges that must line up with these registers. The chip must
-balance the FE's sample and code registers and the adapter's input
-registers to this insertion at each corner. The insertion moves by about
-180 ps from SS to FF, so the other side's tree must track it, or that side
-must absorb the difference in its share of the period.
+The registers of the block see rx_clk up to 483 ps after the pin at SS and
+up to 300 ps after it at FF, with under 50 ps of skew
+(`Measured figures`_). The FE launches the samples and takes the codes, and
+the adapter takes the words, on edges that must line up with these
+registers. The chip must balance the FE's sample and code registers and the
+adapter's input registers to this insertion at each corner. The insertion
+moves by about 180 ps from SS to FF, so the other side's tree must track
+it, or that side must absorb the difference in its share of the period.
 
 Port budgets
 ------------
@@ -325,10 +331,10 @@ Register     Address  Fields used here
   writes them while the block retrains, since a failed attempt is repeated,
   or cycles the power with pause set.
 
-In the four-state power-cycle run (``make power-cycle``, seed 1, within
-``make signoff`` on the layouts of ``9f20340``) ``ad_valid`` returned 422 rx_clk cycles
-after the write of ``CONTROL.power_on``, 44 of them until the bench's
-regulator reported the rail good.
+In the four-state power-cycle run of the release (``make power-cycle``,
+seed 1, within ``make signoff``, record "Release 2.0") ``ad_valid`` returned
+422 rx_clk cycles after the write of ``CONTROL.power_on``, 44 of them until
+the bench's regulator reported the rail good.
 
 Management port
 ---------------
@@ -362,21 +368,23 @@ mixes clocks or rails, so there are no lockup latches.
 ==========  ========  ======  ==============================================
 Chains      Clock     Rail    Flops
 ==========  ========  ======  ==============================================
-4t to 4t+3  rx_clk    VDD_RX  1,824, 1,767, 1,834 and 1,752 (tile t, 0 to 7)
-32          rx_clk    VDD     2,000 (the top's own)
-33          mgmt_clk  VDD     134 (the top's own)
+4t to 4t+3  rx_clk    VDD_RX  1,845, 1,752, 1,827 and 1,755 (tile t, 0 to 7)
+32          rx_clk    VDD     1,020 (the top's own, west of the middle)
+33          rx_clk    VDD     992 (the top's own, east of the middle)
+34          mgmt_clk  VDD     134 (the top's own)
 ==========  ========  ======  ==============================================
 
-The lengths count the spare flops, 34 in each tile and one on each of the
-top's chains, which load like any other flop and hold 0 after the first
-functional edge (run record "Spare cells"). There are 34 chains on
-``scan_in[33:0]`` and ``scan_out[33:0]``. Each tile
-chain leaves the tile through one clamp in the top. The chains hold
-inversions, because the kit's scan flops have only an inverted output. The
-lengths and inversions come from the scan shift simulation of the routed
-netlists, which passed on every chain with ``pwr_rx_on`` held high
-throughout, and captured every chain against a reference copy (run records
-"Scan capture and cells off the chains" and "Spare cells").
+The lengths count the spare flops, 31 in each tile, 13 on the top's two
+rx_clk chains and one on its mgmt_clk chain. They load like any other flop
+and hold 0 after the first functional edge (run records "Spare cells" and
+"Floorplan at release 2.0"). There are 35 chains on ``scan_in[34:0]`` and
+``scan_out[34:0]``. Each tile chain leaves the tile through one clamp in the
+top. The chains hold inversions, because the kit's scan flops have only an
+inverted output. The lengths and inversions come from the scan shift
+simulation of the routed netlists of ``e0c2b01``, which passed on every
+chain with ``pwr_rx_on`` held high throughout, and captured every chain
+against a reference copy (run records "Scan capture and cells off the
+chains" and "First layouts and sign-off at release 2.0").
 
 Hand-off views
 --------------
@@ -390,34 +398,34 @@ one set of RC rules, so the one SPEF of each level serves every corner.
 The last column names the run in which a tool read the view back. A view
 marked *not on record* has no such run yet.
 
-======================  =======================================  ================================  =====================================
+======================  =======================================  ================================  ====================================================
 View                    Files                                    For                               Read back
-======================  =======================================  ================================  =====================================
-Top GDS                 ``rxpt_top.gds``                         the chip's GDS merge              top sign-off (drc, lvs), ``9f20340``
+======================  =======================================  ================================  ====================================================
+Top GDS                 ``rxpt_top.gds``                         the chip's GDS merge              top sign-off (drc, lvs), record "Release 2.0"
 Top LEF                 ``rxpt_top.lef``                         chip floorplan and routing        abstract read-back in make handoff
 Top Liberty             ``rxpt_top_{ss,tt,ff}.lib``              chip timing at each corner        timing read-back in make handoff
-Top netlist             ``rxpt_top.v``                           chip timing and simulation        equivalence, scan shift and flat
-                                                                                                   timing, ``9f20340``
+Top netlist             ``rxpt_top.v``                           chip timing and simulation        equivalence, scan shift and flat timing,
+                                                                                                   record "Release 2.0"
 Top netlist, supplies   ``rxpt_top_pg.v``                        power-aware simulation, LVS       *not on record*
-Top SPEF                ``rxpt_top.spef``                        flat timing with the tiles        flat timing, ``9f20340``
-Top SDC                 ``rxpt_top_{func,tiles_off,shift}.sdc``  the block's budgets in each mode  top sign-off, ``9f20340``
+Top SPEF                ``rxpt_top.spef``                        flat timing with the tiles        flat timing, record "Release 2.0"
+Top SDC                 ``rxpt_top_{func,tiles_off,shift}.sdc``  the block's budgets in each mode  top sign-off, record "Release 2.0"
 UPF                     ``rxpt.upf``                             the chip's power intent           *not on record*
-Tile GDS                ``rxpt_tile.gds``                        reference (inside the top's GDS)  tile sign-off (drc, lvs), ``9f20340``
-Tile LEF                ``rxpt_tile.lef``                        the top's layout                  top layout and sign-off, ``9f20340``
-Tile Liberty            ``rxpt_tile_{ss,tt,ff}.lib``             the top's timing                  top sign-off, ``9f20340``
-Tile netlist            ``rxpt_tile.v``                          flat timing and simulation        equivalence, scan shift and flat
-                                                                                                   timing, ``9f20340``
+Tile GDS                ``rxpt_tile.gds``                        reference (inside the top's GDS)  tile sign-off (drc, lvs), record "Release 2.0"
+Tile LEF                ``rxpt_tile.lef``                        the top's layout                  top layout and sign-off, record "Release 2.0"
+Tile Liberty            ``rxpt_tile_{ss,tt,ff}.lib``             the top's timing                  top sign-off, record "Release 2.0"
+Tile netlist            ``rxpt_tile.v``                          flat timing and simulation        equivalence, scan shift and flat timing,
+                                                                                                   record "Release 2.0"
 Tile netlist, supplies  ``rxpt_tile_pg.v``                       power-aware simulation, LVS       *not on record*
-Tile SPEF               ``rxpt_tile.spef``                       flat timing                       flat timing, ``9f20340``
-Tile SDC                ``rxpt_tile_{func,model,shift}.sdc``     the tile's budgets and its model  tile sign-off and views, ``9f20340``
+Tile SPEF               ``rxpt_tile.spef``                       flat timing                       flat timing, record "Release 2.0"
+Tile SDC                ``rxpt_tile_{func,model,shift}.sdc``     the tile's budgets and its model  tile sign-off and views, record "Release 2.0"
 Top model SDC           ``rxpt_top_model.sdc``                   the top's timing views            timing read-back in make handoff
 FE black box            ``rxpt_fe.v``                            the chip netlist                  linked to the FE Liberty, fe-view
 FE Liberty              ``rxpt_fe_{ss,tt,ff}.lib``               timing the FE side at its budget  fe-view and fe-integration
-FE model                ``rxpt_fe_model.sv``                     chip simulation                   the bench in sign-off, ``9f20340``
+FE model                ``rxpt_fe_model.sv``                     chip simulation                   the bench in sign-off, record "Release 2.0"
 Spare-cell views        ``rxpt_{tile,top}_spares.tsv``           the next functional fix           written from each routed database
                                                                                                    and checked against it in make handoff
 Manifest                ``MANIFEST.tsv``                         checking a delivery               written last by make handoff
-======================  =======================================  ================================  =====================================
+======================  =======================================  ================================  ====================================================
 
 Spare cells for a fix
 ~~~~~~~~~~~~~~~~~~~~~
@@ -475,50 +483,66 @@ A fix picks its spares as follows:
 Measured figures
 ----------------
 
-The figures below come from the layouts of ``9f20340``, which later commits
-rebuild byte for byte. "Sign-off" is the whole run of each level on those
-layouts (``signoff run signoff/NAME.toml --record``, run records "Hold at
-FF and the ECO stage" and "IR drop at the power point"). "Own checks" is
-``make checks`` and the other scripts of ``make signoff`` on the same
-layouts. Power and IR drop are taken over the retraining window of every
-lane at TT, the specification's power point.
+The figures below come from the layouts of ``e0c2b01``, which the release
+commit rebuilds byte for byte, and from the release run (record "Release
+2.0"). "Sign-off" is the whole run of each level on those layouts with the
+release bars (``signoff run signoff/NAME.toml --release``, run records
+"First layouts and sign-off at release 2.0" and "Closure at release 2.0").
+"Own checks" is ``make checks`` and the other scripts of ``make signoff`` on
+the same layouts (run record "First layouts and sign-off at release 2.0").
+A figure that neither record gives is taken from the release run. Power and
+IR drop are taken over the retraining window of every lane at TT, the
+specification's power point. The power over the whole workload was not
+measured at release 2.0 (release 1.0: 296.4 mW, run record "IR drop at the
+power point").
 
-=======================================  ========================================  ==============  ===============================
-Figure                                   Value                                     Limit           Run
-=======================================  ========================================  ==============  ===============================
-rx_clk insertion, all registers, SS      438.3 to 473.1 ps                         650 ps          own checks
-rx_clk insertion, all registers, FF      277.8 to 299.2 ps                         650 ps          own checks
-rx_clk skew, all registers               34.8 ps at SS, 21.4 ps at FF              120 ps          own checks
-rx_clk pin to the tile clock pins, SS    277.9 to 283.9 ps                         350 ps (share)  own checks
-Mean rx_clk arrival at port registers    435.1, 334.3 and 276.5 ps (SS, TT, FF)    sign-off
-Mean mgmt_clk arrival at port registers  69.1, 50.3 and 39.5 ps (SS, TT, FF)       sign-off
-Setup slack at SS                        tile +36.1 ps, top +35.5 ps (func and     0               sign-off
-                                                                                                   tiles_off), top shift +517.1 ps
-Hold slack at FF                         tile +13.8 ps, top +18.0 ps               0               sign-off
-Flat setup slack at SS                   func +19.4 ps, tiles_off +28.9 ps, shift  0               own checks
-                                                                                                   +514.5 ps
-Flat hold slack at FF                    +7.4 ps in every mode                     0               own checks
-IR drop, tile                            VDD_RX 0.34%, VSS 0.31%                   0.5% (share)    sign-off
-IR drop, top                             VDD 1.35%, VDD_RX 1.25%, VSS 1.16%        1.9% (share)    sign-off
-IR drop, both levels, 1.25 times         VDD_RX 2.00%, VSS 1.83%, VDD 1.69%        3%              own checks
-Power at TT in the retraining window     245.7 mW, tiles 230.7 mW (28.8 mW each)   sign-off
-Power at TT over the whole workload      296.4 mW, tiles 277.6 mW (34.7 mW each)   record 14
-=======================================  ========================================  ==============  ===============================
+=======================================  ================================================  ==============  ======================
+Figure                                   Value                                             Limit           Run
+=======================================  ================================================  ==============  ======================
+rx_clk insertion, all registers, SS      435.3 to 483.2 ps                                 650 ps          own checks
+rx_clk insertion, all registers, FF      272.4 to 300.0 ps                                 650 ps          own checks
+rx_clk skew, all registers               47.9 ps at SS, 27.5 ps at FF                      120 ps          own checks
+rx_clk pin to the tile clock pins, SS    269.2 to 272.3 ps                                 350 ps (share)  own checks
+Mean rx_clk arrival at port registers    437.3, 334.2 and 275.1 ps (SS, TT, FF)                            own checks
+Mean mgmt_clk arrival at port registers  67.6, 49.3 and 38.7 ps (SS, TT, FF)                               sign-off
+Setup slack at SS                        tile +32.5 ps, top +45.0 ps (func and             0               sign-off
+                                         tiles_off), top shift +522.8 ps
+Hold slack at FF                         tile +13.6 ps, top +17.4 ps                       0               sign-off
+Flat setup slack at SS                   func +23.9 ps, tiles_off +23.9 ps, shift          0               own checks
+                                         +520.8 ps
+Flat hold slack at FF                    +9.4 ps in every mode                             0               own checks
+IR drop, tile                            VDD_RX 0.34%, VSS 0.34%                           0.5% (share)    sign-off
+IR drop, top                             VDD 1.34%, VDD_RX 1.21%, VSS 0.87%                1.9% (share)    sign-off
+IR drop, both levels, 1.25 times         VDD_RX 1.94%, VSS 1.52%, VDD 1.68%                3%              own checks
+Power at TT in the retraining window     207.6 mW, tiles 8 x 24.1 mW                                       sign-off
+=======================================  ================================================  ==============  ======================
 
 What was not checked
 --------------------
 
-* Sign-off's drc check ran on 36 of the tile's 104 windows and 216 of the
-  top's 1,080, the command's sample. The other windows were not checked.
+* Sign-off's drc check judges a sample of windows, 36 of the tile's 96 and
+  202 of the top's 1,010 a draw. On the release layouts it found no marker
+  on six draws at the tile and five at the top (run record "Release 2.0").
+  How far the draws overlap was not counted, so some windows may still be
+  unchecked.
 * The kit has no LVS deck. Sign-off traced the metal and vias of each GDS to
   the cells' pins and extracted no device, and the top's trace stops at the
   tile pins.
 * The kit has no antenna rules, so antennas were not checked.
-* The top's hold at FF (+18.0 ps) stays under its route stage's margin of
-  20 ps, and flat hold reads +7.4 ps, since the tiles read 4 to 6 ps worse
-  inside the top than alone.
+* The middle M7 pins keep out of columns that stand 0.272 um east of the M7
+  straps, since the grid takes the straps' offset as their centre. No M7
+  pin comes nearer than 0.65 um to an M7 strap of the routed top, and the
+  router and drc found nothing there.
+* The top's hold at FF (+17.4 ps) stays under its route stage's margin of
+  20 ps. That margin is set on global-route parasitics to cover what
+  detailed routing and extraction take and the tile inputs, which flat
+  timing reads up to 6 ps worse. The ECO stage's margin of 12 ps on the
+  extracted wires, the flow's last hold repair, is met with no endpoint
+  under it, and flat hold reads +9.4 ps, so only the route stage's margin is
+  missed (run record "Closure at release 2.0").
 * Sign-off's timer does not count a net tied to two input pins of one gate,
-  which slows it by 3 to 5 ps (run record "Joint inputs in tiles_off").
+  which slows that gate by 3 to 5 ps at SS (run record "Joint inputs in
+  tiles_off"). The layout flow keeps that margin in func.
 * The scan simulation shifts and captures at zero delay with random
   patterns. No ATPG was run, so no patterns or fault coverage come with the
   block.
@@ -531,9 +555,22 @@ What was not checked
   out. The top counts each tile at the power of the tile's own run.
 * The timing views of the top carry no power data, and their area is the
   cell area, not the outline. The SDCs of the top, its model's included,
-  source sign-off's helper for the mean clock arrival (``at_mean_arrival``),
-  which an integrator without it must replace by fixed latencies.
-* Mutants that survive are listed in the run record "Mutants".
+  source sign-off's procedure for the mean clock arrival
+  (``at_mean_arrival``), which an integrator without it must replace by
+  fixed latencies.
+* The four-state run on the routed netlists loses the tiles' state through
+  their flops and clock gates at each rail fall, rather than forcing every
+  tile net unknown, which made the simulator too slow (run record "Power
+  cycle on the routed netlists").
+* Two mutants survive at each level, and the bars pass (96.7% of all and
+  95% of the control mutants at both). The tile's two hold the BIT_ERRORS
+  clock gate open, and the top's are the two of release 1.0, which change no
+  port value (run record "Mutants"). The bench is locked for this release,
+  so the next job that may change the bench looks for their tests.
+* The bench's runs took 54 to 59 s at the tile and 55 to 56 s at the top in
+  the sign-off runs with the release bars, on a loaded machine (run records
+  "Closure at release 2.0" and "Release 2.0"), over the 40 s that sign-off
+  asks for.
 * The locked planned sizes state twice the specification's cell estimates
   (74,000 cells for the tile and 60,000 for the top, against 37,000 and
   30,000). Sign-off's size check passes against either.

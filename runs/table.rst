@@ -46,4 +46,6 @@ e0c2b01     tile       routed       +23.9    0          +14.0   0         0     
 e0c2b01     top        routed       +35.0    0          +17.9   0         0       25,410                     21_first_signoff
 e0c2b01     tile       sign-off     +32.5    0          +13.6   0         0       41,167      71.4%          21_first_signoff
 e0c2b01     top        sign-off     +45.0    0          +17.4   0         0       25,402                     21_first_signoff
+30e64c4     tile       release      +32.5    0          +13.6   0         0       41,167      71.4%          24_release
+30e64c4     top        release      +45.0    0          +17.4   0         0       25,402                     24_release
 ==========  =========  ===========  =======  =========  ======  ========  ======  ==========  =============  ========================
