@@ -43,9 +43,9 @@ Whole run                       19.5 minutes     28.4 minutes
 Open items
 ----------
 
-Every open item of the first part was taken up again. None is a failing
-sign-off check, so each stands in ``tb/pending`` under a key of the
-project's own, with its figure and reason:
+Every open item of the first sign-off at release 2.0 was taken up again.
+None is a failing sign-off check, so each stands in ``tb/pending`` under a
+key of the project's own, with its figure and reason:
 
 * ``lane_count``: 80 lanes against the specification's 128.
 * ``tile_mutant_survivors`` and ``top_mutant_survivors``: two survivors at
