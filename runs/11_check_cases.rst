@@ -206,7 +206,7 @@ Not covered
 * The clock tree's clock_slew verdict is only judged when the constraints
   set a slew limit on clock paths. They set none, so it prints a note and
   can't fail.
-* The equivalence script always works in ``build/eqcheck/LEVEL``, so the
+* The equivalence script always works in one fixed folder a level, so the
   equivalence case replaces the folder of the last real equivalence run of
   the tile.
 * The scan shift and power-cycle scripts take their work folder from
