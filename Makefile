@@ -150,6 +150,24 @@ tile-layout-check: $(TILE_DIR)/final.def
 tile-early: $(TILE_DIR)/placed.def
 	signoff run signoff/$(TILE).toml --early $<
 
+# RELEASE 2.1
+# The change of function of release 2.1 is made in metal on the routed databases of release 2.0, which
+# the frozen rtl/, tb/ and flow/ rebuild unchanged. Its RTL, reference model and testbench are patches in
+# eco/, applied here to copies in the build folder, which the ECO's sign-off configurations read.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/patched
+$(ECO_SRC)/patched.stamp: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*.v)) $(ECO_PATCHES),)
+$(ECO_SRC)/patched: $(ECO_SRC)/patched.stamp
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for p in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$p || exit 1; done
+	touch $@
+
 # CELL COUNT
 # The synthesized tile's cells by unit and by kind, for one lane and for the tile, against the
 # specification's estimate.

@@ -112,14 +112,14 @@ Address  Name               Kind  Reset        Fields
 =======  =================  ====  ===========  ======================================================
 0x00     ``ID``             RO    0x52585054   block identifier
 0x01     ``CONTROL``        RW    0x00000001   [0] power_on, [1] pause, [2] periodic_en, [8] retrain (write 1, reads 0), [9] resume (write 1, reads 0)
-0x02     ``STATUS``         RO    0x00000000   [3:0] power state, [4] locked, [5] ad_valid, [6] paused, [7] attempt in progress, [15:8] lock failures (saturating), [16] rail good
+0x02     ``STATUS``         RO    0x10000000   [3:0] power state, [4] locked, [5] ad_valid, [6] paused, [7] attempt in progress, [15:8] lock failures (saturating), [16] rail good, [31:28] revision (1)
 0x03     ``WINDOW_PERIOD``  RW    0x00000000   cycles between the starts of periodic attempts, 0 for none
 0x04     ``WINDOW_LENGTH``  RW    0x00000060   [7:0] window cycles
 0x05     ``TRAIN_LEAD``     RW    0x00000080   [7:0] cycles from ``ad_train`` rise to the window
 0x06     ``TRAIN_TAIL``     RW    0x00000010   [7:0] cycles from lock to ``ad_train`` fall
 0x07     ``ILO``            RW    0x00000002   [3:0] gain_shift (8 to 15 act as 7), [8] override_en, [23:16] override_code
 0x08     ``DESKEW``         RO    0x00000000   [7:0] target of the last attempt, [15:8] its latest arrival
-0x09     ``TILES``          RO    0x00000000   [7:0] locked_all per tile, [15:8] lane_error per tile
+0x09     ``TILES``          RO    0x00000000   [7:0] locked_all per tile, [15:8] lane_error per tile, [23:16] found_all per tile as the last attempt left it
 =======  =================  ====  ===========  ======================================================
 
 Power state codes: 0 OFF, 1 RAMP, 2 SETTLE, 3 TILE_RESET, 4 FLUSH, 5
@@ -131,7 +131,7 @@ register):
 =======  ===============  ====  ===========  ======================================================
 Offset   Name             Kind  Reset        Fields
 =======  ===============  ====  ===========  ======================================================
-0x0      ``CTRL``         RW    0x00024003   [0] lane_en, [1] check_en, [2] slip_ovr_en, [3] delay_ovr_en, [7:4] slip_ovr, [11:8] delay_ovr, [14:12] kp_shift, [18:16] ki_shift, [19] integral_en
+0x0      ``CTRL``         RW    0x00024003   [0] lane_en, [1] check_en, [2] slip_ovr_en, [3] delay_ovr_en, [7:4] slip_ovr, [11:8] delay_ovr, [14:12] kp_shift, [18:16] ki_shift, [19] integral_en, [20] inject (write 1, reads 0)
 0x1      ``SEED``         RW    0x1B2C3D4F   [30:0] PRBS31 seed, [31] reads 0
 0x2      ``HEADER``       RW    0x9D2C5F6B   training header
 0x3      ``STATUS``       RO    0x00000000   [6:0] code f, [7] swap, [11:8] slip, [15:12] delay, [16] found, [17] lane_error, [18] locked, [19] checker armed
@@ -143,6 +143,12 @@ Offset   Name             Kind  Reset        Fields
 
 A slip or delay override, while enabled, replaces the value that the lane
 would use; carries and the lane error then do not apply to it.
+
+Release 2.1 added ``CTRL.inject``, ``TILES[23:16]`` and ``STATUS[31:28]``
+(revision 1, where releases 1.0 and 2.0 read 0). The edge at which an
+inject changes the compared word and the edges at which the found flags
+load are given in the design specification (sections "PRBS checker" and
+"Retraining").
 
 Where requests meet
 -------------------

@@ -282,6 +282,28 @@ armed and enabled then.
   is disabled, and while ``CTRL.check_en`` is low outside an attempt. It
   then waits for the header of the next attempt.
 
+From release 2.1 a write to ``CTRL`` with bit 20 (``inject``) set injects
+one error, so that software can prove each lane's counters and their read
+path without a bad line. The lane's ``CTRL`` write strobe is high in one
+cycle, and at the edge that ends it, where the other ``CTRL`` fields load,
+the compare register takes received bit 0 of the word it compares inverted
+(an XOR at the D input of ``difference[0]``). Bit 20 is not stored and
+reads 0. The counters then follow their usual rules on the changed word:
+
+* A clean word counts one bit error and one errored word, and a word whose
+  only error is bit 0 then counts as correct. A saturated counter stays
+  saturated.
+* The compare clock runs only during an attempt or while ``CTRL.check_en``
+  is set, so a write while it is stopped changes nothing. Neither does a
+  write at an edge that compares no word (a carry up), or one that the
+  checker would not count (not armed, not locked, or during an attempt).
+* A write that clears ``CTRL.check_en`` and sets ``inject`` compares the
+  changed word, since the compare takes the enable from before the write,
+  but the counters no longer add it two edges later, because the enable is
+  then low.
+* In a carry down only the second word is compared, and that word is
+  changed.
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -408,6 +430,18 @@ W + 19, W + 35              ``ad_train`` falls after a failure, and rises for
 * ``STATUS`` bit 7 is high from the first rise of ``ad_train`` to its last
   fall, the 16-cycle gaps included. Leaving ON ends an attempt at once and
   clears ``STATUS.locked``.
+* The top's row register of the tiles' found flags (``found_q``, one bit a
+  tile) loads the clamped ``rt_found_all`` at an rx_clk edge only while the
+  phase before that edge is the window or the gather, while the tiles are
+  off (``tiles_on`` low, when the clamps give 0) and in reset, where it
+  loads 0. It holds at every other edge. From release 2.1 it is read as
+  ``TILES[23:16]``, so between attempts it shows what the last attempt
+  found, also while failing attempts repeat, and after a power cycle it
+  reads 0 until the next window. The lock decision in cycle W + 17 sees the
+  flags as they stood at the end of the gather, which is where release 2.0
+  saw them too, because a lane's found flag does not change after the
+  window. Only a ``CTRL.lane_en`` write that reaches the tile flags during
+  the check would be seen in release 2.0 and not here.
 
 Valid strobe
 ~~~~~~~~~~~~
@@ -1068,3 +1102,25 @@ The bench reaches all but these points, which stay in the RTL:
   from the ports.
 * The default arms of the management decoder's and the retraining unit's
   state machines serve recovery from an unused state code.
+
+Release 2.1
+-----------
+
+Release 2.1 adds ``CTRL.inject``, ``TILES[23:16]`` and ``STATUS[31:28]``
+as a metal-only change on the routed databases of release 2.0. Every cell
+keeps its name, place and size, so the base layers of 2.0 are reused and
+only wires and vias of M2 to M4 change.
+
+* ``rtl/``, ``tb/`` and ``flow/`` stay as release 2.0 froze them, so make
+  rebuilds the 2.0 databases byte for byte. A check compares the rebuilt
+  DEF, GDS and netlist of each level with the sums of the 2.0 release
+  (``eco/base_2.0.sha256``) before any ECO stage runs.
+* The change of function is a patch to the RTL, and one to the reference
+  model and testbench, in ``eco/``. Make applies both to copies in the
+  build folder, which the ECO's sign-off configurations
+  (``rxpt_tile-eco`` and ``rxpt_top-eco``) read.
+* A patch list for each level names the spare that takes each function,
+  the pins that leave their tie net and the nets that change. The ECO
+  stage routes the changed nets alone on M2 to M4, with every other net
+  held, and splices their wiring into the 2.0 DEF. The tile's ECO comes
+  first, and the top's ECO and its flat timing read the ECO'd tile.
