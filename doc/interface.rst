@@ -119,7 +119,7 @@ Address  Name               Kind  Reset        Fields
 0x06     ``TRAIN_TAIL``     RW    0x00000010   [7:0] cycles from lock to ``ad_train`` fall
 0x07     ``ILO``            RW    0x00000002   [3:0] gain_shift (8 to 15 act as 7), [8] override_en, [23:16] override_code
 0x08     ``DESKEW``         RO    0x00000000   [7:0] target of the last attempt, [15:8] its latest arrival
-0x09     ``TILES``          RO    0x00000000   [7:0] locked_all per tile, [15:8] lane_error per tile, [23:16] found_all per tile as the last attempt left it
+0x09     ``TILES``          RO    0x00000000   [7:0] locked_all per tile, [15:8] lane_error per tile
 =======  =================  ====  ===========  ======================================================
 
 Power state codes: 0 OFF, 1 RAMP, 2 SETTLE, 3 TILE_RESET, 4 FLUSH, 5
@@ -144,11 +144,10 @@ Offset   Name             Kind  Reset        Fields
 A slip or delay override, while enabled, replaces the value that the lane
 would use; carries and the lane error then do not apply to it.
 
-Release 2.1 added ``CTRL.inject``, ``TILES[23:16]`` and ``STATUS[31:28]``
-(revision 1, where releases 1.0 and 2.0 read 0). The edge at which an
-inject changes the compared word and the edges at which the found flags
-load are given in the design specification (sections "PRBS checker" and
-"Retraining").
+Release 2.1 added ``CTRL.inject`` and ``STATUS[31:28]`` (revision 1,
+where releases 1.0 and 2.0 read 0). The edge at which an inject changes
+the compared word is given in the design specification (section "PRBS
+checker").
 
 Where requests meet
 -------------------

@@ -430,18 +430,6 @@ W + 19, W + 35              ``ad_train`` falls after a failure, and rises for
 * ``STATUS`` bit 7 is high from the first rise of ``ad_train`` to its last
   fall, the 16-cycle gaps included. Leaving ON ends an attempt at once and
   clears ``STATUS.locked``.
-* The top's row register of the tiles' found flags (``found_q``, one bit a
-  tile) loads the clamped ``rt_found_all`` at an rx_clk edge only while the
-  phase before that edge is the window or the gather, while the tiles are
-  off (``tiles_on`` low, when the clamps give 0) and in reset, where it
-  loads 0. It holds at every other edge. From release 2.1 it is read as
-  ``TILES[23:16]``, so between attempts it shows what the last attempt
-  found, also while failing attempts repeat, and after a power cycle it
-  reads 0 until the next window. The lock decision in cycle W + 17 sees the
-  flags as they stood at the end of the gather, which is where release 2.0
-  saw them too, because a lane's found flag does not change after the
-  window. Only a ``CTRL.lane_en`` write that reaches the tile flags during
-  the check would be seen in release 2.0 and not here.
 
 Valid strobe
 ~~~~~~~~~~~~
@@ -1106,8 +1094,8 @@ The bench reaches all but these points, which stay in the RTL:
 Release 2.1
 -----------
 
-Release 2.1 adds ``CTRL.inject``, ``TILES[23:16]`` and ``STATUS[31:28]``
-as a metal-only change on the routed databases of release 2.0. Every cell
+Release 2.1 adds ``CTRL.inject`` and ``STATUS[31:28]`` as a metal-only
+change on the routed databases of release 2.0. Every cell
 keeps its name, place and size, so the base layers of 2.0 are reused and
 only wires and vias of M2 to M4 change.
 
@@ -1124,3 +1112,14 @@ only wires and vias of M2 to M4 change.
   stage routes the changed nets alone on M2 to M4, with every other net
   held, and splices their wiring into the 2.0 DEF. The tile's ECO comes
   first, and the top's ECO and its flat timing read the ECO'd tile.
+
+The plan for 2.1 also held the tiles' found flags of the last attempt, read
+as ``TILES[23:16]``. That needs the found flags' row register to hold
+outside the window and the gather, and its load term, decoded from the
+attempt phase in the middle of the die, does not reach the flags' end flops
+(about 380 um away) within the cycle on M2 to M4 from the spares of 2.0.
+The field is left out of 2.1 and reads 0 (record "ECO feasibility for
+release 2.1"). A read of the flags live would show 0 for a tile that found
+the header whenever it lands between a window's start and the last arrival,
+which is the wrong diagnosis the field exists to prevent, so the read is
+left out with the hold.

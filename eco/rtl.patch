@@ -1,3 +1,5 @@
+Only in b: constraints
+Only in b: flow
 diff -ru a/rtl/rxpt_lane.sv b/rtl/rxpt_lane.sv
 --- a/rtl/rxpt_lane.sv
 +++ b/rtl/rxpt_lane.sv
@@ -74,13 +76,8 @@ diff -ru a/rtl/rxpt_prbs_checker.sv b/rtl/rxpt_prbs_checker.sv
 diff -ru a/rtl/rxpt_reg_bus.sv b/rtl/rxpt_reg_bus.sv
 --- a/rtl/rxpt_reg_bus.sv
 +++ b/rtl/rxpt_reg_bus.sv
-@@ -49,9 +49,13 @@
-   input  logic [ARRIVAL_W-1:0]         deskew_target,
-   input  logic [ARRIVAL_W-1:0]         deskew_latest,
-   input  logic [N_TILES-1:0]           tiles_locked,
--  input  logic [N_TILES-1:0]           tiles_lane_error
-+  input  logic [N_TILES-1:0]           tiles_lane_error,
-+  input  logic [N_TILES-1:0]           tiles_found
+@@ -52,6 +52,9 @@
+   input  logic [N_TILES-1:0]           tiles_lane_error
  );
  
 +  // RELEASE
@@ -89,7 +86,7 @@ diff -ru a/rtl/rxpt_reg_bus.sv b/rtl/rxpt_reg_bus.sv
    // TOP REGISTER ADDRESSES
    localparam logic [3:0] ADDR_ID = 4'h0;
    localparam logic [3:0] ADDR_CONTROL = 4'h1;
-@@ -200,6 +204,7 @@
+@@ -200,6 +203,7 @@
          top_rdata[7] = attempt_active;
          top_rdata[15:8] = lock_failures;
          top_rdata[16] = rail_good;
@@ -97,101 +94,5 @@ diff -ru a/rtl/rxpt_reg_bus.sv b/rtl/rxpt_reg_bus.sv
        end
        ADDR_WINDOW_PERIOD: begin
          top_rdata = window_period;
-@@ -225,6 +230,7 @@
-       ADDR_TILES: begin
-         top_rdata[N_TILES-1:0] = tiles_locked;
-         top_rdata[8+N_TILES-1:8] = tiles_lane_error;
-+        top_rdata[16+N_TILES-1:16] = tiles_found;
-       end
-       default: begin
-       end
-diff -ru a/rtl/rxpt_retrain.sv b/rtl/rxpt_retrain.sv
---- a/rtl/rxpt_retrain.sv
-+++ b/rtl/rxpt_retrain.sv
-@@ -34,7 +34,8 @@
-   output logic [ARRIVAL_W-1:0]         deskew_target,
-   output logic [ARRIVAL_W-1:0]         deskew_latest,
-   output logic [N_TILES-1:0]           tiles_locked,
--  output logic [N_TILES-1:0]           tiles_lane_error
-+  output logic [N_TILES-1:0]           tiles_lane_error,
-+  output logic [N_TILES-1:0]           tiles_found
- );
- 
-   // PHASES
-@@ -80,6 +81,7 @@
- 
-   logic [N_TILES*ARRIVAL_W-1:0] arrival_q;
-   logic [N_TILES-1:0]         found_q;
-+  logic                       found_load;
-   logic [N_TILES-1:0]         locked_all_q;
-   logic [N_TILES-1:0]         lane_error_q;
-   logic [4*ARRIVAL_W-1:0]     pair_max_q;
-@@ -111,17 +113,28 @@
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       arrival_q <= '0;
--      found_q <= '0;
-       locked_all_q <= '0;
-       lane_error_q <= '0;
-     end else begin
-       arrival_q <= arrival_max;
--      found_q <= found_all;
-       locked_all_q <= locked_all;
-       lane_error_q <= lane_error;
-     end
-   end
- 
-+  // The found flags load only while the tiles search and the arrivals come
-+  // in, and while the tiles are off, so that a read between attempts shows
-+  // what the last attempt found.
-+  assign found_load = !tiles_on || phase_q == WINDOW || phase_q == GATHER;
-+
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      found_q <= '0;
-+    end else if (found_load) begin
-+      found_q <= found_all;
-+    end
-+  end
-+
-   // LATEST ARRIVAL
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-@@ -359,5 +372,6 @@
-   assign deskew_latest = deskew_latest_q;
-   assign tiles_locked = locked_all_q;
-   assign tiles_lane_error = lane_error_q;
-+  assign tiles_found = found_q;
- 
- endmodule
-diff -ru a/rtl/rxpt_top.sv b/rtl/rxpt_top.sv
---- a/rtl/rxpt_top.sv
-+++ b/rtl/rxpt_top.sv
-@@ -98,6 +98,7 @@
-   logic [ARRIVAL_W-1:0]              deskew_latest;
-   logic [N_TILES-1:0]                tiles_locked;
-   logic [N_TILES-1:0]                tiles_lane_error;
-+  logic [N_TILES-1:0]                tiles_found;
- 
-   // COMMON LOOP
-   logic signed [TILE_ERR_W+2:0]      phase_total;
-@@ -520,7 +521,8 @@
-     .deskew_target    (deskew_target),
-     .deskew_latest    (deskew_latest),
-     .tiles_locked     (tiles_locked),
--    .tiles_lane_error (tiles_lane_error)
-+    .tiles_lane_error (tiles_lane_error),
-+    .tiles_found      (tiles_found)
-   );
- 
-   // MANAGEMENT PORT
-@@ -608,7 +610,8 @@
-     .deskew_target     (deskew_target),
-     .deskew_latest     (deskew_latest),
-     .tiles_locked      (tiles_locked),
--    .tiles_lane_error  (tiles_lane_error)
-+    .tiles_lane_error  (tiles_lane_error),
-+    .tiles_found       (tiles_found)
-   );
- 
-   // SCAN OUTPUTS
+Only in b: sb
+Only in b: tools
