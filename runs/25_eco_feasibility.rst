@@ -4,7 +4,7 @@ ECO feasibility for release 2.1
 Release 2.1 adds three functions in metal alone, built from the spare cells
 of release 2.0: the lane's CTRL[20] inject at the tile, and at the top the
 held ``found_q`` with its read in TILES[23:16] and the revision bit
-STATUS[28]. Before the patch lists are fixed, we measured on the routed 2.0
+STATUS[28]. Before the patch lists were fixed, we measured on the routed 2.0
 databases of both levels the slack at every pin a patch joins, the spares in
 reach and the delay the patch adds. The patch lists are
 ``eco/rxpt_tile.patch.tsv`` and ``eco/rxpt_top.patch.tsv``.
@@ -227,10 +227,21 @@ Verdict
 * Top, ``found_q`` hold: not feasible. Bits 0, 6 and 7 miss setup at SS by
   97.2, 13.1 and 88.4 ps on M2-M4, and bits 0 and 7 still miss by 61.9 and
   7.7 ps on M5-M6; no spare multiplexer is in reach of ``found_q[0]`` or
-  ``found_q[7]``. Its rows stay in the list to show the design and carry a
-  note; the function needs either a load term registered near the middle in a
-  spare flop (a change of the patched RTL, not evaluated here) or a different
-  definition of the field.
+  ``found_q[7]``. A load term registered near the middle in a spare flop
+  would change the patched RTL's registers and was not evaluated.
+
+Decision
+--------
+
+The held found flags and their read are one function, since a read of the
+live flags gives the wrong diagnosis whenever it lands between a window's
+start and the last arrival. The hold misses setup, so ``TILES[23:16]`` is
+left out of release 2.1 with it and reads 0, and the RTL patch and the
+specification drop both. The committed top list keeps only the STATUS[28]
+rows, 2 spares and 6 nets rerouted. The figures above for the found flags
+and TILES come from the full list as measured, 169 rows and 94 nets, which
+is not committed. The top's frozen layers stay M1 and M5 to M9 with their
+vias.
 
 Not checked
 -----------
