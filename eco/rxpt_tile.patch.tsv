@@ -79,9 +79,11 @@ spare_xnor2_x4_y2_0	Y	-	eco_inject_d_7
 g_lane\[7\].u_lane.u_prbs_checker.difference\[0\]$_DFF_P_	D	g_lane\[7\].u_lane.u_prbs_checker._130_	eco_inject_d_7
 
 # CTRL[20] inject, lane 8: difference[0] D = old D xnor (reg_sel[8] nand shared term)
-spare_nand2_x5_y2_1	A	spare_tie_x5_y2_0_low	_0701_
-spare_nand2_x5_y2_1	B	spare_tie_x5_y2_0_low	eco_inject_20
-spare_nand2_x5_y2_1	Y	-	eco_inject_n_8
+# The first NAND2 of bin x5_y2 left three M2 line-end markers between its B and Y wires under the held
+# nets of 2.0, so lane 8 takes the second NAND2 of that bin
+spare_nand2_x5_y2_0	A	spare_tie_x5_y2_0_low	_0701_
+spare_nand2_x5_y2_0	B	spare_tie_x5_y2_0_low	eco_inject_20
+spare_nand2_x5_y2_0	Y	-	eco_inject_n_8
 spare_xnor2_x5_y2_0	A	spare_tie_x5_y2_0_low	g_lane\[8\].u_lane.u_prbs_checker._130_
 spare_xnor2_x5_y2_0	B	spare_tie_x5_y2_0_low	eco_inject_n_8
 spare_xnor2_x5_y2_0	Y	-	eco_inject_d_8
