@@ -22,11 +22,11 @@ FLAT_STAGE := PARASITICS=estimated CLOCKS=ideal
 CLOCK_STAGE := PARASITICS=estimated
 CHECK_INPUTS := $(CHECKS)/$(TILE)_estimated.spef $(CHECKS)/$(TOP)_estimated.spef
 else
-CHECK_NETLISTS := $(TILE_DIR)/final.v $(TOP_DIR)/final.v
-TILE_SPEF_SS ?= $(TILE_DIR)/final.spef
-TILE_SPEF_FF ?= $(TILE_DIR)/final.spef
-TOP_SPEF_SS ?= $(TOP_DIR)/final.spef
-TOP_SPEF_FF ?= $(TOP_DIR)/final.spef
+CHECK_NETLISTS := $(CHECK_TILE_DIR)/final.v $(CHECK_TOP_DIR)/final.v
+TILE_SPEF_SS ?= $(CHECK_TILE_DIR)/final.spef
+TILE_SPEF_FF ?= $(CHECK_TILE_DIR)/final.spef
+TOP_SPEF_SS ?= $(CHECK_TOP_DIR)/final.spef
+TOP_SPEF_FF ?= $(CHECK_TOP_DIR)/final.spef
 CHECK_INPUTS := $(CHECK_NETLISTS) $(sort $(TILE_SPEF_SS) $(TILE_SPEF_FF) $(TOP_SPEF_SS) $(TOP_SPEF_FF))
 endif
 FLAT_ENV = TILE_NETLIST=$(word 1,$(CHECK_NETLISTS)) TOP_NETLIST=$(word 2,$(CHECK_NETLISTS)) \
@@ -61,7 +61,7 @@ checks-flat-%-FF: $(CHECK_INPUTS) FORCE
 checks-clock-%: $(CHECK_INPUTS) FORCE
 	$(call check,$(call FLAT_ENV,$*) $(CLOCK_STAGE) MODE=func $(PNR) flow/checks/clock_tree.tcl,$(CHECKS)/clock_$*.log)
 
-checks-netlist: $(TOP_DIR)/$(CHECK_STAGE).odb $(TILE_DIR)/$(CHECK_STAGE).def flow/top/bumps.csv FORCE
+checks-netlist: $(CHECK_TOP_DIR)/$(CHECK_STAGE).odb $(CHECK_TILE_DIR)/$(CHECK_STAGE).def flow/top/bumps.csv FORCE
 	$(call check,TOP_LAYOUT=$< TILE_DEF=$(word 2,$^) BUMPS=$(word 3,$^) \
 	    TILE_UTIL_MAX_PCT=$(TILE_UTIL_MAX_PCT) TOP_UTIL_MAX_PCT=$(TOP_UTIL_MAX_PCT) \
 	    $(PNR) flow/checks/netlist.tcl,$(CHECKS)/netlist.log)

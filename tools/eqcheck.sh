@@ -26,9 +26,11 @@ BUDGET=${BUDGET:-1800}
 PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 TEMPLATE=tools/eqcheck/$LEVEL.yaml
 
-# The checker refuses paths through a link, so the build folder is resolved.
-mkdir -p build/eqcheck || fail "cannot make build/eqcheck"
-RUN=$(readlink -f build/eqcheck)/$LEVEL
+# The checker refuses paths through a link, so the work folder is resolved.
+EQCHECK_DIR=${EQCHECK_DIR:-build/eqcheck}
+SYNTH_NETLIST=${SYNTH_NETLIST:-build/$LEVEL/synth.v}
+mkdir -p "$EQCHECK_DIR" || fail "cannot make $EQCHECK_DIR"
+RUN=$(readlink -f "$EQCHECK_DIR")/$LEVEL
 rm -rf "$RUN"
 mkdir -p "$RUN/in" "$RUN/synth" || fail "cannot make $RUN"
 
@@ -74,8 +76,8 @@ done
 env PLATFORM_DIR="$PLATFORM_DIR" THREADS="$THREADS" DESIGN="$LEVEL" RTL="$RTL" SDC=constraints/${LEVEL}_func.sdc \
   NETLIST="$RUN/synth/synth.v" REPORTS="$RUN/synth" STAGES="$RUN/in/stages" "${SYNTH_ENV[@]}" \
   gatesyn tools/eqcheck/stages.tcl > "$RUN/synth/synth.log" 2>&1 || fail "synthesis failed, see $RUN/synth/synth.log"
-if ! cmp -s "$RUN/synth/synth.v" "build/$LEVEL/synth.v"; then
-  echo "eqcheck: note: the stages come from a synthesis that differs from build/$LEVEL/synth.v"
+if ! cmp -s "$RUN/synth/synth.v" "$SYNTH_NETLIST"; then
+  echo "eqcheck: note: the stages come from a synthesis that differs from $SYNTH_NETLIST"
 fi
 
 # REFERENCE

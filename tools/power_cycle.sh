@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 
 ROOT=$PWD
 RTL=${RTL:-$ROOT/rtl}
+TB=${TB:-$ROOT/tb}
 NETLISTS=${NETLISTS:-}
 # The routed netlists ran the passing sequence (7,097 cycles) in 44 minutes, so the bench's limit of
 # 20,000 cycles needs about two hours.
@@ -25,14 +26,14 @@ fail() {
 }
 
 command -v poppy > /dev/null || fail "simulator poppy not on PATH"
-for file in "$RTL/rxpt_pkg.sv" tb/rxpt_tb_pkg.sv tb/rxpt_fe_model.sv tb/rxpt_far_end.sv tb/$TOP.sv; do
+for file in "$RTL/rxpt_pkg.sv" "$TB/rxpt_tb_pkg.sv" "$TB/rxpt_fe_model.sv" "$TB/rxpt_far_end.sv" "$TB/$TOP.sv"; do
   [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$BUILD" || fail "cannot make $BUILD"
 rm -f "$BUILD/design.vcd" "$BUILD/rxpt_power_cycle_nets.svh" "$BUILD/sim.log" "$BUILD"/rvt_*.v
 
 if [ -z "$NETLISTS" ]; then
-  for file in "$RTL/rxpt_top.sv" tb/cells/asap7_cells.v; do
+  for file in "$RTL/rxpt_top.sv" "$TB/cells/asap7_cells.v"; do
     [ -f "$file" ] || fail "missing $file"
   done
 
@@ -40,7 +41,7 @@ if [ -z "$NETLISTS" ]; then
   {
     echo "$RTL/rxpt_pkg.sv"
     ls "$RTL"/*.sv | grep -v '/rxpt_pkg\.sv$'
-    echo "$ROOT/tb/cells/asap7_cells.v"
+    echo "$TB/cells/asap7_cells.v"
   } > "$BUILD/design.f"
   SIM_OPTIONS=()
 
@@ -190,8 +191,11 @@ else
   # tile side of the clamps (the nets that tile outputs drive), and so is every output pin of a top
   # register that drives no net. Each spare flop, whose D pin is tied low, must read 0 (QN high): the
   # top's once the resets are over, and the tiles' from the first rx_clk edge after each rail rise.
+  # A spare that a functional fix took (a row of TILE_PATCH or TOP_PATCH) is no longer tied, and is
+  # left out of that check.
   PYTHONPATH="$ROOT/flow" python3 -B - "$BUILD/rxpt_power_cycle_nets.svh" "$(IFS=,; echo "${MODELS[*]}")" \
     "${copies[@]}" <<'PYTHON' || fail "signal lists not written"
+import os
 import sys
 
 from netlist_read import NetlistError, bits_of, parse_netlist, read_cell_models
@@ -277,10 +281,30 @@ if not left_out:
     fail("no top net is driven by a tile output")
 
 # SPARE FLOPS
+def taken(variable, module):
+    names = set()
+    path = os.environ.get(variable, "")
+    if not path:
+        return names
+    try:
+        with open(path) as patch:
+            for line in patch:
+                if line.strip() and not line.lstrip().startswith("#") and line.startswith("spare_flop_"):
+                    names.add(line.split("\t")[0])
+    except OSError as error:
+        fail(f"cannot read {variable}: {error}")
+    missing = sorted(names - set(module.instances))
+    if missing:
+        fail(f"{variable} names spare flops that {module.name} lacks: {', '.join(missing[:5])}")
+    return names
+
+
+top_taken = taken("TOP_PATCH", top)
+tile_taken = taken("TILE_PATCH", tile)
 top_spares = sorted(name for name, (cell, _) in top.instances.items()
-                    if name.startswith("spare_flop_") and cell in sequential)
+                    if name.startswith("spare_flop_") and cell in sequential and name not in top_taken)
 tile_spares = sorted(name for name, (cell, _) in tile.instances.items()
-                     if name.startswith("spare_flop_") and cell in sequential)
+                     if name.startswith("spare_flop_") and cell in sequential and name not in tile_taken)
 if not top_spares or not tile_spares:
     fail(f"spare flops: {len(top_spares)} at the top and {len(tile_spares)} in the tile")
 
@@ -393,17 +417,18 @@ end""", file=svh)
 
 print(f"power_cycle: tiles: {len(tile_outputs)} output ports forced and {len(state_cells)} cells that hold state "
       f"({len(state_cells) - len(tile_flops) // len(tiles)} clock gates) fed through tile_rail in each of {len(tiles)} tiles, "
-      f"{len(tile_spares)} spare flops a tile")
+      f"{len(tile_spares)} spare flops a tile ({len(tile_taken)} more taken by a patch list)")
 print(f"power_cycle: top: {len(checked)} signals checked ({len(top.ports)} ports, "
       f"{len(checked) - len(top.ports) - len(register_pins)} nets, {len(register_pins)} register pins on no net), "
-      f"{register_outputs} register outputs, {len(top_spares)} spare flops, {left_out} net bits from tile outputs left out")
+      f"{register_outputs} register outputs, {len(top_spares)} spare flops ({len(top_taken)} more taken by a patch list), "
+      f"{left_out} net bits from tile outputs left out")
 PYTHON
 fi
 
 {
   cat "$BUILD/design.f"
   for unit in rxpt_tb_pkg rxpt_fe_model rxpt_far_end $TOP; do
-    echo "$ROOT/tb/$unit.sv"
+    echo "$TB/$unit.sv"
   done
 } > "$BUILD/bench.f"
 

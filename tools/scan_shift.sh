@@ -35,8 +35,10 @@ PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 PATTERNS=${PATTERNS:-8}
 EXCLUSIONS=${EXCLUSIONS:-$ROOT/flow/scan_exclusions.txt}
 DUT_EDIT=${DUT_EDIT:-}
-BENCH=$ROOT/tb/rxpt_scan_tb.sv
-PACKAGE=$ROOT/rtl/rxpt_pkg.sv
+RTL=${RTL:-$ROOT/rtl}
+TB=${TB:-$ROOT/tb}
+BENCH=$TB/rxpt_scan_tb.sv
+PACKAGE=$RTL/rxpt_pkg.sv
 
 command -v poppy > /dev/null || fail "simulator poppy not on PATH"
 command -v python3 > /dev/null || fail "python3 not on PATH"

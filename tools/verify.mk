@@ -3,16 +3,21 @@
 # of the same netlists. Every cell that holds state sits on a chain or matches flow/scan_exclusions.txt.
 # The top runs with the tile netlist in each tile.
 .PHONY: scan-shift-tile scan-shift-top
-scan-shift-tile: $(TILE_DIR)/final.v
-	tools/scan_shift.sh tile $<
-scan-shift-top: $(TOP_DIR)/final.v $(TILE_DIR)/final.v
-	tools/scan_shift.sh top $^
+scan-shift-tile: $(CHECK_TILE_DIR)/final.v
+	$(call work_env,BUILD,scansim/tile) $(VERIFY_ENV) tools/scan_shift.sh tile $<
+scan-shift-top: $(CHECK_TOP_DIR)/final.v $(CHECK_TILE_DIR)/final.v
+	$(call work_env,BUILD,scansim/top) $(VERIFY_ENV) tools/scan_shift.sh top $^
 
 # EQUIVALENCE
 # The routed netlist of each level against its RTL, with scan_en at 0. The tiles are compared at their
 # pins at the top.
+VERIFY_TILE_RTL ?= $(TILE_RTL)
+VERIFY_TOP_RTL ?= $(TOP_RTL)
+VERIFY_TILE_LIB_SS ?= $(TILE_LIB_SS)
 .PHONY: equivalence-tile equivalence-top
-equivalence-tile: $(TILE_DIR)/final.v
-	RTL="$(TILE_RTL)" tools/eqcheck.sh $(TILE) $<
-equivalence-top: $(TOP_DIR)/final.v $(TILE_LIB_SS)
-	RTL="$(TOP_RTL)" TILE_LIB_SS=$(TILE_LIB_SS) tools/eqcheck.sh $(TOP) $<
+equivalence-tile: $(CHECK_TILE_DIR)/final.v
+	$(call work_env,EQCHECK_DIR,eqcheck) SYNTH_NETLIST=$(CHECK_TILE_DIR)/synth.v RTL="$(VERIFY_TILE_RTL)" \
+	    tools/eqcheck.sh $(TILE) $<
+equivalence-top: $(CHECK_TOP_DIR)/final.v $(VERIFY_TILE_LIB_SS)
+	$(call work_env,EQCHECK_DIR,eqcheck) SYNTH_NETLIST=$(CHECK_TOP_DIR)/synth.v RTL="$(VERIFY_TOP_RTL)" \
+	    TILE_LIB_SS=$(VERIFY_TILE_LIB_SS) tools/eqcheck.sh $(TOP) $<
