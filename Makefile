@@ -7,6 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
 export THREADS PLATFORM_DIR
+export PYTHONDONTWRITEBYTECODE := 1
 
 include tools/tools.mk
 
@@ -150,24 +151,6 @@ tile-layout-check: $(TILE_DIR)/final.def
 tile-early: $(TILE_DIR)/placed.def
 	signoff run signoff/$(TILE).toml --early $<
 
-# RELEASE 2.1
-# The change of function of release 2.1 is made in metal on the routed databases of release 2.0, which
-# the frozen rtl/, tb/ and flow/ rebuild unchanged. Its RTL, reference model and testbench are patches in
-# eco/, applied here to copies in the build folder, which the ECO's sign-off configurations read.
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/patched
-$(ECO_SRC)/patched.stamp: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*.v)) $(ECO_PATCHES),)
-$(ECO_SRC)/patched: $(ECO_SRC)/patched.stamp
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for p in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$p || exit 1; done
-	touch $@
-
 # CELL COUNT
 # The synthesized tile's cells by unit and by kind, for one lane and for the tile, against the
 # specification's estimate.
@@ -175,6 +158,16 @@ $(ECO_SRC)/patched: $(ECO_SRC)/patched.stamp
 cell-count: $(TILE_DIR)/reports/cell_count.rst
 $(TILE_DIR)/reports/cell_count.rst: $(TILE_DIR)/synth.v flow/cell_count.py
 	$(PYTHON) flow/cell_count.py $< --out $@
+
+# OWN CHECKS
+# The own checks read the routed levels in CHECK_TILE_DIR and CHECK_TOP_DIR. CHECK_WORK, where set,
+# holds the work folders that they keep in the build folder otherwise, and VERIFY_ENV passes settings
+# to their scripts.
+CHECK_TILE_DIR ?= $(TILE_DIR)
+CHECK_TOP_DIR ?= $(TOP_DIR)
+CHECK_WORK ?=
+VERIFY_ENV ?=
+work_env = $(if $(CHECK_WORK),$(1)=$(abspath $(CHECK_WORK))/$(2))
 
 # TOP
 -include tools/top.mk
@@ -202,31 +195,34 @@ spare-views: $(TILE_DIR)/$(TILE)_spares.tsv $(TOP_DIR)/$(TOP)_spares.tsv
 # and timing views are read back from the hand-off folder, the abstract by the layout tool against the
 # layout and the bump map, and each timing view by OpenSTA inside a wrapper. Each level's spare-cell view
 # goes with them. A manifest then lists every file with its commit and SHA-256.
-HANDOFF := $(BUILD)/handoff
-READBACK := $(BUILD)/readback
+HANDOFF ?= $(BUILD)/handoff
+READBACK ?= $(BUILD)/readback
+HANDOFF_TILE_DIR ?= $(TILE_DIR)
+HANDOFF_TOP_DIR ?= $(TOP_DIR)
+handoff_views = $(addprefix $(1)/,$(2).lef $(2)_ss.lib $(2)_tt.lib $(2)_ff.lib $(2)_spares.tsv final.gds)
 STA ?= sta -no_init -no_splash -exit
 TIMING_READBACK = LIBRARY=$(HANDOFF)/$(TOP)/$(TOP)_$(1).lib DESIGN=$(TOP) \
     SDC=$(HANDOFF)/$(TOP)/rxpt_top_model.sdc WRAPPER=$(READBACK)/$(TOP)_$(1)_wrapper.v
 .PHONY: handoff
-handoff: tile-views top-views spare-views $(TILE_DIR)/final.gds $(TOP_DIR)/final.gds
+handoff: $(call handoff_views,$(HANDOFF_TILE_DIR),$(TILE)) $(call handoff_views,$(HANDOFF_TOP_DIR),$(TOP))
 	rm -rf $(HANDOFF) $(READBACK)
 	mkdir -p $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP) $(READBACK)
-	cp $(TILE_DIR)/final.gds $(HANDOFF)/$(TILE)/$(TILE).gds
-	cp $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_ss.lib $(TILE_DIR)/$(TILE)_tt.lib $(TILE_DIR)/$(TILE)_ff.lib $(HANDOFF)/$(TILE)
-	cp $(TILE_DIR)/final.v $(HANDOFF)/$(TILE)/$(TILE).v
-	cp $(TILE_DIR)/final_pg.v $(HANDOFF)/$(TILE)/$(TILE)_pg.v
-	cp $(TILE_DIR)/final.spef $(HANDOFF)/$(TILE)/$(TILE).spef
-	cp $(TILE_DIR)/$(TILE)_spares.tsv $(HANDOFF)/$(TILE)
+	cp $(HANDOFF_TILE_DIR)/final.gds $(HANDOFF)/$(TILE)/$(TILE).gds
+	cp $(HANDOFF_TILE_DIR)/$(TILE).lef $(HANDOFF_TILE_DIR)/$(TILE)_ss.lib $(HANDOFF_TILE_DIR)/$(TILE)_tt.lib $(HANDOFF_TILE_DIR)/$(TILE)_ff.lib $(HANDOFF)/$(TILE)
+	cp $(HANDOFF_TILE_DIR)/final.v $(HANDOFF)/$(TILE)/$(TILE).v
+	cp $(HANDOFF_TILE_DIR)/final_pg.v $(HANDOFF)/$(TILE)/$(TILE)_pg.v
+	cp $(HANDOFF_TILE_DIR)/final.spef $(HANDOFF)/$(TILE)/$(TILE).spef
+	cp $(HANDOFF_TILE_DIR)/$(TILE)_spares.tsv $(HANDOFF)/$(TILE)
 	cp constraints/rxpt_tile_func.sdc constraints/rxpt_tile_model.sdc constraints/rxpt_tile_shift.sdc $(HANDOFF)/$(TILE)
-	cp $(TOP_DIR)/final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
-	cp $(TOP_DIR)/$(TOP).lef $(TOP_DIR)/$(TOP)_ss.lib $(TOP_DIR)/$(TOP)_tt.lib $(TOP_DIR)/$(TOP)_ff.lib $(HANDOFF)/$(TOP)
-	cp $(TOP_DIR)/final.v $(HANDOFF)/$(TOP)/$(TOP).v
-	cp $(TOP_DIR)/final_pg.v $(HANDOFF)/$(TOP)/$(TOP)_pg.v
-	cp $(TOP_DIR)/final.spef $(HANDOFF)/$(TOP)/$(TOP).spef
-	cp $(TOP_DIR)/$(TOP)_spares.tsv $(HANDOFF)/$(TOP)
+	cp $(HANDOFF_TOP_DIR)/final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
+	cp $(HANDOFF_TOP_DIR)/$(TOP).lef $(HANDOFF_TOP_DIR)/$(TOP)_ss.lib $(HANDOFF_TOP_DIR)/$(TOP)_tt.lib $(HANDOFF_TOP_DIR)/$(TOP)_ff.lib $(HANDOFF)/$(TOP)
+	cp $(HANDOFF_TOP_DIR)/final.v $(HANDOFF)/$(TOP)/$(TOP).v
+	cp $(HANDOFF_TOP_DIR)/final_pg.v $(HANDOFF)/$(TOP)/$(TOP)_pg.v
+	cp $(HANDOFF_TOP_DIR)/final.spef $(HANDOFF)/$(TOP)/$(TOP).spef
+	cp $(HANDOFF_TOP_DIR)/$(TOP)_spares.tsv $(HANDOFF)/$(TOP)
 	cp constraints/rxpt_top_func.sdc constraints/rxpt_top_tiles_off.sdc constraints/rxpt_top_shift.sdc \
 	    constraints/rxpt_top_model.sdc constraints/rxpt.upf $(HANDOFF)/$(TOP)
-	$(call run,LAYOUT=$(TOP_DIR)/final.odb ABSTRACT=$(HANDOFF)/$(TOP)/$(TOP).lef BUMPS=flow/top/bumps.csv \
+	$(call run,LAYOUT=$(HANDOFF_TOP_DIR)/final.odb ABSTRACT=$(HANDOFF)/$(TOP)/$(TOP).lef BUMPS=flow/top/bumps.csv \
 	    $(PNR) flow/checks/abstract.tcl,$(READBACK)/abstract.log)
 	@grep -e '^PASS' -e '^FAIL' -e 'past the outline' $(READBACK)/abstract.log
 	$(call run,$(call TIMING_READBACK,ss) $(STA) flow/checks/timing_model.tcl,$(READBACK)/timing_model_ss.log)
@@ -242,37 +238,158 @@ handoff: tile-views top-views spare-views $(TILE_DIR)/final.gds $(TOP_DIR)/final
 # The drops of the tile and the top added per rail at 1.25 times the power point, from the last whole
 # sign-off run of each level.
 .PHONY: checks-ir
+IR_TILE_REPORT ?= $(BUILD)/signoff/$(TILE)/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
 checks-ir:
-	$(PYTHON) flow/checks/ir_sum.py --tile $(BUILD)/signoff/$(TILE)/report.json --top $(BUILD)/signoff/$(TOP)/report.json
+	$(PYTHON) flow/checks/ir_sum.py --tile $(IR_TILE_REPORT) --top $(IR_TOP_REPORT)
+
+# RELEASE 2.1
+# The change of function of release 2.1 is made in metal on the routed databases of release 2.0, which
+# the frozen rtl/, tb/ and flow/ rebuild unchanged. Its RTL, reference model and testbench are patches in
+# eco/, applied here to copies in the build folder, which the ECO's sign-off configurations read.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/patched
+$(ECO_SRC)/patched.stamp: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*.v)) $(ECO_PATCHES),)
+$(ECO_SRC)/patched: $(ECO_SRC)/patched.stamp
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for p in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$p || exit 1; done
+	touch $@
+
+# BASE CHECK
+# The ECO starts from the routed databases of release 2.0, so the rebuilt DEF, GDS and netlist of each
+# level must equal the released ones. The record is rewritten only when it changes, so that a passing
+# check starts no ECO stage again.
+ECO_BASE := eco/base_2.0.sha256
+ECO_BASE_FILES := $(foreach level,$(TILE) $(TOP),$(level)/final.def $(level)/final.gds $(level)/final.v)
+eco_base_check = ( failed=0; for file in $(ECO_BASE_FILES); do \
+    expected=$$(awk -v file=$$file '$$2 == file { print $$1 }' $(ECO_BASE)); \
+    actual=$$(sha256sum < $(1)/$$file | cut -c 1-64); \
+    if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then echo "eco-base-check: $(1)/$$file equals release 2.0"; \
+    else echo "eco-base-check: FAIL: $(1)/$$file differs from release 2.0 (sha256 $${actual:-none}, released $${expected:-none})"; \
+    failed=1; fi; done; [ $$failed -eq 0 ] )
+
+.PHONY: eco-base-check
+eco-base-check: $(ECO_DIR)/base_check.txt
+$(ECO_DIR)/base_check.txt: $(ECO_BASE) $(addprefix $(BUILD)/,$(ECO_BASE_FILES)) FORCE
+	@mkdir -p $(@D)
+	@$(call eco_base_check,$(BUILD)) > $@.new; status=$$?; cat $@.new; \
+	if [ $$status -ne 0 ]; then rm -f $@.new $@; exit 1; fi; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# PATCH LISTS AND GOALS
+# The nets_rerouted goal of each ECO configuration must be the count of nets that its patch list names.
+ECO_GOALS = $(PYTHON) flow/checks/eco_goals.py --patch eco/$(1).patch.tsv --config signoff/$(1)-eco.toml
+.PHONY: eco-goals
+eco-goals:
+	$(call ECO_GOALS,$(TILE))
+	$(call ECO_GOALS,$(TOP))
+
+# ECO'D LEVELS
+ECO_TILE_DIR := $(ECO_DIR)/$(TILE)
+ECO_TOP_DIR := $(ECO_DIR)/$(TOP)
+ECO_TILE_RTL := $(TILE_RTL:%=$(ECO_SRC)/%)
+ECO_TOP_RTL := $(TOP_RTL:%=$(ECO_SRC)/%)
+ECO_TILE_PATCH := eco/$(TILE).patch.tsv
+ECO_TOP_PATCH := eco/$(TOP).patch.tsv
+ECO_TILE_LEF := $(ECO_TILE_DIR)/$(TILE).lef
+ECO_TILE_LIB_SS := $(ECO_TILE_DIR)/$(TILE)_ss.lib
+ECO_TILE_LIB_TT := $(ECO_TILE_DIR)/$(TILE)_tt.lib
+ECO_TILE_LIB_FF := $(ECO_TILE_DIR)/$(TILE)_ff.lib
+
+-include tools/eco.mk
+
+# GDS OF THE ECO'D LEVELS
+$(ECO_TILE_DIR)/final.gds: $(ECO_TILE_DIR)/final.def flow/common/gds.py
+	$(call run,$(GDS_MERGE) --def $< --top $(TILE) --out $@ --lef $(CELL_LEFS) --gds $(CELL_GDS),$(ECO_TILE_DIR)/gds.log)
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(ECO_TILE_DIR)/final.gds $(ECO_TILE_LEF) flow/common/gds.py
+	$(call run,$(GDS_MERGE) --def $< --top $(TOP) --out $@ --lef $(CELL_LEFS) $(ECO_TILE_LEF) \
+	    --gds $(CELL_GDS) $(ECO_TILE_DIR)/final.gds,$(ECO_TOP_DIR)/gds.log)
+
+# Routing and slack of each ECO'd level, against the pending list.
+.PHONY: eco-layout-check
+eco-layout-check: $(ECO_TILE_DIR)/reports/final_summary.txt $(ECO_TOP_DIR)/reports/final_summary.txt
+	$(PYTHON) flow/check_layout.py --level $(TILE) --summary $(word 1,$^)
+	$(PYTHON) flow/check_layout.py --level $(TOP) --summary $(word 2,$^)
+
+# MASKS
+# Layers whose shapes differ between the GDS of release 2.0 and 2.1 at each level. Only M2 to M4 and
+# V1 to V3 (GDS layers 20, 21, 25, 30, 35 and 40) may differ, so that the base masks are reused.
+ECO_MASK_LAYERS := 20,21,25,30,35,40
+$(ECO_DIR)/%/reports/mask_diff.txt: $(BUILD)/%/final.gds $(ECO_DIR)/%/final.gds eco/mask_diff.py
+	@mkdir -p $(@D)
+	$(PYTHON) eco/mask_diff.py $(word 1,$^) $(word 2,$^) --names $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(THREADS) \
+	    --may-differ $(ECO_MASK_LAYERS) > $@.new; status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+.PHONY: eco-masks
+eco-masks: $(ECO_TILE_DIR)/reports/mask_diff.txt $(ECO_TOP_DIR)/reports/mask_diff.txt
+
+# HAND-OFF OF RELEASE 2.1
+# The same hand-off as at release 2.0, made from the ECO'd levels into build/eco/handoff and read back
+# alike.
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) handoff HANDOFF=$(ECO_DIR)/handoff READBACK=$(ECO_DIR)/readback HANDOFF_TILE_DIR=$(ECO_TILE_DIR) \
+	    HANDOFF_TOP_DIR=$(ECO_TOP_DIR) FE_WORK=$(ECO_DIR)/fe_view
+
+# OWN CHECKS OF RELEASE 2.1
+# Every own check of release 2.0, in a make of its own that points them at the ECO'd levels, the
+# patched sources, the used spares of the patch lists and the ECO's sign-off reports, with their work
+# in build/eco. Only names of files are changed: the base's rules stay as they are.
+ECO_SIGNOFF := $(BUILD)/signoff
+ECO_CHECK_SETTINGS = CHECK_TILE_DIR=$(ECO_TILE_DIR) CHECK_TOP_DIR=$(ECO_TOP_DIR) CHECK_WORK=$(ECO_DIR) \
+    CHECKS=$(ECO_DIR)/checks IR_TILE_REPORT=$(ECO_SIGNOFF)/$(TILE)-eco/report.json \
+    IR_TOP_REPORT=$(ECO_SIGNOFF)/$(TOP)-eco/report.json VERIFY_TILE_RTL="$(ECO_TILE_RTL)" \
+    VERIFY_TOP_RTL="$(ECO_TOP_RTL)" VERIFY_TILE_LIB_SS=$(ECO_TILE_LIB_SS) \
+    VERIFY_ENV="RTL=$(abspath $(ECO_SRC)/rtl) TB=$(abspath $(ECO_SRC)/tb) TILE_PATCH=$(abspath $(ECO_TILE_PATCH)) TOP_PATCH=$(abspath $(ECO_TOP_PATCH))" \
+    FE_TOP_DIR=$(ECO_TOP_DIR) FE_TILE_DIR=$(ECO_TILE_DIR) FE_WORK=$(ECO_DIR)/fe_view \
+    FE_SIGNOFF_REPORT=$(ECO_SIGNOFF)/$(TOP)-eco/report.json CASES=$(ECO_DIR)/cases CASE_TILE=$(ECO_TILE_DIR) \
+    CASE_TOP=$(ECO_TOP_DIR) CASE_BASE=$(BUILD) CASE_TILE_REPORT=$(ECO_SIGNOFF)/$(TILE)-eco/report.json \
+    CASE_TOP_REPORT=$(ECO_SIGNOFF)/$(TOP)-eco/report.json CASE_RTL=$(ECO_SRC)/rtl CASE_SPARE_PATCH=$(ECO_TILE_PATCH)
+ECO_CHECKS ?= checks scan-shift-tile scan-shift-top equivalence-tile equivalence-top power-cycle power-cycle-layout \
+              fe-view-balance fe-integration check-cases
+.PHONY: eco-checks eco-ci-checks
+eco-checks: eco-src
+	$(MAKE) $(ECO_CHECK_SETTINGS) $(ECO_CHECKS)
+eco-ci-checks: eco-src
+	$(MAKE) $(ECO_CHECK_SETTINGS) scan-shift-tile scan-shift-top equivalence-tile equivalence-top
 
 # SIGN-OFF
-# Rebuilds every level, runs the sign-off command on the tile and then on the top, each whole, and then
-# the project's own scripts: flat timing and the clock tree, the netlist checks, the IR sum, the scan
-# shift and capture, the equivalence of each level, the four-state power cycle on the RTL and on the
-# routed netlists, the front-end view's timing, and every own check on its bad input.
+# Release 2.1. Rebuilds both levels of release 2.0 and their views, holds them to the released sums,
+# runs the ECO of the tile and then of the top, makes the views, spare-cell views, mask reports and
+# hand-off of 2.1, runs the sign-off command on the ECO'd tile and then on the ECO'd top, each whole,
+# and then every own script on the ECO'd levels (eco-checks). The base needs no sign-off of its own,
+# since its files equal the released ones.
 # SIGNOFF_ARGS = --release applies the release bars to both whole runs.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: tile top handoff
-	signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_ARGS)
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) checks scan-shift-tile scan-shift-top equivalence-tile equivalence-top power-cycle power-cycle-layout \
-	    fe-view-balance fe-integration check-cases
+signoff: tile top tile-views top-views eco-base-check eco-goals eco-src eco-tile eco-tile-views eco-synth eco-top eco-top-views \
+         eco-spare-views eco-masks
+	$(MAKE) handoff-eco
+	signoff run signoff/$(TILE)-eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(TOP)-eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) eco-checks
 
 # FUNCTION
-# The lock, the design descriptions, the bench on the RTL, its coverage (from RTL freeze on) and its
-# mutants, at both levels. Each level writes to a folder of its own, since a run empties its folder.
+# The lock, the design descriptions, the bench, its coverage and its mutants, at both levels, on the
+# patched RTL and bench of release 2.1 (rtl/ and tb/ hold release 2.0's). Each level writes to a folder
+# of its own, since a run empties its folder.
 .PHONY: function
-function:
-	signoff run signoff/$(TILE).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/function/$(TILE)
-	signoff run signoff/rxpt_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/function/rxpt_top
+function: eco-src
+	signoff run signoff/$(TILE)-eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/function/$(TILE)-eco
+	signoff run signoff/$(TOP)-eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/function/$(TOP)-eco
 
 # CONTINUOUS INTEGRATION
-# Each level from synthesis to its GDS, with the early sign-off of its constraints and taps, the
-# floorplan check, the routing and slack check, the scan shift and the equivalence of its routed netlist.
-# The top's targets join from its own include.
-CI_TARGETS += function tile tile-check tile-early tile-layout-check scan-shift-tile equivalence-tile fe-view \
-              fe-view-cases
+# The function checks of release 2.1; each level of release 2.0 from synthesis to its GDS, with the
+# early sign-off of its constraints and taps and the floorplan check, held to the released sums; the
+# ECO of each level, with its routing and slack check, the scan shift and the equivalence of its
+# netlist with the patched RTL. The top's targets join from its own include.
+CI_TARGETS += function tile tile-check tile-early eco-base-check eco-goals eco-tile eco-top eco-layout-check eco-ci-checks \
+              fe-view fe-view-cases
 .PHONY: ci clean-tile
 ci: $(CI_TARGETS)
 
@@ -285,17 +402,18 @@ clean-tile:
 # for each seed of POWER_CYCLE_SEEDS, side by side with the threads shared out, each in a folder of its
 # own; it fails if any seed fails or does not end.
 POWER_CYCLE_SEEDS ?= 1 2
+POWER_CYCLE_WORK = $(or $(CHECK_WORK),$(BUILD))
 .PHONY: power-cycle power-cycle-layout
 power-cycle:
-	tools/power_cycle.sh
-power-cycle-layout: $(TOP_DIR)/final.v $(TILE_DIR)/final.v
+	$(call work_env,BUILD,fourstate) $(VERIFY_ENV) tools/power_cycle.sh
+power-cycle-layout: $(CHECK_TOP_DIR)/final.v $(CHECK_TILE_DIR)/final.v
 	@seeds="$(POWER_CYCLE_SEEDS)"; set -- $$seeds; threads=$$(( $(THREADS) / $$# > 0 ? $(THREADS) / $$# : 1 )); \
 	pids=""; for seed in $$seeds; do \
-	    mkdir -p $(BUILD)/fourstate_layout_seed$$seed; \
-	    SEED=$$seed THREADS=$$threads BUILD=$(abspath $(BUILD))/fourstate_layout_seed$$seed NETLISTS="$^" \
-	        tools/power_cycle.sh > $(BUILD)/fourstate_layout_seed$$seed/run.log 2>&1 & pids="$$pids $$!"; \
-	    echo "power cycle on the routed netlists: seed $$seed, $$threads threads, log $(BUILD)/fourstate_layout_seed$$seed/run.log"; \
+	    mkdir -p $(POWER_CYCLE_WORK)/fourstate_layout_seed$$seed; \
+	    SEED=$$seed THREADS=$$threads BUILD=$(abspath $(POWER_CYCLE_WORK))/fourstate_layout_seed$$seed NETLISTS="$^" \
+	        $(VERIFY_ENV) tools/power_cycle.sh > $(POWER_CYCLE_WORK)/fourstate_layout_seed$$seed/run.log 2>&1 & pids="$$pids $$!"; \
+	    echo "power cycle on the routed netlists: seed $$seed, $$threads threads, log $(POWER_CYCLE_WORK)/fourstate_layout_seed$$seed/run.log"; \
 	done; failed=0; set -- $$seeds; for pid in $$pids; do \
-	    if wait $$pid; then tail -1 $(BUILD)/fourstate_layout_seed$$1/run.log; \
-	    else tail -5 $(BUILD)/fourstate_layout_seed$$1/run.log; echo "power cycle seed $$1: FAIL"; failed=1; fi; shift; \
+	    if wait $$pid; then tail -1 $(POWER_CYCLE_WORK)/fourstate_layout_seed$$1/run.log; \
+	    else tail -5 $(POWER_CYCLE_WORK)/fourstate_layout_seed$$1/run.log; echo "power cycle seed $$1: FAIL"; failed=1; fi; shift; \
 	done; [ $$failed -eq 0 ]

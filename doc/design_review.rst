@@ -424,3 +424,89 @@ count is judged on the final cells; every reset removed is listed register
 by register with the reason its unknown start can't reach a port; and the
 count of VDD_RX pads before the grid is computed from the row plan, since
 the bump map itself is written from the grid.
+
+Release 2.1 plan review
+-----------------------
+
+The plan for the metal-only change of function of release 2.1 was reviewed
+against the released 2.0 files and the sign-off command's notes before its
+job plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - ``TILES[23:16]`` read live from the found flags' row register reads
+       0 for a tile whose lanes all found the header whenever the read
+       lands between a window's start and the last arrival. With failing
+       attempts repeating every 259 cycles at the reset values, that is up
+       to 96 cycles in 259, so the field gives the wrong diagnosis it
+       exists to give.
+     - high
+     - The row register loads only in the window and the gather and while
+       the tiles are off, and holds otherwise. That hold misses setup at
+       SS on the spares of 2.0, so the field is left out of 2.1 with it,
+       rather than read live.
+     - ECO feasibility record (bits 0, 6 and 7 at -97.2, -13.1 and
+       -88.4 ps); pending row ``tiles_found_field``; the field reads 0 in
+       the patched bench's register run
+   * - 33
+     - The incremental router on the full database also moves neighbours
+       and clock trunks, and the tile's M5 and M6 carry signal and clock
+       wires, so frozen M5 and M6 fail and the ECO's sign-off fails.
+     - high
+     - The changed nets are routed alone in a scratch session from the DEF
+       with every other net held as special wiring, on M2 to M4, and
+       spliced into the 2.0 DEF. A changed net that has wires on M5 or M6
+       keeps all of its 2.0 wiring and gets a branch from its new pins.
+       ``frozen.layers`` is set before routing, with a goal on
+       ``nets_rerouted``.
+     - ``[frozen]`` in both ECO sign-off runs with the release bars; the
+       mask comparison of each level
+   * - 34
+     - Renaming a used spare counts as a cell removed and one added (and a
+       flop as a change of the clock tree) in ``[frozen]``; keeping the
+       name fails the spare view's tie check and the power cycle's check
+       that spare flops read 0.
+     - high
+     - Used spares keep their names, and both scripts take the used spares
+       from the committed patch list. Goals of no cell added, removed,
+       resized or moved.
+     - ``[frozen]`` and the goals; the 2.1 spare-cell views; the power
+       cycle on the ECO'd netlists
+   * - 35
+     - Each bench holds 11 of its 12 runs at 54 to 59 s, and CI took 31
+       minutes at 2.0, so seven new tests as runs of their own and a second
+       set of function checks would break the bench limit and push CI
+       further.
+     - medium
+     - The new tests join the register and checker runs. CI runs bench,
+       coverage and mutants on the ECO configurations only, and the
+       spliced route takes seconds.
+     - Bench run times and the CI duration in the record "Release 2.1"
+   * - 36
+     - "The word the checker compares next" contradicts "a cycle without a
+       compared word changes nothing", and inverting bit 0 of a word whose
+       only error is bit 0 lowers the counts, so a bench written from the
+       plan fails correct hardware.
+     - high
+     - ``inject`` inverts received bit 0 of the word compared at the edge
+       that ends the write strobe (an XOR at the D input of
+       ``difference[0]``), with the counters' usual rules, and directed
+       cases for a clean word, a word whose only error is bit 0, a
+       saturated counter, ``check_en`` low, a carry up and ``check_en``
+       falling in the same write.
+     - Directed tests in the patched bench's checker and register runs;
+       equivalence of the ECO'd tile with the patched RTL
+
+Lesser findings taken into the plan: the top's spares are spread along
+1 mm, so the feasibility step counts the spares within reach of each join
+before the patch list is fixed (it found none within 60 um of the found
+flags' end bits); a spare flop already sits on its clock tree, and none of
+the functions needs one.

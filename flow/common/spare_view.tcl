@@ -5,7 +5,8 @@
 # inputs all on the low net of a spare tie cell, each flop's data input too, and the gates dont_touch.
 # A failed check writes no view.
 #
-# Inputs: LAYOUT (routed database), SPARES (placement's list: name, cell, x, y), OUT (the view).
+# Inputs: LAYOUT (routed database), SPARES (placement's list: name, cell, x, y), OUT (the view), and
+# PATCH (the patch list of a functional fix, optional).
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/checks/inputs.tcl
 
@@ -45,6 +46,43 @@ foreach inst [$block getInsts] {
     }
 }
 set spares [lsort -dictionary -index 0 $spares]
+
+# PATCH LIST
+# A functional fix on the spares (PATCH, rows of instance, pin, old net and new net) takes some of them
+# off their tie nets. They keep their names and cells and are listed with their new nets, and each row
+# on a spare must hold in the layout. The other spares are checked as before.
+set used [dict create]
+set patch_file [optional PATCH]
+if {$patch_file ne ""} {
+    set wrong {}
+    set channel [open [input_file PATCH]]
+    set line_number 0
+    while {[gets $channel line] >= 0} {
+        incr line_number
+        set line [string trimright $line "\r"]
+        if {[string trim $line] eq "" || [string match "#*" [string trim $line]]} continue
+        set fields [split $line "\t"]
+        if {[llength $fields] != 4 || "" in $fields} {
+            close $channel
+            error "$patch_file:$line_number: expected instance, pin, old_net and new_net separated by tabs"
+        }
+        lassign $fields name pin old_name new_name
+        if {![regexp {^spare_} $name]} continue
+        dict set used $name 1
+        set inst [$block findInst $name]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+        if {$iterm eq "NULL"} {
+            lappend wrong "$name/$pin missing"
+            continue
+        }
+        set net [$iterm getNet]
+        set actual [expr {$net eq "NULL" ? "-" : [$net getName]}]
+        if {$actual ne $new_name} { lappend wrong "$name/$pin on $actual, not $new_name" }
+    }
+    close $channel
+    verdict spare_patch [expr {![llength $wrong]}] \
+        "[dict size $used] spares taken by $patch_file, [llength $wrong] of its pins not on their new nets[sample $wrong]"
+}
 
 set missing {}
 set changed {}
@@ -102,7 +140,7 @@ foreach spare $spares {
         set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
         if {[$iterm isInputSignal]} {
             lappend inputs "$pin=$net_name"
-            set tied [tie_net $net]
+            set tied [expr {[dict exists $used $name] || [tie_net $net]}]
             if {$kind ne "tie" && ![string match flop_* $kind] && !$tied} { lappend untied "$name/$pin" }
             if {[string match flop_* $kind] && $pin eq "D" && !$tied} { lappend untied "$name/$pin" }
             if {$net eq "NULL"} { lappend untied "$name/$pin" }
@@ -133,6 +171,9 @@ puts $channel "# Spare cells of $design, written by flow/common/spare_view.tcl f
 puts $channel "# [llength $spares] cells: [join [lmap {kind count} $kinds { expr {"$kind $count"} }] {, }]"
 puts $channel "# Places in um from the level's origin, unmirrored; bin = column and row of the spare grid from the"
 puts $channel "# core's south-west corner. inputs and outputs: pin=net, '-' for an open pin."
+if {$patch_file ne ""} {
+    puts $channel "# Taken by [file tail $patch_file] and on its nets: [expr {[dict size $used] ? [join [lsort -dictionary [dict keys $used]] {, }] : {none}}]."
+}
 puts $channel [join {instance kind cell x_um y_um centre_x_um centre_y_um orient bin inputs outputs} "\t"]
 foreach row $rows { puts $channel $row }
 close $channel

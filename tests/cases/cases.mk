@@ -2,16 +2,22 @@
 # Each of the project's own checks runs on a faulty copy of a real result and must fail on it with
 # its own message. Each faulty input is written again on every run into $(BUILD)/cases/NAME from the
 # results in CASE_SOURCE, which are only read. No result is a prerequisite, so that a case never starts
-# a stage of the flow.
+# a stage of the flow. Release 2.1 points CASE_TILE and CASE_TOP at its ECO'd levels and CASE_BASE at
+# release 2.0's, which holds the placement.
 CASES := $(BUILD)/cases
 CASE_SOURCE ?= $(BUILD)
 CASE_TILE := $(CASE_SOURCE)/$(TILE)
 CASE_TOP := $(CASE_SOURCE)/$(TOP)
+CASE_BASE ?= $(CASE_SOURCE)
+CASE_TILE_REPORT ?= $(CASE_SOURCE)/signoff/$(TILE)/report.json
+CASE_TOP_REPORT ?= $(CASE_SOURCE)/signoff/$(TOP)/report.json
+CASE_RTL ?= rtl
+CASE_SPARE_PATCH ?=
 comma := ,
 CHECK_CASES += clamp_removed clamp_vdd_rx slvt_share utilization_upsized bump_off_grid flat_late_tile \
                clock_late_tile floorplan_pin floorplan_mirrored floorplan_shifted layout_markers layout_unrouted layout_slack shift_swap \
                shift_clock shift_power scan_capture_gate scan_exclusions power_unclamped power_clamp_buffer ir_sum_over \
-               cell_count_truncated spare_untied
+               cell_count_truncated spare_untied eco_base_changed eco_goal_count
 
 # Writes a case's faulty input with the command given. A generator that fails, or an edit that
 # leaves its source as it was, means that the case can't be built.
@@ -98,20 +104,20 @@ case-clock_late_tile: $(CASES)/clock_late_tile/$(TOP).v
 # The placed tile with ad_data[0] moved from the north edge to the south edge, and the placed top with
 # u_tile_7 mirrored.
 $(CASES)/floorplan_pin/$(TILE).def: FORCE
-	$(call case_input,floorplan_pin,sed -f tests/cases/floorplan_pin.sed $(CASE_TILE)/placed.def > $@,$(CASE_TILE)/placed.def)
+	$(call case_input,floorplan_pin,sed -f tests/cases/floorplan_pin.sed $(CASE_BASE)/$(TILE)/placed.def > $@,$(CASE_BASE)/$(TILE)/placed.def)
 .PHONY: case-floorplan_pin
 case-floorplan_pin: $(CASES)/floorplan_pin/$(TILE).def
 	$(call expect_failure,floorplan_pin,LEVEL=tile DEF=$< SETTINGS=flow/tile/settings.tcl $(VIEW) flow/check_floorplan.tcl,^FAIL pin_sides: .*ad_data\[0\] at)
 
 $(CASES)/floorplan_mirrored/$(TOP).def: FORCE
-	$(call case_input,floorplan_mirrored,sed -f tests/cases/floorplan_mirrored.sed $(CASE_TOP)/placed.def > $@,$(CASE_TOP)/placed.def)
+	$(call case_input,floorplan_mirrored,sed -f tests/cases/floorplan_mirrored.sed $(CASE_BASE)/$(TOP)/placed.def > $@,$(CASE_BASE)/$(TOP)/placed.def)
 .PHONY: case-floorplan_mirrored
 case-floorplan_mirrored: $(CASES)/floorplan_mirrored/$(TOP).def
 	$(call expect_failure,floorplan_mirrored,LEVEL=top DEF=$< SETTINGS=flow/top/settings.tcl BLOCK_LEFS=$(CASE_TILE)/$(TILE).lef \
 	    $(VIEW) flow/check_floorplan.tcl,^FAIL macros: .*u_tile_7 is )
 
 $(CASES)/floorplan_shifted/$(TOP).def: FORCE
-	$(call case_input,floorplan_shifted,awk -f tests/cases/floorplan_shifted.awk $(CASE_TOP)/placed.def > $@,$(CASE_TOP)/placed.def)
+	$(call case_input,floorplan_shifted,awk -f tests/cases/floorplan_shifted.awk $(CASE_BASE)/$(TOP)/placed.def > $@,$(CASE_BASE)/$(TOP)/placed.def)
 .PHONY: case-floorplan_shifted
 case-floorplan_shifted: $(CASES)/floorplan_shifted/$(TOP).def
 	$(call expect_failure,floorplan_shifted,LEVEL=top DEF=$< SETTINGS=flow/top/settings.tcl BLOCK_LEFS=$(CASE_TILE)/$(TILE).lef \
@@ -139,19 +145,19 @@ $(CASES)/shift_swap/$(TILE).v: FORCE
 	$(call case_input,shift_swap,$(PYTHON) tests/cases/netlist_cases.py swap_links $(CASE_TILE)/final.v $@,$(CASE_TILE)/final.v)
 .PHONY: case-shift_swap
 case-shift_swap: $(CASES)/shift_swap/$(TILE).v
-	$(call expect_failure,shift_swap,BUILD=$(abspath $(CASES)/shift_swap/sim) tools/scan_shift.sh tile $<,^scan_shift: $(TILE): 1 scan flops on no chain)
+	$(call expect_failure,shift_swap,$(VERIFY_ENV) BUILD=$(abspath $(CASES)/shift_swap/sim) tools/scan_shift.sh tile $<,^scan_shift: $(TILE): 1 scan flops on no chain)
 
 $(CASES)/shift_clock/$(TILE).v: FORCE
 	$(call case_input,shift_clock,$(PYTHON) tests/cases/netlist_cases.py stop_clock $(CASE_TILE)/final.v $@,$(CASE_TILE)/final.v)
 .PHONY: case-shift_clock
 case-shift_clock: $(CASES)/shift_clock/$(TILE).v
-	$(call expect_failure,shift_clock,BUILD=$(abspath $(CASES)/shift_clock/sim) tools/scan_shift.sh tile $<,^scan_shift: chain +[0-9]+ .* errors [1-9])
+	$(call expect_failure,shift_clock,$(VERIFY_ENV) BUILD=$(abspath $(CASES)/shift_clock/sim) tools/scan_shift.sh tile $<,^scan_shift: chain +[0-9]+ .* errors [1-9])
 
 $(CASES)/shift_power/$(TOP).v: FORCE
 	$(call case_input,shift_power,$(PYTHON) tests/cases/netlist_cases.py release_power $(CASE_TOP)/final.v $@,$(CASE_TOP)/final.v)
 .PHONY: case-shift_power
 case-shift_power: $(CASES)/shift_power/$(TOP).v
-	$(call expect_failure,shift_power,BUILD=$(abspath $(CASES)/shift_power/sim) tools/scan_shift.sh top $< $(CASE_TILE)/final.v,^scan_shift: PWR_RX_ON checked [0-9]+ edges$(comma) drops [1-9])
+	$(call expect_failure,shift_power,$(VERIFY_ENV) BUILD=$(abspath $(CASES)/shift_power/sim) tools/scan_shift.sh top $< $(CASE_TILE)/final.v,^scan_shift: PWR_RX_ON checked [0-9]+ edges$(comma) drops [1-9])
 
 # SCAN CAPTURE
 # One gate changed in the copy under test alone, so that the captured state differs from the
@@ -159,22 +165,22 @@ case-shift_power: $(CASES)/shift_power/$(TOP).v
 .PHONY: case-scan_capture_gate case-scan_exclusions
 case-scan_capture_gate:
 	@mkdir -p $(CASES)/scan_capture_gate
-	$(call expect_failure,scan_capture_gate,DUT_EDIT=tests/cases/scan_capture_bad_gate.sed \
+	$(call expect_failure,scan_capture_gate,$(VERIFY_ENV) DUT_EDIT=tests/cases/scan_capture_bad_gate.sed \
 	    BUILD=$(abspath $(CASES)/scan_capture_gate/sim) tools/scan_shift.sh tile $(CASE_TILE)/final.v,CAPTURE MISMATCH)
 
 case-scan_exclusions:
 	@mkdir -p $(CASES)/scan_exclusions
-	$(call expect_failure,scan_exclusions,EXCLUSIONS=tests/cases/scan_exclusions_no_check_gate.txt \
+	$(call expect_failure,scan_exclusions,$(VERIFY_ENV) EXCLUSIONS=tests/cases/scan_exclusions_no_check_gate.txt \
 	    BUILD=$(abspath $(CASES)/scan_exclusions/sim) tools/scan_shift.sh tile $(CASE_TILE)/final.v,with no listed reason)
 
 # IR DROP OF BOTH LEVELS
 # The top's last sign-off report with its VDD_RX drop raised to 2.2%, over its share, which with the
 # tile's drop and the factor of 1.25 passes 3%.
 $(CASES)/ir_sum_over/report.json: FORCE
-	$(call case_input,ir_sum_over,$(PYTHON) tests/cases/ir_over.py $(CASE_SOURCE)/signoff/$(TOP)/report.json VDD_RX 2.2 $@)
+	$(call case_input,ir_sum_over,$(PYTHON) tests/cases/ir_over.py $(CASE_TOP_REPORT) VDD_RX 2.2 $@)
 .PHONY: case-ir_sum_over
 case-ir_sum_over: $(CASES)/ir_sum_over/report.json
-	$(call expect_failure,ir_sum_over,$(PYTHON) flow/checks/ir_sum.py --tile $(CASE_SOURCE)/signoff/$(TILE)/report.json \
+	$(call expect_failure,ir_sum_over,$(PYTHON) flow/checks/ir_sum.py --tile $(CASE_TILE_REPORT) \
 	    --top $<,^ir_sum: FAIL: over the limit: VDD_RX)
 
 # CELL COUNT
@@ -188,27 +194,46 @@ case-cell_count_truncated: $(CASES)/cell_count_truncated/synth.v
 # SPARE-CELL VIEW
 # The routed tile with one spare gate's input taken off its tie net.
 $(CASES)/spare_untied/$(TILE).odb: FORCE
-	$(call case_input,spare_untied,LAYOUT=$(CASE_TILE)/final.odb OUT=$@ $(PNR) tests/cases/spare_untied.tcl)
+	$(call case_input,spare_untied,PATCH=$(CASE_SPARE_PATCH) LAYOUT=$(CASE_TILE)/final.odb OUT=$@ $(PNR) tests/cases/spare_untied.tcl)
 .PHONY: case-spare_untied
 case-spare_untied: $(CASES)/spare_untied/$(TILE).odb
-	$(call expect_failure,spare_untied,LAYOUT=$< SPARES=$(CASE_TILE)/reports/spare_cells.txt \
+	$(call expect_failure,spare_untied,PATCH=$(CASE_SPARE_PATCH) LAYOUT=$< SPARES=$(CASE_BASE)/$(TILE)/reports/spare_cells.txt \
 	    OUT=$(CASES)/spare_untied/$(TILE)_spares.tsv $(PNR) flow/common/spare_view.tcl,^FAIL spare_inputs: 1 spare inputs)
+
+# BASE OF RELEASE 2.1
+# A copy of the release 2.0 base in which one byte of the tile's netlist differs, the other files
+# linked, and a copy of the tile's patch list with one more net than its goal counts.
+$(CASES)/eco_base_changed/$(TILE)/final.v: FORCE
+	$(call case_input,eco_base_changed,rm -rf $(CASES)/eco_base_changed/$(TILE) $(CASES)/eco_base_changed/$(TOP) && \
+	    mkdir -p $(CASES)/eco_base_changed/$(TILE) $(CASES)/eco_base_changed/$(TOP) && \
+	    for file in $(filter-out $(TILE)/final.v,$(ECO_BASE_FILES)); do \
+	        ln -s $(abspath $(CASE_BASE))/$$file $(CASES)/eco_base_changed/$$file || exit 1; done && \
+	    { head -c 1000 $(CASE_BASE)/$(TILE)/final.v && printf X && tail -c +1002 $(CASE_BASE)/$(TILE)/final.v; } > $@,$(CASE_BASE)/$(TILE)/final.v)
+.PHONY: case-eco_base_changed
+case-eco_base_changed: $(CASES)/eco_base_changed/$(TILE)/final.v
+	$(call expect_failure,eco_base_changed,$(call eco_base_check,$(CASES)/eco_base_changed),^eco-base-check: FAIL: .*$(TILE)/final.v differs)
+
+$(CASES)/eco_goal_count/$(TILE).patch.tsv: FORCE
+	$(call case_input,eco_goal_count,{ cat eco/$(TILE).patch.tsv && printf 'spare_case\tA\t-\teco_case_net\n'; } > $@,eco/$(TILE).patch.tsv)
+.PHONY: case-eco_goal_count
+case-eco_goal_count: $(CASES)/eco_goal_count/$(TILE).patch.tsv
+	$(call expect_failure,eco_goal_count,$(PYTHON) flow/checks/eco_goals.py --patch $< --config signoff/$(TILE)-eco.toml,^eco_goals: FAIL: .*nets_rerouted goal)
 
 # POWER CYCLE
 # A copy of the RTL in which the clamp of one tile error bit always passes, and the routed top with
 # that clamp made a buffer, run with the routed tile. The netlist case stops at 600 cycles, since its
 # unknowns start with the unknown check and the whole sequence takes about 45 minutes.
 $(CASES)/power_unclamped/rtl/rxpt_top.sv: FORCE
-	$(call case_input,power_unclamped,mkdir -p $(dir $@) && cp rtl/*.sv $(dir $@) && sed -f tests/cases/power_unclamped.sed rtl/rxpt_top.sv > $@,rtl/rxpt_top.sv)
+	$(call case_input,power_unclamped,mkdir -p $(dir $@) && cp $(CASE_RTL)/*.sv $(dir $@) && sed -f tests/cases/power_unclamped.sed $(CASE_RTL)/rxpt_top.sv > $@,$(CASE_RTL)/rxpt_top.sv)
 .PHONY: case-power_unclamped
 case-power_unclamped: $(CASES)/power_unclamped/rtl/rxpt_top.sv
-	$(call expect_failure,power_unclamped,RTL=$(abspath $(dir $<)) BUILD=$(abspath $(CASES)/power_unclamped/sim) tools/power_cycle.sh,POWER CYCLE FAIL: [1-9][0-9]* unknowns)
+	$(call expect_failure,power_unclamped,$(VERIFY_ENV) RTL=$(abspath $(dir $<)) BUILD=$(abspath $(CASES)/power_unclamped/sim) tools/power_cycle.sh,POWER CYCLE FAIL: [1-9][0-9]* unknowns)
 
 $(CASES)/power_clamp_buffer/$(TOP).v: FORCE
 	$(call case_input,power_clamp_buffer,$(PYTHON) tests/cases/netlist_cases.py buffer_clamp $(CASE_TOP)/final.v $@,$(CASE_TOP)/final.v)
 .PHONY: case-power_clamp_buffer
 case-power_clamp_buffer: $(CASES)/power_clamp_buffer/$(TOP).v
-	$(call expect_failure,power_clamp_buffer,NETLISTS="$< $(CASE_TILE)/final.v" BUILD=$(abspath $(CASES)/power_clamp_buffer/sim) \
+	$(call expect_failure,power_clamp_buffer,$(VERIFY_ENV) NETLISTS="$< $(CASE_TILE)/final.v" BUILD=$(abspath $(CASES)/power_clamp_buffer/sim) \
 	    tools/power_cycle.sh +cycle_limit=600,POWER CYCLE FAIL: [1-9][0-9]* unknowns)
 
 -include tools/cases.mk

@@ -1,10 +1,19 @@
-# One input of the first spare NAND2 in name order moves from its tie net onto the level's first
-# signal net that no spare uses, as a fix that took the gate would leave it, and the gate stays listed.
+# One input of the first spare NAND2 in name order that a patch list (PATCH, optional) leaves free moves
+# from its tie net onto the level's first signal net that no spare uses, as a fix that took the gate
+# would leave it, and the gate stays listed.
 read_db $::env(LAYOUT)
 set block [ord::get_db_block]
+set taken {}
+if {[info exists ::env(PATCH)] && $::env(PATCH) ne ""} {
+    set patch [open $::env(PATCH)]
+    while {[gets $patch line] >= 0} {
+        if {![string match "#*" [string trim $line]]} { dict set taken [lindex [split $line "\t"] 0] 1 }
+    }
+    close $patch
+}
 set victim ""
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-    if {[string match spare_nand2_* [$inst getName]]} {
+    if {[string match spare_nand2_* [$inst getName]] && ![dict exists $taken [$inst getName]]} {
         set victim $inst
         break
     }
