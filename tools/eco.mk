@@ -89,3 +89,30 @@ eco-top: $(call eco_outputs,$(ECO_TOP_DIR)) $(ECO_TOP_DIR)/final.gds
 eco-tile-views: $(ECO_TILE_LEF) $(ECO_TILE_LIB_SS) $(ECO_TILE_LIB_TT) $(ECO_TILE_LIB_FF)
 eco-top-views: $(ECO_TOP_DIR)/$(TOP).lef $(ECO_TOP_DIR)/$(TOP)_ss.lib $(ECO_TOP_DIR)/$(TOP)_tt.lib $(ECO_TOP_DIR)/$(TOP)_ff.lib
 eco-spare-views: $(ECO_TILE_DIR)/$(TILE)_spares.tsv $(ECO_TOP_DIR)/$(TOP)_spares.tsv
+
+# UNIT BENCH OF THE INJECT
+# The lane registers, checker and compare clock gate alone, for the inject cases that the chip bench
+# can't place: a carry up, two new words and saturated counters, which it presets in the counter flops.
+ECO_INJECT_FILES := $(addprefix $(ECO_SRC)/rtl/,rxpt_pkg.sv rxpt_clock_gate.sv rxpt_lane_regs.sv rxpt_prbs_checker.sv) \
+                    tb/cells/asap7_cells.v $(addprefix $(ECO_SRC)/tb/,rxpt_tb_pkg.sv rxpt_inject_tb.sv)
+.PHONY: eco-inject-bench
+eco-inject-bench: $(ECO_SRC)/patched
+	@rm -rf $(ECO_DIR)/inject && mkdir -p $(ECO_DIR)/inject
+	@printf '%s\n' $(abspath $(ECO_INJECT_FILES)) > $(ECO_DIR)/inject/files.f
+	@cd $(ECO_DIR)/inject && poppy sim -f files.f --top rxpt_inject_tb --seed 1 > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	@grep '^BENCH' $(ECO_DIR)/inject/run.log
+	@grep -q '^BENCH PASS' $(ECO_DIR)/inject/run.log && ! grep -q '^BENCH FAIL' $(ECO_DIR)/inject/run.log
+
+# FEASIBILITY
+# Slack at the pins that each patch list joins and the spares within reach, on the routed 2.0 databases,
+# with the patch made in memory and its wires estimated (record "ECO feasibility for release 2.1").
+.PHONY: eco-feasibility
+eco-feasibility: $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef \
+                 $(TILE_DIR)/$(TILE)_spares.tsv $(TOP_DIR)/$(TOP)_spares.tsv
+	@mkdir -p $(ECO_DIR)/feasibility
+	$(call run,BUILD=$(TILE_DIR) SETTINGS=flow/tile/settings.tcl SDC=constraints/rxpt_tile_flow.sdc \
+	    PATCH=$(ECO_TILE_PATCH) SPARES=$(TILE_DIR)/$(TILE)_spares.tsv REACH=20 OUT=$(ECO_DIR)/feasibility/$(TILE).txt \
+	    $(PNR) eco/feasibility.tcl,$(ECO_DIR)/feasibility/$(TILE).log)
+	$(call run,BUILD=$(TOP_DIR) SETTINGS=flow/top/settings.tcl SDC=constraints/rxpt_top_flow.sdc \
+	    TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) PATCH=$(ECO_TOP_PATCH) SPARES=$(TOP_DIR)/$(TOP)_spares.tsv \
+	    REACH=60 OUT=$(ECO_DIR)/feasibility/$(TOP).txt $(PNR) eco/feasibility.tcl,$(ECO_DIR)/feasibility/$(TOP).log)
