@@ -282,6 +282,19 @@ $(ECO_DIR)/base_check.txt: $(ECO_BASE) $(addprefix $(BUILD)/,$(ECO_BASE_FILES)) 
 	if [ $$status -ne 0 ]; then rm -f $@.new $@; exit 1; fi; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# PROOF OF A MUTANT
+# Tile 6's answer flop held at 1 in reset gives one answer pulse just after the tile reset, in FLUSH,
+# before any tile access reaches its answer stage; no port can show it, so a proof on the register bus in
+# context stands for its test. The bad task lets the pulse come at any time and must fail.
+.PHONY: eco-proofs
+eco-proofs: $(ECO_SRC)/patched
+	@rm -rf $(ECO_DIR)/proofs && mkdir -p $(ECO_DIR)/proofs
+	cd eco/proofs && sby -f answer_reset.sby -d $(abspath $(ECO_DIR))/proofs/prove prove > $(abspath $(ECO_DIR))/proofs/prove.log 2>&1 || \
+	    { tail -20 $(abspath $(ECO_DIR))/proofs/prove.log; exit 1; }
+	@tail -1 $(abspath $(ECO_DIR))/proofs/prove.log
+	@if cd eco/proofs && sby -f answer_reset.sby -d $(abspath $(ECO_DIR))/proofs/bad bad > $(abspath $(ECO_DIR))/proofs/bad.log 2>&1; then \
+	    echo "eco-proofs: FAIL: the bad task passed"; exit 1; else tail -1 $(abspath $(ECO_DIR))/proofs/bad.log; fi
+
 # PATCH LISTS AND GOALS
 # The nets_rerouted goal of each ECO configuration must be the count of nets that its patch list names.
 ECO_GOALS = $(PYTHON) flow/checks/eco_goals.py --patch eco/$(1).patch.tsv --config signoff/$(1)-eco.toml
@@ -368,7 +381,7 @@ eco-ci-checks: eco-src
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: tile top tile-views top-views eco-base-check eco-goals eco-src eco-tile eco-tile-views eco-synth eco-top eco-top-views \
-         eco-spare-views eco-masks
+         eco-spare-views eco-masks eco-inject-bench eco-proofs
 	$(MAKE) handoff-eco
 	signoff run signoff/$(TILE)-eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	signoff run signoff/$(TOP)-eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
@@ -389,6 +402,7 @@ function: eco-src
 # ECO of each level, with its routing and slack check, the scan shift and the equivalence of its
 # netlist with the patched RTL. The top's targets join from its own include.
 CI_TARGETS += function tile tile-check tile-early eco-base-check eco-goals eco-tile eco-top eco-layout-check eco-ci-checks \
+              eco-inject-bench eco-proofs \
               fe-view fe-view-cases
 .PHONY: ci clean-tile
 ci: $(CI_TARGETS)

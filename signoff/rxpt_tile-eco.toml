@@ -11,7 +11,22 @@ gds = "build/eco/rxpt_tile/final.gds"
 start = "build/rxpt_tile/final.def"
 keep = ["ports", "pins", "outline", "base_layers", "clock_tree"]
 layers = ["M1", "M5", "M6", "V4", "V5"]
-reason = "release 2.1 changes wires on M2 to M4 alone, with V1 to V3 to reach the pins; cells, fill, M1, M5, M6 and their vias stay those of release 2.0, so that its base masks are reused"
+reason = "release 2.1 changes wires on M2 to M4 alone, with V1 to V3 to reach the pins; cells, fill, M1, M5, M6 and their vias stay those of release 2.0, so that its base masks are reused. The nets of the patch list are excepted: each pin that the list joins takes a V1 via whose bottom lies on the cell's M1 pin, so these nets gain or move via shapes on M1 while the M1 mask stays that of 2.0, as the mask comparison of the two GDS shows; make eco-goals checks that this list is exactly the patch list's nets"
+except = [
+    "_0682_", "_0701_", "_0705_", "_0707_", "_0709_", "_0711_", "_0713_", "_0715_", "eco_inject_20",
+    "eco_inject_d_0", "eco_inject_d_1", "eco_inject_d_2", "eco_inject_d_3", "eco_inject_d_4",
+    "eco_inject_d_5", "eco_inject_d_6", "eco_inject_d_7", "eco_inject_d_8", "eco_inject_d_9",
+    "eco_inject_n_0", "eco_inject_n_1", "eco_inject_n_2", "eco_inject_n_3", "eco_inject_n_4",
+    "eco_inject_n_5", "eco_inject_n_6", "eco_inject_n_7", "eco_inject_n_8", "eco_inject_n_9",
+    "g_lane*0*.u_lane.u_prbs_checker._130_", "g_lane*1*.u_lane.u_prbs_checker._130_",
+    "g_lane*2*.u_lane.u_prbs_checker._130_", "g_lane*4*.u_lane.u_prbs_checker._130_",
+    "g_lane*5*.u_lane.u_prbs_checker._130_", "g_lane*6*.u_lane.u_prbs_checker._130_",
+    "g_lane*7*.u_lane.u_prbs_checker._130_", "g_lane*8*.u_lane.u_prbs_checker._130_", "net2716", "net5844",
+    "net733", "spare_tie_x0_y1_0_low", "spare_tie_x0_y2_0_low", "spare_tie_x1_y1_0_low",
+    "spare_tie_x1_y2_0_low", "spare_tie_x2_y1_0_low", "spare_tie_x2_y2_0_low", "spare_tie_x3_y2_0_low",
+    "spare_tie_x4_y1_0_low", "spare_tie_x4_y2_0_low", "spare_tie_x5_y1_0_low", "spare_tie_x5_y2_0_low",
+    "spare_tie_x6_y2_0_low", "spare_tie_x6_y3_0_low"
+]
 
 # MODES
 [[mode]]

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 import tomllib
 
@@ -33,12 +34,21 @@ def patch_nets(path):
     return rows, nets
 
 
-def goals(path):
+# A net of the patch list as the frozen check's exception names it. Brackets, escaped or not, become
+# wildcards, since the exception's names are patterns.
+def pattern(net):
+    return re.sub(r"\\?[\[\]]", "*", net)
+
+
+def read_config(path):
     try:
         with open(path, "rb") as file:
-            config = tomllib.load(file)
+            return tomllib.load(file)
     except (OSError, tomllib.TOMLDecodeError) as error:
         fail(f"cannot read {path}: {error}")
+
+
+def goals(config, path):
     found = {}
     for goal in config.get("goal", []):
         figure = goal.get("figure")
@@ -55,7 +65,8 @@ def main():
     args = parser.parse_args()
 
     rows, nets = patch_nets(args.patch)
-    found = goals(args.config)
+    config = read_config(args.config)
+    found = goals(config, args.config)
     print(f"eco_goals: {args.patch}: {rows} rows, {len(nets)} nets")
     for figure in UNCHANGED:
         if figure not in found or found[figure].get("max") != 0 or "min" in found[figure]:
@@ -66,7 +77,15 @@ def main():
     if goal.get("min") != len(nets) or goal.get("max") != len(nets):
         fail(f"{args.config}: nets_rerouted goal min {goal.get('min')}, max {goal.get('max')}, but the patch list "
              f"names {len(nets)} nets: set both to {len(nets)}")
-    print(f"eco_goals: PASS: {args.config}: nets_rerouted {len(nets)}, no cell added, removed, resized or moved")
+    # Sign-off fails an exception that matches no change, so the list holds the nets whose M1 shapes
+    # change, and this check keeps it to nets of the patch list.
+    expected = {pattern(net) for net in nets}
+    listed = config.get("frozen", {}).get("except", [])
+    extra = sorted(set(listed) - expected)
+    if not listed or extra:
+        fail(f"{args.config}: frozen.except must name nets of the patch list alone; not in the list: {extra}")
+    print(f"eco_goals: PASS: {args.config}: nets_rerouted {len(nets)}, frozen.except {len(listed)} of the list's nets, "
+          f"no cell added, removed, resized or moved")
 
 
 if __name__ == "__main__":
