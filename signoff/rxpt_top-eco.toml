@@ -15,7 +15,7 @@ keep = ["ports", "pins", "outline", "base_layers", "clock_tree"]
 layers = ["M1", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 reason = "release 2.1 changes wires on M2 to M4 alone, with V1 to V3 to reach the pins; cells, fill, M1, M5 to M9 and their vias stay those of release 2.0, so that its base masks are reused. The nets of the patch list are excepted: each pin that the list joins takes a V1 via whose bottom lies on the cell's M1 pin, so these nets gain or move via shapes on M1 while the M1 mask stays that of 2.0, as the mask comparison of the two GDS shows; make eco-goals checks that this list is exactly the patch list's nets"
 except = [
-    "eco_revision_28", "eco_revision_read", "net15982", "net7099", "net7175", "spare_tie_x10_y1_0_low"
+    "eco_revision_28", "eco_revision_read", "net15982", "net7099", "spare_tie_x10_y1_0_low"
 ]
 
 # MODES
