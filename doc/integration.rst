@@ -12,11 +12,47 @@ sequencer) stays on VDD. ``LANES_PER_TILE`` is 10, so the block has 80 lanes
 against the specification's 128 (run record "The lane count at release
 2.0"), and ``fe_data``, ``fe_edge`` and ``ad_data`` are 1,280 bits wide each.
 
-These notes describe release 2.0 (commit ``30e64c4``), whose layouts are
-byte for byte those of ``e0c2b01``. Ports and registers are specified in the
-interface description (sections "Top ports" and "Register map"), and the
-behaviour behind them in the design specification. Measured figures stand
-in one table under `Measured figures`_, each with the run that gave it.
+These notes describe release 2.1, a metal-only change of function on the
+layouts of release 2.0 (commit ``30e64c4``), whose cells, places, fill and
+pins it keeps. Ports and registers are specified in the interface
+description (sections "Top ports" and "Register map"), and the behaviour
+behind them in the design specification. Measured figures stand in one
+table under `Measured figures`_, each with the run that gave it.
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 is a drop-in for release 2.0: the ports, pins, outline, bump
+map, scan chains, clocks, latencies and power sequence are unchanged, and
+so are the base layers. Two register fields are new, and the wires and vias
+of M2 to M4 change to make them from the spare cells of 2.0.
+
+============================  =======================  ====================================
+Item                          Release 2.0              Release 2.1
+============================  =======================  ====================================
+Lane ``CTRL[20]``             reads 0, ignores writes  ``inject``: a write of 1 inverts
+                                                       received bit 0 of the word compared
+                                                       at the write's edge; reads 0
+Top ``STATUS[31:28]``         0                        revision, reads 1
+Top ``TILES[23:16]``          0                        0 (the plan's found flags are left
+                                                       out, design specification, section
+                                                       "Release 2.1")
+Masks that change             none                     M2, V1, V2, M3, V3 and M4 at both
+                                                       levels; M1, V4 to V8, M5 to M9 and
+                                                       the base layers as in 2.0
+Spares used, tile             none                     21 of 406: nand2 10, xnor2 10, oa22 1
+Spares used, top              none                     2 of 182: nor2 1, xor2 1
+LEF                           as built                 the same pins and outline; the
+                                                       tile's pins are listed in another
+                                                       order
+============================  =======================  ====================================
+
+The spares that remain free are, in each tile, ao22 31, buf 31, flop 31,
+inv 62, nand2 52, nor2 62, oa22 30, tie 34, xnor2 21 and xor2 31 (385), and
+at the top ao22 14, buf 14, flop 14, inv 28, nand2 28, nor2 27, oa22 14,
+tie 14, xnor2 14 and xor2 13 (180). Each level's spare-cell view of 2.1
+lists the used spares under their 2.0 names with their new nets, in a
+"Taken by" line and in their rows, and the remaining ones as at 2.0.
 
 Changes from release 1.0
 ------------------------
@@ -474,10 +510,13 @@ A fix picks its spares as follows:
    its output. The other cells of the set keep their tie. A flop keeps its
    scan input, scan enable and output on its chain, so the chain's length
    and order stay as the scan ports' description gives them; only D moves.
-#. Rename the used spare out of the ``spare_`` pattern in the same change, so
-   that the next view lists only the cells still free and its checks hold.
-#. Route the changed nets in metal alone and run the whole sign-off of the
-   level, and of the top after a tile fix.
+#. Keep the used spare's name, so that no cell is added or removed, and
+   list it in the level's patch list (``eco/LEVEL.patch.tsv``, a row for
+   each pin that changes net). The spare-cell view and the power cycle's
+   check of the spare flops take the used spares from that list.
+#. Route the changed nets in metal alone (``make eco-tile`` and ``make
+   eco-top`` route them on M2 to M4 with every other net held) and run the
+   whole sign-off of the level, and of the top after a tile fix.
 
 
 Measured figures
