@@ -19,6 +19,26 @@ rxpt_tile,setup_slack_ns,0.032451
 rxpt_tile,synth_cells,35444
 rxpt_tile,timed_endpoints,36679
 rxpt_tile,wire_length_um,230704
+rxpt_tile-eco,bench_ilo_code_latency_cycles,9
+rxpt_tile-eco,bench_lane_bits_per_cycle,16
+rxpt_tile-eco,bench_lane_code_latency_cycles,5
+rxpt_tile-eco,bench_retrain_cycles,235
+rxpt_tile-eco,bench_retrain_end_ns,4228.77
+rxpt_tile-eco,bench_retrain_fe_data_toggle_pct,36.26
+rxpt_tile-eco,bench_retrain_fe_edge_toggle_pct,38.91
+rxpt_tile-eco,bench_retrain_start_ns,4071.66
+rxpt_tile-eco,cell_area_um2,5515.34
+rxpt_tile-eco,core_area_um2,7764.02
+rxpt_tile-eco,die_area_um2,8159.9
+rxpt_tile-eco,excepted_endpoints,0
+rxpt_tile-eco,exceptions,1
+rxpt_tile-eco,hold_slack_ns,0.013594
+rxpt_tile-eco,period_ns,0.666
+rxpt_tile-eco,power_mw,24.1184
+rxpt_tile-eco,setup_slack_ns,0.032451
+rxpt_tile-eco,synth_cells,35410
+rxpt_tile-eco,timed_endpoints,36679
+rxpt_tile-eco,wire_length_um,231279
 rxpt_top,bench_ilo_code_latency_cycles,9
 rxpt_top,bench_lane_bits_per_cycle,16
 rxpt_top,bench_lane_code_latency_cycles,5
@@ -40,3 +60,24 @@ rxpt_top,setup_slack_ns,0.045005
 rxpt_top,synth_cells,8065
 rxpt_top,timed_endpoints,27757
 rxpt_top,wire_length_um,230052
+rxpt_top-eco,bench_ilo_code_latency_cycles,9
+rxpt_top-eco,bench_lane_bits_per_cycle,16
+rxpt_top-eco,bench_lane_code_latency_cycles,5
+rxpt_top-eco,bench_retrain_cycles,235
+rxpt_top-eco,bench_retrain_end_ns,4228.77
+rxpt_top-eco,bench_retrain_fe_data_toggle_pct,36.26
+rxpt_top-eco,bench_retrain_fe_edge_toggle_pct,38.91
+rxpt_top-eco,bench_retrain_start_ns,4071.66
+rxpt_top-eco,cell_area_um2,2658.05
+rxpt_top-eco,core_area_um2,91735
+rxpt_top-eco,die_area_um2,92276.2
+rxpt_top-eco,excepted_endpoints,2680
+rxpt_top-eco,exceptions,16
+rxpt_top-eco,hold_slack_ns,0.017415
+rxpt_top-eco,max_delays_ns,0.666
+rxpt_top-eco,period_ns,0.666
+rxpt_top-eco,power_mw,14.6715
+rxpt_top-eco,setup_slack_ns,0.045005
+rxpt_top-eco,synth_cells,8041
+rxpt_top-eco,timed_endpoints,27757
+rxpt_top-eco,wire_length_um,230103
