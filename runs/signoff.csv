@@ -76,7 +76,7 @@ rxpt_top-eco,exceptions,16
 rxpt_top-eco,hold_slack_ns,0.017415
 rxpt_top-eco,max_delays_ns,0.666
 rxpt_top-eco,period_ns,0.666
-rxpt_top-eco,power_mw,14.6715
+rxpt_top-eco,power_mw,207.619
 rxpt_top-eco,setup_slack_ns,0.045005
 rxpt_top-eco,synth_cells,8041
 rxpt_top-eco,timed_endpoints,27757
