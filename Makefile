@@ -282,6 +282,15 @@ $(ECO_DIR)/base_check.txt: $(ECO_BASE) $(addprefix $(BUILD)/,$(ECO_BASE_FILES)) 
 	if [ $$status -ne 0 ]; then rm -f $@.new $@; exit 1; fi; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# PICTURES OF THE ECO
+# Each level's M2 to M4 wiring, with the shapes that differ from release 2.0 drawn over it in red.
+.PHONY: eco-pictures
+eco-pictures: $(ECO_DIR)/$(TILE)_eco.png $(ECO_DIR)/$(TOP)_eco.png
+$(ECO_DIR)/$(TILE)_eco.png: $(TILE_DIR)/final.gds $(ECO_TILE_DIR)/final.gds eco/picture.py
+	$(PYTHON) eco/picture.py $(TILE_DIR)/final.gds $(ECO_TILE_DIR)/final.gds --out $@ --width 1600
+$(ECO_DIR)/$(TOP)_eco.png: $(TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.gds eco/picture.py
+	$(PYTHON) eco/picture.py $(TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.gds --out $@ --width 2400
+
 # PROOF OF A MUTANT
 # Tile 6's answer flop held at 1 in reset gives one answer pulse just after the tile reset, in FLUSH,
 # before any tile access reaches its answer stage; no port can show it, so a proof on the register bus in
