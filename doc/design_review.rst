@@ -455,7 +455,8 @@ job plan was fixed.
        rather than read live.
      - ECO feasibility record (bits 0, 6 and 7 at -97.2, -13.1 and
        -88.4 ps); pending row ``tiles_found_field``; the field reads 0 in
-       the patched bench's register run
+       every phase of a loop of failing attempts in the patched bench's
+       checker run
    * - 33
      - The incremental router on the full database also moves neighbours
        and clock trunks, and the tile's M5 and M6 carry signal and clock

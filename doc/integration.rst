@@ -425,8 +425,11 @@ chains" and "First layouts and sign-off at release 2.0").
 Hand-off views
 --------------
 
-``make handoff`` collects the views in ``build/handoff``, one folder for
-each level. The top's GDS already holds the tiles, and its netlists
+``make handoff-eco`` collects the views of release 2.1 in
+``build/eco/handoff``, one folder for each level, and ``make handoff`` the
+same views of the 2.0 base in ``build/handoff``. The 2.1 views are made from
+the ECO'd databases in the same way and read back in the same way (run
+record "Release 2.1"). The top's GDS already holds the tiles, and its netlists
 instantiate ``rxpt_tile`` eight times as a cell, so a flat simulation or
 timing run reads both levels' netlists and parasitics. The extraction uses
 one set of RC rules, so the one SPEF of each level serves every corner.
@@ -522,18 +525,14 @@ A fix picks its spares as follows:
 Measured figures
 ----------------
 
-The figures below come from the layouts of ``e0c2b01``, which the release
-commit rebuilds byte for byte, and from the release run (record "Release
-2.0"). "Sign-off" is the whole run of each level on those layouts with the
-release bars (``signoff run signoff/NAME.toml --release``, run records
-"First layouts and sign-off at release 2.0" and "Closure at release 2.0").
-"Own checks" is ``make checks`` and the other scripts of ``make signoff`` on
-the same layouts (run record "First layouts and sign-off at release 2.0").
-A figure that neither record gives is taken from the release run. Power and
-IR drop are taken over the retraining window of every lane at TT, the
-specification's power point. The power over the whole workload was not
-measured at release 2.0 (release 1.0: 296.4 mW, run record "IR drop at the
-power point").
+The figures below come from the release run of release 2.1 (run record
+"Release 2.1") on the ECO'd layouts. "Sign-off" is the whole run of each ECO
+configuration with the release bars (``signoff run
+signoff/NAME-eco.toml --release``), and "own checks" the project's scripts
+that ``make signoff`` runs on the ECO'd levels. Power and IR drop are taken
+over the retraining window of every lane at TT, the specification's power
+point. The power over the whole workload was not measured at releases 2.0
+and 2.1 (release 1.0: 296.4 mW, run record "IR drop at the power point").
 
 =======================================  ================================================  ==============  ======================
 Figure                                   Value                                             Limit           Run
@@ -549,7 +548,7 @@ Setup slack at SS                        tile +32.5 ps, top +45.0 ps (func and  
 Hold slack at FF                         tile +13.6 ps, top +17.4 ps                       0               sign-off
 Flat setup slack at SS                   func +23.9 ps, tiles_off +23.9 ps, shift          0               own checks
                                          +520.8 ps
-Flat hold slack at FF                    +9.4 ps in every mode                             0               own checks
+Flat hold slack at FF                    +8.7 ps in every mode (2.0: +9.4 ps)              0               own checks
 IR drop, tile                            VDD_RX 0.34%, VSS 0.34%                           0.5% (share)    sign-off
 IR drop, top                             VDD 1.34%, VDD_RX 1.21%, VSS 0.87%                1.9% (share)    sign-off
 IR drop, both levels, 1.25 times         VDD_RX 1.94%, VSS 1.52%, VDD 1.68%                3%              own checks
@@ -577,7 +576,7 @@ What was not checked
   detailed routing and extraction take and the tile inputs, which flat
   timing reads up to 6 ps worse. The ECO stage's margin of 12 ps on the
   extracted wires, the flow's last hold repair, is met with no endpoint
-  under it, and flat hold reads +9.4 ps, so only the route stage's margin is
+  under it, and flat hold reads +8.7 ps, so only the route stage's margin is
   missed (run record "Closure at release 2.0").
 * Sign-off's timer does not count a net tied to two input pins of one gate,
   which slows that gate by 3 to 5 ps at SS (run record "Joint inputs in
@@ -601,15 +600,21 @@ What was not checked
   their flops and clock gates at each rail fall, rather than forcing every
   tile net unknown, which made the simulator too slow (run record "Power
   cycle on the routed netlists").
-* Two mutants survive at each level, and the bars pass (96.7% of all and
-  95% of the control mutants at both). The tile's two hold the BIT_ERRORS
-  clock gate open, and the top's are the two of release 1.0, which change no
-  port value (run record "Mutants"). The bench is locked for this release,
-  so the next job that may change the bench looks for their tests.
-* The bench's runs took 54 to 59 s at the tile and 55 to 56 s at the top in
-  the sign-off runs with the release bars, on a loaded machine (run records
-  "Closure at release 2.0" and "Release 2.0"), over the 40 s that sign-off
-  asks for.
+* On the patched RTL and bench the tile's mutants are all caught, and two
+  survive at the top (93.3% of all, 100% of the control mutants): tile 6's
+  answer flop held at 1 in reset, proved equal to the design at the ports
+  (``make eco-proofs``), and a lane's ``new_words`` loading 1 in reset, for
+  which neither a test nor a proof was made.
+* Two inject cases, a carry up and a saturated counter, are tested only in
+  the unit bench of the lane registers and checker (``make
+  eco-inject-bench``), since no port can place a write on the one carry-up
+  cycle or preload a counter.
+* The bench's runs took 53 s at the tile and 52 s at the top in the release
+  run of 2.1 (record "Release 2.1"), over the 40 s that sign-off asks for.
+* Sign-off's drc samples windows, so it may not have judged the windows
+  that hold the ECO's new wires; the router's rule check on the spliced
+  layout found no marker on the changed nets (run record "The ECO stage of
+  release 2.1").
 * The locked planned sizes state twice the specification's cell estimates
   (74,000 cells for the tile and 60,000 for the top, against 37,000 and
   30,000). Sign-off's size check passes against either.

@@ -48,4 +48,9 @@ e0c2b01     tile       sign-off     +32.5    0          +13.6   0         0     
 e0c2b01     top        sign-off     +45.0    0          +17.4   0         0       25,402                     21_first_signoff
 30e64c4     tile       release      +32.5    0          +13.6   0         0       41,167      71.4%          24_release
 30e64c4     top        release      +45.0    0          +17.4   0         0       25,402                     24_release
+5435c7c     tile       ECO          +23.9    0          +14.0   0         0       41,167      71.4%          26_eco_stage
+5435c7c     top        ECO          +35.0    0          +17.9   0         0       25,410                     26_eco_stage
+f611c40     tile       sign-off     +32.5    0          +13.6   0         0       41,167      71.4%          27_release_2_1
+80bf0de     tile       release      +32.5    0          +13.6   0         0       41,167      71.4%          27_release_2_1
+80bf0de     top        release      +45.0    0          +17.4   0         0       25,402                     27_release_2_1
 ==========  =========  ===========  =======  =========  ======  ========  ======  ==========  =============  ========================
