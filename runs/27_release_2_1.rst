@@ -8,7 +8,7 @@ against the 2.0 release's sums, ran the ECO stage of the tile and then of
 the top, made the views, spare-cell views, mask reports and hand-off of
 2.1, ran the inject's unit bench and the mutant proof, then the whole
 sign-off of both ECO configurations with the release bars, and then every
-own script on the ECO'd levels. The whole make took @@MINUTES@@ minutes.
+own script on the ECO'd levels. The whole make took 79 minutes.
 
 The record rows of the ECO configurations come from a whole run of each
 with ``--record`` before the release (commits ``752877c`` and ``80bf0de``):
@@ -96,15 +96,23 @@ All passed:
 * The inject's unit bench (a carry up, two new words, saturated counters,
   ``check_en`` falling) and the mutant proof with its bad task failing.
 * Four-state power cycle on the patched RTL and on the ECO'd netlists of
-  both levels, seeds 1 and 2: @@PC@@
+  both levels, seeds 1 and 2 side by side. Each run on the ECO'd netlists
+  checked 23,402 top signals over 7,034 cycles, 436 of them with the rail
+  down, and found no unknown; 5,848 words on all 80 lanes came through with
+  no word in error, 4,340 of them after the power cycle; every spare flop
+  (none is taken) read 0 after its first edge. Seed 1 took 862 s and seed
+  2 810 s.
 * The top's abstract and timing views of 2.1 read back; the front-end
   view's balance and its timing at every corner; the 2.1 spare-cell views
   (21 tile and 2 top spares taken, the others as at 2.0).
-* ``make check-cases``: @@CASES@@
+* ``make check-cases`` on the ECO'd levels: 26 of 26 faulty inputs caught,
+  each with its own message, among them the new ``eco_base_changed`` and
+  ``eco_goal_count``.
 
-Beside the release run, the drc check alone ran on @@DRCDRAWS@@ more draws
-of the ECO'd tile (``signoff run signoff/rxpt_tile-eco.toml --only drc
---seed N``): @@DRCRESULT@@. The patch's own nets were checked by the
+Beside the release run, the drc check alone ran on five more draws of the
+ECO'd tile (``signoff run signoff/rxpt_tile-eco.toml --only drc --seed N``,
+seeds 2 to 6, 36 of 96 windows each), on the release run's layout: no
+marker judged in any. The top had the release run's draw only. The patch's own nets were checked by the
 router's rule check on the spliced layout, with no marker (record "The ECO
 stage of release 2.1"); whether sign-off's sampled windows hold them was
 not counted.
