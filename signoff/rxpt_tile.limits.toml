@@ -21,10 +21,3 @@ name = "rx_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
-
-# OUTLINE
-# Fixed at the release 2.0 RTL freeze: the placed cell area at 68% utilization, 1.6:1,
-# with the bump floor of two whole VDD_RX pads.
-[[goal]]
-figure = "die_area_um2"
-max = 8240

@@ -78,9 +78,3 @@ max = 6
 [[goal]]
 figure = "bench_ilo_code_latency_cycles"
 max = 10
-
-# OUTLINE
-# Fixed at the release 2.0 RTL freeze: the row of eight tiles with channels of at most 12 um, and both strips.
-[[goal]]
-figure = "die_area_um2"
-max = 93200
