@@ -82,6 +82,7 @@ module rxpt_lane
   logic                     armed;
   logic [4:0]               bit_count;
   logic                     word_error;
+  logic                     inject;
 
   // CLOCK GATES
   // The reset opens both gates, so that the synchronous reset reaches every
@@ -238,6 +239,7 @@ module rxpt_lane
     .new_words        (new_words),
     .newest_aligned   (newest_aligned),
     .previous_aligned (previous_aligned),
+    .inject           (inject),
     .armed            (armed),
     .bit_count        (bit_count),
     .word_error       (word_error)
@@ -275,7 +277,8 @@ module rxpt_lane
     .arrival           (arrival),
     .integral          (integral),
     .bit_count         (bit_count),
-    .word_error        (word_error)
+    .word_error        (word_error),
+    .inject            (inject)
   );
 
 endmodule

@@ -40,7 +40,8 @@ module rxpt_lane_regs
 
   // CHECKER
   input  logic [4:0]           bit_count,
-  input  logic                 word_error
+  input  logic                 word_error,
+  output logic                 inject           // CTRL write with bit 20 set, not stored
 );
 
   localparam logic [3:0] CTRL = 4'h0;
@@ -71,6 +72,7 @@ module rxpt_lane_regs
 
   // WRITES
   assign write_ctrl = reg_sel & reg_writes[CTRL];
+  assign inject = write_ctrl & reg_wdata[20];
   assign write_seed = reg_sel & reg_writes[SEED];
   assign write_header = reg_sel & reg_writes[HEADER];
   assign clear_bits = reg_sel & reg_writes[BIT_ERRORS];

@@ -15,6 +15,7 @@ module rxpt_prbs_checker
   input  logic [1:0]        new_words,
   input  logic [WORD_W-1:0] newest_aligned,
   input  logic [WORD_W-1:0] previous_aligned,
+  input  logic              inject,
   output logic              armed,
   output logic [4:0]        bit_count,
   output logic              word_error
@@ -120,8 +121,10 @@ module rxpt_prbs_checker
   end
 
   // COMPARE
+  // An injected error inverts received bit 0 of the word compared at this
+  // edge; the counters then treat it as any other difference.
   always_ff @(posedge clk) begin
-    difference <= newest_aligned ^ expected;
+    difference <= newest_aligned ^ expected ^ {{(WORD_W-1){1'b0}}, inject};
   end
 
   always_comb begin

@@ -52,6 +52,9 @@ module rxpt_reg_bus
   input  logic [N_TILES-1:0]           tiles_lane_error
 );
 
+  // RELEASE
+  localparam logic [3:0] REVISION = 4'd1;
+
   // TOP REGISTER ADDRESSES
   localparam logic [3:0] ADDR_ID = 4'h0;
   localparam logic [3:0] ADDR_CONTROL = 4'h1;
@@ -200,6 +203,7 @@ module rxpt_reg_bus
         top_rdata[7] = attempt_active;
         top_rdata[15:8] = lock_failures;
         top_rdata[16] = rail_good;
+        top_rdata[31:28] = REVISION;
       end
       ADDR_WINDOW_PERIOD: begin
         top_rdata = window_period;

@@ -38,6 +38,8 @@ module rxpt_ref_model
   localparam int RETRY_GAP = 16;
   localparam int VALID_FALL = 7;            // ad_train rise to ad_valid fall
   localparam int VALID_RISE = 18;           // ad_train fall to ad_valid rise
+  localparam logic [3:0] REVISION = 4'd1;   // STATUS[31:28]
+  localparam bit FOUND_FIELD = 1'b0;        // TILES[23:16], left out of release 2.1
 
   // SAMPLE COUNTER
   int k = 0;
@@ -140,6 +142,7 @@ module rxpt_ref_model
   bit attempt_carry_down = 1'b0;
   int carries_after_load = 0;
   int lane_errors_seen = 0;
+  int last_carry_up [N_LANES];              // sample of the last carry up
 
   // ILO STATE
   int a_low = A_RESET;
@@ -172,6 +175,22 @@ module rxpt_ref_model
   bit top_unknown [16];
   int arrival_offset = 0;                   // learned: DUT arrival less model arrival
   bit arrival_offset_known = 1'b0;
+
+  // FOUND FLAGS AT THE TOP
+  bit tile_found [N_TILES];
+  bit tile_found_known [N_TILES];
+  bit found_gather = 1'b0;                  // a window has started and its flags are not yet taken
+
+  // INJECTED ERRORS
+  localparam int CLASS_RING = 256;
+  localparam int INJECT_SETTLE = 40;
+  int word_class [N_LANES][CLASS_RING];     // by sample: 0 correct, 1 only bit 0 wrong, 2 other, 3 not seen
+  bit inject_open [N_LANES];
+  int inject_from [N_LANES];
+  int inject_to [N_LANES];
+  bit inject_counts [N_LANES];              // the write's edge compares a word and the counters add
+  bit inject_doubt [N_LANES];
+  int injects_counted = 0;
 
   // ATTEMPT TRACKING
   int rise_at = -1;
@@ -276,6 +295,16 @@ module rxpt_ref_model
     for (int n = 0; n < 16; n++) begin
       top_unknown[n] = 1'b0;
     end
+    for (int t = 0; t < N_TILES; t++) begin
+      tile_found[t] = 1'b0;
+      tile_found_known[t] = 1'b0;
+    end
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      inject_open[lane] = 1'b0;
+      for (int n = 0; n < CLASS_RING; n++) begin
+        word_class[lane][n] = 3;
+      end
+    end
   end
 
   // LANE RESET
@@ -304,6 +333,7 @@ module rxpt_ref_model
     last_wrap_down[lane] = -1000;
     last_step_at[lane] = -1000;
     last_carry_down[lane] = -1000;
+    last_carry_up[lane] = -1000;
     allowance[lane] = 0;
     bit_errors[lane] = 0;
     word_errors[lane] = 0;
@@ -1366,6 +1396,7 @@ module rxpt_ref_model
     if (slip[lane] > 15) begin
       slip[lane] = 0;
       carry = -1;
+      last_carry_up[lane] = k;
     end
     if (slip[lane] < 0) begin
       slip[lane] = 15;
@@ -1714,6 +1745,143 @@ module rxpt_ref_model
     end
   endtask
 
+  // FOUND FLAGS AT THE TOP
+  // Each tile's flag follows the tiles only from the window to the end of
+  // GATHER and while the tiles are off, so between attempts it shows what
+  // the last attempt found. The rx reset and the tiles' power-down clear it.
+  task automatic track_found();
+    bit value;
+    bit known;
+    int lane;
+    if ((reset_since >= 0 && k - reset_since >= 6) || hold_ring[k & (RING - 1)] == 2) begin
+      found_gather = 1'b0;
+      for (int t = 0; t < N_TILES; t++) begin
+        tile_found[t] = 1'b0;
+        tile_found_known[t] = 1'b1;
+      end
+      return;
+    end
+    if (reset_since >= 0 || hold_ring[k & (RING - 1)] != 0 || power_down_pending) begin
+      found_gather = 1'b0;
+      for (int t = 0; t < N_TILES; t++) begin
+        tile_found_known[t] = 1'b0;
+      end
+      return;
+    end
+
+    // A tile with a lane that cannot find its header shows 0 soon after the
+    // window starts; the others follow their lanes.
+    if (attempt_active && k >= window_start - 4 && k < window_end + 18) begin
+      found_gather = 1'b1;
+      for (int t = 0; t < N_TILES; t++) begin
+        tile_found[t] = 1'b0;
+        tile_found_known[t] = 1'b0;
+        if (k < window_start + 6) begin
+          continue;
+        end
+        for (int n = 0; n < LANES_PER_TILE; n++) begin
+          lane = t * LANES_PER_TILE + n;
+          if (header_absent(lane) && lane_enabled_certain(lane)) begin
+            tile_found_known[t] = 1'b1;
+          end
+        end
+      end
+      return;
+    end
+
+    // GATHER over: the flags as the attempt left them
+    if (found_gather) begin
+      found_gather = 1'b0;
+      for (int t = 0; t < N_TILES; t++) begin
+        value = 1'b1;
+        known = 1'b1;
+        for (int n = 0; n < LANES_PER_TILE; n++) begin
+          lane = t * LANES_PER_TILE + n;
+          if (ctrl_from[lane] != FOREVER || ctrl_unknown[lane]) begin
+            known = 1'b0;
+          end else if (ctrl_old[lane][0]) begin
+            known = known && !found_unknown[lane];
+            value = value && found[lane];
+          end
+        end
+        tile_found[t] = value;
+        tile_found_known[t] = known;
+      end
+    end
+  endtask
+
+  // INJECTED ERRORS
+  // A CTRL write with bit 20 inverts bit 0 of the word that the checker
+  // compares at the write's edge. The model does not know that edge within
+  // the write, so it takes the outcome from every word that the lane puts
+  // out from the write on: one more bit and word if all of them were
+  // correct, one fewer if each had bit 0 alone wrong. The counters add
+  // nothing where check_en or the lane is low before or after the write.
+  function automatic void open_inject(int lane, logic [31:0] word);
+    inject_open[lane] = 1'b1;
+    inject_from[lane] = k - 4;
+    inject_to[lane] = FOREVER;
+    inject_counts[lane] = 1'b0;
+    inject_doubt[lane] = 1'b0;
+    if (ctrl_unknown[lane] || ctrl_from[lane] != FOREVER) begin
+      inject_doubt[lane] = 1'b1;
+    end else if (!ctrl_new[lane][0] || !ctrl_new[lane][1] || !word[0] || !word[1]) begin
+      return;
+    end else if (counting[lane] && checked[lane]) begin
+      inject_counts[lane] = 1'b1;
+    end else if (k < armed_zero_from[lane]) begin
+      inject_doubt[lane] = 1'b1;
+    end
+  endfunction
+
+  task automatic settle_injects();
+    bit all_correct;
+    bit all_bit0;
+    int sample_class;
+    int change;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (!inject_open[lane] || inject_to[lane] == FOREVER || k < inject_to[lane] + INJECT_SETTLE) begin
+        continue;
+      end
+      inject_open[lane] = 1'b0;
+      if (inject_counts[lane]) begin
+        all_correct = 1'b1;
+        all_bit0 = 1'b1;
+        for (int n = inject_from[lane]; n <= k; n++) begin
+          sample_class = word_class[lane][n % CLASS_RING];
+          all_correct = all_correct && sample_class == 0;
+          all_bit0 = all_bit0 && sample_class == 1;
+        end
+
+        // A carry up in the write leaves its edge without a word to compare.
+        if (last_carry_up[lane] >= inject_from[lane] - 12 && last_carry_up[lane] <= inject_to[lane] + 4) begin
+          inject_doubt[lane] = 1'b1;
+        end
+        if (attempt_active || (rise_at >= inject_from[lane] - 4 && rise_at <= inject_to[lane] + 4)) begin
+          inject_doubt[lane] = 1'b1;
+        end
+        if (!all_correct && !all_bit0) begin
+          inject_doubt[lane] = 1'b1;
+        end
+        if (!inject_doubt[lane]) begin
+          change = all_correct ? 1 : -1;
+          bit_errors[lane] += change;
+          word_errors[lane] += change;
+          injects_counted++;
+          if (lane == watch_lane) begin
+            $display("MODEL: lane %0d injected error counts %0d at sample %0d", lane, change, k);
+          end
+        end
+      end
+      if (inject_doubt[lane]) begin
+        bits_unknown[lane] = 1'b1;
+        words_unknown[lane] = 1'b1;
+        $display("MODEL: lane %0d injected error in a write from sample %0d to %0d not predicted, counters not judged",
+                 lane, inject_from[lane], inject_to[lane]);
+      end
+    end
+  endtask
+
   // POWER AND RESET
   task automatic track_power();
     int settled;
@@ -1822,6 +1990,9 @@ module rxpt_ref_model
     int reference;
     bit any_checked;
     bit boundary;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      word_class[lane][k % CLASS_RING] = 3;
+    end
     if (reset_release < 0 || reset_since >= 0 || k - reset_release < 4) begin
       valid_last = ad_valid;
       return;
@@ -1890,6 +2061,7 @@ module rxpt_ref_model
                          lane, word, k, expected, stream_offset));
         end
       end
+      word_class[lane][k % CLASS_RING] = ideal_class(word, position);
       count_checker(lane, word, position);
       if (boundary) begin
         check_capture_time(lane, position);
@@ -1899,6 +2071,26 @@ module rxpt_ref_model
       measure_valid++;
     end
   endtask
+
+  // Difference of an output word from the stream as sent without the
+  // bench's own changes.
+  function automatic logic [15:0] ideal_difference(logic [15:0] word, longint position);
+    longint word_index;
+    int offset;
+    logic [47:0] span;
+    word_index = position >>> 4;
+    offset = int'(position & 15);
+    span = {stream_ring[int'((word_index + 2) & (RING_WORDS - 1))],
+            stream_ring[int'((word_index + 1) & (RING_WORDS - 1))],
+            stream_ring[int'(word_index & (RING_WORDS - 1))]};
+    return word ^ 16'(span >> offset);
+  endfunction
+
+  function automatic int ideal_class(logic [15:0] word, longint position);
+    logic [15:0] difference;
+    difference = ideal_difference(word, position);
+    return (difference == 0) ? 0 : (difference == 16'h0001) ? 1 : 2;
+  endfunction
 
   // Bits that the DUT's checker will count, against the stream as sent
   // without the bench's own changes.
@@ -2053,7 +2245,9 @@ module rxpt_ref_model
     look_ahead();
     process_ilo();
     track_attempts();
+    track_found();
     check_data();
+    settle_injects();
     watch_packet();
     if (measure_on) begin
       measure_cycles++;
@@ -2072,6 +2266,7 @@ module rxpt_ref_model
     end
     $display("MODEL: swap rose %0d and fell %0d times, %0d slip steps up and %0d down, %0d swap doubts", swap_rises,
              swap_falls, steps_up, steps_down, swap_doubts);
+    $display("MODEL: %0d injected errors predicted", injects_counted);
   end
 
   // MANAGEMENT MODEL
@@ -2137,6 +2332,7 @@ module rxpt_ref_model
           value[7] = ad_train === 1'b1 || (decided && !predicted_ok && fall_at > 0 && k - fall_at <= RETRY_GAP + 2);
           value[15:8] = 8'(failures);
           value[16] = pwr_rx_good === 1'b1;
+          value[31:28] = REVISION;
           mask[3:0] = 4'h0;
           mask[6] = 1'b0;
           if (attempt_active || !data_locked) begin
@@ -2178,6 +2374,8 @@ module rxpt_ref_model
             end
             value[t] = all_locked;
             value[8 + t] = any_error;
+            value[16 + t] = FOUND_FIELD && tile_found[t];
+            mask[16 + t] = !FOUND_FIELD || tile_found_known[t];
           end
           if (attempt_active) begin
             mask[7:0] = 8'h00;
@@ -2463,6 +2661,9 @@ module rxpt_ref_model
     int lane;
     if (address[15]) begin
       lane = lane_of(address);
+      if (address[3:0] == 4'h0 && word[20]) begin
+        open_inject(lane, word);
+      end
       if (address[3:0] == 4'h0 && (word[0] != ctrl_new[lane][0] || word[18:16] != ctrl_new[lane][18:16] ||
                                    word[14:12] != ctrl_new[lane][14:12] || word[19] != ctrl_new[lane][19])) begin
         ctrl_old[lane] = ctrl_new[lane];
@@ -2513,6 +2714,13 @@ module rxpt_ref_model
       lane = lane_of(address);
       case (address[3:0])
         4'h0: begin
+          if (inject_open[lane] && inject_to[lane] == FOREVER) begin
+            if (done) begin
+              inject_to[lane] = k + 1;
+            end else begin
+              inject_open[lane] = 1'b0;
+            end
+          end
           if (ctrl_from[lane] != FOREVER && ctrl_to[lane] == FOREVER - 8) begin
             if (done) begin
               ctrl_to[lane] = k + 1;
@@ -2594,6 +2802,13 @@ module rxpt_ref_model
         if (address[15]) begin
           int lane;
           lane = lane_of(address);
+          if (address[3:0] == 4'h0 && inject_open[lane] && inject_to[lane] == FOREVER) begin
+            inject_open[lane] = 1'b0;
+            if (inject_counts[lane] || inject_doubt[lane]) begin
+              bits_unknown[lane] = 1'b1;
+              words_unknown[lane] = 1'b1;
+            end
+          end
           if (address[3:0] == 4'h0) begin
             ctrl_unknown[lane] = 1'b1;
             ctrl_from[lane] = FOREVER;
@@ -2811,6 +3026,9 @@ module rxpt_ref_model
     low = (address[3:0] == 4'h5) ? bits_at_start[lane] : words_at_start[lane];
     high = (address[3:0] == 4'h5) ? bit_errors[lane] : word_errors[lane];
     slack = ((address[3:0] == 4'h5) ? bit_slack[lane] : word_slack[lane]) + error_slack[lane] + wraps_in_flight[lane];
+    if (inject_open[lane]) begin
+      slack++;
+    end
     if ((address[3:0] == 4'h5 ? bits_unknown[lane] : words_unknown[lane]) || !lane_enabled_certain(lane)) begin
       return;
     end

@@ -239,6 +239,7 @@ module rxpt_tb;
       read_data[n] = response[n];
     end
     status = response[response_words - 1];
+    packet_end = rx_cycle;
   endtask
 
   function automatic logic [31:0] header_word(int op, int count, logic [15:0] address);
@@ -1810,10 +1811,12 @@ module rxpt_tb;
   int start_at [$];
   int retries = 0;
   int train_fall_at = -1000;
+  int train_rise_at = -1000;
   logic train_level = 1'b0;
 
   always @(posedge rx_clk) begin
     if (ad_train === 1'b1 && train_level !== 1'b1) begin
+      train_rise_at = rx_cycle;
       if (rx_cycle - train_fall_at == RETRY_GAP) begin
         retries++;
       end else begin
@@ -2101,6 +2104,8 @@ module rxpt_tb;
     logic [31:0] words [16];
     logic [31:0] header_b;
     logic [31:0] status_code;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
 
     // Headers with one half equal to the filler, so that a checker that
     // compared only the other half would arm early.
@@ -2118,6 +2123,19 @@ module rxpt_tb;
     write_checked(16'h0001, 32'h3, "pause");
     wait (pwr_rx_good === 1'b1);
     wait_rx(150);
+
+    // revision, writes to STATUS, and no found flags before the first window
+    read_checked(16'h0002, status_before, "STATUS while paused");
+    if (status_before[31:28] != 4'h1) begin
+      fail($sformatf("STATUS %08h, revision expected 1", status_before));
+    end
+    write_checked(16'h0002, 32'hFFFF_FFFF, "STATUS write of ones");
+    write_checked(16'h0002, 32'h0000_0000, "STATUS write of zeros");
+    read_checked(16'h0002, status_after, "STATUS after the writes");
+    if (status_after != status_before) begin
+      fail($sformatf("STATUS %08h after writes to it, %08h before", status_after, status_before));
+    end
+    expect_found(8'h00, 8'hFF, "the pause after the rx reset");
     $display("BENCH: reset values, then seed %08h and header %08h on every lane", far_seed, far_header);
     for (int lane = 0; lane < N_LANES; lane++) begin
       read_registers(lane_address(lane, 0), 4, status, data);
@@ -2214,6 +2232,216 @@ module rxpt_tb;
     end
   endtask
 
+  // INJECTED ERRORS
+  // Lanes of the first tile, armed on a correct stream. Lanes 2 to 9 drop
+  // check_en in the write that injects, so that the injected word stays in
+  // the compare stages while the compare clock is stopped. The even lanes'
+  // clock starts again with check_en and the odd lanes' with the next
+  // attempt. Neither may count the word, since the checker is disarmed by
+  // then.
+  localparam logic [31:0] INJECT = 32'h0010_0000;
+  localparam int COUNT_SETTLE = 100;
+  localparam int BIT0_WORDS = 160;
+  logic [31:0] bits_before [LANES_PER_TILE];
+  logic [31:0] words_before [LANES_PER_TILE];
+
+  task automatic read_error_counts(int lane, string what, output logic [31:0] bits, output logic [31:0] words);
+    logic [31:0] status;
+    logic [31:0] data [16];
+    read_registers(lane_address(lane, 5), 2, status, data);
+    expect_status(status, ST_DONE, 2, $sformatf("lane %0d %s", lane, what));
+    bits = data[0];
+    words = data[1];
+  endtask
+
+  task automatic expect_error_counts(int lane, logic [31:0] bits, logic [31:0] words, string what);
+    logic [31:0] read_bits;
+    logic [31:0] read_words;
+    read_error_counts(lane, what, read_bits, read_words);
+    if (read_bits != bits || read_words != words) begin
+      fail($sformatf("lane %0d %s: BIT_ERRORS %0d and WORD_ERRORS %0d, expected %0d and %0d", lane, what,
+                     read_bits, read_words, bits, words));
+    end
+  endtask
+
+  task automatic expect_ctrl(int lane, logic [31:0] ctrl, string what);
+    logic [31:0] value;
+    read_checked(lane_address(lane, 0), value, $sformatf("lane %0d %s", lane, what));
+    if (value != ctrl) begin
+      fail($sformatf("lane %0d %s: CTRL reads %08h, expected %08h", lane, what, value, ctrl));
+    end
+  endtask
+
+  // Bit 0 of each of the lane's next output words sent wrong, and no other.
+  task automatic bit0_errors(int lane, int words);
+    longint first;
+    longint offset;
+    offset = ((model.stream_offset % 16) + 16) % 16;
+    first = stream_words + 2;
+    for (longint word = first; word < first + longint'(words); word++) begin
+      add_flip(lane, 16 * word + offset);
+    end
+  endtask
+
+  task automatic inject_checks();
+    $display("BENCH: injected errors on the first tile");
+    for (int lane = 0; lane < LANES_PER_TILE; lane++) begin
+      read_error_counts(lane, "counters before the injected errors", bits_before[lane], words_before[lane]);
+    end
+
+    // a correct word counts one bit and one word; bit 20 is not stored
+    write_lane_one(0, 0, CTRL_RESET | INJECT, "CTRL with an injected error");
+    expect_ctrl(0, CTRL_RESET, "CTRL after an injected error");
+    wait_rx(COUNT_SETTLE);
+    expect_error_counts(0, bits_before[0] + 1, words_before[0] + 1, "counters after an error on a correct word");
+
+    // a word whose only error is bit 0 then compares as correct
+    bit0_errors(1, BIT0_WORDS);
+    wait_rx(60);
+    write_lane_one(1, 0, CTRL_RESET | INJECT, "CTRL with an injected error");
+    wait_rx(BIT0_WORDS + COUNT_SETTLE);
+    expect_error_counts(1, bits_before[1] + BIT0_WORDS - 1, words_before[1] + BIT0_WORDS - 1,
+                        "counters after an error on words with bit 0 wrong");
+
+    // check_en falling in the same write, then a write with check_en low
+    for (int lane = 2; lane < LANES_PER_TILE; lane += 2) begin
+      write_lane_one(lane, 0, CHECK_OFF | INJECT, "CTRL with check_en falling and an injected error");
+      write_lane_one(lane, 0, CHECK_OFF | INJECT, "CTRL with check_en low and an injected error");
+      expect_ctrl(lane, CHECK_OFF, "CTRL after injected errors with check_en low");
+      write_lane_one(lane, 0, CTRL_RESET, "CTRL with check_en back");
+    end
+    wait_rx(COUNT_SETTLE);
+    for (int lane = 2; lane < LANES_PER_TILE; lane += 2) begin
+      expect_error_counts(lane, bits_before[lane], words_before[lane], "counters after an error injected as check_en fell");
+    end
+  endtask
+
+  task automatic inject_before_attempts();
+    for (int lane = 3; lane < LANES_PER_TILE; lane += 2) begin
+      read_error_counts(lane, "counters before an injected error", bits_before[lane], words_before[lane]);
+      write_lane_one(lane, 0, CHECK_OFF | INJECT, "CTRL with check_en falling and an injected error");
+    end
+  endtask
+
+  // The odd lanes' compare clock has run again in the attempts since.
+  task automatic inject_after_attempts();
+    for (int lane = 3; lane < LANES_PER_TILE; lane += 2) begin
+      expect_error_counts(lane, bits_before[lane], words_before[lane],
+                          "counters after an error injected as check_en fell and attempts since");
+      write_lane_one(lane, 0, CTRL_RESET, "CTRL with check_en back");
+    end
+  endtask
+
+  // FOUND FLAGS OF THE LAST ATTEMPT
+  // TILES reads timed from the rise of ad_train, so that the top takes the
+  // register in a chosen phase. A one-word read on an idle bridge is taken
+  // about READ_TAKEN cycles after its call, from one cycle sooner to four
+  // later with the mgmt clock's phase. The bridge needs BRIDGE_QUIET cycles
+  // after the last response to be idle, since its handshake returns to zero
+  // first.
+  localparam int READ_TAKEN = 12;
+  localparam int BRIDGE_QUIET = 30;
+  localparam int CHECKER_LEAD = 32'h7D;
+  localparam int CHECKER_LENGTH = 32'h60;
+  localparam int WINDOW_AT = CHECKER_LEAD;
+  localparam int GATHER_AT = CHECKER_LEAD + CHECKER_LENGTH;
+  localparam int CHECK_AT = GATHER_AT + 12;
+  localparam int GAP_AT = CHECK_AT + 7;
+
+  // Release 2.1 leaves the field out, so every read must give 0 there.
+  localparam bit FOUND_FIELD = 1'b0;
+
+  task automatic expect_found(logic [7:0] expected, logic [7:0] judged, string phase);
+    logic [31:0] value;
+    if (!FOUND_FIELD) begin
+      expected = 8'h00;
+      judged = 8'hFF;
+    end
+    read_checked(16'h0009, value, $sformatf("TILES in %s", phase));
+    if ((value[23:16] & judged) != (expected & judged)) begin
+      fail($sformatf("TILES %08h in %s, found flags expected %02h (bits %02h)", value, phase, expected, judged));
+    end
+  endtask
+
+  int packet_end = 0;
+
+  task automatic expect_found_at(int rise, int offset, logic [7:0] expected, logic [7:0] judged, string phase);
+    int at;
+    at = rise + offset - READ_TAKEN;
+    if (at < rx_cycle || at < packet_end + BRIDGE_QUIET) begin
+      fail($sformatf("TILES read in %s cannot start in time", phase));
+    end
+    wait_rx(at - rx_cycle);
+    expect_found(expected, judged, phase);
+  endtask
+
+  // DELAY LOAD BELOW ZERO
+  // Every lane takes one skew and LOW_LANE two words more, so that it
+  // arrives two words after all others. It is disabled once it has found
+  // its header and enabled again after the target is taken but before its
+  // delay load, so that the target leaves it out and its load comes to -1.
+  // The lane then stays unlocked and the attempt is repeated. The window is
+  // lengthened to leave room for both writes. A write on an idle bridge is
+  // taken about WRITE_TAKEN cycles after its call. The enable must act
+  // after the target has taken the arrivals and no later than the load. Writes taken from 7 to 1 cycles before CHECK gave the load of -1
+  // in a sweep of the aim (+low_enable_offset), one taken 9 before gave a
+  // normal load, and the mgmt clock moved writes by -2 to +1 from their
+  // aim, so three attempts aim at 4, 3 and 2 cycles before CHECK.
+  localparam int LOW_LANE = 6 * LANES_PER_TILE + 7;
+  localparam int LOW_LENGTH = 192;
+  localparam int WRITE_TAKEN = 16;
+  int low_enable_offset = -4;
+
+  task automatic write_at(int rise, int offset, logic [15:0] address, logic [31:0] value, string what);
+    int at;
+    at = rise + offset - WRITE_TAKEN;
+    if (at < rx_cycle || at < packet_end + BRIDGE_QUIET) begin
+      fail($sformatf("%s cannot start in time", what));
+    end
+    wait_rx(at - rx_cycle);
+    write_checked(address, value, what);
+  endtask
+
+  task automatic delay_load_below_zero();
+    longint common;
+    int rise;
+    int retries_before;
+    void'($value$plusargs("low_enable_offset=%d", low_enable_offset));
+    $display("BENCH: delay load of -1 on lane %0d", LOW_LANE);
+    write_checked(16'h0004, LOW_LENGTH, "long window");
+    write_checked(16'h0001, 32'h101, "retrain with one skew and a late lane");
+    wait_train(1'b1, 300, "retrain with one skew and a late lane");
+    common = lane_skew[0];
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      lane_skew[lane] = common;
+      lane_drift[lane] = 0;
+    end
+    lane_skew[LOW_LANE] = common + 32 * UNIT;
+    wait_valid(2500, "lock with one skew and a late lane");
+    wait_rx(100);
+
+    for (int aim = low_enable_offset; aim < low_enable_offset + 3; aim++) begin
+      retries_before = retries;
+      write_checked(16'h0001, 32'h101, "retrain for the load below zero");
+      wait_train(1'b1, 300, "retrain for the load below zero");
+      wait_rx(1);
+      rise = train_rise_at;
+      while (!model.matched[LOW_LANE] && rx_cycle < rise + CHECKER_LEAD + LOW_LENGTH) begin
+        wait_rx(1);
+      end
+      wait_rx(BRIDGE_QUIET);
+      write_checked(lane_address(LOW_LANE, 0), LANE_OFF, "late lane off after its header");
+      write_at(rise, CHECKER_LEAD + LOW_LENGTH + 12 + aim, lane_address(LOW_LANE, 0), CTRL_RESET,
+               "late lane on before its load");
+      wait_valid(2500, "lock after the load below zero");
+      if (retries == retries_before) begin
+        fail($sformatf("the attempt locked with a delay load of -1 on lane %0d (aim %0d)", LOW_LANE, aim));
+      end
+    end
+    write_checked(16'h0004, CHECKER_LENGTH, "window length back");
+    wait_rx(100);
+  endtask
+
   task automatic test_checker();
     localparam int TILE_LANES = LANES_PER_TILE;
     logic [31:0] ctrl [N_LANES];
@@ -2227,6 +2455,7 @@ module rxpt_tb;
     int wraps [$];
     int slip_override;
     int delay_override;
+    int rise;
 
     // every field of the first tile's lanes both ways, written while paused
     set_latest_lane(5 * LANES_PER_TILE + 1);
@@ -2317,22 +2546,70 @@ module rxpt_tb;
     for (int lane = 0; lane < TILE_LANES; lane++) begin
       write_lane_one(lane, 2, wrong_header, "HEADER that the far end never sends");
     end
+    expect_found(8'hFF, 8'hFF, "IDLE before the failing attempts");
     write_checked(16'h0001, 32'h101, "retrain with wrong headers");
     wait_train(1'b1, 300, "retrain with wrong headers");
+    wait_rx(1);
+    expect_found_at(train_rise_at, 80, 8'hFF, 8'hFF, "LEAD of the first failing attempt");
     for (int lane = 0; lane < TILE_LANES; lane += 2) begin
       wait_rise(600, "repeated attempt with wrong headers");
+      rise = rx_cycle;
       for (int n = lane; n < lane + 2; n++) begin
         read_checked(lane_address(n, 3), state, "STATUS in a failing attempt");
         if (state[18] || state[19]) begin
           fail($sformatf("lane %0d STATUS %08h, without its header the lane is neither locked nor armed", n, state));
         end
       end
+      case (lane)
+        0: expect_found_at(rise, GATHER_AT - 12, 8'hFE, 8'hFF, "WINDOW after the arrivals");
+        2: expect_found_at(rise, GATHER_AT + 4, 8'hFE, 8'hFF, "GATHER");
+        4: expect_found_at(rise, CHECK_AT + 2, 8'hFE, 8'hFF, "CHECK");
+        default: ;
+      endcase
     end
+    wait_rise(600, "repeated attempt with wrong headers");
+    rise = rx_cycle;
+    expect_found_at(rise, 50, 8'hFE, 8'hFF, "LEAD of a repeated failing attempt");
+    expect_found_at(rise, WINDOW_AT + 8, 8'h00, 8'h01, "WINDOW before the arrivals");
+    expect_found_at(rise, GAP_AT + 6, 8'hFE, 8'hFF, "GAP");
     for (int lane = 0; lane < TILE_LANES; lane++) begin
       write_lane_one(lane, 2, far_header, "HEADER back");
     end
     wait_valid(3000, "lock with the headers back");
     wait_rx(100);
+    expect_found(8'hFF, 8'hFF, "IDLE after a passing attempt");
+    inject_checks();
+    inject_before_attempts();
+
+    // A lane disabled through an attempt has no header, and enabling it
+    // afterwards changes its tile's flag only at the next window. The
+    // attempt also starts the odd lanes' compare clocks again.
+    write_lane_one(LANES_PER_TILE + 1, 0, LANE_OFF, "CTRL lane off for an attempt");
+    write_checked(16'h0001, 32'h101, "retrain for the found flags in TAIL");
+    wait_train(1'b1, 300, "retrain for the found flags in TAIL");
+    wait_rx(1);
+    expect_found_at(train_rise_at, GAP_AT + 6, 8'hFF, 8'hFF, "TAIL");
+    wait_valid(2500, "lock after the retrain for TAIL");
+    write_lane_one(LANES_PER_TILE + 1, 0, CTRL_RESET, "CTRL lane on after an attempt");
+    expect_found(8'hFF, 8'hFF, "IDLE after a lane without header was enabled");
+    inject_after_attempts();
+
+    // power cycle with pause: 0 until the next window
+    $display("BENCH: found flags over a power cycle");
+    write_checked(16'h0001, 32'h2, "power off with pause");
+    wait (pwr_rx_on === 1'b0);
+    wait_rx(20);
+    write_checked(16'h0001, 32'h3, "power on with pause");
+    wait (pwr_rx_good === 1'b1);
+    wait_rx(200);
+    expect_found(8'h00, 8'hFF, "the pause after a power cycle");
+    write_checked(16'h0001, 32'h203, "resume after the power cycle");
+    wait_train(1'b1, 300, "attempt after the power cycle");
+    wait_rx(1);
+    expect_found_at(train_rise_at, 80, 8'h00, 8'hFF, "LEAD after the power cycle");
+    wait_valid(2500, "lock after the power cycle");
+    wait_rx(100);
+    expect_found(8'hFF, 8'hFF, "IDLE after the power cycle");
 
     // integral path with the largest gain on the first tile; the lanes see
     // no transitions while the gain changes, so the integrals stay exact
@@ -2354,6 +2631,7 @@ module rxpt_tb;
     wait_train(1'b1, 300, "retrain after the integral gain");
     wait_valid(3000, "lock after the integral gain");
     wait_rx(200);
+    delay_load_below_zero();
   endtask
 
   task automatic run_test();
