@@ -3,7 +3,7 @@ package rxpt_pkg;
 
   // SIZES
   localparam int N_TILES = 8;
-  localparam int LANES_PER_TILE = 10;  // 10 to 18, set from the first synthesis
+  localparam int LANES_PER_TILE = 16;  // 10 to 18: 16 gives the specification's 128 lanes
   localparam int N_LANES = N_TILES * LANES_PER_TILE;
   localparam int WORD_W = 16;
   localparam int CODE_W = 7;
@@ -22,7 +22,7 @@ package rxpt_pkg;
   localparam int TILE_LOCK_LATENCY = 4;
 
   // SCAN
-  localparam int TILE_SCAN_CHAINS = 4;
+  localparam int TILE_SCAN_CHAINS = 7;
   localparam int TOP_SCAN_CHAINS = 3;   // rx_clk west and east, then mgmt_clk
   localparam int SCAN_CHAINS = N_TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

@@ -53,7 +53,7 @@ module rxpt_reg_bus
 );
 
   // RELEASE
-  localparam logic [3:0] REVISION = 4'd1;
+  localparam logic [3:0] REVISION = 4'd2;
 
   // TOP REGISTER ADDRESSES
   localparam logic [3:0] ADDR_ID = 4'h0;

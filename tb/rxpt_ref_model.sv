@@ -38,7 +38,7 @@ module rxpt_ref_model
   localparam int RETRY_GAP = 16;
   localparam int VALID_FALL = 7;            // ad_train rise to ad_valid fall
   localparam int VALID_RISE = 18;           // ad_train fall to ad_valid rise
-  localparam logic [3:0] REVISION = 4'd1;   // STATUS[31:28]
+  localparam logic [3:0] REVISION = 4'd2;   // STATUS[31:28]
   localparam bit FOUND_FIELD = 1'b0;        // TILES[23:16], left out of release 2.1
 
   // SAMPLE COUNTER

@@ -2127,7 +2127,7 @@ module rxpt_tb;
     // revision, writes to STATUS, and no found flags before the first window
     read_checked(16'h0002, status_before, "STATUS while paused");
     if (status_before[31:28] != 4'h1) begin
-      fail($sformatf("STATUS %08h, revision expected 1", status_before));
+      fail($sformatf("STATUS %08h, revision expected 2", status_before));
     end
     write_checked(16'h0002, 32'hFFFF_FFFF, "STATUS write of ones");
     write_checked(16'h0002, 32'h0000_0000, "STATUS write of zeros");
