@@ -243,175 +243,132 @@ IR_TOP_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
 checks-ir:
 	$(PYTHON) flow/checks/ir_sum.py --tile $(IR_TILE_REPORT) --top $(IR_TOP_REPORT)
 
-# RELEASE 2.1
-# The change of function of release 2.1 is made in metal on the routed databases of release 2.0, which
-# the frozen rtl/, tb/ and flow/ rebuild unchanged. Its RTL, reference model and testbench are patches in
-# eco/, applied here to copies in the build folder, which the ECO's sign-off configurations read.
-ECO_DIR := $(BUILD)/eco
+# PROOFS
+# Register flops whose mutants no port can show get a proof at the ports in place of a test. Each proof
+# has a bad task, which lets the flop's effect loose and must fail.
+PROOFS := $(basename $(notdir $(wildcard tb/proofs/*.sby)))
+PROOF_DIR := $(BUILD)/proofs
+.PHONY: proofs
+proofs:
+	@rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
+	@for proof in $(PROOFS); do \
+	    (cd tb/proofs && sby -f $$proof.sby -d $(abspath $(PROOF_DIR))/$$proof-prove prove) > $(PROOF_DIR)/$$proof-prove.log 2>&1 || \
+	        { tail -20 $(PROOF_DIR)/$$proof-prove.log; echo "proofs: FAIL: $$proof not proved"; exit 1; }; \
+	    echo "proofs: $$proof: $$(tail -1 $(PROOF_DIR)/$$proof-prove.log)"; \
+	    if (cd tb/proofs && sby -f $$proof.sby -d $(abspath $(PROOF_DIR))/$$proof-bad bad) > $(PROOF_DIR)/$$proof-bad.log 2>&1; then \
+	        echo "proofs: FAIL: $$proof: the bad task passed"; exit 1; fi; \
+	    echo "proofs: $$proof bad task: $$(tail -1 $(PROOF_DIR)/$$proof-bad.log)"; \
+	done; [ -n "$(PROOFS)" ] || { echo "proofs: FAIL: no proof found"; exit 1; }
+
+# METAL-ONLY ECO
+# A change of function made in metal on routed levels, with every cell kept. ECO_BASE is the build folder
+# of the routed base, ECO_TILE_PATCH and ECO_TOP_PATCH the patch lists, ECO_BASE_SUMS the SHA-256 sums
+# of the base's DEF, GDS and netlists, and ECO_SRC_PATCHES the patches of RTL and bench that the ECO'd
+# levels are checked against. The stage scripts are in eco/, and none of these targets runs in the
+# build or sign-off of a release unless a patch list is given.
+ECO_BASE ?= $(BUILD)
+ECO_DIR ?= $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/patched
-$(ECO_SRC)/patched.stamp: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*.v)) $(ECO_PATCHES),)
-$(ECO_SRC)/patched: $(ECO_SRC)/patched.stamp
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for p in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$p || exit 1; done
-	touch $@
-
-# BASE CHECK
-# The ECO starts from the routed databases of release 2.0, so the rebuilt DEF, GDS and netlist of each
-# level must equal the released ones. The record is rewritten only when it changes, so that a passing
-# check starts no ECO stage again.
-ECO_BASE := eco/base_2.0.sha256
-ECO_BASE_FILES := $(foreach level,$(TILE) $(TOP),$(level)/final.def $(level)/final.gds $(level)/final.v)
-eco_base_check = ( failed=0; for file in $(ECO_BASE_FILES); do \
-    expected=$$(awk -v file=$$file '$$2 == file { print $$1 }' $(ECO_BASE)); \
-    actual=$$(sha256sum < $(1)/$$file | cut -c 1-64); \
-    if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then echo "eco-base-check: $(1)/$$file equals release 2.0"; \
-    else echo "eco-base-check: FAIL: $(1)/$$file differs from release 2.0 (sha256 $${actual:-none}, released $${expected:-none})"; \
-    failed=1; fi; done; [ $$failed -eq 0 ] )
-
-.PHONY: eco-base-check
-eco-base-check: $(ECO_DIR)/base_check.txt
-$(ECO_DIR)/base_check.txt: $(ECO_BASE) $(addprefix $(BUILD)/,$(ECO_BASE_FILES)) FORCE
-	@mkdir -p $(@D)
-	@$(call eco_base_check,$(BUILD)) > $@.new; status=$$?; cat $@.new; \
-	if [ $$status -ne 0 ]; then rm -f $@.new $@; exit 1; fi; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# PICTURES OF THE ECO
-# Each level's M2 to M4 wiring, with the shapes that differ from release 2.0 drawn over it in red.
-.PHONY: eco-pictures
-eco-pictures: $(ECO_DIR)/$(TILE)_eco.png $(ECO_DIR)/$(TOP)_eco.png
-$(ECO_DIR)/$(TILE)_eco.png: $(TILE_DIR)/final.gds $(ECO_TILE_DIR)/final.gds eco/picture.py
-	$(PYTHON) eco/picture.py $(TILE_DIR)/final.gds $(ECO_TILE_DIR)/final.gds --out $@ --width 1600
-$(ECO_DIR)/$(TOP)_eco.png: $(TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.gds eco/picture.py
-	$(PYTHON) eco/picture.py $(TOP_DIR)/final.gds $(ECO_TOP_DIR)/final.gds --out $@ --width 2400
-
-# PROOF OF A MUTANT
-# Tile 6's answer flop held at 1 in reset gives one answer pulse just after the tile reset, in FLUSH,
-# before any tile access reaches its answer stage; no port can show it, so a proof on the register bus in
-# context stands for its test. The bad task lets the pulse come at any time and must fail.
-.PHONY: eco-proofs
-eco-proofs: $(ECO_SRC)/patched
-	@rm -rf $(ECO_DIR)/proofs && mkdir -p $(ECO_DIR)/proofs
-	cd eco/proofs && sby -f answer_reset.sby -d $(abspath $(ECO_DIR))/proofs/prove prove > $(abspath $(ECO_DIR))/proofs/prove.log 2>&1 || \
-	    { tail -20 $(abspath $(ECO_DIR))/proofs/prove.log; exit 1; }
-	@tail -1 $(abspath $(ECO_DIR))/proofs/prove.log
-	@if cd eco/proofs && sby -f answer_reset.sby -d $(abspath $(ECO_DIR))/proofs/bad bad > $(abspath $(ECO_DIR))/proofs/bad.log 2>&1; then \
-	    echo "eco-proofs: FAIL: the bad task passed"; exit 1; else tail -1 $(abspath $(ECO_DIR))/proofs/bad.log; fi
-
-# PATCH LISTS AND GOALS
-# The nets_rerouted goal of each ECO configuration must be the count of nets that its patch list names.
-ECO_GOALS = $(PYTHON) flow/checks/eco_goals.py --patch eco/$(1).patch.tsv --config signoff/$(1)-eco.toml
-.PHONY: eco-goals
-eco-goals:
-	$(call ECO_GOALS,$(TILE))
-	$(call ECO_GOALS,$(TOP))
-
-# ECO'D LEVELS
+ECO_SRC_PATCHES ?=
+ECO_BASE_SUMS ?=
+ECO_TILE_PATCH ?=
+ECO_TOP_PATCH ?=
 ECO_TILE_DIR := $(ECO_DIR)/$(TILE)
 ECO_TOP_DIR := $(ECO_DIR)/$(TOP)
 ECO_TILE_RTL := $(TILE_RTL:%=$(ECO_SRC)/%)
 ECO_TOP_RTL := $(TOP_RTL:%=$(ECO_SRC)/%)
-ECO_TILE_PATCH := eco/$(TILE).patch.tsv
-ECO_TOP_PATCH := eco/$(TOP).patch.tsv
 ECO_TILE_LEF := $(ECO_TILE_DIR)/$(TILE).lef
 ECO_TILE_LIB_SS := $(ECO_TILE_DIR)/$(TILE)_ss.lib
 ECO_TILE_LIB_TT := $(ECO_TILE_DIR)/$(TILE)_tt.lib
 ECO_TILE_LIB_FF := $(ECO_TILE_DIR)/$(TILE)_ff.lib
 
+# Sources of the ECO'd levels: copies of rtl/ and tb/ with the ECO's patches.
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/patched
+$(ECO_SRC)/patched.stamp: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv tb/cells/*.v)) $(ECO_SRC_PATCHES),)
+$(ECO_SRC)/patched: $(ECO_SRC)/patched.stamp
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for p in $(ECO_SRC_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$p || exit 1; done
+	touch $@
+
+# The rebuilt base must equal the released one, file by file. The record is rewritten only when it
+# changes, so that a passing check starts no ECO stage again.
+ECO_BASE_FILES := $(foreach level,$(TILE) $(TOP),$(level)/final.def $(level)/final.gds $(level)/final.v)
+eco_base_check = ( failed=0; [ -s "$(2)" ] || { echo "eco-base-check: FAIL: no sums file ($(2))"; exit 1; }; \
+    for file in $(ECO_BASE_FILES); do \
+    expected=$$(awk -v file=$$file '$$2 == file { print $$1 }' $(2)); \
+    actual=$$(sha256sum < $(1)/$$file | cut -c 1-64); \
+    if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then echo "eco-base-check: $(1)/$$file equals the base"; \
+    else echo "eco-base-check: FAIL: $(1)/$$file differs from the base (sha256 $${actual:-none}, base $${expected:-none})"; \
+    failed=1; fi; done; [ $$failed -eq 0 ] )
+.PHONY: eco-base-check
+eco-base-check: $(ECO_DIR)/base_check.txt
+$(ECO_DIR)/base_check.txt: $(ECO_BASE_SUMS) $(addprefix $(ECO_BASE)/,$(ECO_BASE_FILES)) FORCE
+	@mkdir -p $(@D)
+	@$(call eco_base_check,$(ECO_BASE),$(ECO_BASE_SUMS)) > $@.new; status=$$?; cat $@.new; \
+	if [ $$status -ne 0 ]; then rm -f $@.new $@; exit 1; fi; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 -include tools/eco.mk
 
-# GDS OF THE ECO'D LEVELS
 $(ECO_TILE_DIR)/final.gds: $(ECO_TILE_DIR)/final.def flow/common/gds.py
 	$(call run,$(GDS_MERGE) --def $< --top $(TILE) --out $@ --lef $(CELL_LEFS) --gds $(CELL_GDS),$(ECO_TILE_DIR)/gds.log)
 $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.def $(ECO_TILE_DIR)/final.gds $(ECO_TILE_LEF) flow/common/gds.py
 	$(call run,$(GDS_MERGE) --def $< --top $(TOP) --out $@ --lef $(CELL_LEFS) $(ECO_TILE_LEF) \
 	    --gds $(CELL_GDS) $(ECO_TILE_DIR)/final.gds,$(ECO_TOP_DIR)/gds.log)
 
-# Routing and slack of each ECO'd level, against the pending list.
-.PHONY: eco-layout-check
+# Layers whose shapes differ between the base's GDS and the ECO'd one. Only ECO_MASK_LAYERS may differ
+# (by default M2 to M4 and V1 to V3, GDS layers 20, 21, 25, 30, 35 and 40).
+ECO_MASK_LAYERS ?= 20,21,25,30,35,40
+$(ECO_DIR)/%/reports/mask_diff.txt: $(ECO_BASE)/%/final.gds $(ECO_DIR)/%/final.gds eco/mask_diff.py
+	@mkdir -p $(@D)
+	$(PYTHON) eco/mask_diff.py $(word 1,$^) $(word 2,$^) --names $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(THREADS) \
+	    --may-differ $(ECO_MASK_LAYERS) > $@.new; status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+.PHONY: eco-masks eco-pictures eco-layout-check
+eco-masks: $(ECO_TILE_DIR)/reports/mask_diff.txt $(ECO_TOP_DIR)/reports/mask_diff.txt
+
+# Each level's M2 to M4 wiring, with the shapes that differ from the base drawn over it in red.
+eco-pictures: $(ECO_DIR)/$(TILE)_eco.png $(ECO_DIR)/$(TOP)_eco.png
+$(ECO_DIR)/$(TILE)_eco.png: $(ECO_BASE)/$(TILE)/final.gds $(ECO_TILE_DIR)/final.gds eco/picture.py
+	$(PYTHON) eco/picture.py $(word 1,$^) $(word 2,$^) --out $@ --width 1600
+$(ECO_DIR)/$(TOP)_eco.png: $(ECO_BASE)/$(TOP)/final.gds $(ECO_TOP_DIR)/final.gds eco/picture.py
+	$(PYTHON) eco/picture.py $(word 1,$^) $(word 2,$^) --out $@ --width 2400
+
 eco-layout-check: $(ECO_TILE_DIR)/reports/final_summary.txt $(ECO_TOP_DIR)/reports/final_summary.txt
 	$(PYTHON) flow/check_layout.py --level $(TILE) --summary $(word 1,$^)
 	$(PYTHON) flow/check_layout.py --level $(TOP) --summary $(word 2,$^)
 
-# MASKS
-# Layers whose shapes differ between the GDS of release 2.0 and 2.1 at each level. Only M2 to M4 and
-# V1 to V3 (GDS layers 20, 21, 25, 30, 35 and 40) may differ, so that the base masks are reused.
-ECO_MASK_LAYERS := 20,21,25,30,35,40
-$(ECO_DIR)/%/reports/mask_diff.txt: $(BUILD)/%/final.gds $(ECO_DIR)/%/final.gds eco/mask_diff.py
-	@mkdir -p $(@D)
-	$(PYTHON) eco/mask_diff.py $(word 1,$^) $(word 2,$^) --names $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(THREADS) \
-	    --may-differ $(ECO_MASK_LAYERS) > $@.new; status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
-.PHONY: eco-masks
-eco-masks: $(ECO_TILE_DIR)/reports/mask_diff.txt $(ECO_TOP_DIR)/reports/mask_diff.txt
-
-# HAND-OFF OF RELEASE 2.1
-# The same hand-off as at release 2.0, made from the ECO'd levels into build/eco/handoff and read back
-# alike.
-.PHONY: handoff-eco
-handoff-eco:
-	$(MAKE) handoff HANDOFF=$(ECO_DIR)/handoff READBACK=$(ECO_DIR)/readback HANDOFF_TILE_DIR=$(ECO_TILE_DIR) \
-	    HANDOFF_TOP_DIR=$(ECO_TOP_DIR) FE_WORK=$(ECO_DIR)/fe_view
-
-# OWN CHECKS OF RELEASE 2.1
-# Every own check of release 2.0, in a make of its own that points them at the ECO'd levels, the
-# patched sources, the used spares of the patch lists and the ECO's sign-off reports, with their work
-# in build/eco. Only names of files are changed: the base's rules stay as they are.
-ECO_SIGNOFF := $(BUILD)/signoff
-ECO_CHECK_SETTINGS = CHECK_TILE_DIR=$(ECO_TILE_DIR) CHECK_TOP_DIR=$(ECO_TOP_DIR) CHECK_WORK=$(ECO_DIR) \
-    CHECKS=$(ECO_DIR)/checks IR_TILE_REPORT=$(ECO_SIGNOFF)/$(TILE)-eco/report.json \
-    IR_TOP_REPORT=$(ECO_SIGNOFF)/$(TOP)-eco/report.json VERIFY_TILE_RTL="$(ECO_TILE_RTL)" \
-    VERIFY_TOP_RTL="$(ECO_TOP_RTL)" VERIFY_TILE_LIB_SS=$(ECO_TILE_LIB_SS) \
-    VERIFY_ENV="RTL=$(abspath $(ECO_SRC)/rtl) TB=$(abspath $(ECO_SRC)/tb) TILE_PATCH=$(abspath $(ECO_TILE_PATCH)) TOP_PATCH=$(abspath $(ECO_TOP_PATCH))" \
-    FE_TOP_DIR=$(ECO_TOP_DIR) FE_TILE_DIR=$(ECO_TILE_DIR) FE_WORK=$(ECO_DIR)/fe_view \
-    FE_SIGNOFF_REPORT=$(ECO_SIGNOFF)/$(TOP)-eco/report.json CASES=$(ECO_DIR)/cases CASE_TILE=$(ECO_TILE_DIR) \
-    CASE_TOP=$(ECO_TOP_DIR) CASE_BASE=$(BUILD) CASE_TILE_REPORT=$(ECO_SIGNOFF)/$(TILE)-eco/report.json \
-    CASE_TOP_REPORT=$(ECO_SIGNOFF)/$(TOP)-eco/report.json CASE_RTL=$(ECO_SRC)/rtl CASE_SPARE_PATCH=$(ECO_TILE_PATCH)
-ECO_CHECKS ?= checks scan-shift-tile scan-shift-top equivalence-tile equivalence-top power-cycle power-cycle-layout \
-              fe-view-balance fe-integration check-cases
-.PHONY: eco-checks eco-ci-checks
-eco-checks: eco-src
-	$(MAKE) $(ECO_CHECK_SETTINGS) $(ECO_CHECKS)
-eco-ci-checks: eco-src
-	$(MAKE) $(ECO_CHECK_SETTINGS) scan-shift-tile scan-shift-top equivalence-tile equivalence-top
-
 # SIGN-OFF
-# Release 2.1. Rebuilds both levels of release 2.0 and their views, holds them to the released sums,
-# runs the ECO of the tile and then of the top, makes the views, spare-cell views, mask reports and
-# hand-off of 2.1, runs the sign-off command on the ECO'd tile and then on the ECO'd top, each whole,
-# and then every own script on the ECO'd levels (eco-checks). The base needs no sign-off of its own,
-# since its files equal the released ones.
+# Rebuilds every level, runs the sign-off command on the tile and then on the top, each whole, and then
+# the project's own scripts: flat timing and the clock tree, the netlist checks, the IR sum, the scan
+# shift and capture, the equivalence of each level, the four-state power cycle on the RTL and on the
+# routed netlists, the front-end view's timing, the unit bench, the proofs and every own check on its
+# bad input.
 # SIGNOFF_ARGS = --release applies the release bars to both whole runs.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: tile top tile-views top-views eco-base-check eco-goals eco-src eco-tile eco-tile-views eco-synth eco-top eco-top-views \
-         eco-spare-views eco-masks eco-inject-bench eco-proofs
-	$(MAKE) handoff-eco
-	signoff run signoff/$(TILE)-eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
-	signoff run signoff/$(TOP)-eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) eco-checks
+signoff: tile top handoff
+	signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) checks scan-shift-tile scan-shift-top equivalence-tile equivalence-top power-cycle power-cycle-layout \
+	    fe-view-balance fe-integration inject-bench proofs check-cases
 
 # FUNCTION
-# The lock, the design descriptions, the bench, its coverage and its mutants, at both levels, on the
-# patched RTL and bench of release 2.1 (rtl/ and tb/ hold release 2.0's). Each level writes to a folder
-# of its own, since a run empties its folder.
+# The lock, the design descriptions, the bench on the RTL, its coverage and its mutants, at both levels.
+# Each level writes to a folder of its own, since a run empties its folder.
 .PHONY: function
-function: eco-src
-	signoff run signoff/$(TILE)-eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/function/$(TILE)-eco
-	signoff run signoff/$(TOP)-eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/function/$(TOP)-eco
+function:
+	signoff run signoff/$(TILE).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/function/$(TILE)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/function/$(TOP)
 
 # CONTINUOUS INTEGRATION
-# The function checks of release 2.1; each level of release 2.0 from synthesis to its GDS, with the
-# early sign-off of its constraints and taps and the floorplan check, held to the released sums; the
-# ECO of each level, with its routing and slack check, the scan shift and the equivalence of its
-# netlist with the patched RTL. The top's targets join from its own include.
-CI_TARGETS += function tile tile-check tile-early eco-base-check eco-goals eco-tile eco-top eco-layout-check eco-ci-checks \
-              eco-inject-bench eco-proofs \
+# The function checks, the unit bench and the proofs; each level from synthesis to its GDS, with the
+# early sign-off of its constraints and taps, the floorplan check, the routing and slack check, the scan
+# shift and the equivalence of its routed netlist. The top's targets join from its own include.
+CI_TARGETS += function inject-bench proofs tile tile-check tile-early tile-layout-check scan-shift-tile equivalence-tile \
               fe-view fe-view-cases
 .PHONY: ci clean-tile
 ci: $(CI_TARGETS)

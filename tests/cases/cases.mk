@@ -2,8 +2,8 @@
 # Each of the project's own checks runs on a faulty copy of a real result and must fail on it with
 # its own message. Each faulty input is written again on every run into $(BUILD)/cases/NAME from the
 # results in CASE_SOURCE, which are only read. No result is a prerequisite, so that a case never starts
-# a stage of the flow. Release 2.1 points CASE_TILE and CASE_TOP at its ECO'd levels and CASE_BASE at
-# release 2.0's, which holds the placement.
+# a stage of the flow. A metal-only ECO points CASE_TILE and CASE_TOP at its ECO'd levels and CASE_BASE
+# at the base, which holds the placement.
 CASES := $(BUILD)/cases
 CASE_SOURCE ?= $(BUILD)
 CASE_TILE := $(CASE_SOURCE)/$(TILE)
@@ -17,7 +17,7 @@ comma := ,
 CHECK_CASES += clamp_removed clamp_vdd_rx slvt_share utilization_upsized bump_off_grid flat_late_tile \
                clock_late_tile floorplan_pin floorplan_mirrored floorplan_shifted layout_markers layout_unrouted layout_slack shift_swap \
                shift_clock shift_power scan_capture_gate scan_exclusions power_unclamped power_clamp_buffer ir_sum_over \
-               cell_count_truncated spare_untied eco_base_changed eco_goal_count
+               cell_count_truncated spare_untied eco_base_changed
 
 # Writes a case's faulty input with the command given. A generator that fails, or an edit that
 # leaves its source as it was, means that the case can't be built.
@@ -200,24 +200,19 @@ case-spare_untied: $(CASES)/spare_untied/$(TILE).odb
 	$(call expect_failure,spare_untied,PATCH=$(CASE_SPARE_PATCH) LAYOUT=$< SPARES=$(CASE_BASE)/$(TILE)/reports/spare_cells.txt \
 	    OUT=$(CASES)/spare_untied/$(TILE)_spares.tsv $(PNR) flow/common/spare_view.tcl,^FAIL spare_inputs: 1 spare inputs)
 
-# BASE OF RELEASE 2.1
-# A copy of the release 2.0 base in which one byte of the tile's netlist differs, the other files
-# linked, and a copy of the tile's patch list with one more net than its goal counts.
+# BASE OF A METAL-ONLY ECO
+# Sums of the base's DEF, GDS and netlists, and a copy of the base in which one byte of the tile's
+# netlist differs, the other files linked.
 $(CASES)/eco_base_changed/$(TILE)/final.v: FORCE
 	$(call case_input,eco_base_changed,rm -rf $(CASES)/eco_base_changed/$(TILE) $(CASES)/eco_base_changed/$(TOP) && \
 	    mkdir -p $(CASES)/eco_base_changed/$(TILE) $(CASES)/eco_base_changed/$(TOP) && \
+	    (cd $(CASE_BASE) && sha256sum $(ECO_BASE_FILES)) > $(CASES)/eco_base_changed/base.sha256 && \
 	    for file in $(filter-out $(TILE)/final.v,$(ECO_BASE_FILES)); do \
 	        ln -s $(abspath $(CASE_BASE))/$$file $(CASES)/eco_base_changed/$$file || exit 1; done && \
 	    { head -c 1000 $(CASE_BASE)/$(TILE)/final.v && printf X && tail -c +1002 $(CASE_BASE)/$(TILE)/final.v; } > $@,$(CASE_BASE)/$(TILE)/final.v)
 .PHONY: case-eco_base_changed
 case-eco_base_changed: $(CASES)/eco_base_changed/$(TILE)/final.v
-	$(call expect_failure,eco_base_changed,$(call eco_base_check,$(CASES)/eco_base_changed),^eco-base-check: FAIL: .*$(TILE)/final.v differs)
-
-$(CASES)/eco_goal_count/$(TILE).patch.tsv: FORCE
-	$(call case_input,eco_goal_count,{ cat eco/$(TILE).patch.tsv && printf 'spare_case\tA\t-\teco_case_net\n'; } > $@,eco/$(TILE).patch.tsv)
-.PHONY: case-eco_goal_count
-case-eco_goal_count: $(CASES)/eco_goal_count/$(TILE).patch.tsv
-	$(call expect_failure,eco_goal_count,$(PYTHON) flow/checks/eco_goals.py --patch $< --config signoff/$(TILE)-eco.toml,^eco_goals: FAIL: .*nets_rerouted goal)
+	$(call expect_failure,eco_base_changed,$(call eco_base_check,$(CASES)/eco_base_changed,$(CASES)/eco_base_changed/base.sha256),^eco-base-check: FAIL: .*$(TILE)/final.v differs)
 
 # POWER CYCLE
 # A copy of the RTL in which the clamp of one tile error bit always passes, and the routed top with
