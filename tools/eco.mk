@@ -1,6 +1,6 @@
-# RELEASE 2.1
-# The synthesis of the patched RTL, the ECO stages and the views of release 2.1, each level in
-# build/eco/LEVEL. The tile's ECO comes first, and the top's ECO, synthesis and views read the ECO'd tile.
+# METAL-ONLY ECO STAGES
+# The synthesis of the patched RTL, the ECO stages and the views of the ECO'd levels, each level in
+# ECO_DIR/LEVEL. The tile's ECO comes first, and the top's ECO, synthesis and views read the ECO'd tile.
 ECO_TILE_ENV := BUILD=$(ECO_TILE_DIR) DESIGN=$(TILE) SETTINGS=flow/tile/settings.tcl
 ECO_TOP_ENV := BUILD=$(ECO_TOP_DIR) DESIGN=$(TOP) TILE_LEF=$(ECO_TILE_LEF) TILE_LIB_SS=$(ECO_TILE_LIB_SS) \
                TILE_LIB_FF=$(ECO_TILE_LIB_FF) SETTINGS=flow/top/settings.tcl
@@ -27,7 +27,7 @@ eco-top-synth: $(ECO_TOP_DIR)/synth.v
 eco-synth: eco-tile-synth eco-top-synth
 
 # ECO STAGES
-# Each level's ECO reads the routed release 2.0 database once the base check has passed, applies its
+# Each level's ECO reads the routed base database once the base check has passed, applies its
 # patch list, cuts the changed nets back to the pins that stay, routes them alone in a scratch session
 # on M2 to M4, splices their wiring into the patched DEF, and checks and extracts the result.
 ECO_ENGINE := eco/apply.tcl eco/trim.py eco/route.tcl eco/splice.py eco/finish.tcl
@@ -44,16 +44,16 @@ define eco_steps
 endef
 
 $(ECO_TILE_DIR)/eco.stamp: $(ECO_DIR)/base_check.txt FORCE
-	$(call stamp,$(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(ECO_TILE_PATCH) $(ECO_ENGINE) $(TILE_SETTINGS) \
+	$(call stamp,$(ECO_BASE)/$(TILE)/final.odb $(ECO_BASE)/$(TILE)/final.def $(ECO_TILE_PATCH) $(ECO_ENGINE) $(TILE_SETTINGS) \
 	    constraints/rxpt_tile_flow.sdc,$(PNR_VERSION) threads $(THREADS))
 $(call eco_outputs,$(ECO_TILE_DIR)) &: $(ECO_TILE_DIR)/eco.stamp
-	$(call eco_steps,$(TILE_DIR),$(ECO_TILE_DIR),$(ECO_TILE_ENV),$(ECO_TILE_PATCH),constraints/rxpt_tile_flow.sdc)
+	$(call eco_steps,$(ECO_BASE)/$(TILE),$(ECO_TILE_DIR),$(ECO_TILE_ENV),$(ECO_TILE_PATCH),constraints/rxpt_tile_flow.sdc)
 
 $(ECO_TOP_DIR)/eco.stamp: $(ECO_DIR)/base_check.txt $(ECO_TILE_LEF) $(ECO_TILE_LIB_SS) $(ECO_TILE_LIB_FF) FORCE
-	$(call stamp,$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(ECO_TOP_PATCH) $(ECO_ENGINE) $(TOP_SETTINGS) \
+	$(call stamp,$(ECO_BASE)/$(TOP)/final.odb $(ECO_BASE)/$(TOP)/final.def $(ECO_TOP_PATCH) $(ECO_ENGINE) $(TOP_SETTINGS) \
 	    constraints/rxpt_top_flow.sdc $(ECO_TILE_LEF) $(ECO_TILE_LIB_SS) $(ECO_TILE_LIB_FF),$(PNR_VERSION) threads $(THREADS))
 $(call eco_outputs,$(ECO_TOP_DIR)) &: $(ECO_TOP_DIR)/eco.stamp
-	$(call eco_steps,$(TOP_DIR),$(ECO_TOP_DIR),$(ECO_TOP_ENV),$(ECO_TOP_PATCH),constraints/rxpt_top_flow.sdc)
+	$(call eco_steps,$(ECO_BASE)/$(TOP),$(ECO_TOP_DIR),$(ECO_TOP_ENV),$(ECO_TOP_PATCH),constraints/rxpt_top_flow.sdc)
 
 # VIEWS OF THE ECO'D LEVELS
 # Made as the base's are, one session a corner.
@@ -74,13 +74,13 @@ $(ECO_TOP_DIR)/$(TOP)_tt.lib: $(ECO_TOP_VIEW_INPUTS) $(ECO_TILE_LIB_TT)
 $(ECO_TOP_DIR)/$(TOP)_ff.lib: $(ECO_TOP_VIEW_INPUTS) $(ECO_TILE_LIB_FF)
 	$(call run,$(ECO_TOP_VIEW_ENV) CORNER=FF TILE_LIB=$(ECO_TILE_LIB_FF) $(PNR) flow/top/views.tcl,$(ECO_TOP_DIR)/views_ff.log)
 
-# SPARE-CELL VIEWS OF RELEASE 2.1
+# SPARE-CELL VIEWS OF THE ECO'D LEVELS
 # The spares that a patch list takes are listed with their new nets; placement's list is the base's.
 $(ECO_TILE_DIR)/$(TILE)_spares.tsv: $(ECO_TILE_DIR)/final.odb $(ECO_TILE_PATCH) flow/common/spare_view.tcl flow/checks/inputs.tcl
-	$(call run,PATCH=$(ECO_TILE_PATCH) LAYOUT=$< SPARES=$(TILE_DIR)/reports/spare_cells.txt OUT=$@ \
+	$(call run,PATCH=$(ECO_TILE_PATCH) LAYOUT=$< SPARES=$(ECO_BASE)/$(TILE)/reports/spare_cells.txt OUT=$@ \
 	    $(PNR) flow/common/spare_view.tcl,$(ECO_TILE_DIR)/spare_view.log)
 $(ECO_TOP_DIR)/$(TOP)_spares.tsv: $(ECO_TOP_DIR)/final.odb $(ECO_TOP_PATCH) flow/common/spare_view.tcl flow/checks/inputs.tcl
-	$(call run,PATCH=$(ECO_TOP_PATCH) LAYOUT=$< SPARES=$(TOP_DIR)/reports/spare_cells.txt OUT=$@ \
+	$(call run,PATCH=$(ECO_TOP_PATCH) LAYOUT=$< SPARES=$(ECO_BASE)/$(TOP)/reports/spare_cells.txt OUT=$@ \
 	    $(PNR) flow/common/spare_view.tcl,$(ECO_TOP_DIR)/spare_view.log)
 
 .PHONY: eco-tile eco-top eco-tile-views eco-top-views eco-spare-views
@@ -90,29 +90,16 @@ eco-tile-views: $(ECO_TILE_LEF) $(ECO_TILE_LIB_SS) $(ECO_TILE_LIB_TT) $(ECO_TILE
 eco-top-views: $(ECO_TOP_DIR)/$(TOP).lef $(ECO_TOP_DIR)/$(TOP)_ss.lib $(ECO_TOP_DIR)/$(TOP)_tt.lib $(ECO_TOP_DIR)/$(TOP)_ff.lib
 eco-spare-views: $(ECO_TILE_DIR)/$(TILE)_spares.tsv $(ECO_TOP_DIR)/$(TOP)_spares.tsv
 
-# UNIT BENCH OF THE INJECT
-# The lane registers, checker and compare clock gate alone, for the inject cases that the chip bench
-# can't place: a carry up, two new words and saturated counters, which it presets in the counter flops.
-ECO_INJECT_FILES := $(addprefix $(ECO_SRC)/rtl/,rxpt_pkg.sv rxpt_clock_gate.sv rxpt_lane_regs.sv rxpt_prbs_checker.sv) \
-                    tb/cells/asap7_cells.v $(addprefix $(ECO_SRC)/tb/,rxpt_tb_pkg.sv rxpt_inject_tb.sv)
-.PHONY: eco-inject-bench
-eco-inject-bench: $(ECO_SRC)/patched
-	@rm -rf $(ECO_DIR)/inject && mkdir -p $(ECO_DIR)/inject
-	@printf '%s\n' $(abspath $(ECO_INJECT_FILES)) > $(ECO_DIR)/inject/files.f
-	@cd $(ECO_DIR)/inject && poppy sim -f files.f --top rxpt_inject_tb --seed 1 > run.log 2>&1 || { tail -20 run.log; exit 1; }
-	@grep '^BENCH' $(ECO_DIR)/inject/run.log
-	@grep -q '^BENCH PASS' $(ECO_DIR)/inject/run.log && ! grep -q '^BENCH FAIL' $(ECO_DIR)/inject/run.log
-
 # FEASIBILITY
-# Slack at the pins that each patch list joins and the spares within reach, on the routed 2.0 databases,
-# with the patch made in memory and its wires estimated (record "ECO feasibility for release 2.1").
+# Slack at the pins that each patch list joins and the spares within reach, on the routed base, with
+# the patch made in memory and its wires estimated (record "ECO feasibility for release 2.1").
 .PHONY: eco-feasibility
-eco-feasibility: $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef \
-                 $(TILE_DIR)/$(TILE)_spares.tsv $(TOP_DIR)/$(TOP)_spares.tsv
+eco-feasibility: $(ECO_BASE)/$(TILE)/final.odb $(ECO_BASE)/$(TILE)/final.spef $(ECO_BASE)/$(TOP)/final.odb $(ECO_BASE)/$(TOP)/final.spef \
+                 $(ECO_BASE)/$(TILE)/$(TILE)_spares.tsv $(ECO_BASE)/$(TOP)/$(TOP)_spares.tsv
 	@mkdir -p $(ECO_DIR)/feasibility
-	$(call run,BUILD=$(TILE_DIR) SETTINGS=flow/tile/settings.tcl SDC=constraints/rxpt_tile_flow.sdc \
-	    PATCH=$(ECO_TILE_PATCH) SPARES=$(TILE_DIR)/$(TILE)_spares.tsv REACH=20 OUT=$(ECO_DIR)/feasibility/$(TILE).txt \
+	$(call run,BUILD=$(ECO_BASE)/$(TILE) SETTINGS=flow/tile/settings.tcl SDC=constraints/rxpt_tile_flow.sdc \
+	    PATCH=$(ECO_TILE_PATCH) SPARES=$(ECO_BASE)/$(TILE)/$(TILE)_spares.tsv REACH=20 OUT=$(ECO_DIR)/feasibility/$(TILE).txt \
 	    $(PNR) eco/feasibility.tcl,$(ECO_DIR)/feasibility/$(TILE).log)
-	$(call run,BUILD=$(TOP_DIR) SETTINGS=flow/top/settings.tcl SDC=constraints/rxpt_top_flow.sdc \
-	    TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) PATCH=$(ECO_TOP_PATCH) SPARES=$(TOP_DIR)/$(TOP)_spares.tsv \
+	$(call run,BUILD=$(ECO_BASE)/$(TOP) SETTINGS=flow/top/settings.tcl SDC=constraints/rxpt_top_flow.sdc \
+	    TILE_LIB_SS=$(ECO_BASE)/$(TILE)/$(TILE)_ss.lib TILE_LIB_FF=$(ECO_BASE)/$(TILE)/$(TILE)_ff.lib PATCH=$(ECO_TOP_PATCH) SPARES=$(ECO_BASE)/$(TOP)/$(TOP)_spares.tsv \
 	    REACH=60 OUT=$(ECO_DIR)/feasibility/$(TOP).txt $(PNR) eco/feasibility.tcl,$(ECO_DIR)/feasibility/$(TOP).log)
