@@ -236,15 +236,17 @@ if {$level eq "top"} {
     verdict macros [expr {[llength $tiles] == 8 && ![llength $problems]}] \
         "[llength $tiles] tiles, channels $channels um; [expr {[llength $problems] ? $problems : {orientation, row and channels as planned}}]"
 
-    # Two whole VDD_RX pads of the bump map over every tile, as the row plan lays the sites.
+    # Every tile's pattern of whole pads of the bump map, rail by rail, as the row plan lays the sites.
     source $flow/common/row_plan.tcl
     set boxes [lmap entry $tiles {
         set box [[lindex $entry 1] getBBox]
         list [lindex $entry 0] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
     }]
-    set pads [supply_pads_per_tile [bump_sites [um [$die xMax]] [um [$die yMax]] $boxes $bump_pitch $bump_pad]]
-    verdict bump_floor [expr {[llength $boxes] == 8 && [tcl::mathfunc::min {*}$pads] >= 2}] \
-        "whole VDD_RX pads over tiles 0 to 7: $pads (at least 2 each)"
+    set pads [rail_pads_per_tile [bump_sites [um [$die xMax]] [um [$die yMax]] $boxes $bump_pitch $bump_pad $tile_rails]]
+    set wanted [rails_wanted $tile_rails]
+    set shortfall [rail_shortfall $pads $wanted]
+    verdict bump_floor [expr {[llength $boxes] == 8 && $shortfall eq ""}] \
+        "whole pads over tiles 0 to 7: [rail_table $pads] (each tile [join [lmap rail {VDD_RX VSS VDD} { format "%s %d" $rail [dict get $wanted $rail] }] {, }]); [expr {$shortfall eq "" ? "as planned" : $shortfall}]"
 }
 
 # SCAN CHAINS

@@ -213,7 +213,8 @@ verdict utilization_top [expr {$top_share <= $top_limit}] [format \
     $top_share $top_area $free $halo $top_limit]
 
 # BUMP MAP
-# Sites on the specification's 50 um grid, and every VDD_RX pad wholly over a tile.
+# Sites on the specification's 50 um grid, no VDD_RX pad but wholly over a tile, and over every tile
+# the pattern of whole pads that the settings give, rail by rail.
 set bumps [input_file BUMPS]
 set pitch 50.0
 set sites {}
@@ -242,7 +243,6 @@ foreach site $sites {
     foreach value [list [expr {($x - $x0) / $pitch}] [expr {($y - $y0) / $pitch}]] {
         if {abs($value - round($value)) > 1e-4} { lappend off_grid $name }
     }
-    if {$rail ne "VDD_RX"} continue
     set over ""
     foreach tile $tiles {
         set box [$tile getBBox]
@@ -251,16 +251,30 @@ foreach site $sites {
             set over [$tile getName]
         }
     }
-    if {$over eq ""} {
+    if {$over ne ""} {
+        dict incr counts "$over $rail"
+    } elseif {$rail eq "VDD_RX"} {
         lappend stray $name
-    } else {
-        dict incr counts $over
     }
 }
 verdict bump_grid [expr {![llength $off_grid]}] \
     [string trim "[llength $sites] sites, [llength [lsort -unique $off_grid]] off the $pitch um grid [lrange $off_grid 0 4]"]
-verdict bump_vdd_rx [expr {![llength $stray]}] [format "%d VDD_RX sites, %d not wholly over a tile (%g um pads) %s; per tile %s" \
-    [expr {[dict exists $counts VDD_RX] ? [dict get $counts VDD_RX] : 0}] [llength $stray] $bump_pad [lrange $stray 0 4] \
-    [lmap name $tile_names { expr {[dict exists $counts $name] ? [dict get $counts $name] : 0} }]]
+verdict bump_vdd_rx [expr {![llength $stray]}] [format "%d VDD_RX sites, %d not wholly over a tile (%g um pads) %s" \
+    [expr {[dict exists $counts VDD_RX] ? [dict get $counts VDD_RX] : 0}] [llength $stray] $bump_pad [lrange $stray 0 4]]
+
+set wanted [dict create VDD_RX 0 VSS 0 VDD 0]
+foreach rail [concat {*}$tile_rails] { dict incr wanted $rail }
+set lines {}
+set wrong {}
+foreach rail {VDD_RX VSS VDD} {
+    set per_tile [lmap name $tile_names { expr {[dict exists $counts "$name $rail"] ? [dict get $counts "$name $rail"] : 0} }]
+    lappend lines "$rail [join $per_tile { }]"
+    foreach name $tile_names count $per_tile {
+        if {$count != [dict get $wanted $rail]} { lappend wrong "$name $rail $count of [dict get $wanted $rail]" }
+    }
+}
+verdict bump_rails [expr {![llength $wrong]}] [format "whole pads over tiles 0 to 7: %s (each tile %s); %s" \
+    [join $lines {; }] [join [lmap rail {VDD_RX VSS VDD} { format "%s %d" $rail [dict get $wanted $rail] }] {, }] \
+    [expr {[llength $wrong] ? "[llength $wrong] differ: [lrange $wrong 0 5]" : "as planned"}]]
 
 finish

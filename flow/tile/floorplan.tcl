@@ -62,10 +62,11 @@ set core_area [expr {($total_area * $growth + $spare_area) / $utilization}]
 puts [format "spare cells %.1f um2" $spare_area]
 set rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
 
-# The bump floor: the top's bump map, made for the row of these tiles, must hold whole VDD_RX pads over
-# every tile. The grid is centred on the top's die, so a smaller tile can lose a pad at the end tiles
-# where a larger one keeps it. The top's channel may widen to its limit for that; where no channel
-# serves, rows are added until every tile has its pads.
+# The bump floor: the top's bump map, made for the row of these tiles, must give every tile its
+# pattern of whole pads, at least the supply pads on VDD_RX. The tiles stand three bump pitches apart,
+# so the tile must leave the top's least channel at that step: a wider tile fails, since a wider step
+# would walk the end tiles off their sites. Rows are added to a tile that is too low for both pad
+# rows or too narrow for the channel limit.
 set top_plan [top_settings]
 for {set tries 0} {$tries < 40} {incr tries} {
     set trial_sites [expr {int(round($rows * $row_height * $aspect_ratio / $site_width))}]
@@ -73,12 +74,19 @@ for {set tries 0} {$tries < 40} {incr tries} {
     set trial_height [expr {$rows * $row_height + 2 * $core_margin}]
     set row [row_plan $top_plan $trial_width $trial_height]
     set pads [dict get $row pads]
-    puts [format "bump floor: %d rows, tile step %.3f um, VDD_RX pads over tiles 0 to 7: %s" $rows \
-        [dict get $row tile_step] [join $pads " "]]
-    if {[tcl::mathfunc::min {*}$pads] >= $supply_pads} break
+    puts [format "bump floor: %d rows, die %.3f x %.3f um, tile step %.3f um, channel %.3f um; pads over tiles 0 to 7: %s" \
+        $rows $trial_width $trial_height [dict get $row tile_step] [dict get $row channel] [rail_table $pads]]
+    if {[dict get $row channel] < [dict get $top_plan channel] - 1e-9} {
+        error [format "a tile %.3f um wide leaves a channel of %.3f um at the step of %.3f um, under the top's least of %.1f um" \
+            $trial_width [dict get $row channel] [dict get $row tile_step] [dict get $top_plan channel]]
+    }
+    set shortfall [rail_shortfall $pads [dict get $row wanted]]
+    if {[dict get $row fits] && $shortfall eq "" && [tcl::mathfunc::min {*}[dict get $pads VDD_RX]] >= $supply_pads} break
     incr rows
 }
-if {[tcl::mathfunc::min {*}$pads] < $supply_pads} { error "no outline within 40 rows gives every tile $supply_pads VDD_RX pads" }
+if {![dict get $row fits] || $shortfall ne "" || [tcl::mathfunc::min {*}[dict get $pads VDD_RX]] < $supply_pads} {
+    error "no outline within 40 rows gives every tile its pads ($supply_pads VDD_RX at least): $shortfall"
+}
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(round($core_height * $aspect_ratio / $site_width))}]
 set core_width [expr {$sites * $site_width}]

@@ -6,7 +6,7 @@ set core_margin 1.08          ;# um from core to die on every side
 set band_utilization 0.55     ;# north band, which also takes the port buffers and reset fanout
 
 # BUMP FLOOR
-set supply_pads 2             ;# whole VDD_RX pads of the top's bump map over every tile, at the least
+set supply_pads 3             ;# whole VDD_RX pads of the top's bump map over every tile, at the least
 
 # LAYERS
 set signal_layers M2-M6

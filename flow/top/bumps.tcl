@@ -23,7 +23,7 @@ set tiles [lsort -integer -index 0 $tiles]
 
 # SITES
 # The grid of the row plan, from the placed tiles.
-set sites [bump_sites $width $height $tiles $bump_pitch $bump_pad]
+set sites [bump_sites $width $height $tiles $bump_pitch $bump_pad $tile_rails]
 set columns [llength [lsort -unique [lmap site $sites { lindex $site 1 }]]]
 set rows [llength [lsort -unique [lmap site $sites { lindex $site 2 }]]]
 

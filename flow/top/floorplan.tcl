@@ -28,11 +28,16 @@ set plan [row_plan [top_settings] $tile_width $tile_height]
 foreach name {die_width die_height tile_step west tile_bottom} {
     set $name [dict get $plan $name]
 }
-set channel_width [expr {$tile_step - $tile_width}]
+set channel_width [dict get $plan channel]
 set row_length [expr {7 * $tile_step + $tile_width}]
 set tile_top [expr {$tile_bottom + $tile_height}]
-puts [format "die %.3f x %.3f um, channels %.3f um, row %.3f um" $die_width $die_height $channel_width $row_length]
+puts [format "die %.3f x %.3f um, tile step %.3f um, channels %.3f um, row %.3f um" $die_width $die_height $tile_step \
+    $channel_width $row_length]
 puts [format "south strip %.3f um, north strip %.3f um" $tile_bottom [expr {$die_height - $tile_top}]]
+if {![dict get $plan fits]} {
+    error [format "tiles %.3f um wide leave channels of %.3f um at the step of %.3f um, outside %.1f to %.1f um" \
+        $tile_width $channel_width $tile_step $channel $channel_limit]
+}
 
 # The core stops a row short of the south and north edges. Rails on the outline's edge stood half
 # their width outside it, and the grid's straps and vias followed them out.
@@ -50,8 +55,9 @@ foreach tile $tiles {
 }
 
 # BUMP FLOOR
-# The bump map that the grid stage writes must hold two whole VDD_RX pads over every tile; the tile's
-# floorplan sized the tile for it, and this checks the placed row before any grid is built.
+# The bump map that the grid stage writes must give every tile its pattern of whole pads, three of them
+# VDD_RX; the tile's floorplan sized the tile for it, and this checks the placed row before any grid is
+# built.
 set placed_tiles {}
 set index 0
 foreach tile $tiles {
@@ -60,9 +66,10 @@ foreach tile $tiles {
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     incr index
 }
-set pads [supply_pads_per_tile [bump_sites $die_width $die_height $placed_tiles $bump_pitch $bump_pad]]
-puts "VDD_RX pads over tiles 0 to 7: [join $pads { }]"
-if {[tcl::mathfunc::min {*}$pads] < 2} { error "a tile has fewer than two whole VDD_RX pads: $pads" }
+set pads [rail_pads_per_tile [bump_sites $die_width $die_height $placed_tiles $bump_pitch $bump_pad $tile_rails]]
+puts "pads over tiles 0 to 7: [rail_table $pads]"
+set shortfall [rail_shortfall $pads [rails_wanted $tile_rails]]
+if {$shortfall ne ""} { error "the bump map misses its pattern over the tiles: $shortfall" }
 
 # TAPS
 # Rows stop short of the tiles above and below, and leave the channels and the ends, which carry only

@@ -1,6 +1,7 @@
 set flow [file dirname [file dirname [file normalize [info script]]]]
 source $flow/common/asap7.tcl
 source $flow/top/settings.tcl
+source $flow/common/row_plan.tcl
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
@@ -19,12 +20,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_RX
 # TILE BAND
 set band_bottom 1e9
 set band_top 0
+set tiles {}
 foreach inst [$block getInsts] {
     if {![$inst isBlock]} continue
     set tile_cell [[$inst getMaster] getName]
     set box [$inst getBBox]
     set band_bottom [expr {min($band_bottom, [$box yMin] / double($dbu))}]
     set band_top [expr {max($band_top, [$box yMax] / double($dbu))}]
+    regexp {(\d+)$} [$inst getName] -> index
+    lappend tiles [list $index [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
 puts [format "tile band %.3f to %.3f um" $band_bottom $band_top]
@@ -42,8 +47,9 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$rail_pitch 
     -offset [expr {$m7_offset - $m7_width / 2}] -nets {VDD VSS}
 
 # MESH
-# M8 straps of 1.6 um on a 2.7 um slot grid: VDD and VSS in the strips, and over the tiles VDD_RX and
-# VSS with a VDD strap in every fifth slot, which ties the VDD straps on M9 into a mesh. The grid
+# M8 straps of 1.6 um on a 2.7 um slot grid: VDD and VSS in the strips, and over the tiles VSS, VDD_RX,
+# VSS, VDD_RX, VSS and VDD. VSS takes half the slots, since it carries the current of both rails, and
+# the VDD strap in every sixth slot ties the VDD straps on M9 into a mesh. The grid
 # generator drops the first strap of a set that stands within 2 um of another set, so sets are kept
 # 2.1 um apart, and a set may reach 1 um past its part of the height. Heights are taken from the die's
 # south edge, and offsets from the core's.
@@ -53,7 +59,7 @@ set overhang 1.0
 set cursor 0.3
 foreach {part_top patterns} [list \
         $band_bottom {{VDD VSS}} \
-        $band_top {{VDD_RX VSS VDD_RX VSS VDD} {VDD_RX VSS}} \
+        $band_top {{VSS VDD_RX VSS VDD_RX VSS VDD} {VSS VDD_RX}} \
         [expr {$die_top - 0.3 - $overhang}] {{VDD VSS}}] {
     foreach nets $patterns {
         set step [expr {[llength $nets] * $mesh_slot}]
@@ -65,10 +71,16 @@ foreach {part_top patterns} [list \
     }
 }
 
-# M9 carries all three rails side by side, so that each bump finds straps of its own rail under its pad.
-set triple_spacing [expr {$top_mesh_pitch / 3 - $mesh_width}]
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $triple_spacing -pitch $top_mesh_pitch \
-    -offset 2.0 -nets {VDD_RX VSS VDD}
+# M9 carries all three rails side by side, so that each bump finds straps of its own rail under its pad,
+# with VSS twice, since it carries the current of both rails. The pitch divides the bump pitch and a VSS
+# strap stands under the centre of every pad, so that every pad sees the same straps.
+set sites [bump_sites [expr {[[$block getDieArea] xMax] / double($dbu)}] $die_top $tiles $bump_pitch $bump_pad $tile_rails]
+set first_pad [tcl::mathfunc::min {*}[lmap site $sites { lindex $site 1 }]]
+set m9_nets {VDD_RX VSS VDD VSS}
+set m9_slot [expr {$top_mesh_pitch / [llength $m9_nets]}]
+set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+add_pdn_stripe -grid top -layer M9 -width $top_mesh_width -spacing [expr {$m9_slot - $top_mesh_width}] \
+    -pitch $top_mesh_pitch -offset [expr {fmod($first_pad - $m9_slot - $core_west, $top_mesh_pitch)}] -nets $m9_nets
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -86,4 +98,5 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8}
 
 pdngen
+
 write_db $build/grid.odb

@@ -1,10 +1,10 @@
 # FLOORPLAN
-set channel 10.0              ;# um between neighbouring tiles, the least
-set channel_limit 12.0        ;# um, the most; the bump map may need a channel wider than the least
+set channel 4.0               ;# um between neighbouring tiles, the least
+set channel_limit 12.0        ;# um, the most
 set side_margin 10.0          ;# um from the east and west die edges to the end tiles
 set south_strip 5.0           ;# um under the tiles for the front-end port buffers and code clamps
 set north_strip 15.0          ;# um over the tiles for the output stages, sums and control
-set tile_grid 0.432           ;# um; tile origins on whole sites and on the M3 and M5 tracks
+set tile_grid 0.144           ;# um; tile origins on the M3 and M5 tracks, so that tile pins land on them
 set tile_halo 0.54            ;# um of rows kept free around each tile
 set stage_height 4.05         ;# um of the north strip over each tile for its output stage
 set control_span 100.0        ;# um of the north strip, about its middle, for the shared control
@@ -27,14 +27,20 @@ set middle_pin_pitch 0.128    ;# um, two M7 tracks
 set rail_pitch 5.4            ;# um between pairs of M5, M6 and M7 straps
 set m7_offset 1.0             ;# um from the core's west edge to the first M7 strap's centre
 set m7_width 0.544            ;# um, M7 straps
-set mesh_width 1.6            ;# um, M8 and M9 straps
+set mesh_width 1.6            ;# um, M8 straps
 set mesh_slot 2.7             ;# um between neighbouring M8 straps
-set top_mesh_pitch 9.6        ;# um between M9 triples (VDD_RX, VSS, VDD)
+set top_mesh_width 2.1        ;# um, M9 straps, at the 1.0 um that wide M9 keeps from its neighbour
+set top_mesh_pitch 12.5       ;# um between M9 groups (VDD_RX, VSS, VDD, VSS), a quarter of the bump pitch
 
 # BUMPS
 set bump_pitch 50.0           ;# um, both ways
 set bump_pad 20.0             ;# um, square pad on M9
+set tile_pitches 3            ;# bump pitches from one tile to the next, so that every tile sees the same sites
 set ir_share 1.9              ;# percent of the supply that the top may drop, bumps to tile pins and cells
+
+# Sites over each tile, rows from the south and columns from the west. VSS carries the current of both
+# rails, so it takes two of the three sites that VDD_RX leaves.
+set tile_rails {{VSS VDD_RX VSS} {VDD_RX VDD VDD_RX}}
 
 # SCAN
 set top_chains {32 rx_clk west 33 rx_clk east 34 mgmt_clk all}   ;# chain, clock and half of the die

@@ -14,7 +14,7 @@ CASE_TOP_REPORT ?= $(CASE_SOURCE)/signoff/$(TOP)/report.json
 CASE_RTL ?= rtl
 CASE_SPARE_PATCH ?=
 comma := ,
-CHECK_CASES += clamp_removed clamp_vdd_rx slvt_share utilization_upsized bump_off_grid flat_late_tile \
+CHECK_CASES += clamp_removed clamp_vdd_rx slvt_share utilization_upsized bump_off_grid bump_two_supply_pads flat_late_tile \
                clock_late_tile floorplan_pin floorplan_mirrored floorplan_shifted layout_markers layout_unrouted layout_slack shift_swap \
                shift_clock shift_power scan_capture_gate scan_exclusions power_unclamped power_clamp_buffer ir_sum_over \
                cell_count_truncated spare_untied eco_base_changed
@@ -82,6 +82,12 @@ $(CASES)/bump_off_grid/bumps.csv: FORCE
 case-bump_off_grid: $(CASES)/bump_off_grid/bumps.csv
 	$(call expect_failure,bump_off_grid,$(call CASE_NETLIST_CHECK,$(CASE_TOP)/final.odb,$(CASE_TILE)/final.def,$<),^FAIL bump_grid: .* 1 off the)
 
+$(CASES)/bump_two_supply_pads/bumps.csv: FORCE
+	$(call case_input,bump_two_supply_pads,awk -f tests/cases/bump_two_supply_pads.awk flow/top/bumps.csv > $@,flow/top/bumps.csv)
+.PHONY: case-bump_two_supply_pads
+case-bump_two_supply_pads: $(CASES)/bump_two_supply_pads/bumps.csv
+	$(call expect_failure,bump_two_supply_pads,$(call CASE_NETLIST_CHECK,$(CASE_TOP)/final.odb,$(CASE_TILE)/final.def,$<),^FAIL bump_rails: .*u_tile_0 VDD_RX 2 of 3)
+
 # FLAT TIMING AND CLOCK TREE
 # The top netlist with the two clock buffers before u_tile_3 made delay cells, so that the tile's
 # clock comes late.
@@ -101,8 +107,8 @@ case-clock_late_tile: $(CASES)/clock_late_tile/$(TOP).v
 	$(call expect_failure,clock_late_tile,$(call CASE_FLAT,$<,clock_tree),^FAIL skew: )
 
 # FLOORPLAN CHECK
-# The placed tile with ad_data[0] moved from the north edge to the south edge, and the placed top with
-# u_tile_7 mirrored.
+# The placed tile with ad_data[0] moved from the north edge to the south edge, the placed top with
+# u_tile_7 mirrored, and the placed top with u_tile_0 moved off its west column of pads.
 $(CASES)/floorplan_pin/$(TILE).def: FORCE
 	$(call case_input,floorplan_pin,sed -f tests/cases/floorplan_pin.sed $(CASE_BASE)/$(TILE)/placed.def > $@,$(CASE_BASE)/$(TILE)/placed.def)
 .PHONY: case-floorplan_pin
@@ -121,7 +127,7 @@ $(CASES)/floorplan_shifted/$(TOP).def: FORCE
 .PHONY: case-floorplan_shifted
 case-floorplan_shifted: $(CASES)/floorplan_shifted/$(TOP).def
 	$(call expect_failure,floorplan_shifted,LEVEL=top DEF=$< SETTINGS=flow/top/settings.tcl BLOCK_LEFS=$(CASE_TILE)/$(TILE).lef \
-	    $(VIEW) flow/check_floorplan.tcl,^FAIL bump_floor: )
+	    $(VIEW) flow/check_floorplan.tcl,^FAIL bump_floor: .*tile 0 has 2 VDD_RX of 3)
 
 # ROUTING AND SLACK CHECK
 # The routed tile's summary with router markers, an unrouted net or a setup miss, judged against a
