@@ -43,8 +43,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$rail_pitch / 2}] -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $rail_pitch -offset 0.513 -nets {VDD VSS}
+# The grid takes an offset as the centre of the first strap, and the pin stage keeps the M7 pins out of
+# columns about the same centres.
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$rail_pitch / 2 - $m7_width}] -pitch $rail_pitch \
-    -offset [expr {$m7_offset - $m7_width / 2}] -nets {VDD VSS}
+    -offset $m7_offset -nets {VDD VSS}
 
 # MESH
 # M8 straps of 1.6 um on a 2.7 um slot grid: VDD and VSS in the strips, and over the tiles VSS, VDD_RX,
@@ -93,10 +95,52 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Over each tile the M7 pairs are VDD_RX and VSS and drop onto the tile's M6 straps.
 define_pdn_grid -name tiles -macro -cells $tile_cell -grid_over_boundary
 add_pdn_stripe -grid tiles -layer M7 -width $m7_width -spacing [expr {$rail_pitch / 2 - $m7_width}] -pitch $rail_pitch \
-    -offset [expr {$m7_offset - $m7_width / 2}] -nets {VDD_RX VSS}
+    -offset $m7_offset -nets {VDD_RX VSS}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8}
 
 pdngen
+
+# M7 PINS AND STRAPS
+# The nearest M7 signal pin to an M7 strap, edge to edge, and the least gap across between a pin and a
+# strap that ends within a micron of it.
+set strap_boxes {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} { lappend strap_boxes $box }
+        }
+    }
+}
+set nearest 1e9
+set nearest_pin ""
+set column_gap 1e9
+set m7_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    foreach bpin [$bterm getBPins] {
+        foreach pin [$bpin getBoxes] {
+            if {[[$pin getTechLayer] getName] ne "M7"} continue
+            incr m7_pins
+            foreach strap $strap_boxes {
+                set dx [expr {max([$strap xMin] - [$pin xMax], [$pin xMin] - [$strap xMax], 0)}]
+                set dy [expr {max([$strap yMin] - [$pin yMax], [$pin yMin] - [$strap yMax], 0)}]
+                set distance [expr {hypot($dx, $dy) / $dbu}]
+                if {$dy < $dbu} { set column_gap [expr {min($column_gap, $dx / double($dbu))}] }
+                if {$distance < $nearest} {
+                    set nearest $distance
+                    set nearest_pin [$bterm getName]
+                }
+            }
+        }
+    }
+}
+puts [format "M7 pins: %d, the nearest %.3f um from an M7 strap (%s), and %.3f um across from the nearest strap end" \
+    $m7_pins $nearest $nearest_pin $column_gap]
+set m7_spacing [expr {[[[ord::get_db_tech] findLayer M7] getSpacing] / double($dbu)}]
+if {$m7_pins && $nearest < $m7_spacing} {
+    error [format "M7 pin %s stands %.3f um from an M7 strap, under the layer's spacing of %.3f um" $nearest_pin $nearest $m7_spacing]
+}
 
 write_db $build/grid.odb

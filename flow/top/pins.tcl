@@ -89,7 +89,7 @@ foreach name $middle_ports {
 # The grid's M7 straps run up to the core's edges, a row inside the die, so a pin on M7 beside a strap's
 # end breaks the spacing rule there. Pins keep out of a column about each strap.
 set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set strap_clearance [expr {$m7_width / 2 + 0.1}]
+set strap_clearance [expr {$m7_width / 2 + $m7_pin_clearance}]
 proc clear_of_straps {x} {
     global core_west m7_offset rail_pitch strap_clearance
     set phase [expr {fmod($x - $core_west - $m7_offset, $rail_pitch / 2)}]

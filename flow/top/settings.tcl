@@ -22,6 +22,7 @@ set tap_distance 25           ;# um between taps in a row, which keeps every cel
 # PINS
 set middle_pin_layer M7       ;# clear of the tile pins on M3 and M5 below the middle groups
 set middle_pin_pitch 0.128    ;# um, two M7 tracks
+set m7_pin_clearance 0.1      ;# um from an M7 strap's edge to a middle pin's centre
 
 # POWER GRID
 set rail_pitch 5.4            ;# um between pairs of M5, M6 and M7 straps
