@@ -37,8 +37,8 @@ add_pst_state TILES_OFF -pst rxpt_pst -state {ON OFF GND}
 # Every tile output already passes an AND2 clamp in the RTL, placed in PD_TOP
 # on VDD, so each strategy names those clamps and no cell is inserted. Each
 # tile has its own enable (clamp_pass, low to clamp). The list below follows
-# rxpt_top and must change with LANES_PER_TILE (10).
-set lanes 10
+# rxpt_top and must change with LANES_PER_TILE (16) and TILE_SCAN_CHAINS (7).
+set lanes 16
 set outputs [list \
   fe_pi_code     u_code_clamp       [expr {$lanes * 7}] \
   tile_err       u_err_clamp        10 \
@@ -48,7 +48,7 @@ set outputs [list \
   rt_lane_error  u_lane_error_clamp 1 \
   rb_ack         u_ack_clamp        1 \
   rb_rdata       u_rdata_clamp      32 \
-  scan_out       u_scan_clamp       4 \
+  scan_out       u_scan_clamp       7 \
 ]
 
 for {set tile 0} {$tile < 8} {incr tile} {

@@ -54,7 +54,7 @@ set_output_delay {*}$mgmt_outside -min 0 $mg_outputs
 
 # Scan ports. In functional use scan_en holds at 0 and the chains carry nothing, and the specification
 # gives these ports no budget. They get a nominal 5% of the period each way, which keeps their paths
-# timed and hold-checked within the cycle. Every chain but the last shifts on rx_clk (four a tile, then
+# timed and hold-checked within the cycle. Every chain but the last shifts on rx_clk (seven a tile, then
 # the top's two), and the last, the top's own, on mgmt_clk.
 set rx_scan_in {}
 set rx_scan_out {}

@@ -53,7 +53,7 @@ set mg_outputs [get_ports {mg_req_ready mg_rsp_valid mg_rsp_data[*]}]
 set_output_delay {*}$mgmt_outside -max [expr {0.5 * $mgmt_period}] $mg_outputs
 set_output_delay {*}$mgmt_outside -min 0 $mg_outputs
 
-# Scan ports, 50% of the period. Every chain but the last shifts on rx_clk (four a tile, then the top's
+# Scan ports, 50% of the period. Every chain but the last shifts on rx_clk (seven a tile, then the top's
 # two), the last on mgmt_clk, and scan_en serves both.
 set_input_delay {*}$rx_outside -max [expr {0.5 * $rx_period}] [get_ports scan_en]
 set_input_delay {*}$rx_outside -min 0 [get_ports scan_en]

@@ -286,12 +286,17 @@ foreach inst $instances {
     if {[string match SDFH* $master]} { incr scan_flops }
     if {[regexp {^DFF} $master]} { incr plain_flops }
 }
+# The top's own chains follow those of the tiles, which the tiles' views carry.
+if {$level eq "top"} {
+    set first_top_chain [expr {[llength [lsearch -all -regexp [lmap b [$block getBTerms] {$b getName}] {^scan_in\[\d+\]$}]]
+                               - [llength $top_chains] / 2}]
+}
 set lengths {}
 set broken {}
 set chained 0
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
-    if {$level eq "top" && $chain < 32} continue
+    if {$level eq "top" && $chain < $first_top_chain} continue
     set length 0
     set net [$bterm getNet]
     set end ""

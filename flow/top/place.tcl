@@ -123,7 +123,7 @@ drop_regions
 # A clock's spare flops take only what is left of the limits of its chains. The tiles are registers of
 # rx_clk too and are left out.
 set chain_count [dict create]
-foreach {chain clock side} $top_chains {
+foreach {clock side} $top_chains {
     dict incr chain_count $clock
 }
 set room [dict create]
@@ -188,9 +188,13 @@ proc stitch_clock_chain {chain clock side} {
     set_scan_output "scan_out\[$chain\]" $previous
     return [llength $ordered]
 }
+# The top's chains take the last scan ports, after those of the tiles.
+set scan_ports [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] { $bterm getName }] {^scan_in\[\d+\]$}]]
+set chain [expr {$scan_ports - [llength $top_chains] / 2}]
 set lengths {}
-foreach {chain clock side} $top_chains {
+foreach {clock side} $top_chains {
     lappend lengths [stitch_clock_chain $chain $clock $side]
+    incr chain
 }
 puts "top scan chains: $lengths"
 

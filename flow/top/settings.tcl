@@ -44,7 +44,7 @@ set ir_share 1.9              ;# percent of the supply that the top may drop, bu
 set tile_rails {{VSS VDD_RX VSS} {VDD_RX VDD VDD_RX}}
 
 # SCAN
-set top_chains {32 rx_clk west 33 rx_clk east 34 mgmt_clk all}   ;# chain, clock and half of the die
+set top_chains {rx_clk west rx_clk east mgmt_clk all}   ;# clock and half of the die, numbered after the tiles' chains
 set chain_limit 2000          ;# flops a chain
 
 # PLACEMENT
