@@ -19,10 +19,11 @@ set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.15
 set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.15
 
 # WORKLOAD
-# Each tile at its estimated workload power, in place of whatever its timing view gives. In the top,
+# Each tile at its estimated workload power, in place of whatever its timing view gives: 24.1 mW at
+# 10 lanes, scaled to 16. In the top,
 # the random samples at the front-end ports and the random payload out of the tiles toggle in half
 # the cycles, and everything else (control, codes, management) in a tenth of them.
-set tile_power 0.023
+set tile_power 0.0386
 set supply 0.7
 foreach inst [$block getInsts] {
     if {[$inst isBlock]} { set_pdnsim_inst_power -inst [$inst getName] -power $tile_power }
@@ -79,7 +80,8 @@ foreach net {VDD VDD_RX VSS} {
     dict for {part drop} $worst {
         if {$drop == 0.0} continue
         set share [expr {100 * $drop / $supply}]
-        puts $summary [format "%s_%s_drop_mv %.2f\n%s_%s_drop_pct %.2f" $net $part [expr {$drop * 1e3}] $net $part $share]
+        puts $summary [format "%s_%s_drop_mv %.2f\n%s_%s_drop_pct %.2f\n%s_%s_drop_pct_at_1.25 %.2f" $net $part \
+            [expr {$drop * 1e3}] $net $part $share $net $part [expr {1.25 * $share}]]
         if {$share > $ir_share} { lappend over [format "%s to the %s %.2f%%" $net $part $share] }
     }
 }
