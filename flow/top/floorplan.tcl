@@ -80,9 +80,9 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_mast
 # REGIONS
 # Boxes in microns. Each tile has the lower rows of the north strip straight above it for its output
 # stage and the south strip under it for its code clamps and port buffers. The channel gaps in the
-# north strip hold the inner pair sums and the half-row registers, the upper rows at set points
-# along each half the outer pair and the quad sums, and the middle channel with the upper rows
-# beside it the shared control. The rest of the upper rows is left to buffers and repair.
+# north strip hold the half-row registers, the upper rows at set points along each half the pair and
+# quad sums, and the middle channel with the upper rows beside it the shared control. The rest of the
+# upper rows is left to buffers and repair.
 set north_bottom [expr {$tile_top + $tile_halo}]
 set stage_top [expr {$north_bottom + $stage_height}]
 set south_top [expr {$tile_bottom - $tile_halo}]
@@ -104,18 +104,29 @@ for {set t 0} {$t < 8} {incr t} {
     }
 }
 
-# The sums run from the error pins at the middle of each tile's north edge to the total at the middle
-# of the row, one register stage at a time. The pair of tiles 2 and 3 sits in the channel between
-# them. The pair of the end tiles and the quad sit further in, where each stage gets about the same
-# wire to its adder, and the east half mirrors the west.
-set end_pin [expr {$west + $tile_width / 2}]
+# The sums run from the error pins near the middle of each tile's north edge to the total at the
+# middle of the row, one register stage at a time. The inner pairs (tiles 2 and 3, 4 and 5) sit midway
+# between their tiles' pins. The outer pairs and the quads sit further in, at set shares of the way
+# from an end tile's pins to the middle, where each stage gets about the same wire to its adder.
+set error_offsets {}
+foreach mterm [$master getMTerms] {
+    if {![string match tile_err* [$mterm getName]]} continue
+    set box [[lindex [$mterm getMPins] 0] getBBox]
+    lappend error_offsets [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set error_offset [expr {[tcl::mathop::+ {*}$error_offsets] / [llength $error_offsets]}]
+set error_x [lmap t {0 1 2 3 4 5 6 7} { expr {$west + $t * $tile_step + $error_offset} }]
 set row_middle [expr {$west + $middle_channel * $tile_step + $tile_width + $channel_width / 2}]
+set centres [dict create \
+    sum_inner_west [expr {([lindex $error_x 2] + [lindex $error_x 3]) / 2}] \
+    sum_inner_east [expr {([lindex $error_x 4] + [lindex $error_x 5]) / 2}]]
 foreach {name reach} [list sum_outer $outer_pair_reach sum_quad $quad_reach] {
-    set x [expr {$end_pin + $reach * ($row_middle - $end_pin)}]
-    foreach {side center} [list west $x east [expr {2 * $row_middle - $x}]] {
-        dict set boxes ${name}_$side [list [list [expr {$center - $sum_box_width / 2}] $stage_top \
-            [expr {$center + $sum_box_width / 2}] $die_height]]
-    }
+    dict set centres ${name}_west [expr {[lindex $error_x 0] + $reach * ($row_middle - [lindex $error_x 0])}]
+    dict set centres ${name}_east [expr {[lindex $error_x 7] - $reach * ([lindex $error_x 7] - $row_middle)}]
+}
+dict for {name centre} $centres {
+    dict set boxes $name [list [list [expr {$centre - $sum_box_width / 2}] $stage_top \
+        [expr {$centre + $sum_box_width / 2}] $die_height]]
 }
 
 # The tile whose pin a cell's input net reaches, or -1.
@@ -167,8 +178,8 @@ proc tile_behind {inst} {
 }
 
 # Members by name: the clamps of each tile output go beside the tile pin that feeds them, the output
-# stages, clamp enables and the registers that take a tile's outputs above their tile, the sums over
-# their channel (the maxima of the arrivals are flat buses of one arrival a tile), the read data of
+# stages, clamp enables and the registers that take a tile's outputs above their tile, the sums at
+# their set points (the maxima of the arrivals are flat buses of one arrival a tile), the read data of
 # each half of the row over the channel in its middle, and the other registers of the shared units in
 # the middle. Their gates follow the registers that they feed, and so does a gate that synthesis
 # leaves in a clamp's module beside its AND (an enable inverter).
@@ -188,7 +199,7 @@ foreach inst [$block getInsts] {
         set box north_$t
     } elseif {[regexp {^u_(phase_gather\.pair_sum|retrain\.pair_max_q)\\?\[(\d+)\\?\]} $name -> unit p]} {
         if {$unit eq "retrain.pair_max_q"} { set p [expr {$p / $arrival_bits}] }
-        set box [lindex {sum_outer_west channel_2 channel_4 sum_outer_east} $p]
+        set box [lindex {sum_outer_west sum_inner_west sum_inner_east sum_outer_east} $p]
     } elseif {[regexp {^u_(phase_gather\.quad_sum|retrain\.quad_max_q)\\?\[(\d+)\\?\]} $name -> unit q]} {
         if {$unit eq "retrain.quad_max_q"} { set q [expr {$q / $arrival_bits}] }
         set box [lindex {sum_quad_west sum_quad_east} $q]

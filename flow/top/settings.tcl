@@ -3,10 +3,10 @@ set channel 4.0               ;# um between neighbouring tiles, the least
 set channel_limit 12.0        ;# um, the most
 set side_margin 10.0          ;# um from the east and west die edges to the end tiles
 set south_strip 5.0           ;# um under the tiles for the front-end port buffers and code clamps
-set north_strip 15.0          ;# um over the tiles for the output stages, sums and control
+set north_strip 19.0          ;# um over the tiles for the output stages, sums and control
 set tile_grid 0.144           ;# um; tile origins on the M3 and M5 tracks, so that tile pins land on them
 set tile_halo 0.54            ;# um of rows kept free around each tile
-set stage_height 4.05         ;# um of the north strip over each tile for its output stage
+set stage_height 5.4          ;# um of the north strip over each tile for its output stage
 set control_span 100.0        ;# um of the north strip, about its middle, for the shared control
 set outer_pair_reach 0.32     ;# share of the way from an end tile's pins to the middle for its pair sum
 set quad_reach 0.63           ;# and for the quad sum of its half
