@@ -58,11 +58,15 @@ proc middle_of {values} {
     return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
 }
 
-# A node more than the repeat length from its parent is reached through a repeater half way.
+# A node far from its parent is reached through evenly spaced repeaters, with stretches as near the
+# repeat length as whole numbers of them allow.
 proc add_branch {name master x y parent parent_x} {
     global trunk_repeat_length trunk_buffer
-    if {abs($x - $parent_x) > $trunk_repeat_length} {
-        set parent [add_buffer ${name}_repeater $trunk_buffer [expr {($x + $parent_x) / 2.0}] $y $parent]
+    set stretches [expr {max(1, round(abs($x - $parent_x) / $trunk_repeat_length))}]
+    for {set step 1} {$step < $stretches} {incr step} {
+        set suffix [expr {$stretches > 2 ? $step : ""}]
+        set parent [add_buffer ${name}_repeater$suffix $trunk_buffer \
+            [expr {$parent_x + ($x - $parent_x) * $step / double($stretches)}] $y $parent]
     }
     return [add_buffer $name $master $x $y $parent]
 }

@@ -61,7 +61,7 @@ set port_row_offset 1.0       ;# um over the south edge, for the port buffer
 set trunk_buffer BUFx16f_ASAP7_75t_L  ;# root, half and pair nodes of the H-tree and their repeaters
 set leaf_buffer BUFx12f_ASAP7_75t_L   ;# one over each tile's clock pin
 set trunk_row_offset 12.0     ;# um over the tiles' north edge, where the H-tree runs
-set trunk_repeat_length 100.0 ;# um from a node to the next, beyond which a repeater goes half way
+set trunk_repeat_length 100.0 ;# um of trunk between two buffers, about; longer branches get repeaters
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_skew_limit 30       ;# ps within each leaf's local tree
 set hold_margin 20            ;# ps: timing across the hierarchy reads tile inputs up to 6 ps worse than the model
