@@ -65,10 +65,10 @@ set trunk_repeat_length 100.0 ;# um of trunk between two buffers, about; longer 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_skew_limit 30       ;# ps within each leaf's local tree
 set hold_margin 20            ;# ps: timing across the hierarchy reads tile inputs up to 6 ps worse than the model
-set setup_margin 20           ;# ps, for extraction and the tiles read flat
+set setup_margin 30           ;# ps on estimated wires, so that the routed top keeps the 20 ps flow margin
 
 # ROUTING
 set route_adjustment 0.25
 
 # ECO
-set eco_hold_margin 12        ;# ps on the extracted wires: 6 ps for the tiles read flat, 3.2 for extraction, and some in hand
+set eco_hold_margin 20        ;# ps on the extracted wires, the flow margin; flat timing reads tile inputs up to 13 ps worse
