@@ -60,10 +60,10 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(call run,$(TOP_ENV) SDC=constraints/rxpt_top_flow.sdc $(PNR) flow/top/cts.tcl,$(TOP_DIR)/cts.log)
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
-	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/common/route.tcl flow/common/repair.tcl flow/common/constraints.tcl \
+	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/top/route.tcl flow/common/repair.tcl flow/common/constraints.tcl \
 	    $(TOP_SETTINGS) $(TOP_SDC),$(PNR_VERSION) threads $(THREADS))
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
-	$(call run,$(TOP_ENV) SDC=constraints/rxpt_top_flow.sdc $(PNR) flow/common/route.tcl,$(TOP_DIR)/route.log)
+	$(call run,$(TOP_ENV) SDC=constraints/rxpt_top_flow.sdc $(PNR) flow/top/route.tcl,$(TOP_DIR)/route.log)
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/routed.odb FORCE
 	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/common/eco.tcl flow/common/repair.tcl flow/common/constraints.tcl \
