@@ -275,6 +275,6 @@ foreach rail {VDD_RX VSS VDD} {
 }
 verdict bump_rails [expr {![llength $wrong]}] [format "whole pads over tiles 0 to 7: %s (each tile %s); %s" \
     [join $lines {; }] [join [lmap rail {VDD_RX VSS VDD} { format "%s %d" $rail [dict get $wanted $rail] }] {, }] \
-    [expr {[llength $wrong] ? "[llength $wrong] differ: [lrange $wrong 0 5]" : "as planned"}]]
+    [expr {[llength $wrong] ? "[llength $wrong] differ: [join [lrange $wrong 0 5] {, }]" : "as planned"}]]
 
 finish
