@@ -153,7 +153,7 @@ tile-early: $(TILE_DIR)/placed.def
 
 # CELL COUNT
 # The synthesized tile's cells by unit and by kind, for one lane and for the tile, against the
-# specification's estimate.
+# planned size of release 3.0.
 .PHONY: cell-count
 cell-count: $(TILE_DIR)/reports/cell_count.rst
 $(TILE_DIR)/reports/cell_count.rst: $(TILE_DIR)/synth.v flow/cell_count.py

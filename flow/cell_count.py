@@ -43,10 +43,11 @@ KINDS = [
     "other logic",
 ]
 
-# Specification estimate
-ESTIMATE_TILE = 37000
+# PLANNED SIZE
+# Synthesized cells of the tile of release 3.0 and of its lane, with the lane of release 2.0.
+ESTIMATE_TILE = 56400
 ESTIMATE_LANES = 16
-ESTIMATE_LANE = 2300
+ESTIMATE_LANE = 3400
 
 # Output pins of the kit's cells; every other pin is an input.
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
@@ -565,7 +566,7 @@ def report(counts):
         rows.append([f"{label}cells a lane", number(round(lane)), f"{ESTIMATE_LANE:,}", f"{lane / ESTIMATE_LANE:.2f}"])
         rows.append([f"{label}{ESTIMATE_LANES} such lanes and this tile's shared logic", number(round(projected)),
                      f"{ESTIMATE_TILE:,}", f"{projected / ESTIMATE_TILE:.2f}"])
-    printer.table("Against the specification's estimate", ["Figure", "Netlist", "Estimate", "Ratio"], rows)
+    printer.table("Against the planned size", ["Figure", "Netlist", "Plan", "Ratio"], rows)
     return "\n".join(printer.out)
 
 
