@@ -44,11 +44,11 @@ TOP_UNITS := rxpt_top rxpt_cdc_bridge rxpt_clamp rxpt_ilo_loop rxpt_mgmt_decoder
              rxpt_phase_gather rxpt_power_seq rxpt_reg_bus rxpt_retrain rxpt_sync
 TILE_RTL := rtl/rxpt_pkg.sv $(filter-out rtl/rxpt_pkg.sv $(TOP_UNITS:%=rtl/%.sv),$(sort $(wildcard rtl/*.sv)))
 TILE_SETTINGS := flow/tile/settings.tcl flow/common/asap7.tcl
-TILE_SDC := constraints/rxpt_tile_flow.sdc constraints/rxpt_tile_func.sdc
+TILE_SDC := constraints/rxpt_tile_flow.sdc constraints/rxpt_tile_func.sdc constraints/rxpt_tile_model.sdc
 TILE_ENV := BUILD=$(TILE_DIR) DESIGN=$(TILE) SETTINGS=flow/tile/settings.tcl
 
 $(TILE_DIR)/synth.stamp: FORCE
-	$(call stamp,$(TILE_RTL) constraints/rxpt_tile_func.sdc tools/synth.tcl,$(SYNTH_VERSION))
+	$(call stamp,$(TILE_RTL) constraints/rxpt_tile_func.sdc constraints/rxpt_tile_model.sdc tools/synth.tcl,$(SYNTH_VERSION))
 $(TILE_DIR)/synth.v: $(TILE_DIR)/synth.stamp
 	@mkdir -p $(TILE_DIR)/reports
 	$(call run,$(TILE_ENV) RTL="$(TILE_RTL)" SDC=constraints/rxpt_tile_func.sdc NETLIST=$@ \

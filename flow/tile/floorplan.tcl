@@ -85,6 +85,10 @@ set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "core %.3f x %.3f um (%d rows), die %.3f x %.3f um" $core_width $core_height $rows $die_width $die_height]
+lassign $die_width_limits narrowest widest
+if {$die_width < $narrowest || $die_width > $widest} {
+    error [format "die width %.3f um lies outside %.1f to %.1f um, where the top's row needs the tile" $die_width $narrowest $widest]
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -37,12 +37,12 @@ foreach region [$block getRegions] {
 }
 
 # SPARE CELLS
-# The location stitching below puts the spare flops on the chains, so their room is all four chains'.
+# The location stitching below puts the spare flops on the chains, so their room is that of all chains.
 set flop_count [llength [lsearch -all -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]]
 insert_spare_cells $spare_share $spare_bin [dict create rx_clk [expr {$scan_chains * $chain_limit - $flop_count}]]
 
 # SCAN CHAINS
-# One chain a quarter of the core's width, stitched by location.
+# One chain for each equal share of the core's width, stitched by location.
 set core [$block getCoreArea]
 set step [expr {([$core xMax] - [$core xMin]) / double($scan_chains)}]
 set ranges {}

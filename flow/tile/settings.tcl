@@ -1,9 +1,10 @@
 # FLOORPLAN
 set utilization 0.68          ;# cells, taps and buffers over the core after placement
-set growth 1.04               ;# taps and repair buffers over the scan netlist's area
+set growth 1.055              ;# taps and repair buffers over the scan netlist's area
 set aspect_ratio 1.6          ;# core width over height
 set core_margin 1.08          ;# um from core to die on every side
 set band_utilization 0.55     ;# north band, which also takes the port buffers and reset fanout
+set die_width_limits {140.0 146.0}  ;# um; the top's step of three bump pitches (150 um) gives such a tile three whole VDD_RX pads
 
 # BUMP FLOOR
 set supply_pads 2             ;# whole VDD_RX pads of the top's bump map over every tile, at the least
@@ -25,7 +26,7 @@ set ground_net VSS
 set strap_pitch 4.32          ;# um, M5 and M6 alike
 
 # SCAN
-set scan_chains 4
+set scan_chains 7
 set chain_limit 2000          ;# flops a chain
 
 # PLACEMENT
