@@ -1034,19 +1034,33 @@ functional modes (they carry nothing there, since scan_en is held at 0),
 and in shift the FE, adapter and management ports at their functional
 shares of the shift clock.
 
-The tile's budgets follow from the top's paths. Every tile input is driven
-by a BUFx2 and every output loads about 3 fF (a clamp input and up to
-10 um of wire).
+The tile's budgets follow from the top's paths. At release 3.0 the row of
+tiles is about 1,200 um long (a tile step of 150 um, the top's die about
+1,210 x 115 um), and the end tiles' pins stand about 540 um from the middle
+of the north strip, where the top's shared registers sit. A repeated wire
+along the row takes 0.36 ps a um, the figure of release 2.0 (180 ps for
+500 um), so 195 ps for 540 um. Every tile input is driven by a BUFx2 and
+every output loads about 3 fF (a clamp input and up to 10 um of wire).
+The budgets of the ports that cross the row are their sums rounded up to
+10 ps, and in shift they take the same share of the 5 ns shift clock as
+their func budget takes of rx_clk.
 
-========================  =========  ========  =========================================
-Tile ports                func       shift     Derivation
-========================  =========  ========  =========================================
-``fe_data``, ``fe_edge``  263 ps     1,780 ps  233 at the top + port buffer 20 + wire 10
-``fe_pi_code``            303 ps     1,820 ps  233 + clamp 27 + port buffer 35 + wire 8
-other inputs              300 ps     2,250 ps  top clock-to-output 70 + 500 um of row 180 + skew 40
-other outputs             300 ps     2,250 ps  clamp 27 + row wire 180 + setup 30 + skew 40
-scan ports                300 ps     2,750 ps  shift: 50% + 250 from the north middle
-========================  =========  ========  =========================================
+========================  ==========  ========  =============================================
+Tile ports                func        shift     Derivation (ps)
+========================  ==========  ========  =============================================
+``fe_data``, ``fe_edge``  263 ps      1,780 ps  233 at the top + port buffer 20 + wire 10
+``fe_pi_code``            303 ps      1,820 ps  233 + clamp 27 + port buffer 35 + wire 8
+other inputs              310 ps      2,330 ps  top clock-to-output 70 + 540 um of row 195 +
+                                                skew 40 = 305
+other outputs             300 ps      2,250 ps  clamp 27 + row wire 195 + setup 30 + skew 40
+                                                = 292
+scan ports                310 ps in,  2,770 ps  func: as the other ports; shift: 50% + row
+                          300 ps out            wire 195 + clamp 27 + skew 40 = 262
+========================  ==========  ========  =============================================
+
+The FE ports stand in line with their tile pins, so the row's length does
+not enter their budgets. ``ad_data`` reaches its output stage straight
+above the tile, well inside the other outputs' budget.
 
 IR drop
 ~~~~~~~

@@ -81,24 +81,24 @@ output_ns = [0.0, 0.3]
 [[timing.port]]
 name = "rt_*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.31]
 output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "rb_*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.31]
 output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "tile_rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.31]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.31]
 output_ns = [0.0, 0.3]
 
 [[timing.port]]
@@ -109,25 +109,25 @@ output_ns = [0.0, 2.25]
 [[timing.port]]
 name = "rt_*"
 modes = ["shift"]
-input_ns = [0.0, 2.25]
+input_ns = [0.0, 2.33]
 output_ns = [0.0, 2.25]
 
 [[timing.port]]
 name = "rb_*"
 modes = ["shift"]
-input_ns = [0.0, 2.25]
+input_ns = [0.0, 2.33]
 output_ns = [0.0, 2.25]
 
 [[timing.port]]
 name = "tile_rst_n"
 modes = ["shift"]
-input_ns = [0.0, 2.25]
+input_ns = [0.0, 2.33]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 2.75]
-output_ns = [0.0, 2.75]
+input_ns = [0.0, 2.77]
+output_ns = [0.0, 2.77]
 
 # POWER POINT
 # Power and IR drop are judged while every lane retrains at once, the specification's power point.
