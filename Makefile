@@ -46,6 +46,7 @@ TILE_RTL := rtl/rxpt_pkg.sv $(filter-out rtl/rxpt_pkg.sv $(TOP_UNITS:%=rtl/%.sv)
 TILE_SETTINGS := flow/tile/settings.tcl flow/common/asap7.tcl
 TILE_SDC := constraints/rxpt_tile_flow.sdc constraints/rxpt_tile_func.sdc constraints/rxpt_tile_model.sdc
 TILE_ENV := BUILD=$(TILE_DIR) DESIGN=$(TILE) SETTINGS=flow/tile/settings.tcl
+upper = $(shell echo $(1) | tr a-z A-Z)
 
 $(TILE_DIR)/synth.stamp: FORCE
 	$(call stamp,$(TILE_RTL) constraints/rxpt_tile_func.sdc constraints/rxpt_tile_model.sdc tools/synth.tcl,$(SYNTH_VERSION))
@@ -108,6 +109,10 @@ $(TILE_DIR)/final.stamp: $(TILE_DIR)/eco.odb FORCE
 $(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef &: $(TILE_DIR)/final.stamp
 	$(call run,$(TILE_ENV) SDC=constraints/rxpt_tile_flow.sdc $(PNR) flow/common/finish.tcl,$(TILE_DIR)/finish.log)
 
+# The tile's share of the clock tree on the extracted wires, one corner a session.
+$(TILE_DIR)/reports/clock_%.txt: $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/tile/clock.tcl $(TILE_SETTINGS) $(TILE_SDC)
+	$(call run,$(TILE_ENV) CORNER=$(call upper,$*) SDC=constraints/rxpt_tile_func.sdc $(PNR) flow/tile/clock.tcl,$(TILE_DIR)/clock_$*.log)
+
 $(TILE_DIR)/final.gds: $(TILE_DIR)/final.def flow/common/gds.py
 	$(call run,$(GDS_MERGE) --def $< --top $(TILE) --out $@ --lef $(CELL_LEFS) --gds $(CELL_GDS),$(TILE_DIR)/gds.log)
 
@@ -126,7 +131,7 @@ $(TILE_DIR)/$(TILE)_ff.lib: $(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/ti
 
 .PHONY: tile-layout-check
 .PHONY: tile tile-synth tile-scan tile-floorplan tile-pins tile-grid tile-place tile-cts tile-route tile-final \
-        tile-eco tile-gds tile-views tile-picture tile-check tile-early
+        tile-eco tile-gds tile-views tile-picture tile-check tile-early tile-clock
 tile-synth: $(TILE_DIR)/synth.v
 tile-scan: $(TILE_DIR)/scan.odb
 tile-floorplan: $(TILE_DIR)/floorplan.odb
@@ -145,7 +150,10 @@ tile-check: $(TILE_DIR)/placed.def
 	$(call run,LEVEL=tile DEF=$< SETTINGS=flow/tile/settings.tcl $(VIEW) flow/check_floorplan.tcl,$(TILE_DIR)/check.log)
 	@grep -v '^\[INFO' $(TILE_DIR)/check.log
 
-tile-layout-check: $(TILE_DIR)/final.def
+tile-clock: $(TILE_DIR)/reports/clock_ss.txt $(TILE_DIR)/reports/clock_ff.txt
+	@cat $^
+
+tile-layout-check: $(TILE_DIR)/final.def tile-clock
 	$(PYTHON) flow/check_layout.py --level $(TILE) --summary $(TILE_DIR)/reports/final_summary.txt
 
 tile-early: $(TILE_DIR)/placed.def

@@ -41,6 +41,8 @@ set clock_layers M4-M6
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_skew_limit 30       ;# ps inside the tile, against 40 in the plan
+set clock_insertion_share 250 ;# ps from the clock pin to the latest register, late derate in
+set clock_skew_share 40       ;# ps among the registers' late arrivals
 set hold_margin 10            ;# ps over the sign-off's hold, kept at the estimate; extraction takes 5 to 7 ps of it
 set setup_margin 10           ;# ps, for extraction and the tile's timing across the hierarchy
 
