@@ -788,6 +788,14 @@ about 25,900 with its clock tree, port, repair and hold buffers, well below
 the plan's 30,000, because only the clamps, output registers and control
 sit there.
 
+Release 3.0 takes the larger tile that this lane needs and puts 16 lanes in
+it, so the block has the specification's 128 lanes and 2,048 output bits.
+The tile synthesizes to 56,629 cells and 7,116.8 um2, 3,425 a lane. Its
+shared logic grows with the lanes to 1,829 cells, in the skew maximum, the
+bus endpoint and the tile sum (run record "First synthesis at release
+3.0"). The routed tile holds 65,613 cells, 64,936 without its spare cells,
+1.16 times its synthesized cells.
+
 Planned size with this lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -798,27 +806,30 @@ specification's 128 lanes are, estimated from the lane-count sweep (run
 record "The lane count at release 2.0") and the routed tile of release 2.0
 (1.15 placed cells for each synthesized one):
 
-=======================  ================  =================================
-Item                     Plan              With this lane, 128 lanes
-=======================  ================  =================================
-Cells a lane             about 2,300       3,417 synthesized
-Tile of 16 lanes         about 37,000      56,359 synthesized, about 64,800
-                                           placed
-Top's own cells          about 30,000      about 40,600 at most (release
-                                           2.0's 25,402 scaled by 128/80)
+=======================  ================  ==========================  =========================
+Item                     Plan              With this lane, 128 lanes   Release 3.0 tile
+=======================  ================  ==========================  =========================
+Cells a lane             about 2,300       3,417 synthesized           3,425 synthesized
+Tile of 16 lanes         about 37,000      56,359 synthesized, about   56,629 synthesized,
+                                           64,800 placed               65,613 routed
+Top's own cells          about 30,000      about 40,600 at most
+                                           (release 2.0's 25,402
+                                           scaled by 128/80)
 Block                    about 330,000     about 559,000
-Tile outline at 68%      -                 about 13,000 um2 (release 2.0:
-                                           8,160 um2 for 10 lanes)
-=======================  ================  =================================
+Tile outline at 68%      -                 about 13,000 um2 (release   12,973 um2 (143.42 x
+                                           2.0: 8,160 um2 for 10       90.45 um)
+                                           lanes)
+=======================  ================  ==========================  =========================
 
 The top's figure scales all its cells with the lanes, though its
 management, retraining and power control do not grow, so it is an upper
 estimate. The outline scales release 2.0's tile by the synthesized area
-(7,101.2 um2 at 16 lanes against 4,473.0 at 10). Release 2.0 keeps 10 lanes
+(7,101.2 um2 at 16 lanes against 4,473.0 at 10). Release 2.0 kept 10 lanes
 a tile, the count nearest the plan's tile of 37,000 placed cells, and so
-80 lanes. 128 lanes at this lane need eight tiles of 16 lanes as in the
-last column, or sixteen tiles of 8 lanes, which is a change of the plan,
-not of this release.
+80 lanes. 128 lanes at this lane need eight tiles of 16 lanes, or sixteen
+tiles of 8 lanes, and release 3.0 takes the first. Its routed tile came out
+1.3% over the estimate in cells and 0.2% under it in outline (run record
+"Tile floorplan at release 3.0").
 
 Floorplan and clocking
 ----------------------
@@ -826,29 +837,37 @@ Floorplan and clocking
 Tile
 ~~~~
 
-* Core 111.46 x 69.66 um (258 rows, 1.6:1), die 113.62 x 71.82 um, 68.0%
-  utilization after placement with repair and spare cells. Routing and
-  grid use M1 to M6 only.
-* The core is sized at 68% from the scan netlist's cells and the spare
-  cells, and has a floor from the top's bump map: the top's row laid for
-  that outline (``flow/common/row_plan.tcl``) must hold two whole VDD_RX
-  pads over every tile. The top's channel may widen from 10 um to 12 um
-  for that, and rows are added where no channel serves. Two pad rows need
-  a die at least 70 um high, so 252 rows is the least.
-* Ten lane columns of 11.15 um from south to north. A lane's 39 FE pins lie
-  on the south edge in front of its column, and its 16 output pins on the
-  north edge above it.
-* A north band of 11 rows holds the tile sum, skew maximum, bus endpoint,
-  window counter and reset pipeline, with their pins and the clock pin at
-  the middle of the north edge.
+* Core 141.26 x 88.29 um (327 rows, 1.6:1), die 143.42 x 90.45 um
+  (12,973 um2), 68.3% utilization after placement with repair and spare
+  cells and 70.4% after routing (run record "Tile floorplan at release
+  3.0"). Routing and grid use M1 to M6 only.
+* The core is sized at 68% from the scan netlist's cells (7,940 um2) with a
+  growth of 1.055 for taps, port and repair buffers, and from the spare
+  cells (77 um2). It has a floor from the top's bump map: the top's row
+  laid for that outline (``flow/common/row_plan.tcl``) must hold the VDD_RX
+  pads that the map needs over every tile, and rows are added until it
+  does.
+* The top's step of three bump pitches (150 um) gives a tile three whole
+  VDD_RX pads only if its die is 140 to 146 um wide, so the floorplan stops
+  outside that range.
+* Sixteen lane columns of 8.83 um from south to north. A lane's 39 FE pins
+  lie on the south edge in front of its column, and its 16 output pins on
+  the north edge above it. The south edge holds 624 pins.
+* A north band of 12 rows holds the tile sum, skew maximum, bus endpoint,
+  window counter and reset pipeline, with their pins within 24 um of the
+  middle of the north edge and the clock pin at the middle.
 * VDD_RX and VSS are M6 straps over the whole tile and are its supply pins.
   The M5 and M6 straps stand at a 4.32 um pitch, centred on the core, so
   that no row end is more than half a pitch from a strap. At 5.4 um from
   the west edge the east row ends were fed from one side and the tile
   dropped 0.77% against its 0.5% share.
+* Seven scan chains, each over a seventh of the core's width, are
+  stitched by location after global placement and take the flops of one
+  clock net at a time. They hold 1,580 to 1,695 flops, the spare flops
+  included.
 * The clock tree starts at the north pin and is built with a skew bound of
-  30 ps. It reaches the 7,148 flops, the 31 spare flops and 90 lane clock
-  gates through 355 buffers.
+  30 ps. It reaches the 11,294 flops, the 52 spare flops and 144 lane clock
+  gates through 748 buffers.
 * Every port but the clock has a buffer beside its pin.
 
 Top
@@ -891,7 +910,13 @@ so that every tile pin sees the same wire and load:
   and balances it against the tile's internal latency, which it reads from
   the tile's timing model (``max_clock_tree_path``).
 
-The port reaches the tile pins in about 300 ps at SS (the top's share is
+The tile's own tree, on its extracted wires with the late derate, brings
+the clock to its latest register 245.9 ps after the tile pin at SS and
+145.9 ps at FF, and the registers' arrivals spread by 18.5 and 17.9 ps, so
+the tile keeps its share of 250 and 40 ps (``make tile-clock``, run record
+"Tile floorplan at release 3.0"). Its clock
+gates take the clock from 134.7 ps at SS, earlier by design. The port
+reaches the tile pins in about 300 ps at SS (the top's share is
 350 ps). Flat timing measures an insertion of 480 ps and 28 ps of skew
 over all 59,143 rx_clk registers at SS, and 302 ps and 17 ps at FF. The
 clock gates' inputs arrive earlier, by the gate and its branch, and are
@@ -907,6 +932,11 @@ kit's delay cells freed for hold alone. Flat timing read the tiles'
 front-end inputs up to 6 ps worse than the tile's model, so the top takes
 the larger hold margin. The clamps and the nets from tile outputs into
 them are dont_touch from placement on.
+
+At 16 lanes the tile's LVT cells leave the loop filter's paths into the
+swap flag a few ps short of the margin at global routing, so the route
+stage frees SLVT cells. The repair then resizes cells on paths that met as
+well, and the routed tile holds 3,514 SLVT cells (5.4%).
 
 Spare cells
 ~~~~~~~~~~~
@@ -936,9 +966,9 @@ Together these make any small function, and the AND-OR, OR-AND and XOR
 cells are those that synthesis used most at release 1.0 (6,275 AO32, 2,328
 AO221, 507 OA22 and 694 XOR2 in the tile), so a fix needs few of them. A set counts
 12 cells with its flop. Each level gets 1% of its cells at global placement
-in whole sets, the low end of the custom: 31 sets for the tile's 37,748
-cells and 14 for the top's 16,520. The tile's outline takes their area
-(48 um2) at the planned 68%, since at release 1.0 the routed tile stood 1.1 points
+in whole sets, the low end of the custom: 52 sets for the tile's 62,327
+cells at release 3.0 and 14 for the top's 16,520 at release 1.0. The
+tile's outline takes their area (77 um2) at the planned 68%, since at release 1.0 the routed tile stood 1.1 points
 under the netlist check's 72% and reached 72.1% with the spares in the old
 outline. The top's area is mostly free, but a trial at 2% left the middle's
 repair 15 ps short of setup, against 16 ps to spare at 1% and 5 ps with no
@@ -947,7 +977,7 @@ change of its placement (run record "Spare cells").
 
 Flops are scan flops like all others. Each clock asks for its share of one
 flop a set, by its registers among all, and gets at most the room that its
-chains have under 2,000 flops. The tile's 31 go on rx_clk and the four
+chains have under 2,000 flops. The tile's 52 go on rx_clk and its seven
 chains take them by location. At the top rx_clk takes 13 on its two chains
 and mgmt_clk one. The
 D pin is tied low and the clock is the root net of its clock, so a spare
@@ -1077,7 +1107,9 @@ Area and outline
 
 The tile outline is sized from the placed cell area with scan, repair, taps
 and spare cells in, at 68%, with room for the clock tree and hold buffers to
-come. The
+come. The tree and hold buffers took the 16-lane tile from 68.3% to 70.4%,
+under the netlist check's 72%. The die must be 140 to 146 um wide for the
+top's row of release 3.0 (section "Floorplan and clocking"). The
 top's row is 8 x 122.26 um of tiles and 7 x 10.37 um of channels plus
 10.37 um at each end, and its height the tile plus both strips.
 
