@@ -49,8 +49,8 @@ placement. The core and the die stay 1.600:1.
 
 The die is 143.42 um wide. The floorplan now stops unless the die is 140 to
 146 um wide, the widths at which the top's step of 150 um gives every tile
-three whole VDD_RX pads. With a utilization of 62% in a scratch copy of the
-settings it stopped as it should::
+three whole VDD_RX pads. A trial run with the utilization set to 62%, in a
+scratch build folder, stopped as it should::
 
     core 146.880 x 91.800 um (340 rows), die 149.040 x 93.960 um
     Error: floorplan.tcl, 91 die width 149.040 um lies outside 140.0 to 146.0 um, where the top's row needs the tile
@@ -86,6 +86,14 @@ flops (11,294 and 52 spare flops) are on them.
 =====  =====  =====  =====  =====  =====  =====
 1,695  1,601  1,675  1,608  1,583  1,604  1,580
 =====  =====  =====  =====  =====  =====  =====
+
+``make scan-shift-tile THREADS=4`` on the routed netlist shifted through
+every chain and captured 8 patterns with no error, and ``make
+equivalence-tile THREADS=4`` proved the routed netlist equal to the RTL
+with ``scan_en`` at 0::
+
+    scan_shift: PASS (tile, 7 chains, 11346 flops, 8 captures, seed 1, 4 s)
+    eqcheck: PASS: rxpt_tile proved equal to the RTL in 10 s
 
 Port budgets
 ------------
@@ -230,6 +238,6 @@ Not done or not checked
 * The top's bump map for release 3.0 (three pads over every tile at a
   step of 150 um) belongs to the top's row plan and was not checked with
   this outline.
-* The whole sign-off, the netlist checks, the scan shift, the equivalence
-  and flat timing with the top were not run on this tile.
+* The whole sign-off, the netlist checks and flat timing with the top were
+  not run on this tile.
 * The insertion leaves 4 ps of the tile's share.
