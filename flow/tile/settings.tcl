@@ -1,9 +1,10 @@
 # FLOORPLAN
 set utilization 0.68          ;# cells, taps and buffers over the core after placement
-set growth 1.04               ;# taps and repair buffers over the scan netlist's area
+set growth 1.055              ;# taps and repair buffers over the scan netlist's area
 set aspect_ratio 1.6          ;# core width over height
 set core_margin 1.08          ;# um from core to die on every side
 set band_utilization 0.55     ;# north band, which also takes the port buffers and reset fanout
+set die_width_limits {140.0 146.0}  ;# um; the top's step of three bump pitches (150 um) gives such a tile three whole VDD_RX pads
 
 # BUMP FLOOR
 set supply_pads 3             ;# whole VDD_RX pads of the top's bump map over every tile, at the least
@@ -25,7 +26,7 @@ set ground_net VSS
 set strap_pitch 4.32          ;# um, M5 and M6 alike
 
 # SCAN
-set scan_chains 4
+set scan_chains 7
 set chain_limit 2000          ;# flops a chain
 
 # PLACEMENT
@@ -40,6 +41,8 @@ set clock_layers M4-M6
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_skew_limit 30       ;# ps inside the tile, against 40 in the plan
+set clock_insertion_share 250 ;# ps from the clock pin to the latest register, late derate in
+set clock_skew_share 40       ;# ps among the registers' late arrivals
 set hold_margin 10            ;# ps over the sign-off's hold, kept at the estimate; extraction takes 5 to 7 ps of it
 set setup_margin 10           ;# ps, for extraction and the tile's timing across the hierarchy
 
