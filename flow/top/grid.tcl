@@ -142,5 +142,9 @@ set m7_spacing [expr {[[[ord::get_db_tech] findLayer M7] getSpacing] / double($d
 if {$m7_pins && $nearest < $m7_spacing} {
     error [format "M7 pin %s stands %.3f um from an M7 strap, under the layer's spacing of %.3f um" $nearest_pin $nearest $m7_spacing]
 }
+set pin_width [expr {[[[ord::get_db_tech] findLayer $middle_pin_layer] getWidth] / double($dbu)}]
+if {$m7_pins && $column_gap < $m7_pin_clearance - $pin_width / 2 - 1e-6} {
+    error [format "an M7 pin stands %.3f um across from a strap's end, inside the pins' keep-out" $column_gap]
+}
 
 write_db $build/grid.odb

@@ -87,7 +87,11 @@ foreach name $middle_ports {
 }
 
 # The grid's M7 straps run up to the core's edges, a row inside the die, so a pin on M7 beside a strap's
-# end breaks the spacing rule there. Pins keep out of a column about each strap.
+# end breaks the spacing rule there. Pins keep out of a column about each strap. The slots stand on the
+# layer's tracks, since a pin placed between two is moved onto one, which could take it into a column.
+set pin_layer [[ord::get_db_tech] findLayer $middle_pin_layer]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternX 0] track_origin track_count track_step
+set middle [expr {($track_origin + round(($middle * $dbu - $track_origin) / double($track_step)) * $track_step) / double($dbu)}]
 set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set strap_clearance [expr {$m7_width / 2 + $m7_pin_clearance}]
 proc clear_of_straps {x} {
