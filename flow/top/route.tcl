@@ -25,10 +25,14 @@ set_dont_use $slvt_cells
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $reports/congestion.rpt
 
-# Repair on global-route parasitics, setup first, then hold at both corners. Hold repair keeps the
-# setup margin, since the delay cells that it puts on inputs shared by short and late paths otherwise
-# take the setup that the repair before them won.
+# Repair on global-route parasitics, setup first, then hold at both corners, with the repair's own
+# settings from the tools (REPAIR_HOOKS). Hold repair keeps the setup margin, since the delay cells
+# that it puts on inputs shared by short and late paths otherwise take the setup that the repair
+# before them won.
 estimate_parasitics -global_routing
+foreach hook [expr {[info exists ::env(REPAIR_HOOKS)] ? $::env(REPAIR_HOOKS) : ""}] {
+    source $hook
+}
 repair_design
 repair_setup
 unset_dont_use $delay_cells
