@@ -59,11 +59,12 @@ $(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb $(TILE_LIB_FF) FORCE
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(call run,$(TOP_ENV) SDC=constraints/rxpt_top_flow.sdc $(PNR) flow/top/cts.tcl,$(TOP_DIR)/cts.log)
 
+# The route stage's setup repair closes every end within reach (tools/route_repair.tcl).
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
 	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/top/route.tcl flow/common/repair.tcl flow/common/constraints.tcl \
-	    $(TOP_SETTINGS) $(TOP_SDC),$(PNR_VERSION) threads $(THREADS))
+	    tools/route_repair.tcl $(TOP_SETTINGS) $(TOP_SDC),$(PNR_VERSION) threads $(THREADS))
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
-	$(call run,$(TOP_ENV) SDC=constraints/rxpt_top_flow.sdc $(PNR) flow/top/route.tcl,$(TOP_DIR)/route.log)
+	$(call run,$(TOP_ENV) SDC=constraints/rxpt_top_flow.sdc REPAIR_HOOKS=tools/route_repair.tcl $(PNR) flow/top/route.tcl,$(TOP_DIR)/route.log)
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/routed.odb FORCE
 	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/common/eco.tcl flow/common/repair.tcl flow/common/constraints.tcl \
