@@ -173,6 +173,7 @@ work_env = $(if $(CHECK_WORK),$(1)=$(abspath $(CHECK_WORK))/$(2))
 -include tools/top.mk
 -include tools/checks.mk
 -include tools/verify.mk
+-include tools/regress.mk
 include tools/sweep.mk
 include views/fe/fe.mk
 include tests/cases/cases.mk
