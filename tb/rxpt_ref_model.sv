@@ -96,6 +96,8 @@ module rxpt_ref_model
   logic [31:0] header_next [N_LANES];       // header of an open write
   bit header_open [N_LANES];
   bit ctrl_unknown [N_LANES];
+  bit override_open [N_LANES];              // open CTRL write that changes slip_ovr_en
+  int override_settled [N_LANES];           // first capture after it that is sure of the aligner
 
   // DESKEW STATE
   int slip [N_LANES];
@@ -356,6 +358,8 @@ module rxpt_ref_model
     ctrl_from[lane] = FOREVER;
     ctrl_to[lane] = FOREVER;
     ctrl_unknown[lane] = 1'b0;
+    override_open[lane] = 1'b0;
+    override_settled[lane] = 0;
     seed_reg[lane] = {1'b0, SEED_RESET[30:0]};
     header_reg[lane] = HEADER_RESET;
     header_open[lane] = 1'b0;
@@ -1390,7 +1394,19 @@ module rxpt_ref_model
   // SLIP STEP AND CARRY
   task automatic slip_step(int lane, int direction);
     int carry;
+    bit override_doubt;
     carry = 0;
+
+    // Under a slip override the aligner neither steps nor carries. It takes
+    // the enable a cycle after CTRL, so a step near a write that changes it
+    // may or may not act.
+    override_doubt = override_open[lane] || k < override_settled[lane] || ctrl_unknown[lane];
+    if (!override_doubt && ctrl_old[lane][2]) begin
+      return;
+    end
+    if (override_doubt) begin
+      slip_unknown[lane] = 1'b1;
+    end
     last_step_at[lane] = k;
     slip[lane] = slip[lane] + direction;
     if (slip[lane] > 15) begin
@@ -1408,6 +1424,11 @@ module rxpt_ref_model
                carry);
     end
     if (carry == 0) begin
+      return;
+    end
+    if (override_doubt) begin
+      delay_unknown[lane] = 1'b1;
+      error_unknown[lane] = 1'b1;
       return;
     end
     carry_count[lane]++;
@@ -2664,6 +2685,9 @@ module rxpt_ref_model
       if (address[3:0] == 4'h0 && word[20]) begin
         open_inject(lane, word);
       end
+      if (address[3:0] == 4'h0 && word[2] != ctrl_new[lane][2]) begin
+        override_open[lane] = 1'b1;
+      end
       if (address[3:0] == 4'h0 && (word[0] != ctrl_new[lane][0] || word[18:16] != ctrl_new[lane][18:16] ||
                                    word[14:12] != ctrl_new[lane][14:12] || word[19] != ctrl_new[lane][19])) begin
         ctrl_old[lane] = ctrl_new[lane];
@@ -2714,6 +2738,10 @@ module rxpt_ref_model
       lane = lane_of(address);
       case (address[3:0])
         4'h0: begin
+          if (override_open[lane]) begin
+            override_open[lane] = 1'b0;
+            override_settled[lane] = k + 8;
+          end
           if (inject_open[lane] && inject_to[lane] == FOREVER) begin
             if (done) begin
               inject_to[lane] = k + 1;
