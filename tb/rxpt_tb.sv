@@ -575,7 +575,12 @@ module rxpt_tb;
     first_access($sformatf("access after an rx reset %0d cycles into a read", offset));
   endtask
 
+  // Two lanes at one phase sample a bit apart while their sampler swaps
+  // differ, so a lane exactly eight words behind another can arrive nine
+  // words after it and ask for a delay of 10, which no attempt loads. This
+  // test is about resets, so its lanes keep within seven words.
   task automatic test_rx_reset();
+    set_skews(7);
     start_and_lock();
     wait_rx(200 + random_below(100));
 
