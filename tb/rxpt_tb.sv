@@ -1001,6 +1001,61 @@ module rxpt_tb;
     return (x < y) ? x : y;
   endfunction
 
+  // DRIFTING HALVES
+  // A half drifts for as long as its timed retrains take, so it can pass an
+  // end of the skew range and leave lanes out of range for every later
+  // attempt. At the start of a timed attempt, before any header arrives, a
+  // half whose leading lane is within three words of its end moves back to
+  // the middle by whole words, which keep the bit phase that times the
+  // retrains.
+  int drifting_lanes [$];
+  longint drift_low;
+  longint drift_high;
+
+  task automatic recentre_halves();
+    longint word;
+    longint middle;
+    longint centre;
+    longint margin;
+    longint ahead;
+    longint jump;
+    int count;
+    word = 16 * UNIT;
+    middle = (drift_low + drift_high) / 2;
+    for (int half = 0; half < 2; half++) begin
+      centre = 0;
+      count = 0;
+      margin = drift_high - drift_low;
+      foreach (drifting_lanes[n]) begin
+        if (drifting_lanes[n] % 2 != half || lane_drift[drifting_lanes[n]] == 0) begin
+          continue;
+        end
+        centre += lane_skew[drifting_lanes[n]];
+        count++;
+        ahead = (lane_drift[drifting_lanes[n]] > 0) ? drift_high - lane_skew[drifting_lanes[n]]
+                                                     : lane_skew[drifting_lanes[n]] - drift_low;
+        if (ahead < margin) begin
+          margin = ahead;
+        end
+      end
+      if (count == 0 || margin >= 3 * word) begin
+        continue;
+      end
+      centre = centre / count;
+      jump = ((middle - centre) + ((middle >= centre) ? word / 2 : -word / 2)) / word;
+      if (jump == 0) begin
+        continue;
+      end
+      foreach (drifting_lanes[n]) begin
+        if (drifting_lanes[n] % 2 == half) begin
+          lane_skew[drifting_lanes[n]] += jump * word;
+        end
+      end
+      $display("BENCH: the %0s lanes %0d bits from the end they drift to, moved %0d words",
+               (half == 0) ? "even" : "odd", margin / UNIT, jump);
+    end
+  endtask
+
   // A retrain timed from the slip steps of a drifting lane, so that its next
   // carry falls between the header match and the delay load. The carry comes
   // 16 - slip steps up or slip + 1 steps down ahead, and the write, lead and
@@ -1027,6 +1082,8 @@ module rxpt_tb;
           if (issue_at >= rx_cycle && issue_at < rx_cycle + interval) begin
             wait_rx(issue_at - rx_cycle);
             write_checked(16'h0001, 32'h101, "retrain timed for a carry");
+            wait_train(1'b1, 100, "retrain timed for a carry");
+            recentre_halves();
             timed = 1'b1;
           end
         end
@@ -1153,6 +1210,9 @@ module rxpt_tb;
       lanes.push_back(lane);
       directions.push_back((lane % 2 == 0) ? 1 : -1);
     end
+    drifting_lanes = lanes;
+    drift_low = early_skew;
+    drift_high = late_skew;
     wait_valid(2500, "lock with the drifting halves");
 
     // carries up and down between the header match and the delay load, then
@@ -1173,6 +1233,7 @@ module rxpt_tb;
     end
     timed_retrain(2, -1);
     timed_retrain(3, 1);
+    drifting_lanes.delete();
     foreach (lanes[n]) begin
       lane_drift[lanes[n]] = 0;
     end
