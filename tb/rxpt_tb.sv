@@ -1267,21 +1267,38 @@ module rxpt_tb;
   int step_slips [$];                     // slip after it
   bit step_collect = 1'b0;
   int step_last [STEP_LANES];
+  bit step_seen [STEP_LANES];
   int step_sum = 0;
   int step_count = 0;
+  int step_opened = 0;
+
+  // The step lanes share one skew, so each step reaches them all within a
+  // few cycles. A round takes the first slip change of every step lane
+  // within STEP_GROUP cycles of its opening, and a round that does not fill,
+  // as at the start of the collection or around an attempt, is dropped.
+  localparam int STEP_GROUP = 40;
 
   always @(posedge rx_clk) begin
     if (step_collect) begin
       for (int n = 0; n < STEP_LANES; n++) begin
         if (model.slip[n * LANES_PER_TILE] != step_last[n]) begin
           step_last[n] = model.slip[n * LANES_PER_TILE];
-          step_sum += rx_cycle;
-          step_count++;
+          if (!step_seen[n]) begin
+            if (step_count == 0) begin
+              step_opened = rx_cycle;
+            end
+            step_seen[n] = 1'b1;
+            step_sum += rx_cycle;
+            step_count++;
+          end
         end
       end
       if (step_count == STEP_LANES) begin
         step_times.push_back((step_sum + STEP_LANES / 2) / STEP_LANES);
         step_slips.push_back(model.slip[0]);
+      end
+      if (step_count == STEP_LANES || (step_count > 0 && rx_cycle - step_opened >= STEP_GROUP)) begin
+        step_seen = '{default: 1'b0};
         step_sum = 0;
         step_count = 0;
       end
@@ -1289,6 +1306,7 @@ module rxpt_tb;
       for (int n = 0; n < STEP_LANES; n++) begin
         step_last[n] = model.slip[n * LANES_PER_TILE];
       end
+      step_seen = '{default: 1'b0};
       step_sum = 0;
       step_count = 0;
     end
