@@ -575,7 +575,12 @@ module rxpt_tb;
     first_access($sformatf("access after an rx reset %0d cycles into a read", offset));
   endtask
 
+  // Two lanes at one phase sample a bit apart while their sampler swaps
+  // differ, so a lane exactly eight words behind another can arrive nine
+  // words after it and ask for a delay of 10, which no attempt loads. This
+  // test is about resets, so its lanes keep within seven words.
   task automatic test_rx_reset();
+    set_skews(7);
     start_and_lock();
     wait_rx(200 + random_below(100));
 
@@ -996,6 +1001,61 @@ module rxpt_tb;
     return (x < y) ? x : y;
   endfunction
 
+  // DRIFTING HALVES
+  // A half drifts for as long as its timed retrains take, so it can pass an
+  // end of the skew range and leave lanes out of range for every later
+  // attempt. At the start of a timed attempt, before any header arrives, a
+  // half whose leading lane is within three words of its end moves back to
+  // the middle by whole words, which keep the bit phase that times the
+  // retrains.
+  int drifting_lanes [$];
+  longint drift_low;
+  longint drift_high;
+
+  task automatic recentre_halves();
+    longint word;
+    longint middle;
+    longint centre;
+    longint margin;
+    longint ahead;
+    longint jump;
+    int count;
+    word = 16 * UNIT;
+    middle = (drift_low + drift_high) / 2;
+    for (int half = 0; half < 2; half++) begin
+      centre = 0;
+      count = 0;
+      margin = drift_high - drift_low;
+      foreach (drifting_lanes[n]) begin
+        if (drifting_lanes[n] % 2 != half || lane_drift[drifting_lanes[n]] == 0) begin
+          continue;
+        end
+        centre += lane_skew[drifting_lanes[n]];
+        count++;
+        ahead = (lane_drift[drifting_lanes[n]] > 0) ? drift_high - lane_skew[drifting_lanes[n]]
+                                                     : lane_skew[drifting_lanes[n]] - drift_low;
+        if (ahead < margin) begin
+          margin = ahead;
+        end
+      end
+      if (count == 0 || margin >= 3 * word) begin
+        continue;
+      end
+      centre = centre / count;
+      jump = ((middle - centre) + ((middle >= centre) ? word / 2 : -word / 2)) / word;
+      if (jump == 0) begin
+        continue;
+      end
+      foreach (drifting_lanes[n]) begin
+        if (drifting_lanes[n] % 2 == half) begin
+          lane_skew[drifting_lanes[n]] += jump * word;
+        end
+      end
+      $display("BENCH: the %0s lanes %0d bits from the end they drift to, moved %0d words",
+               (half == 0) ? "even" : "odd", margin / UNIT, jump);
+    end
+  endtask
+
   // A retrain timed from the slip steps of a drifting lane, so that its next
   // carry falls between the header match and the delay load. The carry comes
   // 16 - slip steps up or slip + 1 steps down ahead, and the write, lead and
@@ -1022,6 +1082,8 @@ module rxpt_tb;
           if (issue_at >= rx_cycle && issue_at < rx_cycle + interval) begin
             wait_rx(issue_at - rx_cycle);
             write_checked(16'h0001, 32'h101, "retrain timed for a carry");
+            wait_train(1'b1, 100, "retrain timed for a carry");
+            recentre_halves();
             timed = 1'b1;
           end
         end
@@ -1148,6 +1210,9 @@ module rxpt_tb;
       lanes.push_back(lane);
       directions.push_back((lane % 2 == 0) ? 1 : -1);
     end
+    drifting_lanes = lanes;
+    drift_low = early_skew;
+    drift_high = late_skew;
     wait_valid(2500, "lock with the drifting halves");
 
     // carries up and down between the header match and the delay load, then
@@ -1168,6 +1233,7 @@ module rxpt_tb;
     end
     timed_retrain(2, -1);
     timed_retrain(3, 1);
+    drifting_lanes.delete();
     foreach (lanes[n]) begin
       lane_drift[lanes[n]] = 0;
     end
@@ -1201,21 +1267,38 @@ module rxpt_tb;
   int step_slips [$];                     // slip after it
   bit step_collect = 1'b0;
   int step_last [STEP_LANES];
+  bit step_seen [STEP_LANES];
   int step_sum = 0;
   int step_count = 0;
+  int step_opened = 0;
+
+  // The step lanes share one skew, so each step reaches them all within a
+  // few cycles. A round takes the first slip change of every step lane
+  // within STEP_GROUP cycles of its opening, and a round that does not fill,
+  // as at the start of the collection or around an attempt, is dropped.
+  localparam int STEP_GROUP = 40;
 
   always @(posedge rx_clk) begin
     if (step_collect) begin
       for (int n = 0; n < STEP_LANES; n++) begin
         if (model.slip[n * LANES_PER_TILE] != step_last[n]) begin
           step_last[n] = model.slip[n * LANES_PER_TILE];
-          step_sum += rx_cycle;
-          step_count++;
+          if (!step_seen[n]) begin
+            if (step_count == 0) begin
+              step_opened = rx_cycle;
+            end
+            step_seen[n] = 1'b1;
+            step_sum += rx_cycle;
+            step_count++;
+          end
         end
       end
       if (step_count == STEP_LANES) begin
         step_times.push_back((step_sum + STEP_LANES / 2) / STEP_LANES);
         step_slips.push_back(model.slip[0]);
+      end
+      if (step_count == STEP_LANES || (step_count > 0 && rx_cycle - step_opened >= STEP_GROUP)) begin
+        step_seen = '{default: 1'b0};
         step_sum = 0;
         step_count = 0;
       end
@@ -1223,6 +1306,7 @@ module rxpt_tb;
       for (int n = 0; n < STEP_LANES; n++) begin
         step_last[n] = model.slip[n * LANES_PER_TILE];
       end
+      step_seen = '{default: 1'b0};
       step_sum = 0;
       step_count = 0;
     end
