@@ -873,20 +873,34 @@ Tile
 Top
 ~~~
 
-* Outline 1,002.2 x 92.1 um. The eight tiles stand unmirrored in a row from
-  y = 5.13 um, with 10.37 um channels. Tile origins sit on a 0.432 um grid
-  so that tile pins land on the top's routing tracks.
+* Outline 1,213.92 x 114.75 um. The eight tiles stand unmirrored in a row
+  from y = 5.13 um, three bump pitches apart, so that every tile sees the
+  same six bump sites. The step is 150.048 um, the multiple of 0.144 um
+  nearest 150 um, so that tile origins sit on the M3 and M5 tracks and tile
+  pins land on the top's tracks. The sites then drift by 0.048 um a tile,
+  0.34 um over the row.
+* The channel is what the step leaves: 6.62 um for the tile of 143.42 um.
+  It must lie between 4 and 12 um, so the tile must stay between 138 and
+  146 um wide. A wider tile would need a wider step, which walks the end
+  tiles off their sites.
 * The south strip (5.13 um) holds the FE port buffers and the code clamps
-  under each tile. The north strip (15.12 um) holds each tile's output stage
-  and clamp-enable copy straight above it, and the total, retraining,
-  register bus, power sequencer, decoder and bridge in the middle. The pair
-  and quad sums stand at about 0.32 and 0.63 of the way from the end tiles
-  to the middle, so that each adder stage gets about 150 um of wire.
+  under each tile. The north strip (19.17 um) holds each tile's output stage
+  (256 bits) and clamp-enable copy in 5.4 um of rows straight above it, and
+  the total, retraining, register bus, power sequencer, decoder and bridge
+  in the middle. The inner pair sums stand midway between their tiles'
+  error pins (75 um from each), and the outer pairs and the quads at 0.32
+  and 0.63 of the way from an end tile's error pins to the middle, so that
+  each adder stage gets 150 to 200 um of wire.
 * The channels carry only vertical wires and the grid.
 * Every ``fe_`` and ``ad_data`` port sits on the edge in line with the tile
   pin it reaches. ``rx_clk`` and ``fe_ilo_code`` are at the south middle,
-  the other control ports at the north middle. Top signals over the tiles
-  use M7 at most.
+  the other control ports, the 59 scan inputs and outputs among them, at
+  the north middle on M7. The middle M7 pins keep out of a column 0.372 um
+  either side of each M7 strap's centre, where the grid puts it (1.0 um
+  plus multiples of 2.7 um from the core's west edge). Top signals over the
+  tiles use M7 at most.
+* The top's own flops form three scan chains after the tiles' 56: rx_clk
+  west and east, and mgmt_clk.
 * rx_clk climbs the middle channel to the north strip, where an H-tree
   with one leaf a tile reaches the tiles' clock pins. The top's own flops
   hang on local trees balanced to the tiles' internal latency. mgmt_clk has
@@ -898,13 +912,15 @@ Clock trees
 The top's rx_clk tree is drawn by script and not left to the tree builder,
 so that every tile pin sees the same wire and load:
 
-* a BUFx16f at the port in the south strip drives the climb of about 90 um
+* a BUFx16f at the port in the south strip drives the climb of about 107 um
   up the middle channel;
 * the root in the north strip, 12 um above the tiles, drives one node for
   each half of the row, each half node one for each pair of tiles, and each
   pair node one leaf over each tile's clock pin; every node stands at the
-  middle of the pins that it serves, and a branch longer than 100 um gets a
-  repeater half way;
+  middle of the pins that it serves;
+* a branch gets evenly spaced repeaters, as many as keep its stretches near
+  100 um: two on the 300 um from the root to each half node, one on each
+  150 um branch to a pair node, none on the 75 um to a leaf;
 * each leaf drives its tile's clock pin and the top's own registers over
   its eighth of the row. The builder makes the local tree under the leaf
   and balances it against the tile's internal latency, which it reads from
@@ -915,23 +931,29 @@ the clock to its latest register 245.9 ps after the tile pin at SS and
 145.9 ps at FF, and the registers' arrivals spread by 18.5 and 17.9 ps, so
 the tile keeps its share of 250 and 40 ps (``make tile-clock``, run record
 "Tile floorplan at release 3.0"). Its clock
-gates take the clock from 134.7 ps at SS, earlier by design. The port
-reaches the tile pins in about 300 ps at SS (the top's share is
-350 ps). Flat timing measures an insertion of 480 ps and 28 ps of skew
-over all 59,143 rx_clk registers at SS, and 302 ps and 17 ps at FF. The
+gates take the clock from 134.7 ps at SS, earlier by design.
+
+The port reaches the tile pins in 314 to 318 ps at SS (the top's share is
+350 ps), within 4.3 ps of each other. Flat timing measures an insertion of
+549 ps and 45 ps of skew over all 93,552 rx_clk registers at SS, and 347 ps
+and 30 ps at FF (run record "Bump map and floorplan at release 3.0"). The
 clock gates' inputs arrive earlier, by the gate and its branch, and are
 left out of the skew; their enables are timed as gating checks.
 
 Repair and margins
 ~~~~~~~~~~~~~~~~~~
 
-Setup is repaired to 10 ps in the tile and 20 ps at the top, with SLVT cells
-freed only where LVT cells fall short of that. Hold is repaired at SS and
-FF in one session, to 10 ps in the tile and 20 ps at the top, with the
-kit's delay cells freed for hold alone. Flat timing read the tiles'
-front-end inputs up to 6 ps worse than the tile's model, so the top takes
-the larger hold margin. The clamps and the nets from tile outputs into
-them are dont_touch from placement on.
+Setup is repaired to 10 ps in the tile and 30 ps at the top, with SLVT cells
+freed only where LVT cells fall short of that. The top's repair runs on
+estimated wires, and 30 ps there leaves the routed top its flow margin of
+20 ps. Hold is repaired at SS and FF in one session, to 10 ps in the tile
+and 20 ps at the top, with the kit's delay cells freed for hold alone. At
+the top's route stage hold repair keeps the setup margin, since delay cells
+on inputs that short and late paths share otherwise take the setup that
+the repair before them won. The top's hold ECO on the extracted wires works
+to 20 ps as well. Flat timing reads the tiles' front-end inputs up to
+13 ps worse than the tile's model. The clamps and the nets from tile
+outputs into them are dont_touch from placement on.
 
 At 16 lanes the tile's LVT cells leave the loop filter's paths into the
 swap flag a few ps short of the margin at global routing, so the route
@@ -1015,13 +1037,28 @@ Power grid and bumps
   0.288 um at 5.4 um.
 * M7 pairs of 0.544 um at 5.4 um: VDD and VSS in the strips and channels,
   VDD_RX and VSS over the tiles, with via stacks onto the tiles' M6 straps.
-* M8 straps of 1.6 um on a 2.7 um grid (over each tile VDD_RX, VSS, VDD_RX,
-  VSS, VDD), and M9 straps of 1.6 um in VDD_RX, VSS and VDD triples at
-  9.6 um.
-* Bumps on a 50 um grid, 20 x 2 sites with 20 um pads, one rail a site:
-  VDD_RX 16 (two over each tile, none elsewhere), VSS 20 and VDD 4 (over
-  the channels). The map is generated by the grid script from the row
-  plan.
+* M8 straps of 1.6 um on a 2.7 um grid: VDD and VSS in the strips, and over
+  each tile VSS, VDD_RX, VSS, VDD_RX, VSS and VDD in turn. VSS takes half
+  the slots, since it carries the current of both rails.
+* M9 straps of 2.1 um in groups of VDD_RX, VSS, VDD and VSS at 12.5 um, a
+  quarter of the bump pitch, 1.0 um apart as wide M9 requires. A VSS strap
+  stands under the centre of every pad, so every pad sees the same straps:
+  three VSS, two VDD_RX and two VDD.
+* Bumps on a 50 um grid, 24 x 2 sites with 20 um pads, one rail a site. All
+  48 sites lie wholly over a tile, six over each in two rows of three, in
+  the same pattern over every tile:
+
+  ==========  ========  ========  ========
+  Row         West      Middle    East
+  ==========  ========  ========  ========
+  North       VDD_RX    VDD       VDD_RX
+  South       VSS       VDD_RX    VSS
+  ==========  ========  ========  ========
+
+  That gives VDD_RX 24, VSS 16 and VDD 8 sites. The pattern is a setting
+  of the top; the row plan lays the sites from it, the grid stage writes
+  the map (``flow/top/bumps.csv``), and the floorplan and netlist checks
+  count every rail's whole pads over each tile against it.
 
 Budgets
 -------
@@ -1048,7 +1085,7 @@ Top's own flops against the tiles                 40 ps
 Total (specification)                  650 ps     120 ps
 =====================================  =========  ===========
 
-The trunk to the end tiles needs about 290 ps, which sets the top's share.
+The trunk to the end tiles needs about 320 ps, which sets the top's share.
 We plan 600 ps in all.
 
 Port budgets
@@ -1099,8 +1136,48 @@ The specification allows 3% per rail at 1.25 times the power of all lanes
 retraining, that is 2.4% at that power. It is shared between the levels,
 since their drops add: the tile gets 0.5% from its M6 pins to its cells and
 the top 1.9% from the bumps to the tile pins and to its own cells. At about
-23 mW a tile the tiles carry about 2.9 W/mm2, which needs the dense M8 and
+38.6 mW a tile the tiles carry about 3.0 W/mm2, which needs the dense M8 and
 M9 mesh and feeds across whole pads.
+
+We chose the split of the three sites that VDD_RX leaves over each tile
+from release 2.0's drops at the top (sign-off at the power point: VDD_RX
+1.21% with two pads a tile, VSS 0.87% with 20 pads, VDD 1.34% with four
+pads 250 um apart). At 3.0 the power point draws 1.6 times 2.0's 207.6 mW,
+about 332 mW: 55.1 mA a tile and 33.5 mA for the top's own cells at 0.7 V.
+VSS carries both. The drop of VDD_RX and VSS scales with the current a pad,
+and that of VDD, whose cells lie along the strips, with the current a
+micron of row times the square of the pad spacing.
+
+=======  ===========  ==========  ==================  ============
+Rail     Pads a tile  Per pad     At the power point  At 1.25 x
+=======  ===========  ==========  ==================  ============
+VDD_RX   3            18.4 mA     1.29%               1.61%
+VSS      2            29.6 mA     1.74%               2.18%
+VSS      1            59.3 mA     3.49%               4.36%
+VDD      1 (150 um)   4.2 mA      0.64%               0.80%
+VDD      2            2.1 mA      about 0.2%          about 0.2%
+=======  ===========  ==========  ==================  ============
+
+Two VSS pads and one VDD pad keep every rail under the top's 1.9% share at
+the power point, and with the tile's 0.5% the sums at 1.25 times stay under
+3% (VDD_RX 2.24%, VSS 2.80%, VDD 0.80%). One VSS pad would not.
+
+The grid trial at the first placement (``make top-ir``, tiles at 38.6 mW,
+the top's own cells at 13.2 mW by the placement's estimate without a clock
+tree) read VSS at 2.59% on 2.0's mesh. On 2.0's placed top the same trial
+read VSS 0.97% against sign-off's 0.87%, so the trial is somewhat harsher,
+but not by that much. The M9 groups with two VSS straps and M8 with half
+its slots on VSS brought it to 1.64%:
+
+=================================  ======  =======  ======
+Trial at the power point           VDD     VDD_RX   VSS
+=================================  ======  =======  ======
+2.0's mesh                         0.65%   1.11%    2.59%
+3.0's mesh (above)                 0.63%   1.15%    1.64%
+=================================  ======  =======  ======
+
+The figures are the worst drops to the tile pins and to the top's own
+cells (run record "Bump map and floorplan at release 3.0").
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -1109,9 +1186,13 @@ The tile outline is sized from the placed cell area with scan, repair, taps
 and spare cells in, at 68%, with room for the clock tree and hold buffers to
 come. The tree and hold buffers took the 16-lane tile from 68.3% to 70.4%,
 under the netlist check's 72%. The die must be 140 to 146 um wide for the
-top's row of release 3.0 (section "Floorplan and clocking"). The
-top's row is 8 x 122.26 um of tiles and 7 x 10.37 um of channels plus
-10.37 um at each end, and its height the tile plus both strips.
+top's row of release 3.0 (section "Floorplan and clocking").
+
+The top's row is 8 x 143.42 um of tiles and 7 channels of 6.62 um (the
+step of 150.048 um less the tile), plus 10.08 um at each end, 1,213.92 um
+in all. Its height is the tile (90.45 um) and both strips (5.13 and
+19.17 um), 114.75 um, under the 120 um at which the grid would add a third
+row of sites over the north strip. The outline is 139,297 um2.
 
 RTL freeze
 ----------
