@@ -402,4 +402,8 @@ Not met or not checked
   build was not repeated with other seeds.
 * Flat hold at FF is +14.3 ps, under the flow's 20 ps margin, though it
   passes its check.
+* The top's own registers spread by 45.0 ps at SS (26 ps at FF), from about
+  20 ps before the tiles' earliest register to 2 ps after their latest. The
+  plan's 40 ps between the top's flops and the tiles holds against the
+  tiles, but the top's own spread passes 40 ps.
 * No whole sign-off run was made here.
