@@ -49,5 +49,6 @@ package rxpt_pkg;
   localparam logic [31:0] CTRL_RESET = 32'h0002_4003;
   localparam logic [31:0] SEED_RESET = 32'h1B2C_3D4F;
   localparam logic [31:0] HEADER_RESET = 32'h9D2C_5F6B;
+  localparam logic [3:0] ILO_GAIN_RESET = 4'd1;      // set for 128 lanes
 
 endpackage

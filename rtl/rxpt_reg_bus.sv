@@ -49,11 +49,13 @@ module rxpt_reg_bus
   input  logic [ARRIVAL_W-1:0]         deskew_target,
   input  logic [ARRIVAL_W-1:0]         deskew_latest,
   input  logic [N_TILES-1:0]           tiles_locked,
-  input  logic [N_TILES-1:0]           tiles_lane_error
+  input  logic [N_TILES-1:0]           tiles_lane_error,
+  input  logic [N_TILES-1:0]           tiles_found
 );
 
   // RELEASE
   localparam logic [3:0] REVISION = 4'd2;
+  localparam logic [7:0] LANES = 8'(LANES_PER_TILE);
 
   // TOP REGISTER ADDRESSES
   localparam logic [3:0] ADDR_ID = 4'h0;
@@ -71,7 +73,6 @@ module rxpt_reg_bus
   localparam logic [ARRIVAL_W-1:0] WINDOW_LENGTH_RESET = 8'h60;
   localparam logic [7:0] TRAIN_LEAD_RESET = 8'h80;
   localparam logic [7:0] TRAIN_TAIL_RESET = 8'h10;
-  localparam logic [3:0] ILO_GAIN_RESET = 4'd2;
 
   // The answer is registered once per half row, one cycle after the tile's.
   localparam int HALF_TILES = N_TILES / 2;
@@ -229,6 +230,8 @@ module rxpt_reg_bus
       ADDR_TILES: begin
         top_rdata[N_TILES-1:0] = tiles_locked;
         top_rdata[8+N_TILES-1:8] = tiles_lane_error;
+        top_rdata[16+N_TILES-1:16] = tiles_found;
+        top_rdata[31:24] = LANES;
       end
       default: begin
       end

@@ -34,7 +34,8 @@ module rxpt_retrain
   output logic [ARRIVAL_W-1:0]         deskew_target,
   output logic [ARRIVAL_W-1:0]         deskew_latest,
   output logic [N_TILES-1:0]           tiles_locked,
-  output logic [N_TILES-1:0]           tiles_lane_error
+  output logic [N_TILES-1:0]           tiles_lane_error,
+  output logic [N_TILES-1:0]           tiles_found
 );
 
   // PHASES
@@ -82,6 +83,7 @@ module rxpt_retrain
   logic [N_TILES-1:0]         found_q;
   logic [N_TILES-1:0]         locked_all_q;
   logic [N_TILES-1:0]         lane_error_q;
+  logic [N_TILES-1:0]         found_last_q;
   logic [4*ARRIVAL_W-1:0]     pair_max_q;
   logic [2*ARRIVAL_W-1:0]     quad_max_q;
   logic [ARRIVAL_W-1:0]       latest_q;
@@ -330,6 +332,17 @@ module rxpt_retrain
     end
   end
 
+  // FOUND FLAGS OF THE LAST ATTEMPT
+  // Taken once an attempt, with the target, so that a read between attempts
+  // or in the next one up to its target shows what the last gather saw.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !tiles_on) begin
+      found_last_q <= '0;
+    end else if (phase_q == GATHER && phase_next == CHECK) begin
+      found_last_q <= found_q;
+    end
+  end
+
   // VALID STROBE
   // history_q[k] holds the flag of the word captured k edges ago. ad_valid
   // needs the flag of every capture that can reach the port in its cycle.
@@ -359,5 +372,6 @@ module rxpt_retrain
   assign deskew_latest = deskew_latest_q;
   assign tiles_locked = locked_all_q;
   assign tiles_lane_error = lane_error_q;
+  assign tiles_found = found_last_q;
 
 endmodule

@@ -98,6 +98,7 @@ module rxpt_top
   logic [ARRIVAL_W-1:0]              deskew_latest;
   logic [N_TILES-1:0]                tiles_locked;
   logic [N_TILES-1:0]                tiles_lane_error;
+  logic [N_TILES-1:0]                tiles_found;
 
   // COMMON LOOP
   logic signed [TILE_ERR_W+2:0]      phase_total;
@@ -520,7 +521,8 @@ module rxpt_top
     .deskew_target    (deskew_target),
     .deskew_latest    (deskew_latest),
     .tiles_locked     (tiles_locked),
-    .tiles_lane_error (tiles_lane_error)
+    .tiles_lane_error (tiles_lane_error),
+    .tiles_found      (tiles_found)
   );
 
   // MANAGEMENT PORT
@@ -608,11 +610,12 @@ module rxpt_top
     .deskew_target     (deskew_target),
     .deskew_latest     (deskew_latest),
     .tiles_locked      (tiles_locked),
-    .tiles_lane_error  (tiles_lane_error)
+    .tiles_lane_error  (tiles_lane_error),
+    .tiles_found       (tiles_found)
   );
 
   // SCAN OUTPUTS
-  // The top's own chains are stitched into bits 32 and 33 by the flow.
+  // The flow stitches the top's own chains into the bits above the tiles'.
   assign scan_out = {{TOP_SCAN_CHAINS{1'b0}}, scan_clamped};
 
 endmodule

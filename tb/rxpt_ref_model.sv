@@ -39,7 +39,6 @@ module rxpt_ref_model
   localparam int VALID_FALL = 7;            // ad_train rise to ad_valid fall
   localparam int VALID_RISE = 18;           // ad_train fall to ad_valid rise
   localparam logic [3:0] REVISION = 4'd2;   // STATUS[31:28]
-  localparam bit FOUND_FIELD = 1'b0;        // TILES[23:16], left out of release 2.1
 
   // SAMPLE COUNTER
   int k = 0;
@@ -147,8 +146,8 @@ module rxpt_ref_model
   // ILO STATE
   int a_low = A_RESET;
   int a_high = A_RESET;
-  logic [31:0] ilo_old = 32'h2;
-  logic [31:0] ilo_new = 32'h2;
+  logic [31:0] ilo_old = 32'(ILO_GAIN_RESET);
+  logic [31:0] ilo_new = 32'(ILO_GAIN_RESET);
   int ilo_from = FOREVER;
   int ilo_to = FOREVER;
 
@@ -179,7 +178,6 @@ module rxpt_ref_model
   // FOUND FLAGS AT THE TOP
   bit tile_found [N_TILES];
   bit tile_found_known [N_TILES];
-  bit found_gather = 1'b0;                  // a window has started and its flags are not yet taken
 
   // INJECTED ERRORS
   localparam int CLASS_RING = 256;
@@ -367,8 +365,8 @@ module rxpt_ref_model
     length_reg = 32'h60;
     lead_reg = 32'h80;
     tail_reg = 32'h10;
-    ilo_old = 32'h2;
-    ilo_new = 32'h2;
+    ilo_old = 32'(ILO_GAIN_RESET);
+    ilo_new = 32'(ILO_GAIN_RESET);
     ilo_from = FOREVER;
     ilo_to = FOREVER;
     failures = 0;
@@ -1746,67 +1744,43 @@ module rxpt_ref_model
   endtask
 
   // FOUND FLAGS AT THE TOP
-  // Each tile's flag follows the tiles only from the window to the end of
-  // GATHER and while the tiles are off, so between attempts it shows what
-  // the last attempt found. The rx reset and the tiles' power-down clear it.
+  // Each tile's flag is taken once an attempt, with the target, and holds
+  // until the next attempt takes it again. The rx reset and the tiles'
+  // power-down clear it.
   task automatic track_found();
     bit value;
     bit known;
     int lane;
     if ((reset_since >= 0 && k - reset_since >= 6) || hold_ring[k & (RING - 1)] == 2) begin
-      found_gather = 1'b0;
       for (int t = 0; t < N_TILES; t++) begin
         tile_found[t] = 1'b0;
         tile_found_known[t] = 1'b1;
       end
       return;
     end
-    if (reset_since >= 0 || hold_ring[k & (RING - 1)] != 0 || power_down_pending) begin
-      found_gather = 1'b0;
+    if (reset_since >= 0 || hold_ring[k & (RING - 1)] != 0 || power_down_pending || !control_reg[0]) begin
       for (int t = 0; t < N_TILES; t++) begin
         tile_found_known[t] = 1'b0;
       end
       return;
     end
-
-    // A tile with a lane that cannot find its header shows 0 soon after the
-    // window starts; the others follow their lanes.
-    if (attempt_active && k >= window_start - 4 && k < window_end + 18) begin
-      found_gather = 1'b1;
-      for (int t = 0; t < N_TILES; t++) begin
-        tile_found[t] = 1'b0;
-        tile_found_known[t] = 1'b0;
-        if (k < window_start + 6) begin
-          continue;
-        end
-        for (int n = 0; n < LANES_PER_TILE; n++) begin
-          lane = t * LANES_PER_TILE + n;
-          if (header_absent(lane) && lane_enabled_certain(lane)) begin
-            tile_found_known[t] = 1'b1;
-          end
-        end
-      end
+    if (!attempt_active || k != window_end + 12) begin
       return;
     end
-
-    // GATHER over: the flags as the attempt left them
-    if (found_gather) begin
-      found_gather = 1'b0;
-      for (int t = 0; t < N_TILES; t++) begin
-        value = 1'b1;
-        known = 1'b1;
-        for (int n = 0; n < LANES_PER_TILE; n++) begin
-          lane = t * LANES_PER_TILE + n;
-          if (ctrl_from[lane] != FOREVER || ctrl_unknown[lane]) begin
-            known = 1'b0;
-          end else if (ctrl_old[lane][0]) begin
-            known = known && !found_unknown[lane];
-            value = value && found[lane];
-          end
+    for (int t = 0; t < N_TILES; t++) begin
+      value = 1'b1;
+      known = 1'b1;
+      for (int n = 0; n < LANES_PER_TILE; n++) begin
+        lane = t * LANES_PER_TILE + n;
+        if (ctrl_from[lane] != FOREVER || ctrl_unknown[lane]) begin
+          known = 1'b0;
+        end else if (ctrl_old[lane][0]) begin
+          known = known && !found_unknown[lane];
+          value = value && found[lane];
         end
-        tile_found[t] = value;
-        tile_found_known[t] = known;
       end
+      tile_found[t] = value;
+      tile_found_known[t] = known;
     end
   endtask
 
@@ -2374,9 +2348,10 @@ module rxpt_ref_model
             end
             value[t] = all_locked;
             value[8 + t] = any_error;
-            value[16 + t] = FOUND_FIELD && tile_found[t];
-            mask[16 + t] = !FOUND_FIELD || tile_found_known[t];
+            value[16 + t] = tile_found[t];
+            mask[16 + t] = tile_found_known[t];
           end
+          value[31:24] = 8'(LANES_PER_TILE);
           if (attempt_active) begin
             mask[7:0] = 8'h00;
           end

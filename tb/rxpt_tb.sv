@@ -321,6 +321,22 @@ module rxpt_tb;
     repeat (cycles) @(posedge mgmt_clk);
   endtask
 
+  // The wait that came nearest its limit, as a share of it, for setting
+  // the limits from measured runs.
+  int nearest_share = 0;
+  int nearest_waited = 0;
+  int nearest_limit = 0;
+  string nearest_what = "";
+
+  function automatic void note_wait(int waited, int limit, string what);
+    if (limit > 0 && 1000 * waited / limit > nearest_share) begin
+      nearest_share = 1000 * waited / limit;
+      nearest_waited = waited;
+      nearest_limit = limit;
+      nearest_what = what;
+    end
+  endfunction
+
   task automatic wait_valid(int limit, string what);
     int steady;
     int waited;
@@ -331,6 +347,7 @@ module rxpt_tb;
       waited++;
       steady = (ad_valid === 1'b1) ? steady + 1 : 0;
     end
+    note_wait(waited, limit, what);
     if (steady < 8) begin
       fail($sformatf("%s: ad_valid not high within %0d cycles", what, limit));
     end
@@ -343,6 +360,7 @@ module rxpt_tb;
       @(posedge rx_clk);
       waited++;
     end
+    note_wait(waited, limit, what);
     if (ad_train !== level) begin
       fail($sformatf("%s: ad_train not %0d within %0d cycles", what, level, limit));
     end
@@ -782,12 +800,12 @@ module rxpt_tb;
     write_checked(16'h0003, 32'h0, "WINDOW_PERIOD back");
     write_checked(16'h0000, 32'hFFFF_FFFF, "write to ID");
     read_checked(16'h0000, value, "ID");
-    write_checked(16'h0007, 32'h0090_0102, "ILO override");
+    write_checked(16'h0007, 32'h0090_0100 | 32'(ILO_GAIN_RESET), "ILO override");
     wait_rx(100);
     if (fe_ilo_code != 8'h90) begin
       fail($sformatf("fe_ilo_code %02h with the override set", fe_ilo_code));
     end
-    write_checked(16'h0007, 32'h2, "ILO back");
+    write_checked(16'h0007, 32'(ILO_GAIN_RESET), "ILO back");
     words[0] = 32'hFEDC_BA98;
     words[1] = HEADER_RESET;
     write_registers(lane_address(N_LANES - 5, 1), 2, words, status);
@@ -859,7 +877,7 @@ module rxpt_tb;
       write_checked(16'h0007, gain, "ILO gain");
       wait_rx(120);
     end
-    write_checked(16'h0007, 32'h2, "ILO gain back");
+    write_checked(16'h0007, 32'(ILO_GAIN_RESET), "ILO gain back");
     wait_rx(200);
   endtask
 
@@ -907,9 +925,108 @@ module rxpt_tb;
     wait_valid(1500, "lock with the lane back");
     read_registers(lane_address(lane, 3), 1, status, status_words);
     wait_rx(400);
+    loop_at_frequency_error(LOOP_FREQUENCY_ERROR, "positive");
+    loop_at_frequency_error(-LOOP_FREQUENCY_ERROR, "negative");
   endtask
 
   logic [31:0] status_words [16];
+
+  // COMMON LOOP AT THE LARGEST FREQUENCY ERROR
+  // An rx reset starts the ILO integrator at code 128 and the gain shift at
+  // its reset value. At the largest frequency error of either sign, with the
+  // largest jitter, the block must lock, the ILO code must come within
+  // LOOP_CODE_SPAN codes of the code that cancels the error, and it must
+  // then stay there.
+  localparam longint LOOP_FREQUENCY_ERROR = 200;
+  localparam longint LOOP_JITTER = 5200;
+  localparam int LOOP_LOCK_LIMIT = 1500;
+  localparam int LOOP_SETTLE_LIMIT = 1500;
+  localparam int LOOP_MEASURE = 2000;
+  localparam int LOOP_CODE_SPAN = 6;
+  int ilo_gain = -1;
+  longint loop_jitter = LOOP_JITTER;
+
+  task automatic loop_at_frequency_error(longint error, string name);
+    int start;
+    int lock_cycles;
+    int settle_cycles;
+    int low;
+    int high;
+    int rail_low;
+    int rail_high;
+    int centre;
+    int failed_before;
+    longint jitter_before;
+    longint error_before;
+    error_before = frequency_error;
+    jitter_before = jitter_peak;
+    frequency_error = error;
+    jitter_peak = loop_jitter;
+    centre = 128 + int'(error / ilo_step);
+    failed_before = model.failed_attempts;
+    rx_reset_pulse(MIN_RX_RESET);
+    start = rx_cycle;
+    if (ilo_gain >= 0) begin
+      write_checked(16'h0007, ilo_gain, "ILO gain of the sweep");
+    end
+    rail_low = 255;
+    rail_high = 0;
+    fork
+      begin
+        wait_valid(LOOP_LOCK_LIMIT, $sformatf("lock at a frequency error of %0d", error));
+        lock_cycles = rx_cycle - start;
+      end
+      begin
+        settle_cycles = -1;
+        while (rx_cycle - start < LOOP_SETTLE_LIMIT && settle_cycles < 0) begin
+          @(posedge rx_clk);
+          rail_low = (int'(fe_ilo_code) < rail_low) ? int'(fe_ilo_code) : rail_low;
+          rail_high = (int'(fe_ilo_code) > rail_high) ? int'(fe_ilo_code) : rail_high;
+          if (int'(fe_ilo_code) >= centre - LOOP_CODE_SPAN && int'(fe_ilo_code) <= centre + LOOP_CODE_SPAN) begin
+            settle_cycles = rx_cycle - start;
+          end
+        end
+      end
+    join
+    low = 255;
+    high = 0;
+    repeat (LOOP_MEASURE) begin
+      @(posedge rx_clk);
+      low = (int'(fe_ilo_code) < low) ? int'(fe_ilo_code) : low;
+      high = (int'(fe_ilo_code) > high) ? int'(fe_ilo_code) : high;
+    end
+    $display("BENCH: frequency error %0d, jitter %0d: lock %0d and ILO code within %0d of %0d %0d cycles after the rx reset, %0d failed attempts, then %0d to %0d for %0d cycles",
+             error, jitter_peak, lock_cycles, LOOP_CODE_SPAN, centre, settle_cycles,
+             model.failed_attempts - failed_before, low, high, LOOP_MEASURE);
+    $display("FIGURE loop_%s_lock_cycles %0d", name, lock_cycles);
+    $display("FIGURE loop_%s_settle_cycles %0d", name, settle_cycles);
+    $display("FIGURE loop_%s_ilo_code_min %0d", name, (low < rail_low) ? low : rail_low);
+    $display("FIGURE loop_%s_ilo_code_max %0d", name, (high > rail_high) ? high : rail_high);
+    if (settle_cycles < 0) begin
+      fail($sformatf("ILO code not within %0d of %0d %0d cycles after the rx reset at a frequency error of %0d",
+                     LOOP_CODE_SPAN, centre, LOOP_SETTLE_LIMIT, error));
+    end
+    if (low < centre - LOOP_CODE_SPAN || high > centre + LOOP_CODE_SPAN) begin
+      fail($sformatf("ILO code %0d to %0d at a frequency error of %0d, expected within %0d of %0d", low, high, error,
+                     LOOP_CODE_SPAN, centre));
+    end
+    if (rail_low == 0 || rail_high == 255) begin
+      fail($sformatf("ILO code reached %0d at a frequency error of %0d", (rail_low == 0) ? 0 : 255, error));
+    end
+    frequency_error = error_before;
+    jitter_peak = jitter_before;
+  endtask
+
+  task automatic test_loop();
+    longint error;
+    error = LOOP_FREQUENCY_ERROR;
+    void'($value$plusargs("frequency_error=%d", error));
+    void'($value$plusargs("ilo_gain=%d", ilo_gain));
+    void'($value$plusargs("jitter_peak=%d", loop_jitter));
+    start_and_lock();
+    loop_at_frequency_error(error, "positive");
+    loop_at_frequency_error(-error, "negative");
+  endtask
 
   // Lane skew ramps, so that codes wrap and slips carry into the word delay.
   // A ramp starts from the lane's present drift.
@@ -1290,7 +1407,7 @@ module rxpt_tb;
     void'($value$plusargs("load_carry_offset=%d", load_carry_offset));
     window_end = LOAD_LEAD + LOAD_WINDOW;
 
-    write_checked(16'h0007, 32'h0094_0102, "ILO code held at the frequency error");
+    write_checked(16'h0007, 32'h0094_0100 | 32'(ILO_GAIN_RESET), "ILO code held at the frequency error");
     write_checked(16'h0001, 32'h101, "retrain with one skew");
     wait_train(1'b1, 300, "retrain with one skew");
     common = lane_skew[0];
@@ -1347,7 +1464,7 @@ module rxpt_tb;
     if (!placed) begin
       fail("no two periodic attempts in a row passed");
     end
-    wait_train(1'b1, 4000, "timed start");
+    wait_train(1'b1, 5000, "timed start");
     if (rise_b - rise_a != FIRST_PERIOD || rx_cycle != rise_c) begin
       fail($sformatf("periodic starts at %0d, %0d and %0d, expected %0d apart and then at %0d", rise_a, rise_b,
                      rx_cycle, FIRST_PERIOD, rise_c));
@@ -1376,7 +1493,7 @@ module rxpt_tb;
     end
     write_checked(16'h0001, 32'h1, "periodic attempts off");
     write_checked(16'h0003, 32'h0, "no period");
-    write_checked(16'h0007, 32'h2, "ILO code free");
+    write_checked(16'h0007, 32'(ILO_GAIN_RESET), "ILO code free");
     write_checked(16'h0001, 32'h101, "retrain after the timed carry");
     wait_train(1'b1, 300, "retrain after the timed carry");
     wait_valid(2500, "lock after the timed carry");
@@ -1459,7 +1576,7 @@ module rxpt_tb;
     for (int order = 1; order < orders; order++) begin
       wait_train(1'b1, 2 * ORDER_PERIOD, "attempt of an arrival order");
       set_arrival_order(order, base);
-      wait_train(1'b0, ORDER_PERIOD, "end of an arrival order attempt");
+      wait_train(1'b0, 2 * ORDER_PERIOD, "end of an arrival order attempt");
     end
     write_checked(16'h0001, 32'h1, "periodic attempts off");
     write_checked(16'h0003, 32'h0, "no period");
@@ -1544,6 +1661,7 @@ module rxpt_tb;
       @(posedge rx_clk);
       waited++;
     end
+    note_wait(waited, limit, what);
     at = rx_cycle;
     if (pwr_rx_on !== level) begin
       fail($sformatf("%s: pwr_rx_on not %0d within %0d cycles", what, level, limit));
@@ -1836,6 +1954,7 @@ module rxpt_tb;
       @(posedge rx_clk);
       waited++;
     end
+    note_wait(waited, limit, what);
     if (start_at.size() < count) begin
       fail($sformatf("%s: %0d of %0d attempt starts within %0d cycles", what, start_at.size(), count, limit));
     end
@@ -1855,7 +1974,7 @@ module rxpt_tb;
     write_checked(16'h0001, 32'h5, "periodic windows on");
     start_at.delete();
     retries_before = retries;
-    wait_starts(3, 4 * period, "short period");
+    wait_starts(3, 6 * period, "short period");
     for (int n = 1; n < start_at.size(); n++) begin
       spacing = start_at[n] - start_at[n - 1];
       if (spacing != period && (retries == retries_before || spacing % period != 0)) begin
@@ -1933,6 +2052,7 @@ module rxpt_tb;
   endtask
 
   // LANE REGISTER PATTERNS
+  localparam logic [3:0] REVISION = 4'd2;
   localparam logic [31:0] CTRL_FIELDS = 32'h000F_7FFF;
   localparam logic [31:0] CHECK_OFF = CTRL_RESET & ~32'h2;
   localparam logic [31:0] LANE_OFF = CTRL_RESET & ~32'h1;
@@ -2124,16 +2244,27 @@ module rxpt_tb;
     wait (pwr_rx_good === 1'b1);
     wait_rx(150);
 
-    // revision, writes to STATUS, and no found flags before the first window
+    // revision and lanes a tile, writes to STATUS and TILES, and no found
+    // flags before the first window
     read_checked(16'h0002, status_before, "STATUS while paused");
-    if (status_before[31:28] != 4'h1) begin
-      fail($sformatf("STATUS %08h, revision expected 2", status_before));
+    if (status_before[31:28] != REVISION) begin
+      fail($sformatf("STATUS %08h, revision expected %0d", status_before, REVISION));
     end
     write_checked(16'h0002, 32'hFFFF_FFFF, "STATUS write of ones");
     write_checked(16'h0002, 32'h0000_0000, "STATUS write of zeros");
     read_checked(16'h0002, status_after, "STATUS after the writes");
     if (status_after != status_before) begin
       fail($sformatf("STATUS %08h after writes to it, %08h before", status_after, status_before));
+    end
+    read_checked(16'h0009, status_before, "TILES while paused");
+    if (status_before[31:24] != 8'(LANES_PER_TILE)) begin
+      fail($sformatf("TILES %08h, %0d lanes a tile expected", status_before, LANES_PER_TILE));
+    end
+    write_checked(16'h0009, 32'hFFFF_FFFF, "TILES write of ones");
+    write_checked(16'h0009, 32'h0000_0000, "TILES write of zeros");
+    read_checked(16'h0009, status_after, "TILES after the writes");
+    if (status_after != status_before) begin
+      fail($sformatf("TILES %08h after writes to it, %08h before", status_after, status_before));
     end
     expect_found(8'h00, 8'hFF, "the pause after the rx reset");
     $display("BENCH: reset values, then seed %08h and header %08h on every lane", far_seed, far_header);
@@ -2191,6 +2322,7 @@ module rxpt_tb;
     wait_rx(200);
     read_target("second header");
     payload_inverted(1'b1);
+    errored_from = rx_cycle;
 
     // Every word stays errored until the high half of every WORD_ERRORS
     // counter has counted up.
@@ -2199,7 +2331,7 @@ module rxpt_tb;
     expect_done(status, "lane 37 registers before the mgmt resets");
     mgmt_reset_sweeps(data[0], data[1], data[2], 32'h7E);
     for (int lane = 0; lane < N_LANES; lane++) begin
-      while (model.word_errors[lane] < ERRORED_WORDS && rx_cycle < ERRORED_CYCLES_MAX) begin
+      while (model.word_errors[lane] < ERRORED_WORDS && rx_cycle < errored_from + ERRORED_WORDS + ERRORED_MARGIN) begin
         wait_rx(1000);
       end
     end
@@ -2219,7 +2351,8 @@ module rxpt_tb;
   // Every lane's payload from the next words on is sent inverted, or no
   // longer inverted, so that the checkers count every word as errored.
   localparam int ERRORED_WORDS = 65536 + 1000;
-  localparam int ERRORED_CYCLES_MAX = 105000;
+  localparam int ERRORED_MARGIN = 1000;
+  int errored_from = 0;
   localparam longint INVERTED_FOREVER = 64'h0100_0000_0000;
 
   task automatic payload_inverted(bit on);
@@ -2348,15 +2481,8 @@ module rxpt_tb;
   localparam int CHECK_AT = GATHER_AT + 12;
   localparam int GAP_AT = CHECK_AT + 7;
 
-  // Release 2.1 leaves the field out, so every read must give 0 there.
-  localparam bit FOUND_FIELD = 1'b0;
-
   task automatic expect_found(logic [7:0] expected, logic [7:0] judged, string phase);
     logic [31:0] value;
-    if (!FOUND_FIELD) begin
-      expected = 8'h00;
-      judged = 8'hFF;
-    end
     read_checked(16'h0009, value, $sformatf("TILES in %s", phase));
     if ((value[23:16] & judged) != (expected & judged)) begin
       fail($sformatf("TILES %08h in %s, found flags expected %02h (bits %02h)", value, phase, expected, judged));
@@ -2373,6 +2499,120 @@ module rxpt_tb;
     end
     wait_rx(at - rx_cycle);
     expect_found(expected, judged, phase);
+  endtask
+
+  // FOUND FLAGS IN A LOOP OF FAILING ATTEMPTS
+  // The first tile's lanes wait for a header that the far end never sends.
+  // One lane of every other tile arrives nine or ten words before the latest
+  // lane, so that those tiles find the header and fail the lock. Skews move
+  // by whole words, so that the lanes keep their sampling phase. With a short
+  // lead, window and filler the attempts repeat every FAIL_LOOP cycles, and
+  // one read of TILES is aimed at each cycle of the loop in turn, FAIL_STEP
+  // cycles apart, which FAIL_LOOP does not divide. The flags must show what
+  // the last gather saw in every phase: 0 for the first tile, 1 for the
+  // others.
+  localparam int FAIL_LEAD = 16;
+  localparam int FAIL_WINDOW = 48;
+  localparam int FAIL_FILLER = 16;
+  localparam int FAIL_GATHER_AT = FAIL_LEAD + FAIL_WINDOW;
+  localparam int FAIL_LOOP = FAIL_GATHER_AT + 12 + 7 + 16;
+  localparam int FAIL_STEP = 76;
+  localparam int FAIL_LATE_LANE = 5 * LANES_PER_TILE + 1;
+  localparam int FAIL_EARLY_LANE = 3;
+
+  function automatic string loop_phase(int offset);
+    if (offset < FAIL_LEAD) begin
+      return "LEAD";
+    end
+    if (offset < FAIL_GATHER_AT) begin
+      return "WINDOW";
+    end
+    if (offset < FAIL_GATHER_AT + 12) begin
+      return "GATHER";
+    end
+    if (offset < FAIL_GATHER_AT + 19) begin
+      return "CHECK";
+    end
+    return "GAP";
+  endfunction
+
+  task automatic failing_loop(logic [31:0] wrong_header);
+    logic [31:0] state;
+    longint late_skew;
+    longint early_skew [N_TILES];
+    int rise;
+    int retries_before;
+    int starts_before;
+    int offset;
+    int lane;
+    $display("BENCH: failing attempts, the first tile without its header and the others out of range");
+    for (lane = 0; lane < LANES_PER_TILE; lane++) begin
+      write_lane_one(lane, 2, wrong_header, "HEADER that the far end never sends");
+    end
+    write_checked(16'h0005, FAIL_LEAD, "short lead");
+    write_checked(16'h0004, FAIL_WINDOW, "short window");
+    filler_words = FAIL_FILLER;
+    expect_found(8'hFF, 8'hFF, "IDLE before the failing attempts");
+    write_checked(16'h0001, 32'h101, "retrain into the failing attempts");
+    wait_train(1'b1, 300, "retrain into the failing attempts");
+    wait_rx(1);
+    rise = train_rise_at;
+    late_skew = lane_skew[FAIL_LATE_LANE];
+    lane_skew[FAIL_LATE_LANE] = lane_skew[0] + longint'(16 * 10) * UNIT;
+    for (int t = 1; t < N_TILES; t++) begin
+      lane = t * LANES_PER_TILE + FAIL_EARLY_LANE;
+      early_skew[t] = lane_skew[lane];
+      lane_skew[lane] -= (lane_skew[lane] - lane_skew[0]) / (16 * UNIT) * (16 * UNIT);
+    end
+
+    // The first failing attempt shows the passing one before it up to the
+    // end of its gather. The retrain write leaves room for one read only.
+    expect_found_at(rise, FAIL_GATHER_AT + 8, 8'hFF, 8'hFF, "GATHER of the first failing attempt");
+
+    // without its header a lane is neither locked nor armed
+    for (int lane = 0; lane < LANES_PER_TILE; lane++) begin
+      read_checked(lane_address(lane, 3), state, "STATUS in a failing attempt");
+      if (state[18] || state[19]) begin
+        fail($sformatf("lane %0d STATUS %08h, without its header the lane is neither locked nor armed", lane, state));
+      end
+    end
+
+    // one read aimed at every cycle of the loop
+    wait_rise(2 * FAIL_LOOP, "repeated failing attempt");
+    wait_rx(1);
+    rise = train_rise_at + 2 * FAIL_LOOP;
+    retries_before = retries;
+    starts_before = start_at.size();
+    for (int n = 0; n < FAIL_LOOP; n++) begin
+      offset = (n * FAIL_STEP) % FAIL_LOOP;
+      expect_found_at(rise + n * FAIL_STEP - offset, offset, 8'hFE, 8'hFF,
+                      $sformatf("%s, cycle %0d of the loop", loop_phase(offset), offset));
+    end
+    if (start_at.size() != starts_before || retries - retries_before < FAIL_LOOP * FAIL_STEP / FAIL_LOOP - 1) begin
+      fail($sformatf("%0d repeated attempts and %0d starts while TILES was read at every cycle of the loop",
+                     retries - retries_before, start_at.size() - starts_before));
+    end
+    $display("BENCH: TILES read at each of the %0d cycles of the loop, over %0d repeated attempts", FAIL_LOOP,
+             retries - retries_before);
+
+    // headers and skews back, then a passing attempt
+    for (int lane = 0; lane < LANES_PER_TILE; lane++) begin
+      write_lane_one(lane, 2, far_header, "HEADER back");
+    end
+    wait_rise(2 * FAIL_LOOP, "failing attempt with the headers back");
+    wait_rx(1);
+    lane_skew[FAIL_LATE_LANE] = late_skew;
+    for (int t = 1; t < N_TILES; t++) begin
+      lane_skew[t * LANES_PER_TILE + FAIL_EARLY_LANE] = early_skew[t];
+    end
+
+    // the passing attempt shows its own flags from the end of its gather
+    expect_found_at(train_rise_at, FAIL_GATHER_AT + 14, 8'hFF, 8'hFF, "CHECK of the passing attempt");
+    wait_valid(2500, "lock after the failing attempts");
+    write_checked(16'h0005, CHECKER_LEAD, "lead back");
+    write_checked(16'h0004, CHECKER_LENGTH, "window back");
+    filler_words = FILLER_WORDS;
+    expect_found(8'hFF, 8'hFF, "IDLE after a passing attempt");
   endtask
 
   // DELAY LOAD BELOW ZERO
@@ -2442,12 +2682,16 @@ module rxpt_tb;
     wait_rx(100);
   endtask
 
+  // Words of the zero run: the wait and one CTRL write for each lane of the
+  // tile, at up to WRITE_CYCLES each, with margin.
+  localparam int WRITE_CYCLES = 50;
+  localparam int ZERO_RUN_WORDS = 100 + LANES_PER_TILE * WRITE_CYCLES;
+
   task automatic test_checker();
     localparam int TILE_LANES = LANES_PER_TILE;
     logic [31:0] ctrl [N_LANES];
     logic [31:0] seeds [N_LANES];
     logic [31:0] headers [N_LANES];
-    logic [31:0] wrong_header;
     logic [31:0] state;
     logic [31:0] value;
     int lanes [$];
@@ -2539,45 +2783,8 @@ module rxpt_tb;
       read_checked(lane_address(lane, 3), state, "STATUS of a lane enabled again");
     end
 
-    // a header that the far end never sends: every attempt fails, and those
-    // lanes stay unarmed and unlocked while the others load their delays
-    $display("BENCH: headers that the far end does not send");
-    wrong_header = 32'h6B0F_D2C4;
-    for (int lane = 0; lane < TILE_LANES; lane++) begin
-      write_lane_one(lane, 2, wrong_header, "HEADER that the far end never sends");
-    end
-    expect_found(8'hFF, 8'hFF, "IDLE before the failing attempts");
-    write_checked(16'h0001, 32'h101, "retrain with wrong headers");
-    wait_train(1'b1, 300, "retrain with wrong headers");
-    wait_rx(1);
-    expect_found_at(train_rise_at, 80, 8'hFF, 8'hFF, "LEAD of the first failing attempt");
-    for (int lane = 0; lane < TILE_LANES; lane += 2) begin
-      wait_rise(600, "repeated attempt with wrong headers");
-      rise = rx_cycle;
-      for (int n = lane; n < lane + 2; n++) begin
-        read_checked(lane_address(n, 3), state, "STATUS in a failing attempt");
-        if (state[18] || state[19]) begin
-          fail($sformatf("lane %0d STATUS %08h, without its header the lane is neither locked nor armed", n, state));
-        end
-      end
-      case (lane)
-        0: expect_found_at(rise, GATHER_AT - 12, 8'hFE, 8'hFF, "WINDOW after the arrivals");
-        2: expect_found_at(rise, GATHER_AT + 4, 8'hFE, 8'hFF, "GATHER");
-        4: expect_found_at(rise, CHECK_AT + 2, 8'hFE, 8'hFF, "CHECK");
-        default: ;
-      endcase
-    end
-    wait_rise(600, "repeated attempt with wrong headers");
-    rise = rx_cycle;
-    expect_found_at(rise, 50, 8'hFE, 8'hFF, "LEAD of a repeated failing attempt");
-    expect_found_at(rise, WINDOW_AT + 8, 8'h00, 8'h01, "WINDOW before the arrivals");
-    expect_found_at(rise, GAP_AT + 6, 8'hFE, 8'hFF, "GAP");
-    for (int lane = 0; lane < TILE_LANES; lane++) begin
-      write_lane_one(lane, 2, far_header, "HEADER back");
-    end
-    wait_valid(3000, "lock with the headers back");
+    failing_loop(32'h6B0F_D2C4);
     wait_rx(100);
-    expect_found(8'hFF, 8'hFF, "IDLE after a passing attempt");
     inject_checks();
     inject_before_attempts();
 
@@ -2616,7 +2823,7 @@ module rxpt_tb;
     $display("BENCH: integral path with the largest gain");
     for (int round = 0; round < 2; round++) begin
       for (int lane = 0; lane < TILE_LANES; lane++) begin
-        set_zero_run(lane, 16 * (stream_words + 2), 16 * (stream_words + 2 + 600));
+        set_zero_run(lane, 16 * (stream_words + 2), 16 * (stream_words + 2 + ZERO_RUN_WORDS));
       end
       wait_rx(40);
       for (int lane = 0; lane < TILE_LANES; lane++) begin
@@ -2648,6 +2855,7 @@ module rxpt_tb;
       "window_edges": test_window_edges();
       "registers": test_registers();
       "checker": test_checker();
+      "loop": test_loop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2668,7 +2876,26 @@ module rxpt_tb;
   end
 
   // WATCHDOG
+  // One and a half times the most rx cycles that each run took over seeds 1
+  // to 5 with 128 lanes, rounded up to a thousand.
   int watchdog_cycles = 60000;
+
+  function automatic int watchdog_for(string name);
+    case (name)
+      "workload": return 10000;
+      "rx_reset": return 21000;
+      "both_resets": return 4000;
+      "mgmt_packets": return 9000;
+      "lane_toggle": return 16000;
+      "wraps": return 51000;
+      "skew9": return 16000;
+      "power_header": return 29000;
+      "window_edges": return 20000;
+      "registers": return 180000;
+      "checker": return 94000;
+      default: return 60000;
+    endcase
+  endfunction
 
   initial begin
     wait (rx_cycle >= watchdog_cycles);
@@ -2679,6 +2906,8 @@ module rxpt_tb;
   task automatic finish_run();
     $display("MODEL: %0d checks, %0d attempts (%0d failed), %0d packets, %0d rx cycles", check_count,
              model.attempts, model.failed_attempts, model.packets_done, rx_cycle);
+    $display("BENCH: nearest wait %0d of %0d cycles (%s), run %0d of %0d watchdog cycles", nearest_waited,
+             nearest_limit, nearest_what, rx_cycle, watchdog_cycles);
     if (error_count == 0 && check_count > 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2693,9 +2922,7 @@ module rxpt_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     seed_random(seed);
-    if (test_name == "registers") begin
-      watchdog_cycles = 120000;
-    end
+    watchdog_cycles = watchdog_for(test_name);
     trace_on = $test$plusargs("trace");
     set_skews(8);
     run_test();
