@@ -142,6 +142,7 @@ module rxpt_ref_model
   int carries_after_load = 0;
   int lane_errors_seen = 0;
   int last_carry_up [N_LANES];              // sample of the last carry up
+  int override_edge_to [N_LANES];           // a slip override may change up to this sample
 
   // ILO STATE
   int a_low = A_RESET;
@@ -332,6 +333,7 @@ module rxpt_ref_model
     last_step_at[lane] = -1000;
     last_carry_down[lane] = -1000;
     last_carry_up[lane] = -1000;
+    override_edge_to[lane] = -1000;
     allowance[lane] = 0;
     bit_errors[lane] = 0;
     word_errors[lane] = 0;
@@ -1390,6 +1392,23 @@ module rxpt_ref_model
     int carry;
     carry = 0;
     last_step_at[lane] = k;
+
+    // Under a slip override the aligner neither steps nor carries, and the
+    // lane's words move by the bit that the step adds or loses. Slip, delay
+    // and data are then left unjudged until the next header match.
+    if (ctrl_old[lane][2] || ctrl_new[lane][2] || k <= override_edge_to[lane]) begin
+      slip_unknown[lane] = 1'b1;
+      delay_unknown[lane] = 1'b1;
+      if (checked[lane]) begin
+        bits_unknown[lane] = 1'b1;
+        words_unknown[lane] = 1'b1;
+      end
+      checked[lane] = 1'b0;
+      if (lane == watch_lane) begin
+        $display("MODEL: lane %0d slip step %0d at capture %0d under a slip override", lane, direction, k);
+      end
+      return;
+    end
     slip[lane] = slip[lane] + direction;
     if (slip[lane] > 15) begin
       slip[lane] = 0;
@@ -2651,6 +2670,9 @@ module rxpt_ref_model
         end
         checked[lane] = 1'b0;
       end
+      if (address[3:0] == 4'h0 && word[2] != ctrl_new[lane][2]) begin
+        override_edge_to[lane] = FOREVER;
+      end
       if (address[3:0] == 4'h0 && word[3:2] != 2'b00) begin
         if (checked[lane]) begin
           bits_unknown[lane] = 1'b1;
@@ -2712,6 +2734,9 @@ module rxpt_ref_model
           end
           if (done) begin
             ctrl_unknown[lane] = 1'b0;
+          end
+          if (override_edge_to[lane] == FOREVER) begin
+            override_edge_to[lane] = k + 8;
           end
         end
         4'h1: if (done) seed_reg[lane] = {1'b0, word[30:0]};

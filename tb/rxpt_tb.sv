@@ -1177,6 +1177,91 @@ module rxpt_tb;
     wait_rx(40);
   endtask
 
+  // PAST THE HIGH END
+  // The lanes at delay 9 drift on until each has carried twice, to delay 10
+  // and past it, where the delay must hold at 10. The first lane error
+  // starts an attempt, and from its rise those lanes sit far behind the
+  // window, so that they find no header and keep their delays while the
+  // attempts fail. Their STATUS then shows delay 10 while they drift on.
+  // The drift stops slowly, since the lanes' integrals carry it, and at a
+  // later rise the skews go back by whole words to one or two words after
+  // their values before the drift. The slip steps of the drift moved the
+  // lanes' words by its bits, so that one word less would put these lanes
+  // nine words ahead of the latest.
+  localparam longint HIGH_END_LATE = 100;   // words, past the longest window
+  localparam int HIGH_END_LIMIT = 10000;
+
+  task automatic past_high_end(int parity);
+    int lanes [$];
+    int carries [$];
+    longint skews [$];
+    int steps;
+    int done;
+    int at;
+    bit moved;
+    logic [31:0] state;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (lane % 2 == parity) begin
+        lanes.push_back(lane);
+        carries.push_back(model.carry_count[lane]);
+        skews.push_back(lane_skew[lane]);
+      end
+    end
+    $display("BENCH: %0d lanes at delay %0d carry past the high end", lanes.size(), MAX_DELAY - 1);
+    at = rx_cycle;
+    steps = 0;
+    done = 0;
+    moved = 1'b0;
+    while (done < lanes.size() && rx_cycle - at < HIGH_END_LIMIT) begin
+      @(posedge rx_clk);
+      steps++;
+      done = 0;
+      foreach (lanes[n]) begin
+        lane_drift[lanes[n]] = -WRAP_DRIFT * longint'(min_int(steps, 1200)) / 1200;
+        if (model.carry_count[lanes[n]] >= carries[n] + 2) begin
+          done++;
+        end
+      end
+      if (!moved && ad_train === 1'b1) begin
+        move_late(lanes);
+        moved = 1'b1;
+      end
+    end
+    note_wait(rx_cycle - at, HIGH_END_LIMIT, "carries past the high end");
+    if (done < lanes.size()) begin
+      fail($sformatf("%0d of %0d lanes carried twice from delay %0d within %0d cycles", done, lanes.size(),
+                     MAX_DELAY - 1, HIGH_END_LIMIT));
+    end
+    if (!moved) begin
+      wait_train(1'b1, 200, "retraining after the carries past the high end");
+      move_late(lanes);
+    end
+    foreach (lanes[n]) begin
+      read_checked(lane_address(lanes[n], 3), state, "STATUS after the carries past the high end");
+      if (state[15:12] != 4'(MAX_DELAY)) begin
+        fail($sformatf("lane %0d STATUS %08h, delay %0d after carries past the high end, %0d expected", lanes[n],
+                       state, state[15:12], MAX_DELAY));
+      end
+    end
+    for (int step = 1; step <= 1200; step++) begin
+      @(posedge rx_clk);
+      foreach (lanes[n]) begin
+        lane_drift[lanes[n]] = -WRAP_DRIFT * longint'(1200 - step) / 1200;
+      end
+    end
+    wait_rise(600, "failing attempt after the carries past the high end");
+    foreach (lanes[n]) begin
+      lane_skew[lanes[n]] -= ((lane_skew[lanes[n]] - skews[n]) / (16 * UNIT) - 1) * (16 * UNIT);
+    end
+    wait_valid(2500, "lock after the carries past the high end");
+  endtask
+
+  function automatic void move_late(int lanes [$]);
+    foreach (lanes[n]) begin
+      lane_skew[lanes[n]] += HIGH_END_LATE * 16 * UNIT;
+    end
+  endfunction
+
   task automatic test_wraps();
     localparam int UP_LANE = 1;             // latest lane, delay 1
     localparam int DOWN_LANE = 0;           // earliest lane, delay 9
@@ -1228,6 +1313,7 @@ module rxpt_tb;
       wait_rx(60);
       read_checked(lane_address(UP_LANE, 3), status, "status after the carries");
       if (round == 1) begin
+        past_high_end(round);
         break;
       end
 
@@ -2465,6 +2551,51 @@ module rxpt_tb;
     end
   endtask
 
+  // CHECK_EN LOW THROUGH THE HEADER
+  // One lane of every tile enters an attempt with check_en low. The attempt
+  // arms its checker on the header all the same, and check_en rises again
+  // before the attempt ends, so the checker stays armed. A long window and
+  // tail leave room for the writes.
+  localparam int ARM_LANE = LANES_PER_TILE - 5;
+  localparam int ARM_WINDOW = 160;
+  localparam int ARM_TAIL = 255;
+
+  task automatic check_raised_in_attempt();
+    logic [31:0] state;
+    int lane;
+    $display("BENCH: check_en low through the header and raised within the attempt");
+    for (int t = 0; t < N_TILES; t++) begin
+      write_lane_one(t * LANES_PER_TILE + ARM_LANE, 0, CHECK_OFF, "CTRL with check_en low for an attempt");
+    end
+    write_checked(16'h0004, ARM_WINDOW, "long window");
+    write_checked(16'h0006, ARM_TAIL, "long tail");
+    write_checked(16'h0001, 32'h101, "retrain with check_en low");
+    wait_train(1'b1, 300, "retrain with check_en low");
+    for (int t = 0; t < N_TILES; t++) begin
+      lane = t * LANES_PER_TILE + ARM_LANE;
+      while (!model.matched[lane] && ad_train === 1'b1) begin
+        wait_rx(1);
+      end
+    end
+    wait_rx(8);
+    for (int t = 0; t < N_TILES; t++) begin
+      write_lane_one(t * LANES_PER_TILE + ARM_LANE, 0, CTRL_RESET, "CTRL with check_en back within the attempt");
+    end
+    if (ad_train !== 1'b1) begin
+      fail("check_en did not rise again within the attempt");
+    end
+    wait_valid(2500, "lock after the attempt with check_en low");
+    for (int t = 0; t < N_TILES; t++) begin
+      lane = t * LANES_PER_TILE + ARM_LANE;
+      read_checked(lane_address(lane, 3), state, "STATUS after an attempt with check_en low at its header");
+      if (!state[19]) begin
+        fail($sformatf("lane %0d STATUS %08h, the checker armed in the attempt should stay armed", lane, state));
+      end
+    end
+    write_checked(16'h0004, CHECKER_LENGTH, "window back");
+    write_checked(16'h0006, 32'h10, "tail back");
+  endtask
+
   // FOUND FLAGS OF THE LAST ATTEMPT
   // TILES reads timed from the rise of ad_train, so that the top takes the
   // register in a chosen phase. A one-word read on an idle bridge is taken
@@ -2545,6 +2676,7 @@ module rxpt_tb;
     int starts_before;
     int offset;
     int lane;
+    int at;
     $display("BENCH: failing attempts, the first tile without its header and the others out of range");
     for (lane = 0; lane < LANES_PER_TILE; lane++) begin
       write_lane_one(lane, 2, wrong_header, "HEADER that the far end never sends");
@@ -2569,9 +2701,15 @@ module rxpt_tb;
     // end of its gather. The retrain write leaves room for one read only.
     expect_found_at(rise, FAIL_GATHER_AT + 8, 8'hFF, 8'hFF, "GATHER of the first failing attempt");
 
-    // without its header a lane is neither locked nor armed
-    for (int lane = 0; lane < LANES_PER_TILE; lane++) begin
-      read_checked(lane_address(lane, 3), state, "STATUS in a failing attempt");
+    // Without its header a lane is neither locked nor armed, also after the
+    // delay load, where a lane that loaded would show its lock.
+    for (lane = 0; lane < LANES_PER_TILE; lane++) begin
+      at = rise + (lane + 2) * FAIL_LOOP + FAIL_GATHER_AT + 16 - READ_TAKEN;
+      if (at < rx_cycle || at < packet_end + BRIDGE_QUIET) begin
+        fail("STATUS read after the delay load cannot start in time");
+      end
+      wait_rx(at - rx_cycle);
+      read_checked(lane_address(lane, 3), state, "STATUS after the delay load of a failing attempt");
       if (state[18] || state[19]) begin
         fail($sformatf("lane %0d STATUS %08h, without its header the lane is neither locked nor armed", lane, state));
       end
@@ -2687,6 +2825,54 @@ module rxpt_tb;
   localparam int WRITE_CYCLES = 50;
   localparam int ZERO_RUN_WORDS = 100 + LANES_PER_TILE * WRITE_CYCLES;
 
+  // STEPS UNDER A SLIP OVERRIDE
+  // Two lanes of every tile drift under their overrides until each code has
+  // stepped once, one down and one up. The aligner must neither step nor
+  // carry then, so STATUS keeps the slip of the override's write. The drift
+  // stays within what the proportional path follows.
+  localparam int DRIFT_DOWN_LANE = LANES_PER_TILE - 4;
+  localparam int DRIFT_UP_LANE = LANES_PER_TILE - 3;
+  localparam longint OVERRIDE_DRIFT = 100;
+  localparam int OVERRIDE_STEP_LIMIT = 3000;
+
+  function automatic int drift_direction(int lane);
+    if (lane % LANES_PER_TILE == DRIFT_DOWN_LANE) begin
+      return -1;
+    end
+    return (lane % LANES_PER_TILE == DRIFT_UP_LANE) ? 1 : 0;
+  endfunction
+
+  function automatic int steps_made(int lane);
+    return (drift_direction(lane) < 0) ? model.wrap_down_count[lane] : model.wrap_up_count[lane];
+  endfunction
+
+  task automatic steps_under_override(int lanes [$], int steps [$]);
+    int waited;
+    int stepped;
+    waited = 0;
+    stepped = 0;
+    while (stepped < lanes.size() && waited < OVERRIDE_STEP_LIMIT) begin
+      wait_rx(10);
+      waited += 10;
+      stepped = 0;
+      foreach (lanes[n]) begin
+        if (steps_made(lanes[n]) > steps[n]) begin
+          stepped++;
+        end
+      end
+    end
+    note_wait(waited, OVERRIDE_STEP_LIMIT, "slip steps under the overrides");
+    foreach (lanes[n]) begin
+      lane_drift[lanes[n]] = 0;
+      if (steps_made(lanes[n]) == steps[n]) begin
+        fail($sformatf("lane %0d made no step %s under its slip override within %0d cycles", lanes[n],
+                       (drift_direction(lanes[n]) < 0) ? "down" : "up", OVERRIDE_STEP_LIMIT));
+      end
+    end
+    $display("BENCH: %0d of %0d drifting lanes stepped under their slip overrides within %0d cycles", stepped,
+             lanes.size(), waited);
+  endtask
+
   task automatic test_checker();
     localparam int TILE_LANES = LANES_PER_TILE;
     logic [31:0] ctrl [N_LANES];
@@ -2700,6 +2886,9 @@ module rxpt_tb;
     int slip_override;
     int delay_override;
     int rise;
+    int drift_lanes [$];
+    int drift_slips [$];
+    int drift_steps [$];
 
     // every field of the first tile's lanes both ways, written while paused
     set_latest_lane(5 * LANES_PER_TILE + 1);
@@ -2737,6 +2926,13 @@ module rxpt_tb;
       if (lane % 2 == 0) begin
         value |= 32'h8;
       end
+      if (drift_direction(lane) != 0) begin
+        drift_lanes.push_back(lane);
+        drift_slips.push_back(model.slip[lane]);
+        drift_steps.push_back(steps_made(lane));
+        write_lane_one(lane, 0, value, "CTRL with overrides");
+        continue;
+      end
       lanes.push_back(lane);
       shift.push_back((value[2] ? slip_override - model.slip[lane] : 0) -
                       (value[3] ? 16 * ((delay_override > MAX_DELAY ? MAX_DELAY : delay_override) - model.delay[lane]) : 0));
@@ -2747,12 +2943,22 @@ module rxpt_tb;
       fail($sformatf("only %0d lanes locked for the override check", lanes.size()));
     end
     wait_rx(20);
+    foreach (drift_lanes[n]) begin
+      lane_drift[drift_lanes[n]] = OVERRIDE_DRIFT * longint'(drift_direction(drift_lanes[n]));
+    end
     inject_lane_errors(0, TILE_LANES - 1);
     check_overrides(lanes, shift, wraps, 200);
+    steps_under_override(drift_lanes, drift_steps);
     for (int lane = 0; lane < N_LANES; lane++) begin
       read_checked(lane_address(lane, 3), state, "STATUS with check_en low");
       if (state[19]) begin
         fail($sformatf("lane %0d armed with check_en low", lane));
+      end
+      foreach (drift_lanes[n]) begin
+        if (drift_lanes[n] == lane && int'(state[11:8]) != drift_slips[n]) begin
+          fail($sformatf("lane %0d STATUS %08h, slip %0d moved from %0d under its slip override", lane, state,
+                         state[11:8], drift_slips[n]));
+        end
       end
       write_lane_one(lane, 0, CTRL_RESET, "CTRL back");
     end
@@ -2800,6 +3006,7 @@ module rxpt_tb;
     write_lane_one(LANES_PER_TILE + 1, 0, CTRL_RESET, "CTRL lane on after an attempt");
     expect_found(8'hFF, 8'hFF, "IDLE after a lane without header was enabled");
     inject_after_attempts();
+    check_raised_in_attempt();
 
     // power cycle with pause: 0 until the next window
     $display("BENCH: found flags over a power cycle");
