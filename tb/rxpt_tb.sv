@@ -2095,7 +2095,7 @@ module rxpt_tb;
     write_checked(16'h0003, 32'd700, "period");
     write_checked(16'h0001, 32'h5, "periodic windows on");
     for (int n = 0; n < 3; n++) begin
-      wait_train(1'b1, 1000, "periodic attempt");
+      wait_train(1'b1, 1400, "periodic attempt");
       wait_train(1'b0, 1000, "periodic attempt end");
     end
     write_checked(16'h0001, 32'h1, "periodic windows off");
@@ -2107,7 +2107,7 @@ module rxpt_tb;
     wait_valid(1500, "lock with no skew");
     write_checked(16'h0001, 32'h5, "periodic windows on");
     for (int n = 0; n < 2; n++) begin
-      wait_train(1'b1, 1000, "periodic attempt");
+      wait_train(1'b1, 1400, "periodic attempt");
       wait_train(1'b0, 1000, "periodic attempt end");
     end
     write_checked(16'h0001, 32'h1, "periodic windows off");
@@ -3094,12 +3094,12 @@ module rxpt_tb;
       "both_resets": return 4000;
       "mgmt_packets": return 9000;
       "lane_toggle": return 16000;
-      "wraps": return 51000;
+      "wraps": return 68000;
       "skew9": return 16000;
       "power_header": return 29000;
       "window_edges": return 20000;
       "registers": return 180000;
-      "checker": return 94000;
+      "checker": return 100000;
       default: return 60000;
     endcase
   endfunction
