@@ -30,7 +30,8 @@ module answer_reset_miter
   input  logic [ARRIVAL_W-1:0]    deskew_target,
   input  logic [ARRIVAL_W-1:0]    deskew_latest,
   input  logic [N_TILES-1:0]      tiles_locked,
-  input  logic [N_TILES-1:0]      tiles_lane_error
+  input  logic [N_TILES-1:0]      tiles_lane_error,
+  input  logic [N_TILES-1:0]      tiles_found
 );
 
   localparam int TILE = 6;
@@ -208,7 +209,8 @@ module answer_reset_miter
       .deskew_target     (deskew_target),
       .deskew_latest     (deskew_latest),
       .tiles_locked      (tiles_locked),
-      .tiles_lane_error  (tiles_lane_error)
+      .tiles_lane_error  (tiles_lane_error),
+      .tiles_found       (tiles_found)
     );
   end
 
