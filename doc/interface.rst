@@ -21,11 +21,11 @@ Port                   Dir     Width       Clock     Meaning
 ``mgmt_clk``           in      1                     400 MHz management clock, asynchronous
 ``rx_rst_n``           in      1           async     rx domain reset, active low, at least 64 rx_clk cycles
 ``mgmt_rst_n``         in      1           async     mgmt domain reset, active low, at least 16 mgmt_clk cycles
-``fe_data``            in      16N         rx_clk    data samples
-``fe_edge``            in      16N         rx_clk    edge samples
-``fe_pi_code``         out     7N          rx_clk    interpolator codes
+``fe_data``            in      2,048       rx_clk    data samples
+``fe_edge``            in      2,048       rx_clk    edge samples
+``fe_pi_code``         out     896         rx_clk    interpolator codes
 ``fe_ilo_code``        out     8           rx_clk    ILO code
-``ad_data``            out     16N         rx_clk    deskewed words
+``ad_data``            out     2,048       rx_clk    deskewed words
 ``ad_valid``           out     1           rx_clk    all of ``ad_data`` is payload this cycle
 ``ad_train``           out     1           rx_clk    retraining request to the far end
 ``mg_req_valid``       in      1           mgmt_clk  request word valid
@@ -38,20 +38,20 @@ Port                   Dir     Width       Clock     Meaning
 ``pwr_rx_good``        in      1           async     VDD_RX is up
 ``scan_mode``          in      1           static    test mode: clamps open, ``pwr_rx_on`` high
 ``scan_en``            in      1           shift     scan shift enable
-``scan_in``            in      35          shift     chain inputs
-``scan_out``           out     35          shift     chain outputs
+``scan_in``            in      59          shift     chain inputs
+``scan_out``           out     59          shift     chain outputs
 =====================  ======  ==========  ========  ==================================================
 
-Scan chain ``4t+j`` is chain ``j`` of tile ``t``. Chains 32 and 33 hold the
-top's rx_clk flops west and east of the die's middle, and chain 34 its
+Scan chain ``7t+j`` is chain ``j`` of tile ``t``. Chains 56 and 57 hold the
+top's rx_clk flops west and east of the die's middle, and chain 58 its
 mgmt_clk flops. ``scan_mode`` is held at 0 in
 functional use and at 1 for the whole of a test.
 
-Release 2.0 changes one port against release 1.0: ``scan_in`` and
-``scan_out`` are 35 bits wide, where release 1.0 had 34 with chain 33 on
-mgmt_clk. Every other port, width and register is that of release 1.0. The
-pins move with the narrower tiles, as the integration notes give in their
-section "Release 2.0".
+Release 3.0 carries 16 lanes in each tile, where releases 2.0 and 2.1 had
+10, so ``fe_data``, ``fe_edge`` and ``ad_data`` grow from 1,280 to 2,048
+bits and ``fe_pi_code`` from 560 to 896. Each tile has seven scan chains
+against four, so ``scan_in`` and ``scan_out`` grow from 35 to 59 bits. The
+other ports keep their names and widths.
 
 ``mg_req_ready`` and ``mg_rsp_valid`` are low while either reset is applied.
 A request word is taken in each cycle with ``mg_req_valid`` and
@@ -69,10 +69,10 @@ Port                    Dir     Width       Meaning
 ======================  ======  ==========  ======================================================
 ``rx_clk``              in      1           clock, pin at the middle of the north edge
 ``tile_rst_n``          in      1           synchronous reset, active low
-``fe_data``             in      16L         data samples, south edge
-``fe_edge``             in      16L         edge samples, south edge
-``fe_pi_code``          out     7L          code registers, south edge
-``ad_data``             out     16L         tile output registers, north edge
+``fe_data``             in      256         data samples, south edge
+``fe_edge``             in      256         edge samples, south edge
+``fe_pi_code``          out     112         code registers, south edge
+``ad_data``             out     256         tile output registers, north edge
 ``tile_err``            out     10          signed sum of the lane votes
 ``rt_active``           in      1           a retraining attempt is in progress
 ``rt_window``           in      1           window flag
@@ -89,8 +89,8 @@ Port                    Dir     Width       Meaning
 ``rb_ack``              out     1           answer, ``TILE_BUS_LATENCY`` (4) cycles after ``rb_sel``
 ``rb_rdata``            out     32          read data with ``rb_ack``, else 0
 ``scan_en``             in      1           scan shift enable, also the clock gates' test enable
-``scan_in``             in      4           chain inputs
-``scan_out``            out     4           chain outputs
+``scan_in``             in      7           chain inputs
+``scan_out``            out     7           chain outputs
 ======================  ======  ==========  ======================================================
 
 ``rt_arrival_max``, ``rt_found_all`` and ``rt_lane_error`` are registered and
@@ -112,21 +112,24 @@ Address  Name               Kind  Reset        Fields
 =======  =================  ====  ===========  ======================================================
 0x00     ``ID``             RO    0x52585054   block identifier
 0x01     ``CONTROL``        RW    0x00000001   [0] power_on, [1] pause, [2] periodic_en, [8] retrain (write 1, reads 0), [9] resume (write 1, reads 0)
-0x02     ``STATUS``         RO    0x10000000   [3:0] power state, [4] locked, [5] ad_valid, [6] paused, [7] attempt in progress, [15:8] lock failures (saturating), [16] rail good, [31:28] revision (1)
+0x02     ``STATUS``         RO    0x20000000   [3:0] power state, [4] locked, [5] ad_valid, [6] paused, [7] attempt in progress, [15:8] lock failures (saturating), [16] rail good, [31:28] revision (2)
 0x03     ``WINDOW_PERIOD``  RW    0x00000000   cycles between the starts of periodic attempts, 0 for none
 0x04     ``WINDOW_LENGTH``  RW    0x00000060   [7:0] window cycles
 0x05     ``TRAIN_LEAD``     RW    0x00000080   [7:0] cycles from ``ad_train`` rise to the window
 0x06     ``TRAIN_TAIL``     RW    0x00000010   [7:0] cycles from lock to ``ad_train`` fall
-0x07     ``ILO``            RW    0x00000002   [3:0] gain_shift (8 to 15 act as 7), [8] override_en, [23:16] override_code
+0x07     ``ILO``            RW    0x00000001   [3:0] gain_shift (8 to 15 act as 7), [8] override_en, [23:16] override_code
 0x08     ``DESKEW``         RO    0x00000000   [7:0] target of the last attempt, [15:8] its latest arrival
-0x09     ``TILES``          RO    0x00000000   [7:0] locked_all per tile, [15:8] lane_error per tile
+0x09     ``TILES``          RO    0x10000000   [7:0] locked_all per tile, [15:8] lane_error per tile, [23:16] found_all per tile at the last gather, [31:24] lanes_per_tile (16)
 =======  =================  ====  ===========  ======================================================
 
 Power state codes: 0 OFF, 1 RAMP, 2 SETTLE, 3 TILE_RESET, 4 FLUSH, 5
 RELEASE, 6 ON, 7 DOWN.
 
 Lane registers (bit 15 = 1, [14:12] tile, [11:7] lane, [6:4] 0, [3:0]
-register):
+register). Lane ``l`` of tile ``t`` has its registers at 0x8000 + 0x1000t +
+0x80l, so with 16 lanes a tile they lie from 0x8000 to 0xF787. An address
+with a lane of 16 or more, a register above 7 or bits [6:4] set is outside
+the map, and so is a top address above 0x09 or with bits [14:8] set.
 
 =======  ===============  ====  ===========  ======================================================
 Offset   Name             Kind  Reset        Fields
@@ -144,10 +147,22 @@ Offset   Name             Kind  Reset        Fields
 A slip or delay override, while enabled, replaces the value that the lane
 would use; carries and the lane error then do not apply to it.
 
-Release 2.1 added ``CTRL.inject`` and ``STATUS[31:28]`` (revision 1,
-where releases 1.0 and 2.0 read 0). The edge at which an inject changes
-the compared word is given in the design specification (section "PRBS
-checker").
+Software tells the releases apart by ``STATUS.revision`` and
+``TILES.lanes_per_tile``:
+
+=======  ========  ==============  ==================================================
+Release  Revision  Lanes per tile  Fields added
+=======  ========  ==============  ==================================================
+1.0      0         0
+2.0      0         0
+2.1      1         0               ``CTRL.inject``, ``STATUS.revision``
+3.0      2         16              ``TILES.found_all``, ``TILES.lanes_per_tile``
+=======  ========  ==============  ==================================================
+
+The edge at which an inject changes the compared word is given in the
+design specification (section "PRBS checker"), the edge at which the found
+flags are taken in section "Retraining", and the derivation of the gain
+shifts in use in section "Phase gather and ILO loop".
 
 Where requests meet
 -------------------

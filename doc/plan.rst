@@ -26,14 +26,14 @@ All widths follow from ``rxpt_pkg``.
 Parameter              Value      Meaning
 =====================  =========  =========================================
 ``N_TILES``            8          tiles in the row
-``LANES_PER_TILE``     10         lanes a tile (10 to 18; set after trial synthesis)
+``LANES_PER_TILE``     16         lanes a tile (10 to 18; 16 gives 128 lanes)
 ``WORD_W``             16         bits a lane word
 ``CODE_W``             7          interpolator code bits
 ``ILO_W``              8          ILO code bits
 ``MAX_DELAY``          10         largest word delay
 ``ARRIVAL_W``          8          window cycle counter and arrival bits
 ``FE_CODE_DELAY``      3          code-to-sample delay of the FE, in cycles
-``TILE_SCAN_CHAINS``   4          scan chains a tile
+``TILE_SCAN_CHAINS``   7          scan chains a tile
 ``TOP_SCAN_CHAINS``    3          the top's own chains (rx_clk west and east, mgmt_clk)
 =====================  =========  =========================================
 
@@ -282,9 +282,9 @@ armed and enabled then.
   is disabled, and while ``CTRL.check_en`` is low outside an attempt. It
   then waits for the header of the next attempt.
 
-From release 2.1 a write to ``CTRL`` with bit 20 (``inject``) set injects
-one error, so that software can prove each lane's counters and their read
-path without a bad line. The lane's ``CTRL`` write strobe is high in one
+A write to ``CTRL`` with bit 20 (``inject``) set injects one error, so that
+software can prove each lane's counters and their read path without a bad
+line. The lane's ``CTRL`` write strobe is high in one
 cycle, and at the edge that ends it, where the other ``CTRL`` fields load,
 the compare register takes received bit 0 of the word it compares inverted
 (an XOR at the D input of ``difference[0]``). Bit 20 is not stored and
@@ -366,6 +366,70 @@ unsigned accumulator ``A`` that resets to 128 * 2^12:
 A positive total (lanes early) raises the ILO code, which moves every lane's
 sampling point later from cycle to cycle.
 
+Loop gain
+~~~~~~~~~
+
+While the lanes track, a common frequency error f (in 1/65,536 of a unit
+interval a cycle) moves every lane's code by f a cycle, which the lane's
+proportional path does with a mean net vote of f / 2^kp. The N lanes' votes
+then move ``A`` by N * f * 2^g / 2^kp a cycle and the ILO code by that over
+2^12, and each code changes the FE's phase step by ``ILO_STEP`` (2). So each
+cycle the ILO takes away a share
+
+    G = ILO_STEP * N * 2^g / 2^(12 + kp)
+
+of the error. At 128 lanes and the reset kp of 4, G = 2^g / 256. The same g
+gives 1.6 times the share of 80 lanes, where release 2.1's g = 2 gave
+1/102.
+
+The lanes' own loops sit inside this one. With about 8 transitions a word
+of PRBS31 and a peak jitter J, a lane's net vote is about 8e / J for a phase
+error e within the jitter, so its code takes a share K = 2^kp * 8 / J of e
+a cycle. The two loops form one of second order with omega_n^2 = G * K and
+a damping of zeta = sqrt(K / G) / 2:
+
+==============  =======  ===============  =============  =============
+g               G        Time constant    zeta at        zeta at
+                         (cycles)         J = 2,600      J = 5,200
+==============  =======  ===============  =============  =============
+0               1/256    256              1.78           1.26
+1               1/128    128              1.26           0.89
+2               1/64     64               0.89           0.63
+3               1/32     32               0.63           0.44
+4               1/16     16               0.44           0.31
+2 at 80 lanes   1/102    102              1.12           0.79
+==============  =======  ===============  =============  =============
+
+The ILO code also reaches the samples about 12 cycles after the votes that
+moved it (edge 9 and the FE's 3), which takes damping away as G grows.
+
+``ILO.gain_shift`` resets to 1 for 128 lanes: the share nearest release
+2.1's (0.8 of it), with zeta at 0.89 or more up to the FE model's largest
+jitter and no overshoot. Shifts of 0 to 2 are the range in use: zeta stays
+at 0.63 or more, and 0, the slowest, still brings the ILO code within 6
+codes of its target about 850 cycles after an rx reset. The field takes 0
+to 15 all the same.
+
+The bench showed this at the FE model's largest frequency error and jitter
+(``+test=loop`` with ``+ilo_gain=G`` at commit ``1d3f87b``, seeds 1 to 3,
+both signs, jitter 5,200), counted from the rx reset:
+
+=====  =================  ================  =======================================
+g      Lock (cycles)      Code within 6     Code over the next 2,000 cycles
+                          (cycles)          (target 228 and 28)
+=====  =================  ================  =======================================
+0      469 to 728         807 to 852        222 to 228, 28 to 34
+1      469 to 728         477 to 495        222 to 229, 27 to 34
+2      469 to 728         321 to 358        227 to 234, 24 to 29
+3      469                284 to 301        220 to 231, 24 to 36 (out of 6)
+4      469 to 728         268 to 275        222 to 236, 18 to 35 (out of 6)
+5      469 to 728         247 to 258        190 to 255, 0 to 66 (between the rails)
+=====  =================  ================  =======================================
+
+Lock at 728 cycles is the second attempt, after a first one whose window
+still saw the codes turn. The run ``lane_toggle`` checks the reset value in
+every sign-off of the bench (section "Verification").
+
 Retraining
 ~~~~~~~~~~
 
@@ -418,6 +482,15 @@ W + 19, W + 35              ``ad_train`` falls after a failure, and rises for
   ``rt_found_all`` at its pins in cycle W + 17, one cycle after the
   ``TILE_LOCK_LATENCY``. A pass sets ``STATUS.locked``, a failure adds one
   to the lock failure count, which saturates at 255.
+* ``TILES.found_all`` holds each tile's ``rt_found_all`` as it stood at the
+  pins in cycle W + 10, taken at edge W + 12 with the target into eight
+  flops of their own. It changes only there, so a read between attempts,
+  or in an attempt before its edge W + 12, returns the flags of the last
+  gather. While failing attempts repeat, a tile whose lanes missed the
+  header thus reads 0 in every cycle, and one whose lanes found it but
+  failed the lock reads 1. The rx reset clears the flags, and they are 0
+  while the sequencer is in any state other than ON. The lock check reads
+  the row register, which follows the tiles every cycle.
 * The first attempt after power-up starts one edge after the sequencer
   enters ON. A lane error starts an attempt only when none is in progress
   and the last one passed. Lanes clear their error at the start of the
@@ -673,11 +746,15 @@ Setting                Default   Meaning
 =====================  ========  ===========================================
 ``lane_skew[lane]``    0         skew of the lane's stream (words, bits and fraction)
 ``lane_drift[lane]``   0         change of that skew every cycle
-``jitter_peak``        2,600     peak sampling jitter (about 0.04 UI)
+``jitter_peak``        2,600     peak sampling jitter (about 0.04 UI), at most 5,200
 ``ilo_step``           2         phase step per ILO code and cycle (``ILO_STEP``)
-``frequency_error``    40        phase lost every cycle (``f_err``), cancelled at ILO code 148
+``frequency_error``    40        phase lost every cycle (``f_err``), cancelled at ILO code 148; -200 to 200
 ``phase_start``        20,000    common phase at the start
 =====================  ========  ===========================================
+
+The largest frequency errors, -200 and 200, are cancelled at ILO codes 28
+and 228, which leaves 28 codes to each end of the code's range for the
+loop's transient and noise. The largest jitter doubles the default.
 
 The code-to-sample delay is built into the model's registers and equals
 ``FE_CODE_DELAY`` (3). The model does not read that parameter, so a change
@@ -750,6 +827,91 @@ derated arrival at one register and sees its clock through a BUFx2 driver,
 while the chip takes B as the mean without derates and an ideal clock edge.
 An FE view without the balance (``tests/cases/fe_unbalanced_ff.lib``)
 misses hold by 230 ps at FF, which ``make fe-integration-case`` shows.
+
+Verification
+------------
+
+The bench (``tb/rxpt_tb.sv``) drives the top through the FE and far-end
+models, and the reference model (``tb/rxpt_ref_model.sv``) judges every
+port in every cycle and every register read. Sign-off runs it at both
+levels, the tile's copies tested where they stand in the top. It holds
+eleven runs of the twelve that sign-off allows, and the tests of release
+3.0 joined existing runs:
+
+* ``checker``: ``TILES.found_all`` read at each of the 99 cycles of a loop
+  of failing attempts in turn, one read every 76 cycles, which the loop's
+  length does not divide. The first tile's lanes wait for a header that the
+  far end never sends, and one lane of every other tile arrives nine or ten
+  words before the latest, so those tiles find the header and fail the
+  lock. Lead, window and filler are short (16, 48 and 16) so that the loop
+  repeats every 99 cycles. Further reads fall in the gather of the first
+  failing attempt (the passing one before it still shows), in the check of
+  the passing attempt after the loop, in the tail of an attempt, in the
+  pause after a power cycle and in the lead of the first attempt after it.
+  The model predicts the field in every cycle.
+* ``checker``: the inject cases of section "PRBS checker" on the first
+  tile's 16 lanes: a clean word, words whose only error is bit 0, and
+  ``check_en`` low and falling in the same write. One lane of every tile
+  keeps ``check_en`` low through its header and raises it within the
+  attempt, and its checker stays armed. Two lanes of every tile step under
+  their slip overrides and keep their slip. The first tile's lanes without
+  a header show no lock after the delay load of a failing attempt.
+* ``wraps``: the lanes at delay 9 carry twice, to delay 10 and past it,
+  and hold at 10.
+* ``registers``: ``STATUS.revision`` reads 2 and ``TILES.lanes_per_tile``
+  16, and writes of ones and zeros to ``STATUS`` and ``TILES`` change
+  nothing.
+* ``lane_toggle``: after an rx reset, lock at frequency errors of 200 and
+  -200 with jitter 5,200 and the gain shift at its reset value, the ILO code
+  within 6 codes of its target and never at either end of its range
+  (``FIGURE loop_*``, section "Loop gain").
+
+The carry-up and saturated-counter inject cases need a port that no bench
+of the top has, so the unit bench of the lane registers and checker
+(``tb/rxpt_inject_tb.sv``) keeps them.
+
+Each run's watchdog is 1.5 times the most rx cycles that the run took over
+seeds 1 to 5 with 128 lanes, rounded up to a thousand, and every wait for a
+lock, an attempt or an event had at least twice the cycles that it took
+over those seeds. The bench prints the wait that came nearest its limit.
+The function runs of commit ``b64220d`` took, at the tile and the top:
+
+================  ==================  ==================  ========  ===============
+Run               rx cycles, listed   rx cycles, most of  Watchdog  Seconds, tile
+                  seed                seeds 1 to 5                  and top
+================  ==================  ==================  ========  ===============
+``workload``      6,394               6,394               10,000    3.2, 2.9
+``rx_reset``      13,679              13,863              21,000    6.3, 5.1
+``both_resets``   2,592               2,592               4,000     1.2, 1.3
+``mgmt_packets``  5,826               5,908               9,000     2.7, 2.2
+``lane_toggle``   10,145              10,377              16,000    4.4, 4.1
+``wraps``         45,540              44,819              68,000    19.6, 18.8
+``skew9``         10,313              10,572              16,000    4.9, 4.6
+``power_header``  19,208              19,223              29,000    7.4, 7.0
+``window_edges``  12,125              12,921              20,000    5.8, 4.5
+``registers``     119,637             119,896             180,000   49.0, 50.1
+``checker``       65,651              66,034              100,000   28.3, 27.5
+================  ==================  ==================  ========  ===============
+
+The runs took 133 s together at the tile and 127 s at the top, against
+sign-off's 40 s. ``registers`` alone needs 66,536 cycles of errored words
+to carry both counters past 2^16, and the model's cost grows with the lanes.
+
+=======  ======================  ======================  ==========================
+Level    Lines                   Branches                Mutants (all, control)
+=======  ======================  ======================  ==========================
+Tile     394 of 394 (100%)       126 of 128 (98.4%)      30 of 30, 19 of 20
+Top      951 of 955 (99.6%)      366 of 371 (98.7%)      28 of 30, 20 of 20
+=======  ======================  ======================  ==========================
+
+The points that the bench does not reach are those of section "RTL
+freeze". The tile's survivor is the arrival's saturation there, and the
+top's are tile 6's answer flop held at 1 in reset and a clock gate's test
+enable, which shows only while ``scan_en`` is high. Two mutants that no
+test can catch have proofs in ``tb/proofs``, each with a task that must
+pass and a bad task that must fail: tile 6's answer flop (``answer_reset``)
+and a lane's word count loading 1 in reset (``new_words_reset``), a
+survivor of release 2.1's draw.
 
 Size and lane count
 -------------------
@@ -1114,7 +1276,8 @@ only wires and vias of M2 to M4 change.
   first, and the top's ECO and its flat timing read the ECO'd tile.
 
 The plan for 2.1 also held the tiles' found flags of the last attempt, read
-as ``TILES[23:16]``. That needs the found flags' row register to hold
+as ``TILES[23:16]``. Release 3.0 gives them flops of their own (section
+"Retraining"). That needs the found flags' row register to hold
 outside the window and the gather, and its load term, decoded from the
 attempt phase in the middle of the die, does not reach the flags' end flops
 (about 380 um away) within the cycle on M2 to M4 from the spares of 2.0.
