@@ -65,6 +65,12 @@ fe-view-cases: $(FE_HANDOFF)/rxpt_fe_ss.lib
 	$(call fe_case,fe_balance_report,$(FE_CHECK_BALANCE) --report tests/cases/fe_balance_report.json \
 	    $(FE_BALANCE_PS),FAIL ss: balance $(call fe_balance,ss) ps)
 
+# The faulty Liberty inputs of the cases above and of fe_unbalanced_ff, written again from the generator
+# whenever the lane count, the window or the balance changes; they are committed.
+.PHONY: fe-case-inputs
+fe-case-inputs:
+	$(PYTHON) tests/cases/fe_case_inputs.py --package rtl/rxpt_pkg.sv --balance-ss $(call fe_balance,ss) --window $(FE_WINDOW_PS)
+
 # BALANCE AGAINST SIGN-OFF
 # The clock balance of each corner against the mean arrival that a later sign-off of the top measured.
 FE_SIGNOFF_REPORT ?= $(BUILD)/signoff/rxpt_top/report.json
