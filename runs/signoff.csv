@@ -2,23 +2,31 @@ name,figure,value
 rxpt_tile,bench_ilo_code_latency_cycles,9
 rxpt_tile,bench_lane_bits_per_cycle,16
 rxpt_tile,bench_lane_code_latency_cycles,5
+rxpt_tile,bench_loop_negative_ilo_code_max,128
+rxpt_tile,bench_loop_negative_ilo_code_min,27
+rxpt_tile,bench_loop_negative_lock_cycles,469
+rxpt_tile,bench_loop_negative_settle_cycles,496
+rxpt_tile,bench_loop_positive_ilo_code_max,228
+rxpt_tile,bench_loop_positive_ilo_code_min,126
+rxpt_tile,bench_loop_positive_lock_cycles,728
+rxpt_tile,bench_loop_positive_settle_cycles,485
 rxpt_tile,bench_retrain_cycles,235
 rxpt_tile,bench_retrain_end_ns,4228.77
-rxpt_tile,bench_retrain_fe_data_toggle_pct,36.26
-rxpt_tile,bench_retrain_fe_edge_toggle_pct,38.91
+rxpt_tile,bench_retrain_fe_data_toggle_pct,36.71
+rxpt_tile,bench_retrain_fe_edge_toggle_pct,38.54
 rxpt_tile,bench_retrain_start_ns,4071.66
-rxpt_tile,cell_area_um2,5515.34
-rxpt_tile,core_area_um2,7764.02
-rxpt_tile,die_area_um2,8159.9
+rxpt_tile,cell_area_um2,8733.39
+rxpt_tile,core_area_um2,12472.2
+rxpt_tile,die_area_um2,12972.7
 rxpt_tile,excepted_endpoints,0
 rxpt_tile,exceptions,1
-rxpt_tile,hold_slack_ns,0.013594
+rxpt_tile,hold_slack_ns,0.013793
 rxpt_tile,period_ns,0.666
-rxpt_tile,power_mw,24.1159
-rxpt_tile,setup_slack_ns,0.032451
-rxpt_tile,synth_cells,35444
-rxpt_tile,timed_endpoints,36679
-rxpt_tile,wire_length_um,230704
+rxpt_tile,power_mw,39.4531
+rxpt_tile,setup_slack_ns,0.042066
+rxpt_tile,synth_cells,56629
+rxpt_tile,timed_endpoints,57916
+rxpt_tile,wire_length_um,423756
 rxpt_tile-eco,bench_ilo_code_latency_cycles,9
 rxpt_tile-eco,bench_lane_bits_per_cycle,16
 rxpt_tile-eco,bench_lane_code_latency_cycles,5
@@ -42,24 +50,32 @@ rxpt_tile-eco,wire_length_um,231279
 rxpt_top,bench_ilo_code_latency_cycles,9
 rxpt_top,bench_lane_bits_per_cycle,16
 rxpt_top,bench_lane_code_latency_cycles,5
+rxpt_top,bench_loop_negative_ilo_code_max,128
+rxpt_top,bench_loop_negative_ilo_code_min,27
+rxpt_top,bench_loop_negative_lock_cycles,469
+rxpt_top,bench_loop_negative_settle_cycles,496
+rxpt_top,bench_loop_positive_ilo_code_max,228
+rxpt_top,bench_loop_positive_ilo_code_min,126
+rxpt_top,bench_loop_positive_lock_cycles,728
+rxpt_top,bench_loop_positive_settle_cycles,485
 rxpt_top,bench_retrain_cycles,235
 rxpt_top,bench_retrain_end_ns,4228.77
-rxpt_top,bench_retrain_fe_data_toggle_pct,36.26
-rxpt_top,bench_retrain_fe_edge_toggle_pct,38.91
+rxpt_top,bench_retrain_fe_data_toggle_pct,36.71
+rxpt_top,bench_retrain_fe_edge_toggle_pct,38.54
 rxpt_top,bench_retrain_start_ns,4071.66
-rxpt_top,cell_area_um2,2658.05
-rxpt_top,core_area_um2,91735
-rxpt_top,die_area_um2,92276.2
-rxpt_top,excepted_endpoints,2680
+rxpt_top,cell_area_um2,4185.6
+rxpt_top,core_area_um2,138642
+rxpt_top,die_area_um2,139297
+rxpt_top,excepted_endpoints,3460
 rxpt_top,exceptions,16
-rxpt_top,hold_slack_ns,0.017415
+rxpt_top,hold_slack_ns,0.021178
 rxpt_top,max_delays_ns,0.666
 rxpt_top,period_ns,0.666
-rxpt_top,power_mw,207.598
-rxpt_top,setup_slack_ns,0.045005
-rxpt_top,synth_cells,8065
-rxpt_top,timed_endpoints,27757
-rxpt_top,wire_length_um,230052
+rxpt_top,power_mw,342.41
+rxpt_top,setup_slack_ns,0.03265
+rxpt_top,synth_cells,10865
+rxpt_top,timed_endpoints,40141
+rxpt_top,wire_length_um,322151
 rxpt_top-eco,bench_ilo_code_latency_cycles,9
 rxpt_top-eco,bench_lane_bits_per_cycle,16
 rxpt_top-eco,bench_lane_code_latency_cycles,5
