@@ -511,3 +511,68 @@ Lesser findings taken into the plan: the top's spares are spread along
 before the patch list is fixed (it found none within 60 um of the found
 flags' end bits); a spare flop already sits on its clock tree, and none of
 the functions needs one.
+
+Release 3.0 plan review
+-----------------------
+
+The plan for the 128-lane derivative was reviewed against the requirements,
+its job plan and the released files of releases 2.0 and 2.1 before the job
+plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - A tile of about 144 um with channels of 10 to 12 um steps 154 to
+       156 um along the 50 um bump grid, so the pads drift 28 to 42 um over
+       the row and tiles 2 to 5 hold only two whole VDD_RX pads; with two
+       pads the top's VDD_RX drop rises from 1.21% to about 1.94%, over its
+       1.9% share.
+     - high
+     - Tiles at a step of three bump pitches (150 um), so every tile sees
+       the same sites, with tiles of 140 to 146 um and channels of 4 to
+       10 um; the row plan, the tile's bump floor and the floorplan check
+       ask for three whole VDD_RX pads.
+     - Bump check of the netlist check (three VDD_RX, two VSS and one VDD pads over every tile) and the floorplan check, with the cases ``bump_two_supply_pads`` and ``floorplan_shifted``; the IR sum of both levels (record "First layouts and sign-off at release 3.0")
+   * - 38
+     - Three VDD_RX pads a tile in the alternating pattern of 2.0 take all
+       48 sites of two rows, and leave VDD with no bump while the top's own
+       cells grow 1.6 times.
+     - high
+     - The bump map is planned rail by rail before the outline: six sites
+       a tile, three VDD_RX and VSS and VDD on the other three, split by an
+       estimate of each rail's drop; the die height keeps both rows over the
+       tiles.
+     - The bump map and its drop estimate per rail, with the grid trial (record "Bump map and floorplan at release 3.0"); IR per rail in both levels' sign-off and their sum
+   * - 39
+     - ``found_q`` loaded during WINDOW and GATHER still reads 0 for a tile
+       whose lanes all find the header, from each window's start to its
+       last arrival, in up to 108 of every 259 cycles of a loop of failing
+       attempts, so a ``TILES[23:16]`` read from it gives the wrong
+       diagnosis.
+     - high
+     - ``found_all``: eight flops of their own in the retraining unit,
+       loaded once an attempt at the edge from GATHER to CHECK, cleared by
+       the rx reset and 0 while the tiles are off; ``found_q`` keeps
+       following the tiles for CHECK.
+     - The checker run reads ``TILES`` in each of the 99 cycles of a failing-attempt loop, in GATHER of the first failing attempt and in CHECK of the passing one, with the model predicting the field; it fails on a live read, a load in WINDOW or GATHER, a load one phase late and a missing clear
+
+Lesser findings taken into the plan, each with its cover:
+
+* The tile's port budgets rested on a 1,000 um row; they are derived again
+  from the 3.0 row, where the end tiles' pins stand about 540 um from the
+  middle (record "Tile floorplan at release 3.0").
+* The bench's cycle limits were fixed numbers that 128 lanes outgrow; they
+  are set from measured 128-lane runs (each run's watchdog at 1.5 times its longest of seeds 1 to 5; the seed regression of seeds 1 to 50 on the frozen bench).
+* Seven scan chains a tile, not six, keep every chain under about 2,000
+  flops (the scan shift and capture through all seven chains of each tile).
+* The common loop's gain at the reset value of ``ILO.gain_shift`` rises 1.6
+  times with 128 lanes; its reset value and range are set again (``ILO.gain_shift`` resets to 1; the ``lane_toggle`` run locks after an rx reset at the FE model's largest frequency error, both signs, with jitter, and checks the ILO code's range).
+* CI took 31 minutes at 2.0 against its 30-minute aim and the tile grows
+  1.6 times; its duration is recorded (record "First layouts and sign-off at release 3.0").

@@ -53,4 +53,11 @@ e0c2b01     top        sign-off     +45.0    0          +17.4   0         0     
 f611c40     tile       sign-off     +32.5    0          +13.6   0         0       41,167      71.4%          27_release_2_1
 80bf0de     tile       release      +32.5    0          +13.6   0         0       41,167      71.4%          27_release_2_1
 80bf0de     top        release      +45.0    0          +17.4   0         0       25,402                     27_release_2_1
+feaa2ef     tile (16)  synthesis    -376     -468,497   n/a     n/a       n/a     56,629                     29_first_synthesis_3_0
+3906019     tile       placement    +15.7    0          n/a     n/a       n/a     63,388      68.3%          30_tile_floorplan_3_0
+3906019     tile       routed       +34.6    0          +14.3   0         0       65,613      70.4%          30_tile_floorplan_3_0
+5351872     top        routed       +34.2    0          +22.5   0         0       41,972                     31_bump_map_floorplan_3_0
+14c17d3     top        routed       +27.8    0          +22.0   0         0       42,819                     32_first_signoff_3_0
+6305ecc     tile       sign-off     +42.1    0          +13.8   0         0       65,613      70.4%          32_first_signoff_3_0
+dc0be45     top        sign-off     +32.7    0          +21.2   0         0       42,811                     32_first_signoff_3_0
 ==========  =========  ===========  =======  =========  ======  ========  ======  ==========  =============  ========================
