@@ -8,16 +8,93 @@ the interpolator and ILO codes back to the FE, and hands one deskewed 16-bit
 word per lane to the adapter on its north edge. Inside, eight copies of the
 hardened tile ``rxpt_tile`` sit on the switched rail VDD_RX, and the top's
 own logic (clamps, common loop, retraining, management port and power
-sequencer) stays on VDD. ``LANES_PER_TILE`` is 10, so the block has 80 lanes
-against the specification's 128 (run record "The lane count at release
-2.0"), and ``fe_data``, ``fe_edge`` and ``ad_data`` are 1,280 bits wide each.
+sequencer) stays on VDD. ``LANES_PER_TILE`` is 16, so the block has the
+specification's 128 lanes, and ``fe_data``, ``fe_edge`` and ``ad_data`` are
+2,048 bits wide each.
 
-These notes describe release 2.1, a metal-only change of function on the
-layouts of release 2.0 (commit ``30e64c4``), whose cells, places, fill and
-pins it keeps. Ports and registers are specified in the interface
+These notes describe release 3.0, the derivative with 16 lanes a tile at the
+head of the repository. It keeps the function of release 2.1, adds two
+register fields and changes one reset value, and both levels are laid out
+anew from synthesis. Its first full pass is signed off at both levels
+(record "First layouts and sign-off at release 3.0"); closure and the
+release follow. Ports and registers are specified in the interface
 description (sections "Top ports" and "Register map"), and the behaviour
-behind them in the design specification. Measured figures stand in one
-table under `Measured figures`_, each with the run that gave it.
+behind them in the design specification. The register fields that release
+3.0 changes are given in `Changes from release 2.1`_. Measured figures stand
+in one table under `Measured figures`_, each with the run that gave it.
+
+Changes from release 2.1
+------------------------
+
+Release 3.0 is not a drop-in for release 2.1. The FE and adapter buses, the
+scan ports, every pin position, the outline and the bump map change, and
+every mask is new. The clock periods, latencies, block port budgets,
+resets, power sequence and management port are those of release 2.1.
+
+=============================  ===============================  =====================================
+Item                           Release 2.1                      Release 3.0
+=============================  ===============================  =====================================
+Lanes                          80, 10 a tile                    128, 16 a tile
+``ad_data``                    1,280 bits                       2,048 bits
+``fe_data``, ``fe_edge``,      1,280, 1,280 and 560 bits        2,048, 2,048 and 896 bits
+``fe_pi_code``
+Tile                           113.616 x 71.82 um               143.424 x 90.45 um
+Outline                        1,002.24 x 92.07 um              1,213.92 x 114.75 um
+Tile step                      123.984 um                       150.048 um, three bump pitches
+Channels, ends                 10.368 um, 10.368 um             6.624 um, 10.08 um
+North strip                    15.12 um                         19.17 um (south strip 5.13 um, as
+                                                                before)
+Bump map                       20 x 2 sites: VDD_RX 16, VSS     24 x 2 sites, all over the tiles;
+                               20, VDD 4, with VDD and VSS      each tile VDD_RX 3, VSS 2, VDD 1;
+                               over the channels                VDD_RX 24, VSS 16, VDD 8 in all
+M9 supply straps               VDD_RX, VSS, VDD of 1.6 um at    VDD_RX, VSS, VDD, VSS of 2.1 um at
+                               9.6 um                           12.5 um
+Scan chains                    35: 4 a tile, the top's 32 to    59: 7 a tile, the top's 56 to 58
+                               34
+``scan_in``, ``scan_out``      35 bits each                     59 bits each
+Clamps                         288 a tile, 2,304 in all         429 a tile, 3,432 in all
+Lane addresses                 lanes 0 to 9 of a tile (10 to    lanes 0 to 15 (16 to 31 give a bad
+                               31 give a bad header)            header)
+Top ``TILES[23:16]``           0 (left out)                     found_all of each tile, held from
+                                                                the last attempt
+Top ``TILES[31:24]``           0                                lanes a tile, reads 16
+Top ``STATUS[31:28]``          revision, reads 1                revision, reads 2
+``ILO.gain_shift`` reset       2 (``ILO`` reads 0x00000002)     1 (``ILO`` reads 0x00000001)
+Lane ``CTRL[20]``              ``inject``                       ``inject``, unchanged
+Tile port budgets, func and    other inputs 300 and 2,250 ps,   other inputs 310 and 2,330 ps, scan
+shift                          scan inputs 300 and 2,750 ps,    inputs 310 and 2,770 ps, scan
+                               scan outputs 300 and 2,750 ps    outputs 300 and 2,770 ps; the rest
+                                                                as at 2.1
+Spare cells                    31 sets a tile and 14 at the     52 sets a tile and 18 at the top,
+                               top, 21 and 2 cells used         all free
+Masks                          M2 to M4 changed from 2.0        every layer new
+=============================  ===============================  =====================================
+
+The figures of release 3.0 in this table come from its layouts at commit
+``14c17d3`` and from the records "Tile floorplan at release 3.0" and "Bump
+map and floorplan at release 3.0".
+
+``TILES[23:16]`` holds one flag a tile, set when every enabled lane of that
+tile found the header in the last attempt. The top takes the flags with the
+deskew target at the end of each attempt's gather, whether the attempt then
+passes or fails, and holds them until the next gather. A read between
+attempts, or in the next attempt up to its target, therefore shows what the
+last attempt saw. The flags are cleared by the rx reset and read 0 whenever
+the power sequencer is not in ON (state 6), and so while the tiles are off.
+They tell a tile with a lane that missed the header from one whose lanes
+all found it, where a failure lies in the delay range (see `Deskew`_).
+
+The ILO integrates the sum of all lane votes, which grows with the lanes,
+and its gain shift resets to 1 for 128 lanes in place of 2.
+
+Software tells the derivative by ``TILES[31:24]``, which reads 16 at
+release 3.0 and 0 at every earlier release, whose tiles hold 10 lanes.
+Software must take the lanes a tile from that field wherever it maps a lane
+of the block to its tile and lane address. Lane i of the block is lane i mod
+16 of tile i / 16, and its word stays at bits [16i+15:16i] of ``ad_data``.
+It must read ``TILES[23:16]`` only when ``STATUS[31:28]`` is 2 or more,
+because earlier releases read 0 there, which would look like every tile
+missing its header.
 
 Changes from release 2.0
 ------------------------
@@ -88,46 +165,55 @@ at release 2.0").
 Outline and placement
 ---------------------
 
-The outline is 1,002.24 x 92.07 um (92,276 um2), and the core fills the die
-but for 0.27 um at the south and north edges. The tiles (113.616 x 71.82 um
-each) stand unmirrored in a row at y = 5.13 um, from x = 10.368 um on a step
-of 123.984 um, which leaves 10.368 um channels between them and at each
-end. The 5.13 um strip under the row holds the FE port buffers and the code
-clamps. The 15.12 um strip over it holds the output stage of each tile and
-the shared control.
+The outline is 1,213.92 x 114.75 um (139,297 um2), and the core fills the
+die but for 0.27 um at the south and north edges. The tiles (143.424 x
+90.45 um each) stand unmirrored in a row at y = 5.13 um, from x = 10.08 um on
+a step of 150.048 um, which leaves 6.624 um channels between them and
+10.08 um at each end. The step is three bump pitches, rounded to the
+0.144 um grid of the M3 and M5 tracks, so every tile sees the same six bump
+sites. The 5.13 um strip under the row holds the FE port buffers and the
+code clamps. The 19.17 um strip over it holds each tile's output stage (256
+bits in 5.4 um of rows straight above the tile), the pair and quad sums, and
+the shared control in the middle.
 
-* We built and signed off the block in R0 only, with the FE to the south and
-  the adapter to the north. The east and west edges carry no pins.
+* We built the block in R0 only, with the FE to the south and the adapter to
+  the north. The east and west edges carry no signal pins.
 * A mirror about the vertical axis keeps every pin on its edge and layer and
   only reverses the lane order along the edges. The fins rule out a rotation
   by 90 degrees.
-* The origin should sit on a multiple of 0.432 um in x, as the tiles do in
+* The origin should sit on a multiple of 0.144 um in x, as the tiles do in
   the top, so that the M3 and M5 pins keep their place on the routing
   tracks. The bump sites must also fall on the chip's 50 um bump grid (see
   `Supplies and bumps`_).
 * The block uses M1 to M7 for signals and M8 and M9 for its grid, with M9
-  straps across the whole die. The chip routes nothing over it.
+  straps across the whole die. Its LEF blocks every layer over the whole die,
+  and the chip routes nothing over it.
 
 =============================================  =====  ======  ============================================
 Ports                                          Edge   Layer   Position
 =============================================  =====  ======  ============================================
 ``fe_data``, ``fe_edge``, ``fe_pi_code``       south  M3, M5  in line with the tile pin that each reaches
-``rx_clk``, ``fe_ilo_code``                    south  M7      middle, x = 501.01 to 502.03 um, 0.128 um
+``rx_clk``, ``fe_ilo_code``                    south  M7      middle, x = 606.480 to 607.504 um, 0.128 um
                                                               pitch
 ``ad_data``                                    north  M3, M5  in line with the tile pin that each reaches
-``ad_valid``, ``ad_train``, ``mg_``, ``pwr_``  north  M7      middle, x = 488.21 to 513.55 um, with
+``ad_valid``, ``ad_train``, ``mg_``, ``pwr_``  north  M7      middle, x = 590.096 to 623.888 um, with
                                                               ``mgmt_clk``, the resets and the scan ports
 VDD, VDD_RX, VSS                               face   M9      straps over the whole die
 =============================================  =====  ======  ============================================
 
-The positions are pin centres. The north middle row stands on a 0.128 um
-pitch with nine wider steps (0.768 or 0.896 um), one at each of the nine M7
-straps of the grid that the row spans.
+The positions are pin centres in the routed DEF. The north middle row holds
+195 pins on a 0.128 um pitch with twelve wider steps (0.768 or 0.896 um),
+one at each of the twelve M7 straps that the row spans, and the south middle
+row nine. Every middle pin stands on an M7 track, and the grid stage fails a
+pin inside a strap's keep-out. The nearest stands 0.364 um from an M7 strap
+(``scan_out[16]``), and 0.088 um across from the nearest strap's end (record
+"Bump map and floorplan at release 3.0").
 
 Each lane's 39 FE pins lie on the south edge in front of its column in the
-tile, and its 16 output pins on the north edge above it. Over the 113.6 um
-of each tile the block has 390 pins on its south edge and 160 on its north
-edge. The FE and the adapter reach them straight across the edge, on the
+tile, and its 16 output pins on the north edge above it. Over the 143.4 um
+of each tile the block has 624 pins on its south edge and 256 on its north
+edge, at the x of the tile pin plus the tile's origin and on the tile pin's
+layer. The FE and the adapter reach them straight across the edge, on the
 layer of the pin.
 
 Supplies and bumps
@@ -135,40 +221,59 @@ Supplies and bumps
 
 VDD and VDD_RX are both 0.7 V and share VSS. The package regulator switches
 VDD_RX, which feeds the tiles only. The supply pins of the block are its M9
-straps, 1.6 um wide over the whole height, in triples of VDD_RX, VSS and VDD
-on a 9.6 um pitch (at x = 2.0, 5.2 and 8.4 um plus multiples of 9.6 um).
-Below them an M8 mesh of 1.6 um straps on 2.7 um slots and M7 pairs carry
-the rails to the strips and onto the tiles' M6 straps.
+straps, 2.1 um wide over the whole height, in groups of VDD_RX, VSS, VDD and
+VSS on a 12.5 um pitch (centres at x = 3.835, 6.96, 10.085 and 13.21 um plus
+multiples of 12.5 um), 97 of VDD_RX, 97 of VDD and 193 of VSS. Below
+them an M8 mesh of 1.6 um straps on 2.7 um slots (over each tile VSS,
+VDD_RX, VSS, VDD_RX, VSS and VDD in turn) and M7 pairs carry the rails to
+the strips and onto the tiles' M6 straps. The LEF also lists the ends of the
+M1, M2, M6 and M8 straps where they meet the east and west edges. The chip
+connects to the M9 straps alone.
 
-The bumps stand on a 50 um grid of 20 x 2 sites, with 20 um square pads and
-one rail a site. The pad centres lie at x = 26.12 + 50k um (k = 0 to 19) and
-at y = 16.04 and 66.04 um from the block's origin. A site whose whole pad
-lies over a tile is VDD_RX or VSS, alternating like a chessboard. The other
-four columns of sites, over the channels, are VDD in the upper row and VSS
-in the lower one.
+The bumps stand on a 50 um grid of 24 x 2 sites, with 20 um square pads and
+one rail a site. The pad centres lie at x = 31.96 + 50k um (k = 0 to 23) and
+at y = 25.355 and 75.355 um from the block's origin. Every site lies wholly
+over a tile, six over each in two rows of three, in the same pattern over
+every tile:
 
-======  =====  ==============  ==================================
+==========  ========  ========  ========
+Row         West      Middle    East
+==========  ========  ========  ========
+North       VDD_RX    VDD       VDD_RX
+South       VSS       VDD_RX    VSS
+==========  ========  ========  ========
+
+======  =====  ==============  =========
 Rail    Sites  Over each tile  Elsewhere
-======  =====  ==============  ==================================
-VDD_RX  16     2               none
-VSS     20     2               4, lower row, over the channels
-VDD     4      0               4, upper row, over the channels
-======  =====  ==============  ==================================
+======  =====  ==============  =========
+VDD_RX  24     3               none
+VSS     16     2               none
+VDD     8      1               none
+======  =====  ==============  =========
+
+The step of 150.048 um moves the sites against the tiles by 0.048 um a tile.
+The pads stand 11.54 to 11.88 um inside the tiles' east and west edges and
+10.2 um inside their south and north edges. A VSS strap stands under the
+centre of every pad, so every pad covers the same straps (three VSS, two
+VDD_RX and two VDD). VSS carries the current of both rails.
 
 The bump script writes the map from the power grid, one row per site (site,
 x, y, rail and tile), to ``flow/top/bumps.csv``. The block draws no pads.
 The chip places a pad on every site, on the rail that the map gives, and
 connects it through V9 to every M9 strap of that rail under it. VDD_RX must
-enter only at the 16 sites over the tiles.
+enter only at its 24 sites.
 
 The specification allows a static drop of 3% per rail at 1.25 times the
 power of all lanes retraining, which is 2.4% at that power. We give 0.5% to
 the tile (M6 pins to cells) and 1.9% to the top (bumps to the tile pins and
-to its own cells). Sign-off holds every pad at its ideal voltage, fed at the
-crossings of its rail's M9 straps with the M8 straps under it (64 points on
-VDD, 240 on VDD_RX and 304 on VSS in the top's sign-off at release 2.0).
-Drop in the bumps, the package and the chip's own grid is therefore outside
-the block's 2.4%.
+to its own cells). The map and mesh were chosen by an estimate at about
+332 mW (38.6 mW a tile) and a grid trial on the placed top, which read VDD
+0.63%, VDD_RX 1.15% and VSS 1.64% at the power point (design specification,
+section "IR drop", and record "Bump map and floorplan at release 3.0").
+Sign-off holds every pad at its ideal voltage, fed at the crossings of its
+rail's M9 straps with the M8 straps under it. The bump script lists 352 such
+points on VDD_RX, 384 on VSS and 112 on VDD. Drop in the bumps, the package
+and the chip's own grid is therefore outside the block's 2.4%.
 
 Power intent
 ------------
@@ -176,6 +281,8 @@ Power intent
 The UPF (``constraints/rxpt.upf``) has two power domains. PD_TOP is the top
 itself on VDD and VSS, and PD_TILE holds ``u_tile_0`` to ``u_tile_7`` on
 VDD_RX and VSS. Its power state table has two states, and none with VDD off.
+Release 3.0 changes only its clamp list, for 16 lanes and seven scan outputs
+a tile.
 
 =========  ======  ======  ===  =================================================
 State      VDD     VDD_RX  VSS  Block
@@ -184,16 +291,16 @@ RUN        0.70 V  0.70 V  0 V  tiles on, clamps open once the sequencer release
 TILES_OFF  0.70 V  off     0 V  clamps set, tile reset held, tile state lost
 =========  ======  ======  ===  =================================================
 
-* Every tile output passes an AND2 clamp (``rxpt_clamp``) in the top, placed
-  beside its tile pin, on VDD, with clamp value 0. That is 288 clamps a tile
-  and 2,304 in all.
+* Every tile output passes an AND2 clamp (``rxpt_clamp``) in the top, on VDD,
+  with clamp value 0: those of ``ad_data`` in the tile's output stage, the
+  others beside the tile pin. That is 429 clamps a tile and 3,432 in all.
 * The isolation strategies ``iso_tile_0`` to ``iso_tile_7`` apply to the
   outputs of each tile, with VDD and VSS as isolation supply and location
   parent. They name the clamps of the RTL by instance, so no isolation cell
   is to be inserted. Each tile has its own enable, ``clamp_pass[t]``, which
   clamps when low.
-* The clamp list in the UPF follows ``LANES_PER_TILE`` and must change with
-  it.
+* The clamp list in the UPF follows ``LANES_PER_TILE`` and
+  ``TILE_SCAN_CHAINS`` (16 and 7) and must change with them.
 * Tile inputs carry no isolation. The top drives them from VDD, with the
   tile reset asserted, while VDD_RX is off.
 * The block has no power switch (the regulator switches the rail), no level
@@ -209,35 +316,48 @@ Clocks
 ============  ==========  ===============================  ======  ============
 Clock         Source      Pin                              Period  Relation
 ============  ==========  ===============================  ======  ============
-``rx_clk``    FE          south middle, M7, x = 501.52 um  666 ps
-``mgmt_clk``  management  north middle, M7, x = 488.46 um  2.5 ns  asynchronous
+``rx_clk``    FE          south middle, M7, x = 606.99 um  666 ps
+``mgmt_clk``  management  north middle, M7, x = 590.35 um  2.5 ns  asynchronous
 ============  ==========  ===============================  ======  ============
 
 In the shift mode both pins carry the 200 MHz test clock. Inside, a BUFx16f
 at the rx_clk pin drives the climb up the middle channel to an H-tree in the
-north strip, with one leaf over each tile's clock pin. The top's own
-registers hang on local trees balanced to the tiles' internal latency. No
-clock is generated or divided, and the clock gates are ICG cells whose test
-enable is ``scan_en``. Every crossing between the two clocks lies inside the
-block, in the management bridge and its synchronizers, so the chip only
-keeps the two clocks asynchronous.
+north strip. Its root drives a node for each half of the row, each half node
+one for each pair of tiles and each pair node one leaf over each tile's
+clock pin, with two repeaters on each 300 um branch to a half node and one
+on each 150 um branch to a pair node. The top's own registers hang on local
+trees balanced to the tiles' internal latency. No clock is generated or
+divided, and the clock gates are ICG cells whose test enable is
+``scan_en``. Every crossing between the two clocks lies inside the block, in
+the management bridge and its synchronizers, so the chip only keeps the two
+clocks asynchronous.
 
-The registers of the block see rx_clk up to 483 ps after the pin at SS and
-up to 300 ps after it at FF, with under 50 ps of skew
-(`Measured figures`_). The FE launches the samples and takes the codes, and
-the adapter takes the words, on edges that must line up with these
-registers. The chip must balance the FE's sample and code registers and the
-adapter's input registers to this insertion at each corner. The insertion
-moves by about 180 ps from SS to FF, so the other side's tree must track
-it, or that side must absorb the difference in its share of the period.
+The registers of the block see rx_clk 523.7 to 550.5 ps after the pin at SS
+and 325.2 to 347.5 ps after it at FF, and the pin reaches the eight tile
+clock pins in 313.6 to 319.0 ps at SS (`Measured figures`_). The FE launches
+the samples and takes the codes, and the adapter takes the words, on edges
+that must line up with these registers. The chip must balance the FE's
+sample and code registers and the adapter's input registers to this
+insertion at each corner. The insertion moves by about 200 ps from SS to
+FF, so the other side's tree must track it, or that side must absorb the
+difference in its share of the period.
+
+The FE timing view carries the block's mean rx_clk arrival at its port
+registers as its clock balance, and that arrival follows the clock tree. The
+view that ``make fe-view`` writes still carries release 2.0's 437.3, 334.2
+and 275.1 ps (SS, TT and FF), while the latest register of release 3.0 sees the clock
+550.5 ps after the pin at SS against 483.2 ps at release 2.1. The FE must not
+be timed against release 3.0 until the view is made again with the balance
+of 3.0's first sign-off runs.
 
 Port budgets
 ------------
 
 Every budget is counted from the mean clock arrival at the port registers
-inside the block, not from the clock pin. The outside of the block (the FE or the
-adapter, with the chip's wires) gets the share below, and the block uses the
-rest of the period. Sign-off meets the shares in every mode at SS, TT and FF.
+inside the block, not from the clock pin. The outside of the block (the FE
+or the adapter, with the chip's wires) gets the share below, and the block
+uses the rest of the period. The constraints set the shares in every mode
+at SS, TT and FF. Release 3.0 keeps the shares of release 2.1.
 
 =========================================================  =========  ================  ===
 Ports                                                      Clock      Outside, max      min
@@ -274,6 +394,23 @@ views`_), whose arcs already hold the insertion, so the chip constraints add
 nothing for the block itself. They must hold the FE and the adapter to the
 shares above at the pins. A weaker driver or a heavier load must be timed
 again against that Liberty view.
+
+The tile's own ports have budgets of their own, which the top's paths set
+and the tile's timing views carry. At 3.0 the end tiles' pins stand about
+540 um from the top's shared registers in the middle of the north strip, so
+the other inputs and the scan ports took new budgets (design specification,
+section "Port budgets"):
+
+========================  ==========  ========
+Tile ports                func        shift
+========================  ==========  ========
+``fe_data``, ``fe_edge``  263 ps      1,780 ps
+``fe_pi_code``            303 ps      1,820 ps
+other inputs              310 ps      2,330 ps
+other outputs             300 ps      2,250 ps
+scan inputs               310 ps      2,770 ps
+scan outputs              300 ps      2,770 ps
+========================  ==========  ========
 
 Resets
 ------
@@ -367,10 +504,11 @@ Register     Address  Fields used here
   writes them while the block retrains, since a failed attempt is repeated,
   or cycles the power with pause set.
 
-In the four-state power-cycle run of the release (``make power-cycle``,
+In the four-state power-cycle run of release 2.0 (``make power-cycle``,
 seed 1, within ``make signoff``, record "Release 2.0") ``ad_valid`` returned
 422 rx_clk cycles after the write of ``CONTROL.power_on``, 44 of them until
-the bench's regulator reported the rail good.
+the bench's regulator reported the rail good. The sequence is unchanged at
+release 3.0, and its run comes with the first sign-off runs.
 
 Management port
 ---------------
@@ -385,6 +523,43 @@ at a time, and ``mg_req_ready`` is low while it is busy. Packets, the bridge
 and the register bus are specified in the design specification (section
 "Management"), and the registers and the outcome where requests meet in the
 interface description (sections "Register map" and "Where requests meet").
+
+Deskew
+------
+
+Each retraining attempt searches for the header in every enabled lane, takes
+the latest arrival over all tiles plus one as the deskew target, and loads
+each lane's word delay with the target less the lane's arrival. A lane locks
+only if that load lies in 0 to 9. The lane whose header came last gets
+delay 1, and one word of the delay line's 0 to 10 stays free at each end for
+the carries of the sampler swap (design specification, section "Deskew
+target and lock"). ``TRAIN_LEAD`` and ``WINDOW_LENGTH`` must cover the round
+trip to the far end, its filler and the largest lane skew, so that every
+header arrives inside the window. A failed attempt adds one to the lock
+failure count (``STATUS[15:8]``) and is repeated. From release 3.0,
+``TILES[23:16]`` shows which tiles found the header in every enabled lane at
+the last attempt, so a header that never arrived can be told from a delay
+out of range.
+
+Lane skew at eight words
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification reads that a lane-to-lane skew of up to 8 words gives
+delays up to 9. The seed regression (record "Seed regression of release
+2.1") found that this holds only for a skew at least one unit interval
+under 8 words. Two lanes exactly 8 words apart can lock at one code with
+their sampler swap flags apart, when one lane's code crossed the swap bound
+on its way to lock and the other's did not. They then sample one unit
+interval apart, and the later lane's header arrives 9 words after the
+earlier one's. The earlier lane is asked for a delay of 10, which is out of
+range, so it does not lock and every attempt fails. The lock failure count
+rises and ``ad_valid`` stays low.
+
+This is a limit of the deskew range, and release 3.0 does not fix it.
+Releases 2.0, 2.1 and 3.0 have the same deskew and behave alike, and no
+register setting avoids the case. The link budget must keep the
+lane-to-lane skew under 8 words less one unit interval (127 unit
+intervals), not under 8 words.
 
 Scan
 ----
@@ -404,77 +579,87 @@ mixes clocks or rails, so there are no lockup latches.
 ==========  ========  ======  ==============================================
 Chains      Clock     Rail    Flops
 ==========  ========  ======  ==============================================
-4t to 4t+3  rx_clk    VDD_RX  1,845, 1,752, 1,827 and 1,755 (tile t, 0 to 7)
-32          rx_clk    VDD     1,020 (the top's own, west of the middle)
-33          rx_clk    VDD     992 (the top's own, east of the middle)
-34          mgmt_clk  VDD     134 (the top's own)
+7t to 7t+6  rx_clk    VDD_RX  1,695, 1,601, 1,675, 1,608, 1,583, 1,604 and
+                              1,580 (tile t, 0 to 7)
+56          rx_clk    VDD     1,463 (the top's own, west of the middle)
+57          rx_clk    VDD     1,329 (the top's own, east of the middle)
+58          mgmt_clk  VDD     134 (the top's own)
 ==========  ========  ======  ==============================================
 
-The lengths count the spare flops, 31 in each tile, 13 on the top's two
+The lengths count the spare flops, 52 in each tile, 17 on the top's two
 rx_clk chains and one on its mgmt_clk chain. They load like any other flop
-and hold 0 after the first functional edge (run records "Spare cells" and
-"Floorplan at release 2.0"). There are 35 chains on ``scan_in[34:0]`` and
-``scan_out[34:0]``. Each tile chain leaves the tile through one clamp in the
-top. The chains hold inversions, because the kit's scan flops have only an
-inverted output. The lengths and inversions come from the scan shift
-simulation of the routed netlists of ``e0c2b01``, which passed on every
-chain with ``pwr_rx_on`` held high throughout, and captured every chain
-against a reference copy (run records "Scan capture and cells off the
-chains" and "First layouts and sign-off at release 2.0").
+and hold 0 after the first functional edge. There are 59 chains on
+``scan_in[58:0]`` and ``scan_out[58:0]``, which stand with ``scan_en`` and
+``scan_mode`` in the north middle row (61 inputs and 59 outputs). Each tile
+chain leaves the tile through one clamp in the top. The chains hold
+inversions, because the kit's scan flops have only an inverted output. The
+lengths and inversions come from the scan shift simulation of the routed
+netlists of ``14c17d3`` (``make scan-shift-tile`` and ``make
+scan-shift-top``), which shifted through every chain with ``pwr_rx_on`` held
+high throughout and captured 8 patterns on every chain against a reference
+copy. The tile's chains are those of record "Tile floorplan at release
+3.0". Record "Bump map and floorplan at release 3.0" gives 1,451 and 1,333
+flops for chains 56 and 57 of its build, made before the register fields of
+3.0, which added eight flops to the top.
 
 Hand-off views
 --------------
 
-``make handoff-eco`` collects the views of release 2.1 in
-``build/eco/handoff``, one folder for each level, and ``make handoff`` the
-same views of the 2.0 base in ``build/handoff``. The 2.1 views are made from
-the ECO'd databases in the same way and read back in the same way (run
-record "Release 2.1"). The top's GDS already holds the tiles, and its netlists
+``make handoff`` collects the views of release 3.0 in ``build/handoff``, one
+folder for each level, reads the top's abstract (against the bump map) and
+its timing views back, writes the FE view and lists every file in a
+manifest. The top's GDS already holds the tiles, and its netlists
 instantiate ``rxpt_tile`` eight times as a cell, so a flat simulation or
 timing run reads both levels' netlists and parasitics. The extraction uses
 one set of RC rules, so the one SPEF of each level serves every corner.
 
-The last column names the run in which a tool read the view back. A view
-marked *not on record* has no such run yet.
+The names of the views are those of release 2.1. The last column names the
+check that reads each view back. At release 3.0 these runs are still to
+come, and the record "First layouts and sign-off at release 3.0" will name
+them. A view marked *not read back* has no such check.
 
-======================  =======================================  ================================  ====================================================
+======================  =======================================  ================================  ====================================
 View                    Files                                    For                               Read back
-======================  =======================================  ================================  ====================================================
-Top GDS                 ``rxpt_top.gds``                         the chip's GDS merge              top sign-off (drc, lvs), record "Release 2.0"
+======================  =======================================  ================================  ====================================
+Top GDS                 ``rxpt_top.gds``                         the chip's GDS merge              top sign-off (drc, lvs)
 Top LEF                 ``rxpt_top.lef``                         chip floorplan and routing        abstract read-back in make handoff
 Top Liberty             ``rxpt_top_{ss,tt,ff}.lib``              chip timing at each corner        timing read-back in make handoff
-Top netlist             ``rxpt_top.v``                           chip timing and simulation        equivalence, scan shift and flat timing,
-                                                                                                   record "Release 2.0"
-Top netlist, supplies   ``rxpt_top_pg.v``                        power-aware simulation, LVS       *not on record*
-Top SPEF                ``rxpt_top.spef``                        flat timing with the tiles        flat timing, record "Release 2.0"
-Top SDC                 ``rxpt_top_{func,tiles_off,shift}.sdc``  the block's budgets in each mode  top sign-off, record "Release 2.0"
-UPF                     ``rxpt.upf``                             the chip's power intent           *not on record*
-Tile GDS                ``rxpt_tile.gds``                        reference (inside the top's GDS)  tile sign-off (drc, lvs), record "Release 2.0"
-Tile LEF                ``rxpt_tile.lef``                        the top's layout                  top layout and sign-off, record "Release 2.0"
-Tile Liberty            ``rxpt_tile_{ss,tt,ff}.lib``             the top's timing                  top sign-off, record "Release 2.0"
-Tile netlist            ``rxpt_tile.v``                          flat timing and simulation        equivalence, scan shift and flat timing,
-                                                                                                   record "Release 2.0"
-Tile netlist, supplies  ``rxpt_tile_pg.v``                       power-aware simulation, LVS       *not on record*
-Tile SPEF               ``rxpt_tile.spef``                       flat timing                       flat timing, record "Release 2.0"
-Tile SDC                ``rxpt_tile_{func,model,shift}.sdc``     the tile's budgets and its model  tile sign-off and views, record "Release 2.0"
+Top netlist             ``rxpt_top.v``                           chip timing and simulation        equivalence, scan shift and flat
+                                                                                                   timing
+Top netlist, supplies   ``rxpt_top_pg.v``                        power-aware simulation, LVS       *not read back*
+Top SPEF                ``rxpt_top.spef``                        flat timing with the tiles        flat timing
+Top SDC                 ``rxpt_top_{func,tiles_off,shift}.sdc``  the block's budgets in each mode  top sign-off
+UPF                     ``rxpt.upf``                             the chip's power intent           *not read back*
+Tile GDS                ``rxpt_tile.gds``                        reference (inside the top's GDS)  tile sign-off (drc, lvs)
+Tile LEF                ``rxpt_tile.lef``                        the top's layout                  top layout and sign-off
+Tile Liberty            ``rxpt_tile_{ss,tt,ff}.lib``             the top's timing                  top sign-off
+Tile netlist            ``rxpt_tile.v``                          flat timing and simulation        equivalence, scan shift and flat
+                                                                                                   timing
+Tile netlist, supplies  ``rxpt_tile_pg.v``                       power-aware simulation, LVS       *not read back*
+Tile SPEF               ``rxpt_tile.spef``                       flat timing                       flat timing
+Tile SDC                ``rxpt_tile_{func,model,shift}.sdc``     the tile's budgets and its model  tile sign-off and views
 Top model SDC           ``rxpt_top_model.sdc``                   the top's timing views            timing read-back in make handoff
 FE black box            ``rxpt_fe.v``                            the chip netlist                  linked to the FE Liberty, fe-view
 FE Liberty              ``rxpt_fe_{ss,tt,ff}.lib``               timing the FE side at its budget  fe-view and fe-integration
-FE model                ``rxpt_fe_model.sv``                     chip simulation                   the bench in sign-off, record "Release 2.0"
+FE model                ``rxpt_fe_model.sv``                     chip simulation                   the bench in sign-off
 Spare-cell views        ``rxpt_{tile,top}_spares.tsv``           the next functional fix           written from each routed database
-                                                                                                   and checked against it in make handoff
+                                                                                                   and checked against it in make
+                                                                                                   handoff
 Manifest                ``MANIFEST.tsv``                         checking a delivery               written last by make handoff
-======================  =======================================  ================================  ====================================================
+======================  =======================================  ================================  ====================================
 
 Spare cells for a fix
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 carries spare cells at both levels (design specification,
-section "Spare cells"): 31 sets in each tile and 14 at the top. A set holds
-two INVx2, one BUFx2, two NAND2x1, two NOR2x1, one AO22x1, one OA22x2, one
-XOR2x2, one XNOR2x2 and one TIELOx1 whose low net holds every input of the
-set; each level also has scan flops (SDFHx1) with D on a tie net. Each
-level's view ``NAME_spares.tsv`` lists every spare, a row each:
+Release 3.0 carries spare cells at both levels (design specification,
+section "Spare cells"): 52 sets in each tile and 18 at the top, none of
+them used. A set holds two INVx2, one BUFx2, two NAND2x1, two NOR2x1, one
+AO22x1, one OA22x2, one XOR2x2, one XNOR2x2 and one TIELOx1 whose low net
+holds every input of the set. Each level also has scan flops (SDFH) with D
+on a tie net, 52 on rx_clk in each tile, and 17 on rx_clk and one on
+mgmt_clk at the top. That makes 677 spare cells in each tile and 237 at the
+top (placement's spare list of ``14c17d3``). Each level's view
+``NAME_spares.tsv`` lists every spare, a row each:
 
 =============  ================================================================
 Column         Meaning
@@ -512,72 +697,71 @@ A fix picks its spares as follows:
 #. Move the spare's inputs from the tie net to the fix's nets and connect
    its output. The other cells of the set keep their tie. A flop keeps its
    scan input, scan enable and output on its chain, so the chain's length
-   and order stay as the scan ports' description gives them; only D moves.
+   and order stay as `Scan`_ gives them; only D moves.
 #. Keep the used spare's name, so that no cell is added or removed, and
-   list it in the level's patch list (``eco/LEVEL.patch.tsv``, a row for
-   each pin that changes net). The spare-cell view and the power cycle's
-   check of the spare flops take the used spares from that list.
+   list it in the level's patch list (a row for each pin that changes net),
+   which ``ECO_TILE_PATCH`` or ``ECO_TOP_PATCH`` names. The spare-cell view
+   and the power cycle's check of the spare flops take the used spares from
+   that list.
 #. Route the changed nets in metal alone (``make eco-tile`` and ``make
-   eco-top`` route them on M2 to M4 with every other net held) and run the
-   whole sign-off of the level, and of the top after a tile fix.
-
+   eco-top`` route them on M2 to M4 with every other net held, on the base
+   that ``ECO_BASE`` and ``ECO_BASE_SUMS`` name) and run the whole sign-off
+   of the level, and of the top after a tile fix.
 
 Measured figures
 ----------------
 
-The figures below come from the release run of release 2.1 (run record
-"Release 2.1") on the ECO'd layouts. "Sign-off" is the whole run of each ECO
-configuration with the release bars (``signoff run
-signoff/NAME-eco.toml --release``), and "own checks" the project's scripts
-that ``make signoff`` runs on the ECO'd levels. Power and IR drop are taken
-over the retraining window of every lane at TT, the specification's power
-point. The power over the whole workload was not measured at releases 2.0
-and 2.1 (release 1.0: 296.4 mW, run record "IR drop at the power point").
+The figures of release 3.0 come from its first full pass on the layouts of
+commit ``14c17d3``: the whole sign-off runs of both levels (record "First
+layouts and sign-off at release 3.0"), the outline from their LEF, the
+cells from the final reports, and the clock, flat timing and IR sum from
+the own checks. Record "Bump map and floorplan at release 3.0" gives the
+figures of an earlier build of the top, made before the register fields of
+3.0 (41,972 cells at the end).
 
 =======================================  ================================================  ==============  ======================
 Figure                                   Value                                             Limit           Run
 =======================================  ================================================  ==============  ======================
-rx_clk insertion, all registers, SS      435.3 to 483.2 ps                                 650 ps          own checks
-rx_clk insertion, all registers, FF      272.4 to 300.0 ps                                 650 ps          own checks
-rx_clk skew, all registers               47.9 ps at SS, 27.5 ps at FF                      120 ps          own checks
-rx_clk pin to the tile clock pins, SS    269.2 to 272.3 ps                                 350 ps (share)  own checks
-Mean rx_clk arrival at port registers    437.3, 334.2 and 275.1 ps (SS, TT, FF)                            own checks
-Mean mgmt_clk arrival at port registers  67.6, 49.3 and 38.7 ps (SS, TT, FF)                               sign-off
-Setup slack at SS                        tile +32.5 ps, top +45.0 ps (func and             0               sign-off
-                                         tiles_off), top shift +522.8 ps
-Hold slack at FF                         tile +13.6 ps, top +17.4 ps                       0               sign-off
-Flat setup slack at SS                   func +23.9 ps, tiles_off +23.9 ps, shift          0               own checks
-                                         +520.8 ps
-Flat hold slack at FF                    +8.7 ps in every mode (2.0: +9.4 ps)              0               own checks
-IR drop, tile                            VDD_RX 0.34%, VSS 0.34%                           0.5% (share)    sign-off
-IR drop, top                             VDD 1.34%, VDD_RX 1.21%, VSS 0.87%                1.9% (share)    sign-off
-IR drop, both levels, 1.25 times         VDD_RX 1.94%, VSS 1.52%, VDD 1.68%                3%              own checks
-Power at TT in the retraining window     207.6 mW, tiles 8 x 24.1 mW                                       sign-off
+Outline                                  tile 143.42 x 90.45 um (12,973 um2), top                          LEF
+                                         1,213.92 x 114.75 um (139,297 um2)
+Cells at the end (no fill, taps or       tile 65,613, top 42,819                                           final reports
+decaps)
+rx_clk insertion, all registers, SS      523.7 to 550.5 ps                                 650 ps          own checks
+rx_clk insertion, all registers, FF      325.2 to 347.5 ps                                 650 ps          own checks
+rx_clk skew, all registers               26.8 ps at SS, 22.3 ps at FF (93,560 flops;       120 ps          own checks
+                                         1,152 clock gates left out)
+rx_clk pin to the tile clock pins, SS    313.6 to 319.0 ps                                 350 ps (share)  own checks
+Mean rx_clk arrival at the registers     513.4 ps at SS, 393.9 ps at TT, 325.3 ps at FF                    sign-off
+Mean mgmt_clk arrival at the registers   68.4 ps at SS, 50.3 ps at TT, 39.9 ps at FF                       sign-off
+Setup slack at SS                        tile +42.1 ps, top +32.7 ps                       0               sign-off
+Hold slack at FF                         tile +13.8 ps, top +21.2 ps                       0               sign-off
+Flat setup slack at SS                   func +20.6 ps, tiles_off +28.5 ps, shift          0               own checks
+                                         +519.2 ps
+Flat hold slack at FF                    +8.9 ps in every mode                             0               own checks
+IR drop, tile                            VDD_RX 0.294%, VSS 0.311%                         0.5% (share)    sign-off
+IR drop, top                             VDD 1.052%, VDD_RX 0.905%, VSS 1.595%             1.9% (share)    sign-off
+IR drop, both levels, 1.25 times         VDD_RX 1.50%, VSS 2.38%, VDD 1.32%                3%              own checks
+Power at TT in the retraining window     342.4 mW, tiles 8 x 39.5 mW                                       sign-off
 =======================================  ================================================  ==============  ======================
 
 What was not checked
 --------------------
 
-* Sign-off's drc check judges a sample of windows, 36 of the tile's 96 and
-  202 of the top's 1,010 a draw. On the release layouts it found no marker
-  on six draws at the tile and five at the top (run record "Release 2.0").
-  How far the draws overlap was not counted, so some windows may still be
-  unchecked.
-* The kit has no LVS deck. Sign-off traced the metal and vias of each GDS to
-  the cells' pins and extracted no device, and the top's trace stops at the
+* Both levels passed a whole sign-off run at release 3.0 without the
+  release bars. Its drc judges a sample of windows a draw (36 of the tile's
+  150, 293 of the top's 1,464), and one draw was run.
+* The four-state power cycle on the routed netlists fails on seed 1 with
+  one payload word in error after the power cycle (lane 118, one bit);
+  seed 2 and the RTL run pass. The cause was not traced.
+* The hand-off views of 3.0 were not collected or read back.
+* The kit has no LVS deck. Sign-off traces the metal and vias of each GDS to
+  the cells' pins and extracts no device, and the top's trace stops at the
   tile pins.
 * The kit has no antenna rules, so antennas were not checked.
-* The middle M7 pins keep out of columns that stand 0.272 um east of the M7
-  straps, since the grid takes the straps' offset as their centre. No M7
-  pin comes nearer than 0.65 um to an M7 strap of the routed top, and the
-  router and drc found nothing there.
-* The top's hold at FF (+17.4 ps) stays under its route stage's margin of
-  20 ps. That margin is set on global-route parasitics to cover what
-  detailed routing and extraction take and the tile inputs, which flat
-  timing reads up to 6 ps worse. The ECO stage's margin of 12 ps on the
-  extracted wires, the flow's last hold repair, is met with no endpoint
-  under it, and flat hold reads +8.7 ps, so only the route stage's margin is
-  missed (run record "Closure at release 2.0").
+* Flat hold at FF reads +8.9 ps, under the top's 20 ps flow margin, though
+  it passes its check. The top's routed setup moves by up to 30 ps with any
+  change of its placement, and the layouts were not repeated with other
+  seeds (record "Bump map and floorplan at release 3.0").
 * Sign-off's timer does not count a net tied to two input pins of one gate,
   which slows that gate by 3 to 5 ps at SS (run record "Joint inputs in
   tiles_off"). The layout flow keeps that margin in func.
@@ -585,36 +769,21 @@ What was not checked
   patterns. No ATPG was run, so no patterns or fault coverage come with the
   block.
 * The UPF is read by no tool in the flow. The clamps that it names were
-  checked instead by the project's netlist check (2,304 clamps on 2,304 tile
-  outputs, all on VDD).
+  checked instead by the project's netlist check (3,432 clamps on 3,432 tile
+  outputs, all on VDD, on the layouts of ``14c17d3``).
 * One RC extraction serves every corner, so SS and FF see the same wire
   capacitance.
-* Power comes from activity without cell delays, so glitch power is left
-  out. The top counts each tile at the power of the tile's own run.
 * The timing views of the top carry no power data, and their area is the
   cell area, not the outline. The SDCs of the top, its model's included,
   source sign-off's procedure for the mean clock arrival
   (``at_mean_arrival``), which an integrator without it must replace by
   fixed latencies.
-* The four-state run on the routed netlists loses the tiles' state through
-  their flops and clock gates at each rail fall, rather than forcing every
-  tile net unknown, which made the simulator too slow (run record "Power
-  cycle on the routed netlists").
-* On the patched RTL and bench the tile's mutants are all caught, and two
-  survive at the top (93.3% of all, 100% of the control mutants): tile 6's
-  answer flop held at 1 in reset, proved equal to the design at the ports
-  (``make eco-proofs``), and a lane's ``new_words`` loading 1 in reset, for
-  which neither a test nor a proof was made.
+* The seed regression ran on the bench of release 2.1, not on that of 3.0.
+  It names other runs that place a lane exactly 8 words behind another
+  (``skew9``, ``window_edges`` and ``wraps``), which may meet the case of
+  `Lane skew at eight words`_ on a seed that was not run (record "Seed
+  regression of release 2.1").
 * Two inject cases, a carry up and a saturated counter, are tested only in
-  the unit bench of the lane registers and checker (``make
-  eco-inject-bench``), since no port can place a write on the one carry-up
-  cycle or preload a counter.
-* The bench's runs took 53 s at the tile and 52 s at the top in the release
-  run of 2.1 (record "Release 2.1"), over the 40 s that sign-off asks for.
-* Sign-off's drc samples windows, so it may not have judged the windows
-  that hold the ECO's new wires; the router's rule check on the spliced
-  layout found no marker on the changed nets (run record "The ECO stage of
-  release 2.1").
-* The locked planned sizes state twice the specification's cell estimates
-  (74,000 cells for the tile and 60,000 for the top, against 37,000 and
-  30,000). Sign-off's size check passes against either.
+  the unit bench of the lane registers and checker (``make inject-bench``),
+  since no port can place a write on the one carry-up cycle or preload a
+  counter.
