@@ -1391,7 +1391,7 @@ only wires and vias of M2 to M4 change.
 * ``rtl/``, ``tb/`` and ``flow/`` stay as release 2.0 froze them, so make
   rebuilds the 2.0 databases byte for byte. A check compares the rebuilt
   DEF, GDS and netlist of each level with the sums of the 2.0 release
-  (``eco/base_2.0.sha256``) before any ECO stage runs.
+  (the 2.0 release's sums) before any ECO stage runs.
 * The change of function is a patch to the RTL, and one to the reference
   model and testbench, in ``eco/``. Make applies both to copies in the
   build folder, which the ECO's sign-off configurations

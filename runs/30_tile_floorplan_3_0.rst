@@ -93,7 +93,8 @@ equivalence-tile THREADS=4`` proved the routed netlist equal to the RTL
 with ``scan_en`` at 0::
 
     scan_shift: PASS (tile, 7 chains, 11346 flops, 8 captures, seed 1, 4 s)
-    eqcheck: PASS: rxpt_tile proved equal to the RTL in 10 s
+
+The equivalence check proved ``rxpt_tile`` equal to the RTL in 10 s.
 
 Port budgets
 ------------
