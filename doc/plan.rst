@@ -243,8 +243,11 @@ lanes that found the header, and whether every enabled lane found it. The
 top takes the latest over all tiles, adds one and sends the result back as
 the deskew target T. Each enabled lane loads ``d = T - arrival``. The lane
 whose header came last gets delay 1, and a lane-to-lane skew of up to 8
-words gives delays up to 9, which leaves one word at each end for wrap
-carries.
+words less one unit interval gives delays up to 9, which leaves one word at
+each end for wrap carries. The sampler swap of each lane can add one unit
+interval to the skew that the headers see, so two lanes 8 words apart whose
+swaps differ arrive 9 words apart, and the earlier lane asks for a delay of
+10 and is not locked.
 
 In the cycle in which the lane sees ``rt_target_load`` (one edge after the
 tile pins), a lane that found the header loads the delay if ``T -
@@ -1168,7 +1171,7 @@ D pin is tied low and the clock is the root net of its clock, so a spare
 flop holds 0 after the first edge and shifts with its chain.
 
 Sets are shared over a grid of bins (15 um in the tile, 7 x 5 bins; 50 um at
-the top, 20 x 2) in proportion to the placed logic of each bin, by area and
+the top, 24 x 2) in proportion to the placed logic of each bin, by area and
 without buffers and dont_touch cells such as port buffers and clamps. Flops
 are shared out in the same way by their clock's registers. Within a bin the
 logic is cut from west to east into one group a set, and the set starts at
