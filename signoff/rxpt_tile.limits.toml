@@ -21,3 +21,10 @@ name = "rx_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# OUTLINE
+# Fixed at the release 3.0 RTL freeze: 16 lanes, the placed cell area at 68% utilization, 1.6:1,
+# 140 to 146 um wide for a tile step of three bump pitches (143.42 x 90.45 um at the freeze).
+[[goal]]
+figure = "die_area_um2"
+max = 13100

@@ -78,3 +78,10 @@ max = 6
 [[goal]]
 figure = "bench_ilo_code_latency_cycles"
 max = 10
+
+# OUTLINE
+# Fixed at the release 3.0 RTL freeze: the row of eight 16-lane tiles at a step of three bump pitches,
+# channels of at most 12 um, and both strips (1,213.92 x 114.75 um at the freeze).
+[[goal]]
+figure = "die_area_um2"
+max = 140700
