@@ -357,13 +357,24 @@ eco-layout-check: $(ECO_TILE_DIR)/reports/final_summary.txt $(ECO_TOP_DIR)/repor
 # routed netlists, the front-end view's timing, the unit bench, the proofs and every own check on its
 # bad input.
 # SIGNOFF_ARGS = --release applies the release bars to both whole runs.
+# The power cycle on the routed netlists takes longer than both whole runs, so it starts first and runs
+# beside them with threads of its own, and is waited for at the end. Its netlists are made before it
+# starts, and the sub-make is told not to remake them, so that no two makes judge the same stage at once.
 SIGNOFF_ARGS ?=
+POWER_CYCLE_THREADS ?= 8
 .PHONY: signoff
 signoff: tile top handoff
-	signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_ARGS)
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) checks scan-shift-tile scan-shift-top equivalence-tile equivalence-top power-cycle power-cycle-layout \
-	    fe-view-balance fe-integration inject-bench proofs check-cases
+	@echo "power cycle on the routed netlists beside the whole runs, log $(BUILD)/power_cycle_layout.log"
+	@$(MAKE) --no-print-directory power-cycle-layout THREADS=$(POWER_CYCLE_THREADS) \
+	    -o $(CHECK_TOP_DIR)/final.v -o $(CHECK_TILE_DIR)/final.v > $(BUILD)/power_cycle_layout.log 2>&1 & pid=$$!; \
+	status=0; \
+	signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_ARGS) && \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) && \
+	$(MAKE) checks scan-shift-tile scan-shift-top equivalence-tile equivalence-top power-cycle \
+	    fe-view-balance fe-integration inject-bench proofs check-cases || status=1; \
+	echo "waiting for the power cycle on the routed netlists"; \
+	wait $$pid || status=1; cat $(BUILD)/power_cycle_layout.log; \
+	[ $$status -eq 0 ] && echo "signoff: every step passed" || { echo "signoff: FAIL"; exit 1; }
 
 # FUNCTION
 # The lock, the design descriptions, the bench on the RTL, its coverage and its mutants, at both levels.
@@ -390,7 +401,7 @@ clean-tile:
 # layout run takes the routed netlists of both levels, spare cells included, in place of the RTL, once
 # for each seed of POWER_CYCLE_SEEDS, side by side with the threads shared out, each in a folder of its
 # own; it fails if any seed fails or does not end.
-POWER_CYCLE_SEEDS ?= 1 2
+POWER_CYCLE_SEEDS ?= 1 2 3 4
 POWER_CYCLE_WORK = $(or $(CHECK_WORK),$(BUILD))
 .PHONY: power-cycle power-cycle-layout
 power-cycle:
