@@ -384,6 +384,20 @@ function:
 	signoff run signoff/$(TILE).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/function/$(TILE)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/function/$(TOP)
 
+# DRC DRAWS
+# Sign-off's drc judges a sample of each die's windows. More draws on the same layouts (--seed), each
+# in a folder of its own, and then the distinct windows that the whole run and the draws judged.
+DRC_SEEDS ?= 2 3 4
+DRC_DIR = $(BUILD)/drc
+.PHONY: drc-draws
+drc-draws:
+	@for level in $(TILE) $(TOP); do for seed in $(DRC_SEEDS); do \
+	    signoff run signoff/$$level.toml --only drc --seed $$seed -j $(THREADS) --out $(DRC_DIR)/$$level-$$seed \
+	        > $(DRC_DIR)-$$level-$$seed.log 2>&1 || { tail -20 $(DRC_DIR)-$$level-$$seed.log; exit 1; }; \
+	    tail -1 $(DRC_DIR)-$$level-$$seed.log; done; done
+	$(PYTHON) flow/checks/drc_windows.py $(BUILD)/signoff/$(TILE) $(addprefix $(DRC_DIR)/$(TILE)-,$(DRC_SEEDS))
+	$(PYTHON) flow/checks/drc_windows.py $(BUILD)/signoff/$(TOP) $(addprefix $(DRC_DIR)/$(TOP)-,$(DRC_SEEDS))
+
 # CONTINUOUS INTEGRATION
 # The function checks, the unit bench and the proofs; each level from synthesis to its GDS, with the
 # early sign-off of its constraints and taps, the floorplan check, the routing and slack check, the scan
