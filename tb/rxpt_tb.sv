@@ -368,38 +368,84 @@ module rxpt_tb;
 
   // FRONT-END SETUP
   // Lane skews lie within spread words of the first lane's, one word plus a
-  // random bit and fraction, and lane 1 sits exactly spread words behind.
-  // The extra word keeps every sampled bit behind what the far end sent.
+  // random bit and fraction, and lane 1 sits at the far end. A spread of 8
+  // words ends one unit interval short, at the edge of the skew range, and
+  // only skew9 asks for more. The extra word keeps every sampled bit behind
+  // what the far end sent.
   task automatic set_skews(int spread);
     longint base;
+    int reach;
+    reach = (spread == 8) ? 16 * spread - 1 : 16 * spread;
     base = (64'd16 + longint'(random_below(16))) * UNIT + longint'(random_below(65536));
     for (int lane = 0; lane < N_LANES; lane++) begin
       if (lane == 0) begin
         lane_skew[lane] = base;
       end else if (lane == 1) begin
-        lane_skew[lane] = base + longint'(16 * spread) * UNIT;
+        lane_skew[lane] = base + longint'(reach) * UNIT;
       end else if (spread == 0) begin
         lane_skew[lane] = base + longint'(random_below(65536));
       end else begin
-        lane_skew[lane] = base + longint'(random_below(16 * spread)) * UNIT + longint'(random_below(65536));
+        lane_skew[lane] = base + longint'(random_below(reach)) * UNIT + longint'(random_below(65536));
       end
       lane_drift[lane] = 0;
     end
   endtask
 
-  // One lane exactly eight words behind lane 0 and every other lane within
-  // seven, so that the latest arrival comes from that lane alone and each
-  // stage of the arrival maximum must pass it on.
+  // One lane at the far end of the skew range and every other lane within
+  // six words of lane 0, so that the latest arrival comes a word or more
+  // after every other one and each stage of the arrival maximum must pass it
+  // on.
   task automatic set_latest_lane(int latest);
     for (int lane = 1; lane < N_LANES; lane++) begin
-      lane_skew[lane] = lane_skew[0] + (lane_skew[lane] - lane_skew[0]) % (longint'(16 * 7) * UNIT);
+      lane_skew[lane] = lane_skew[0] + (lane_skew[lane] - lane_skew[0]) % (longint'(16 * 6) * UNIT);
     end
-    lane_skew[latest] = lane_skew[0] + longint'(16 * 8) * UNIT;
+    lane_skew[latest] = lane_skew[0] + SKEW_RANGE;
   endtask
 
-  function automatic int skew_bits(int lane);
-    return int'((lane_skew[lane] - lane_skew[0]) / UNIT);
+  // SKEW RANGE
+  // Every attempt must see the lanes within the skew range, drift included,
+  // unless a test sets skew_past_range to go past it on purpose.
+  bit skew_past_range = 1'b0;
+
+  function automatic longint skew_span(int except, output int earliest, output int latest);
+    earliest = -1;
+    latest = -1;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (lane == except) begin
+        continue;
+      end
+      if (earliest < 0 || lane_skew[lane] < lane_skew[earliest]) begin
+        earliest = lane;
+      end
+      if (latest < 0 || lane_skew[lane] > lane_skew[latest]) begin
+        latest = lane;
+      end
+    end
+    return lane_skew[latest] - lane_skew[earliest];
   endfunction
+
+  // Moves a lane by whole words, which keep its bit phase, as little as
+  // needed to keep it within the skew range of every other lane over a
+  // drift of reach (negative ahead, positive behind).
+  function automatic void place_in_range(int lane, longint reach);
+    int earliest;
+    int latest;
+    longint low;
+    longint high;
+    void'(skew_span(lane, earliest, latest));
+    low = lane_skew[latest] - SKEW_RANGE - ((reach < 0) ? reach : 0);
+    high = lane_skew[earliest] + SKEW_RANGE - ((reach > 0) ? reach : 0);
+    while (lane_skew[lane] < low) begin
+      lane_skew[lane] += 16 * UNIT;
+    end
+    while (lane_skew[lane] > high) begin
+      lane_skew[lane] -= 16 * UNIT;
+    end
+    if (lane_skew[lane] < low) begin
+      fail($sformatf("lane %0d has no place in the skew range with a drift of %0d", lane, reach));
+    end
+  endfunction
+
 
   // POWER-UP
   task automatic release_resets();
@@ -1247,9 +1293,10 @@ module rxpt_tb;
   // attempts fail. Their STATUS then shows delay 10 while they drift on.
   // The drift stops slowly, since the lanes' integrals carry it, and at a
   // later rise the skews go back by whole words to one or two words after
-  // their values before the drift. The slip steps of the drift moved the
-  // lanes' words by its bits, so that one word less would put these lanes
-  // nine words ahead of the latest.
+  // their values before the drift, and further where that leaves a lane
+  // outside the skew range. The slip steps of the drift moved the lanes'
+  // words by its bits, so that one word less would put these lanes nine
+  // words ahead of the latest.
   localparam longint HIGH_END_LATE = 100;   // words, past the longest window
   localparam int HIGH_END_LIMIT = 10000;
 
@@ -1270,6 +1317,7 @@ module rxpt_tb;
       end
     end
     $display("BENCH: %0d lanes at delay %0d carry past the high end", lanes.size(), MAX_DELAY - 1);
+    skew_past_range = 1'b1;
     at = rx_cycle;
     steps = 0;
     done = 0;
@@ -1315,6 +1363,10 @@ module rxpt_tb;
     foreach (lanes[n]) begin
       lane_skew[lanes[n]] -= ((lane_skew[lanes[n]] - skews[n]) / (16 * UNIT) - 1) * (16 * UNIT);
     end
+    foreach (lanes[n]) begin
+      place_in_range(lanes[n], 0);
+    end
+    skew_past_range = 1'b0;
     wait_valid(2500, "lock after the carries past the high end");
   endtask
 
@@ -1675,10 +1727,12 @@ module rxpt_tb;
   // of its lanes, and the top takes the largest of the tiles. Each attempt
   // gives one tile the only arrival of eight words, in one quarter, and its
   // other quarters' maxima of four to six words in rising or falling order.
-  // Every other lane arrives zero to three words late, so a tile maximum
-  // that is off by a word or more leaves a lane out of the delay range and
-  // the attempt fails. Skews change by whole words only, so that the lanes
-  // keep their sampling phase.
+  // Every other lane arrives zero to three words and one unit interval
+  // late, which keeps the earliest lanes within the skew range of the
+  // latest. A tile maximum that misses the latest lane is about two words
+  // short, which leaves that lane out of the delay range, and the attempt
+  // fails. Skews change by whole unit intervals only, so that the lanes keep
+  // their sampling phase.
   localparam int ORDER_LEAD = 36;
   localparam int ORDER_WINDOW = 32;
   localparam int ORDER_PERIOD = 124;
@@ -1700,7 +1754,7 @@ module rxpt_tb;
     late_quarter = (order / N_TILES) % 4;
     descending = (order / (4 * N_TILES)) % 2;
     for (lane = 0; lane < N_LANES; lane++) begin
-      lane_skew[lane] = base + longint'(16 * (lane % 4)) * UNIT;
+      lane_skew[lane] = base + longint'(16 * (lane % 4) + 1) * UNIT;
     end
     rank = 0;
     for (int quarter = 0; quarter < 4; quarter++) begin
@@ -1708,7 +1762,7 @@ module rxpt_tb;
       count = quarter_first(quarter + 1) - quarter_first(quarter);
       lead_lane = tile * LANES_PER_TILE + quarter_first(quarter) + order % count;
       for (lane = quarter_first(quarter); lane < quarter_first(quarter + 1); lane++) begin
-        lane_skew[tile * LANES_PER_TILE + lane] = base + longint'(16 * 2) * UNIT;
+        lane_skew[tile * LANES_PER_TILE + lane] = base + longint'(16 * 2 + 1) * UNIT;
       end
       if (quarter == late_quarter) begin
         latest = 8;
@@ -1762,6 +1816,10 @@ module rxpt_tb;
     logic [31:0] status;
     logic [31:0] data [16];
     int rises;
+
+    // Lane 1 nine words behind lane 0, past the skew range on purpose:
+    // every attempt must fail.
+    skew_past_range = 1'b1;
     set_skews(9);
     release_resets();
     rises = 0;
@@ -1783,12 +1841,14 @@ module rxpt_tb;
     if (data[0][18]) begin
       fail("lane with a nine-word lead reports locked");
     end
-    for (int lane = 0; lane < N_LANES; lane++) begin
-      if (skew_bits(lane) >= 16 * 8) begin
-        lane_skew[lane] = lane_skew[lane] - 16 * UNIT;
+    for (int lane = 2; lane < N_LANES; lane++) begin
+      while (lane_skew[lane] - lane_skew[0] > SKEW_RANGE) begin
+        lane_skew[lane] -= 16 * UNIT;
       end
     end
-    wait_valid(3000, "lock with the skew at eight words");
+    lane_skew[1] = lane_skew[0] + SKEW_RANGE;
+    skew_past_range = 1'b0;
+    wait_valid(3000, "lock with the skew at the end of the range");
     wait_rx(200);
     arrival_orders();
   endtask
@@ -2115,6 +2175,28 @@ module rxpt_tb;
       train_fall_at = rx_cycle;
     end
     train_level <= ad_train;
+  end
+
+  // SKEW RANGE WATCH
+  // The watch starts SKEW_WATCH_FROM cycles after the rise of ad_train,
+  // since tests move skews at the rise, and still before the shortest lead
+  // ends.
+  localparam int SKEW_WATCH_FROM = 8;
+  int skew_reported_at = -1;
+
+  always @(posedge rx_clk) begin
+    int earliest;
+    int latest;
+    longint span;
+    if (ad_train === 1'b1 && !skew_past_range && rx_cycle - train_rise_at >= SKEW_WATCH_FROM &&
+        skew_reported_at != train_rise_at) begin
+      span = skew_span(-1, earliest, latest);
+      if (span > SKEW_RANGE) begin
+        fail($sformatf("bench: lane %0d lies %0.3f UI behind lane %0d in an attempt, past the skew range", latest,
+                       real'(span) / real'(UNIT), earliest));
+        skew_reported_at = train_rise_at;
+      end
+    end
   end
 
   task automatic wait_starts(int count, int limit, string what);
@@ -2773,6 +2855,7 @@ module rxpt_tb;
     wait_train(1'b1, 300, "retrain into the failing attempts");
     wait_rx(1);
     rise = train_rise_at;
+    skew_past_range = 1'b1;
     late_skew = lane_skew[FAIL_LATE_LANE];
     lane_skew[FAIL_LATE_LANE] = lane_skew[0] + longint'(16 * 10) * UNIT;
     for (int t = 1; t < N_TILES; t++) begin
@@ -2827,6 +2910,7 @@ module rxpt_tb;
     for (int t = 1; t < N_TILES; t++) begin
       lane_skew[t * LANES_PER_TILE + FAIL_EARLY_LANE] = early_skew[t];
     end
+    skew_past_range = 1'b0;
 
     // the passing attempt shows its own flags from the end of its gather
     expect_found_at(train_rise_at, FAIL_GATHER_AT + 14, 8'hFF, 8'hFF, "CHECK of the passing attempt");
@@ -2913,7 +2997,9 @@ module rxpt_tb;
   // Two lanes of every tile drift under their overrides until each code has
   // stepped once, one down and one up. The aligner must neither step nor
   // carry then, so STATUS keeps the slip of the override's write. The drift
-  // stays within what the proportional path follows.
+  // stays within what the proportional path follows, and the lanes keep the
+  // skew they drifted to, so they start far enough inside the skew range to
+  // take the longest drift.
   localparam int DRIFT_DOWN_LANE = LANES_PER_TILE - 4;
   localparam int DRIFT_UP_LANE = LANES_PER_TILE - 3;
   localparam longint OVERRIDE_DRIFT = 100;
@@ -2976,6 +3062,11 @@ module rxpt_tb;
 
     // every field of the first tile's lanes both ways, written while paused
     set_latest_lane(5 * LANES_PER_TILE + 1);
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (drift_direction(lane) != 0) begin
+        place_in_range(lane, OVERRIDE_DRIFT * OVERRIDE_STEP_LIMIT * longint'(drift_direction(lane)));
+      end
+    end
     release_resets();
     write_checked(16'h0001, 32'h3, "pause");
     wait (pwr_rx_good === 1'b1);

@@ -29,6 +29,12 @@ package rxpt_tb_pkg;
     end
   endfunction
 
+  // SKEW RANGE
+  // Enabled lanes lock only within 8 words less one unit interval of each
+  // other, because a lane's sampler swap can add one unit interval to the
+  // distance between two lanes' headers.
+  localparam longint SKEW_RANGE = (16 * 8 - 1) * UNIT;
+
   // FRONT-END SETTINGS
   longint lane_skew [N_LANES];              // whole words, bits and fraction
   longint lane_drift [N_LANES];             // skew change each cycle
