@@ -439,15 +439,21 @@ module rxpt_power_cycle_tb;
 
   // FRONT-END SKEW
   // Lane skews spread over SKEW_WORDS words above one word of base skew,
-  // with lane 1 at the far end of the spread.
+  // with lane 1 at the far end of the spread. The spread ends one unit
+  // interval short, at the edge of the skew range.
   task automatic set_skews();
     longint base;
+    longint reach;
+    reach = longint'(16 * SKEW_WORDS) * UNIT;
+    if (reach > SKEW_RANGE) begin
+      reach = SKEW_RANGE;
+    end
     base = longint'(16 + random_below(16)) * UNIT + longint'(random_below(65536));
     for (int lane = 0; lane < N_LANES; lane++) begin
-      lane_skew[lane] = base + longint'(random_below(16 * SKEW_WORDS)) * UNIT + longint'(random_below(65536));
+      lane_skew[lane] = base + longint'(random_below(int'(reach / UNIT))) * UNIT + longint'(random_below(65536));
       lane_drift[lane] = 0;
     end
-    lane_skew[1] = base + longint'(16 * SKEW_WORDS) * UNIT;
+    lane_skew[1] = base + reach;
   endtask
 
   // BAD INPUT
