@@ -396,8 +396,10 @@ module rxpt_tb;
   // after every other one and each stage of the arrival maximum must pass it
   // on.
   task automatic set_latest_lane(int latest);
+    longint six_words;
+    six_words = longint'(16 * 6) * UNIT;
     for (int lane = 1; lane < N_LANES; lane++) begin
-      lane_skew[lane] = lane_skew[0] + (lane_skew[lane] - lane_skew[0]) % (longint'(16 * 6) * UNIT);
+      lane_skew[lane] = lane_skew[0] + ((lane_skew[lane] - lane_skew[0]) % six_words + six_words) % six_words;
     end
     lane_skew[latest] = lane_skew[0] + SKEW_RANGE;
   endtask
@@ -1850,7 +1852,168 @@ module rxpt_tb;
     skew_past_range = 1'b0;
     wait_valid(3000, "lock with the skew at the end of the range");
     wait_rx(200);
+    swaps_apart();
+    range_end_locks();
+    eight_words_fail();
     arrival_orders();
+  endtask
+
+  // SAMPLER SWAPS APART AT THE END OF THE RANGE
+  // Lane 0 goes down into 40 to 88, where its swap falls, and lane 1 up
+  // into 112 to 127, where its swap rises. Both then come back to
+  // APART_CODE, which lies inside both flags' hysteresis, so that the flags
+  // stay apart. With p at 64 or more, lane 1 then samples one unit interval
+  // earlier than lane 0 would at its skew, and its header comes one bit
+  // later. The default gains have no integral path, so a lane's code
+  // settles where its drift stops.
+  localparam int APART_CODE = 100;
+  localparam longint STEER_DRIFT = 128;     // a quarter code a cycle
+  localparam int STEER_LAG = 6;             // codes that p trails the drift by
+  localparam int STEER_LIMIT = 3000;
+
+  function automatic int lane_code(int lane);
+    return model.p_low[lane] >> 9;
+  endfunction
+
+  task automatic swaps_apart();
+    int stage [2];
+    int code;
+    int waited;
+    bit away;
+    stage = '{0, 0};
+    waited = 0;
+    while ((stage[0] < 2 || stage[1] < 2) && waited < STEER_LIMIT) begin
+      @(posedge rx_clk);
+      waited++;
+      for (int lane = 0; lane < 2; lane++) begin
+        code = lane_code(lane);
+        case (stage[lane])
+          0: begin
+            lane_drift[lane] = (lane == 0) ? -STEER_DRIFT : STEER_DRIFT;
+            away = (lane == 0) ? model.swap[0] == 0 && code >= 56 && code <= 72
+                               : model.swap[1] == 1 && code >= 116 && code <= 124;
+            if (away) begin
+              stage[lane] = 1;
+            end
+          end
+          1: begin
+            lane_drift[lane] = (lane == 0) ? STEER_DRIFT : -STEER_DRIFT;
+            if ((lane == 0) ? code >= APART_CODE - STEER_LAG : code <= APART_CODE + STEER_LAG) begin
+              lane_drift[lane] = 0;
+              stage[lane] = 2;
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+    note_wait(waited, STEER_LIMIT, "codes of lanes 0 and 1 to their swaps apart");
+    lane_drift[0] = 0;
+    lane_drift[1] = 0;
+    wait_rx(40);
+    $display("BENCH: lanes 0 and 1 at p %0d and %0d with swaps %0d and %0d after %0d cycles", lane_code(0),
+             lane_code(1), model.swap[0], model.swap[1], waited);
+    if (model.swap[0] != 0 || model.swap[1] != 1 || lane_code(0) < 89 || lane_code(0) > 111 ||
+        lane_code(1) < 89 || lane_code(1) > 111) begin
+      fail("lanes 0 and 1 did not settle with their swaps apart inside the hysteresis");
+    end
+  endtask
+
+  // Lane 1 at the end of the range, 127 UI behind lane 0, and the other lanes
+  // within six words. Lane 0 moves by whole unit intervals to take its
+  // header at offset 15, the last of a raw word. With the swaps apart the
+  // headers come 128 bits, that is 8 words, apart, at the same offset:
+  // lane 0 loads delay 9 and lane 1 delay 1, and both carry error-free data.
+  task automatic range_end_locks();
+    logic [31:0] status;
+    logic [31:0] data [16];
+    write_checked(16'h0001, 32'h101, "retrain at the end of the range");
+    wait_train(1'b1, 300, "retrain at the end of the range");
+    lane_skew[0] += longint'((31 - model.slip[0]) % 16) * UNIT;
+    set_latest_lane(1);
+    wait_valid(1500, "lock at the end of the range with the swaps apart");
+    if (model.swap[0] != 0 || model.swap[1] != 1 || model.delay[0] != MAX_DELAY - 1 || model.delay[1] != 1 ||
+        model.slip[0] != 15 || model.slip[1] != 15) begin
+      fail($sformatf({"lanes 0 and 1 locked with swaps %0d and %0d at delays %0d and %0d and slips %0d and %0d, ",
+                      "0 and 1 at %0d and 1 and 15 expected"}, model.swap[0], model.swap[1], model.delay[0],
+                     model.delay[1], model.slip[0], model.slip[1], MAX_DELAY - 1));
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      write_lane_one(lane, 5, 32'h0, "BIT_ERRORS cleared");
+      write_lane_one(lane, 6, 32'h0, "WORD_ERRORS cleared");
+    end
+    wait_rx(300);
+    for (int lane = 0; lane < 2; lane++) begin
+      read_registers(lane_address(lane, 3), 4, status, data);
+      expect_status(status, ST_DONE, 4, $sformatf("lane %0d STATUS to WORD_ERRORS at the end of the range", lane));
+      if (!data[0][18] || data[2] != 0 || data[3] != 0) begin
+        fail($sformatf("lane %0d STATUS %08h with %0d bit and %0d word errors at the end of the range", lane, data[0],
+                       data[2], data[3]));
+      end
+    end
+  endtask
+
+  // Lane 1 one unit interval further, exactly 8 words behind lane 0. The
+  // headers now come 129 bits apart, lane 1's at offset 0 of the ninth raw
+  // word after lane 0's, so lane 0 asks for a delay of 10 and every attempt
+  // fails, as the model must predict.
+  task automatic eight_words_fail();
+    logic [31:0] status;
+    logic [31:0] data [16];
+    logic [31:0] lane_state [2];
+    logic [31:0] arrival [2];
+    int failures_before;
+    int predicted_before;
+    int falls;
+    int waited;
+    bit valid_seen;
+    logic train_before;
+    read_registers(16'h0002, 1, status, data);
+    expect_done(status, "STATUS before eight words");
+    failures_before = int'(data[0][15:8]);
+    predicted_before = model.failed_attempts;
+    write_checked(16'h0001, 32'h101, "retrain at eight words");
+    wait_train(1'b1, 300, "retrain at eight words");
+    skew_past_range = 1'b1;
+    lane_skew[1] += UNIT;
+
+    // three failing attempts, then the lanes' flags before the next window
+    falls = 0;
+    waited = 0;
+    valid_seen = 1'b0;
+    train_before = 1'b1;
+    while (falls < 3 && waited < 2000) begin
+      @(posedge rx_clk);
+      waited++;
+      valid_seen |= ad_valid === 1'b1;
+      falls += (train_before === 1'b1 && ad_train !== 1'b1) ? 1 : 0;
+      train_before = ad_train;
+    end
+    note_wait(waited, 2000, "three attempts at eight words");
+    for (int lane = 0; lane < 2; lane++) begin
+      read_registers(lane_address(lane, 3), 2, status, data);
+      expect_status(status, ST_DONE, 2, $sformatf("lane %0d STATUS and ARRIVAL at eight words", lane));
+      lane_state[lane] = data[0];
+      arrival[lane] = data[1];
+    end
+    if (!lane_state[0][16] || lane_state[0][18] || !lane_state[1][16] || !lane_state[1][18] ||
+        arrival[1] - arrival[0] != 9) begin
+      fail($sformatf("at eight words lanes 0 and 1 STATUS %08h and %08h, ARRIVAL %0d and %0d, %s", lane_state[0],
+                     lane_state[1], arrival[0], arrival[1], "lane 1 alone locked and 9 words later expected"));
+    end
+    read_registers(16'h0002, 1, status, data);
+    expect_done(status, "STATUS at eight words");
+    if (valid_seen || falls < 3 || int'(data[0][15:8]) < failures_before + 3 ||
+        int'(data[0][15:8]) != failures_before + model.failed_attempts - predicted_before) begin
+      fail($sformatf("at eight words %0d attempts ended, lock failures went from %0d to %0d, %0d predicted, %s", falls,
+                     failures_before, data[0][15:8], model.failed_attempts - predicted_before,
+                     valid_seen ? "ad_valid went high" : "ad_valid stayed low"));
+    end
+
+    wait_rise(600, "attempt back at the end of the range");
+    lane_skew[1] -= UNIT;
+    skew_past_range = 1'b0;
+    wait_valid(1500, "lock back at the end of the range");
   endtask
 
   task automatic write_all_headers(logic [31:0] header);
@@ -2178,18 +2341,19 @@ module rxpt_tb;
   end
 
   // SKEW RANGE WATCH
-  // The watch starts SKEW_WATCH_FROM cycles after the rise of ad_train,
-  // since tests move skews at the rise, and still before the shortest lead
-  // ends.
-  localparam int SKEW_WATCH_FROM = 8;
+  // The skews count from the window's opening to the delay load, 12 cycles
+  // after it closes, with the attempt's lead and length as the model took
+  // them at the rise.
   int skew_reported_at = -1;
 
   always @(posedge rx_clk) begin
     int earliest;
     int latest;
+    int offset;
     longint span;
-    if (ad_train === 1'b1 && !skew_past_range && rx_cycle - train_rise_at >= SKEW_WATCH_FROM &&
-        skew_reported_at != train_rise_at) begin
+    offset = rx_cycle - train_rise_at;
+    if (ad_train === 1'b1 && !skew_past_range && offset >= model.attempt_lead &&
+        offset <= model.attempt_lead + model.attempt_length + 12 && skew_reported_at != train_rise_at) begin
       span = skew_span(-1, earliest, latest);
       if (span > SKEW_RANGE) begin
         fail($sformatf("bench: lane %0d lies %0.3f UI behind lane %0d in an attempt, past the skew range", latest,
@@ -3269,12 +3433,12 @@ module rxpt_tb;
       "both_resets": return 4000;
       "mgmt_packets": return 9000;
       "lane_toggle": return 16000;
-      "wraps": return 68000;
-      "skew9": return 16000;
-      "power_header": return 29000;
-      "window_edges": return 20000;
+      "wraps": return 67000;
+      "skew9": return 21000;
+      "power_header": return 30000;
+      "window_edges": return 19000;
       "registers": return 180000;
-      "checker": return 100000;
+      "checker": return 99000;
       default: return 60000;
     endcase
   endfunction
