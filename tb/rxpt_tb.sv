@@ -448,7 +448,6 @@ module rxpt_tb;
     end
   endfunction
 
-
   // POWER-UP
   task automatic release_resets();
     fork
