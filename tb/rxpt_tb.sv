@@ -368,37 +368,84 @@ module rxpt_tb;
 
   // FRONT-END SETUP
   // Lane skews lie within spread words of the first lane's, one word plus a
-  // random bit and fraction, and lane 1 sits exactly spread words behind.
-  // The extra word keeps every sampled bit behind what the far end sent.
+  // random bit and fraction, and lane 1 sits at the far end. A spread of 8
+  // words ends one unit interval short, at the edge of the skew range, and
+  // only skew9 asks for more. The extra word keeps every sampled bit behind
+  // what the far end sent.
   task automatic set_skews(int spread);
     longint base;
+    int reach;
+    reach = (spread == 8) ? 16 * spread - 1 : 16 * spread;
     base = (64'd16 + longint'(random_below(16))) * UNIT + longint'(random_below(65536));
     for (int lane = 0; lane < N_LANES; lane++) begin
       if (lane == 0) begin
         lane_skew[lane] = base;
       end else if (lane == 1) begin
-        lane_skew[lane] = base + longint'(16 * spread) * UNIT;
+        lane_skew[lane] = base + longint'(reach) * UNIT;
       end else if (spread == 0) begin
         lane_skew[lane] = base + longint'(random_below(65536));
       end else begin
-        lane_skew[lane] = base + longint'(random_below(16 * spread)) * UNIT + longint'(random_below(65536));
+        lane_skew[lane] = base + longint'(random_below(reach)) * UNIT + longint'(random_below(65536));
       end
       lane_drift[lane] = 0;
     end
   endtask
 
-  // One lane exactly eight words behind lane 0 and every other lane within
-  // seven, so that the latest arrival comes from that lane alone and each
-  // stage of the arrival maximum must pass it on.
+  // One lane at the far end of the skew range and every other lane within
+  // six words of lane 0, so that the latest arrival comes a word or more
+  // after every other one and each stage of the arrival maximum must pass it
+  // on.
   task automatic set_latest_lane(int latest);
+    longint six_words;
+    six_words = longint'(16 * 6) * UNIT;
     for (int lane = 1; lane < N_LANES; lane++) begin
-      lane_skew[lane] = lane_skew[0] + (lane_skew[lane] - lane_skew[0]) % (longint'(16 * 7) * UNIT);
+      lane_skew[lane] = lane_skew[0] + ((lane_skew[lane] - lane_skew[0]) % six_words + six_words) % six_words;
     end
-    lane_skew[latest] = lane_skew[0] + longint'(16 * 8) * UNIT;
+    lane_skew[latest] = lane_skew[0] + SKEW_RANGE;
   endtask
 
-  function automatic int skew_bits(int lane);
-    return int'((lane_skew[lane] - lane_skew[0]) / UNIT);
+  // SKEW RANGE
+  // Every attempt must see the lanes within the skew range, drift included,
+  // unless a test sets skew_past_range to go past it on purpose.
+  bit skew_past_range = 1'b0;
+
+  function automatic longint skew_span(int except, output int earliest, output int latest);
+    earliest = -1;
+    latest = -1;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (lane == except) begin
+        continue;
+      end
+      if (earliest < 0 || lane_skew[lane] < lane_skew[earliest]) begin
+        earliest = lane;
+      end
+      if (latest < 0 || lane_skew[lane] > lane_skew[latest]) begin
+        latest = lane;
+      end
+    end
+    return lane_skew[latest] - lane_skew[earliest];
+  endfunction
+
+  // Moves a lane by whole words, which keep its bit phase, as little as
+  // needed to keep it within the skew range of every other lane over a
+  // drift of reach (negative ahead, positive behind).
+  function automatic void place_in_range(int lane, longint reach);
+    int earliest;
+    int latest;
+    longint low;
+    longint high;
+    void'(skew_span(lane, earliest, latest));
+    low = lane_skew[latest] - SKEW_RANGE - ((reach < 0) ? reach : 0);
+    high = lane_skew[earliest] + SKEW_RANGE - ((reach > 0) ? reach : 0);
+    while (lane_skew[lane] < low) begin
+      lane_skew[lane] += 16 * UNIT;
+    end
+    while (lane_skew[lane] > high) begin
+      lane_skew[lane] -= 16 * UNIT;
+    end
+    if (lane_skew[lane] < low) begin
+      fail($sformatf("lane %0d has no place in the skew range with a drift of %0d", lane, reach));
+    end
   endfunction
 
   // POWER-UP
@@ -1247,9 +1294,10 @@ module rxpt_tb;
   // attempts fail. Their STATUS then shows delay 10 while they drift on.
   // The drift stops slowly, since the lanes' integrals carry it, and at a
   // later rise the skews go back by whole words to one or two words after
-  // their values before the drift. The slip steps of the drift moved the
-  // lanes' words by its bits, so that one word less would put these lanes
-  // nine words ahead of the latest.
+  // their values before the drift, and further where that leaves a lane
+  // outside the skew range. The slip steps of the drift moved the lanes'
+  // words by its bits, so that one word less would put these lanes nine
+  // words ahead of the latest.
   localparam longint HIGH_END_LATE = 100;   // words, past the longest window
   localparam int HIGH_END_LIMIT = 10000;
 
@@ -1270,6 +1318,7 @@ module rxpt_tb;
       end
     end
     $display("BENCH: %0d lanes at delay %0d carry past the high end", lanes.size(), MAX_DELAY - 1);
+    skew_past_range = 1'b1;
     at = rx_cycle;
     steps = 0;
     done = 0;
@@ -1315,6 +1364,10 @@ module rxpt_tb;
     foreach (lanes[n]) begin
       lane_skew[lanes[n]] -= ((lane_skew[lanes[n]] - skews[n]) / (16 * UNIT) - 1) * (16 * UNIT);
     end
+    foreach (lanes[n]) begin
+      place_in_range(lanes[n], 0);
+    end
+    skew_past_range = 1'b0;
     wait_valid(2500, "lock after the carries past the high end");
   endtask
 
@@ -1675,10 +1728,12 @@ module rxpt_tb;
   // of its lanes, and the top takes the largest of the tiles. Each attempt
   // gives one tile the only arrival of eight words, in one quarter, and its
   // other quarters' maxima of four to six words in rising or falling order.
-  // Every other lane arrives zero to three words late, so a tile maximum
-  // that is off by a word or more leaves a lane out of the delay range and
-  // the attempt fails. Skews change by whole words only, so that the lanes
-  // keep their sampling phase.
+  // Every other lane arrives zero to three words and one unit interval
+  // late, which keeps the earliest lanes within the skew range of the
+  // latest. A tile maximum that misses the latest lane is about two words
+  // short, which leaves that lane out of the delay range, and the attempt
+  // fails. Skews change by whole unit intervals only, so that the lanes keep
+  // their sampling phase.
   localparam int ORDER_LEAD = 36;
   localparam int ORDER_WINDOW = 32;
   localparam int ORDER_PERIOD = 124;
@@ -1700,7 +1755,7 @@ module rxpt_tb;
     late_quarter = (order / N_TILES) % 4;
     descending = (order / (4 * N_TILES)) % 2;
     for (lane = 0; lane < N_LANES; lane++) begin
-      lane_skew[lane] = base + longint'(16 * (lane % 4)) * UNIT;
+      lane_skew[lane] = base + longint'(16 * (lane % 4) + 1) * UNIT;
     end
     rank = 0;
     for (int quarter = 0; quarter < 4; quarter++) begin
@@ -1708,7 +1763,7 @@ module rxpt_tb;
       count = quarter_first(quarter + 1) - quarter_first(quarter);
       lead_lane = tile * LANES_PER_TILE + quarter_first(quarter) + order % count;
       for (lane = quarter_first(quarter); lane < quarter_first(quarter + 1); lane++) begin
-        lane_skew[tile * LANES_PER_TILE + lane] = base + longint'(16 * 2) * UNIT;
+        lane_skew[tile * LANES_PER_TILE + lane] = base + longint'(16 * 2 + 1) * UNIT;
       end
       if (quarter == late_quarter) begin
         latest = 8;
@@ -1762,6 +1817,10 @@ module rxpt_tb;
     logic [31:0] status;
     logic [31:0] data [16];
     int rises;
+
+    // Lane 1 nine words behind lane 0, past the skew range on purpose:
+    // every attempt must fail.
+    skew_past_range = 1'b1;
     set_skews(9);
     release_resets();
     rises = 0;
@@ -1783,14 +1842,177 @@ module rxpt_tb;
     if (data[0][18]) begin
       fail("lane with a nine-word lead reports locked");
     end
-    for (int lane = 0; lane < N_LANES; lane++) begin
-      if (skew_bits(lane) >= 16 * 8) begin
-        lane_skew[lane] = lane_skew[lane] - 16 * UNIT;
+    for (int lane = 2; lane < N_LANES; lane++) begin
+      while (lane_skew[lane] - lane_skew[0] > SKEW_RANGE) begin
+        lane_skew[lane] -= 16 * UNIT;
       end
     end
-    wait_valid(3000, "lock with the skew at eight words");
+    lane_skew[1] = lane_skew[0] + SKEW_RANGE;
+    skew_past_range = 1'b0;
+    wait_valid(3000, "lock with the skew at the end of the range");
     wait_rx(200);
+    swaps_apart();
+    range_end_locks();
+    eight_words_fail();
     arrival_orders();
+  endtask
+
+  // SAMPLER SWAPS APART AT THE END OF THE RANGE
+  // Lane 0 goes down into 40 to 88, where its swap falls, and lane 1 up
+  // into 112 to 127, where its swap rises. Both then come back to
+  // APART_CODE, which lies inside both flags' hysteresis, so that the flags
+  // stay apart. With p at 64 or more, lane 1 then samples one unit interval
+  // earlier than lane 0 would at its skew, and its header comes one bit
+  // later. The default gains have no integral path, so a lane's code
+  // settles where its drift stops.
+  localparam int APART_CODE = 100;
+  localparam longint STEER_DRIFT = 128;     // a quarter code a cycle
+  localparam int STEER_LAG = 6;             // codes that p trails the drift by
+  localparam int STEER_LIMIT = 3000;
+
+  function automatic int lane_code(int lane);
+    return model.p_low[lane] >> 9;
+  endfunction
+
+  task automatic swaps_apart();
+    int stage [2];
+    int code;
+    int waited;
+    bit away;
+    stage = '{0, 0};
+    waited = 0;
+    while ((stage[0] < 2 || stage[1] < 2) && waited < STEER_LIMIT) begin
+      @(posedge rx_clk);
+      waited++;
+      for (int lane = 0; lane < 2; lane++) begin
+        code = lane_code(lane);
+        case (stage[lane])
+          0: begin
+            lane_drift[lane] = (lane == 0) ? -STEER_DRIFT : STEER_DRIFT;
+            away = (lane == 0) ? model.swap[0] == 0 && code >= 56 && code <= 72
+                               : model.swap[1] == 1 && code >= 116 && code <= 124;
+            if (away) begin
+              stage[lane] = 1;
+            end
+          end
+          1: begin
+            lane_drift[lane] = (lane == 0) ? STEER_DRIFT : -STEER_DRIFT;
+            if ((lane == 0) ? code >= APART_CODE - STEER_LAG : code <= APART_CODE + STEER_LAG) begin
+              lane_drift[lane] = 0;
+              stage[lane] = 2;
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+    note_wait(waited, STEER_LIMIT, "codes of lanes 0 and 1 to their swaps apart");
+    lane_drift[0] = 0;
+    lane_drift[1] = 0;
+    wait_rx(40);
+    $display("BENCH: lanes 0 and 1 at p %0d and %0d with swaps %0d and %0d after %0d cycles", lane_code(0),
+             lane_code(1), model.swap[0], model.swap[1], waited);
+    if (model.swap[0] != 0 || model.swap[1] != 1 || lane_code(0) < 89 || lane_code(0) > 111 ||
+        lane_code(1) < 89 || lane_code(1) > 111) begin
+      fail("lanes 0 and 1 did not settle with their swaps apart inside the hysteresis");
+    end
+  endtask
+
+  // Lane 1 at the end of the range, 127 UI behind lane 0, and the other lanes
+  // within six words. Lane 0 moves by whole unit intervals to take its
+  // header at offset 15, the last of a raw word. With the swaps apart the
+  // headers come 128 bits, that is 8 words, apart, at the same offset:
+  // lane 0 loads delay 9 and lane 1 delay 1, and both carry error-free data.
+  task automatic range_end_locks();
+    logic [31:0] status;
+    logic [31:0] data [16];
+    write_checked(16'h0001, 32'h101, "retrain at the end of the range");
+    wait_train(1'b1, 300, "retrain at the end of the range");
+    lane_skew[0] += longint'((31 - model.slip[0]) % 16) * UNIT;
+    set_latest_lane(1);
+    wait_valid(1500, "lock at the end of the range with the swaps apart");
+    if (model.swap[0] != 0 || model.swap[1] != 1 || model.delay[0] != MAX_DELAY - 1 || model.delay[1] != 1 ||
+        model.slip[0] != 15 || model.slip[1] != 15) begin
+      fail($sformatf({"lanes 0 and 1 locked with swaps %0d and %0d at delays %0d and %0d and slips %0d and %0d, ",
+                      "0 and 1 at %0d and 1 and 15 expected"}, model.swap[0], model.swap[1], model.delay[0],
+                     model.delay[1], model.slip[0], model.slip[1], MAX_DELAY - 1));
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      write_lane_one(lane, 5, 32'h0, "BIT_ERRORS cleared");
+      write_lane_one(lane, 6, 32'h0, "WORD_ERRORS cleared");
+    end
+    wait_rx(300);
+    for (int lane = 0; lane < 2; lane++) begin
+      read_registers(lane_address(lane, 3), 4, status, data);
+      expect_status(status, ST_DONE, 4, $sformatf("lane %0d STATUS to WORD_ERRORS at the end of the range", lane));
+      if (!data[0][18] || data[2] != 0 || data[3] != 0) begin
+        fail($sformatf("lane %0d STATUS %08h with %0d bit and %0d word errors at the end of the range", lane, data[0],
+                       data[2], data[3]));
+      end
+    end
+  endtask
+
+  // Lane 1 one unit interval further, exactly 8 words behind lane 0. The
+  // headers now come 129 bits apart, lane 1's at offset 0 of the ninth raw
+  // word after lane 0's, so lane 0 asks for a delay of 10 and every attempt
+  // fails, as the model must predict.
+  task automatic eight_words_fail();
+    logic [31:0] status;
+    logic [31:0] data [16];
+    logic [31:0] lane_state [2];
+    logic [31:0] arrival [2];
+    int failures_before;
+    int predicted_before;
+    int falls;
+    int waited;
+    bit valid_seen;
+    logic train_before;
+    read_registers(16'h0002, 1, status, data);
+    expect_done(status, "STATUS before eight words");
+    failures_before = int'(data[0][15:8]);
+    predicted_before = model.failed_attempts;
+    write_checked(16'h0001, 32'h101, "retrain at eight words");
+    wait_train(1'b1, 300, "retrain at eight words");
+    skew_past_range = 1'b1;
+    lane_skew[1] += UNIT;
+
+    // three failing attempts, then the lanes' flags before the next window
+    falls = 0;
+    waited = 0;
+    valid_seen = 1'b0;
+    train_before = 1'b1;
+    while (falls < 3 && waited < 2000) begin
+      @(posedge rx_clk);
+      waited++;
+      valid_seen |= ad_valid === 1'b1;
+      falls += (train_before === 1'b1 && ad_train !== 1'b1) ? 1 : 0;
+      train_before = ad_train;
+    end
+    note_wait(waited, 2000, "three attempts at eight words");
+    for (int lane = 0; lane < 2; lane++) begin
+      read_registers(lane_address(lane, 3), 2, status, data);
+      expect_status(status, ST_DONE, 2, $sformatf("lane %0d STATUS and ARRIVAL at eight words", lane));
+      lane_state[lane] = data[0];
+      arrival[lane] = data[1];
+    end
+    if (!lane_state[0][16] || lane_state[0][18] || !lane_state[1][16] || !lane_state[1][18] ||
+        arrival[1] - arrival[0] != 9) begin
+      fail($sformatf("at eight words lanes 0 and 1 STATUS %08h and %08h, ARRIVAL %0d and %0d, %s", lane_state[0],
+                     lane_state[1], arrival[0], arrival[1], "lane 1 alone locked and 9 words later expected"));
+    end
+    read_registers(16'h0002, 1, status, data);
+    expect_done(status, "STATUS at eight words");
+    if (valid_seen || falls < 3 || int'(data[0][15:8]) < failures_before + 3 ||
+        int'(data[0][15:8]) != failures_before + model.failed_attempts - predicted_before) begin
+      fail($sformatf("at eight words %0d attempts ended, lock failures went from %0d to %0d, %0d predicted, %s", falls,
+                     failures_before, data[0][15:8], model.failed_attempts - predicted_before,
+                     valid_seen ? "ad_valid went high" : "ad_valid stayed low"));
+    end
+
+    wait_rise(600, "attempt back at the end of the range");
+    lane_skew[1] -= UNIT;
+    skew_past_range = 1'b0;
+    wait_valid(1500, "lock back at the end of the range");
   endtask
 
   task automatic write_all_headers(logic [31:0] header);
@@ -2115,6 +2337,29 @@ module rxpt_tb;
       train_fall_at = rx_cycle;
     end
     train_level <= ad_train;
+  end
+
+  // SKEW RANGE WATCH
+  // The skews count from the window's opening to the delay load, 12 cycles
+  // after it closes, with the attempt's lead and length as the model took
+  // them at the rise.
+  int skew_reported_at = -1;
+
+  always @(posedge rx_clk) begin
+    int earliest;
+    int latest;
+    int offset;
+    longint span;
+    offset = rx_cycle - train_rise_at;
+    if (ad_train === 1'b1 && !skew_past_range && offset >= model.attempt_lead &&
+        offset <= model.attempt_lead + model.attempt_length + 12 && skew_reported_at != train_rise_at) begin
+      span = skew_span(-1, earliest, latest);
+      if (span > SKEW_RANGE) begin
+        fail($sformatf("bench: lane %0d lies %0.3f UI behind lane %0d in an attempt, past the skew range", latest,
+                       real'(span) / real'(UNIT), earliest));
+        skew_reported_at = train_rise_at;
+      end
+    end
   end
 
   task automatic wait_starts(int count, int limit, string what);
@@ -2773,6 +3018,7 @@ module rxpt_tb;
     wait_train(1'b1, 300, "retrain into the failing attempts");
     wait_rx(1);
     rise = train_rise_at;
+    skew_past_range = 1'b1;
     late_skew = lane_skew[FAIL_LATE_LANE];
     lane_skew[FAIL_LATE_LANE] = lane_skew[0] + longint'(16 * 10) * UNIT;
     for (int t = 1; t < N_TILES; t++) begin
@@ -2827,6 +3073,7 @@ module rxpt_tb;
     for (int t = 1; t < N_TILES; t++) begin
       lane_skew[t * LANES_PER_TILE + FAIL_EARLY_LANE] = early_skew[t];
     end
+    skew_past_range = 1'b0;
 
     // the passing attempt shows its own flags from the end of its gather
     expect_found_at(train_rise_at, FAIL_GATHER_AT + 14, 8'hFF, 8'hFF, "CHECK of the passing attempt");
@@ -2913,7 +3160,9 @@ module rxpt_tb;
   // Two lanes of every tile drift under their overrides until each code has
   // stepped once, one down and one up. The aligner must neither step nor
   // carry then, so STATUS keeps the slip of the override's write. The drift
-  // stays within what the proportional path follows.
+  // stays within what the proportional path follows, and the lanes keep the
+  // skew they drifted to, so they start far enough inside the skew range to
+  // take the longest drift.
   localparam int DRIFT_DOWN_LANE = LANES_PER_TILE - 4;
   localparam int DRIFT_UP_LANE = LANES_PER_TILE - 3;
   localparam longint OVERRIDE_DRIFT = 100;
@@ -2976,6 +3225,11 @@ module rxpt_tb;
 
     // every field of the first tile's lanes both ways, written while paused
     set_latest_lane(5 * LANES_PER_TILE + 1);
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (drift_direction(lane) != 0) begin
+        place_in_range(lane, OVERRIDE_DRIFT * OVERRIDE_STEP_LIMIT * longint'(drift_direction(lane)));
+      end
+    end
     release_resets();
     write_checked(16'h0001, 32'h3, "pause");
     wait (pwr_rx_good === 1'b1);
@@ -3178,12 +3432,12 @@ module rxpt_tb;
       "both_resets": return 4000;
       "mgmt_packets": return 9000;
       "lane_toggle": return 16000;
-      "wraps": return 68000;
-      "skew9": return 16000;
-      "power_header": return 29000;
-      "window_edges": return 20000;
+      "wraps": return 67000;
+      "skew9": return 21000;
+      "power_header": return 30000;
+      "window_edges": return 19000;
       "registers": return 180000;
-      "checker": return 100000;
+      "checker": return 99000;
       default: return 60000;
     endcase
   endfunction
