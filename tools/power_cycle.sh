@@ -44,6 +44,7 @@ if [ -z "$NETLISTS" ]; then
     echo "$TB/cells/asap7_cells.v"
   } > "$BUILD/design.f"
   SIM_OPTIONS=()
+  SIM_ENV=()
 
   # SIGNAL LISTS
   # The top alone is elaborated with a signal dump, whose scope header names
@@ -184,6 +185,11 @@ else
     printf '%s\n' "${MODELS[@]}" "${copies[@]}"
   } > "$BUILD/design.f"
   SIM_OPTIONS=(-nospecify)
+  # Poppy's default form met an internal fault on the routed netlists in every run ("starting anew (at
+  # level 5, behind an internal fault: time stood still in final code)") and went on at a lower level.
+  # Its plain form had no fault, gave the same words on seed 1 and ran 16% faster (2,630 s against
+  # 3,131 s at two threads).
+  SIM_ENV=(POPPY_OPT=0 POPPY_CELLS=plain)
 
   # SIGNAL LISTS
   # While the rail is down the tile outputs are forced unknown, and every flop and clock gate of the
@@ -435,7 +441,7 @@ fi
 # SIMULATION
 echo "power_cycle: seed $SEED, log $BUILD/sim.log"
 SECONDS=0
-timeout --kill-after=30 "$TIME_LIMIT" \
+env "${SIM_ENV[@]}" timeout --kill-after=30 "$TIME_LIMIT" \
   poppy sim -f "$BUILD/bench.f" +incdir+"$BUILD" --top $TOP "${SIM_OPTIONS[@]}" --seed "$SEED" --threads "$THREADS" \
     --build-threads "$THREADS" +seed="$SEED" "$@" > "$BUILD/sim.log" 2>&1
 status=$?
