@@ -550,10 +550,14 @@ delays up to 9. The seed regression (record "Seed regression of release
 under 8 words. Two lanes exactly 8 words apart can lock at one code with
 their sampler swap flags apart, when one lane's code crossed the swap bound
 on its way to lock and the other's did not. They then sample one unit
-interval apart, and the later lane's header arrives 9 words after the
-earlier one's. The earlier lane is asked for a delay of 10, which is out of
-range, so it does not lock and every attempt fails. The lock failure count
-rises and ``ad_valid`` stays low.
+interval apart and take their headers 129 bits apart. Where the earlier
+header lies at the last offset of its raw word, the later lane's header
+arrives 9 words after the earlier one's. The earlier lane is asked for a
+delay of 10, which is out of range, so it does not lock and every attempt
+fails. The lock failure count rises and ``ad_valid`` stays low. The bench
+shows both sides of the limit in its run ``skew9``: two lanes 127 unit
+intervals apart with their swaps apart lock and count no error, and the
+same lanes exactly 8 words apart fail three attempts in a row.
 
 This is a limit of the deskew range, and release 3.0 does not fix it.
 Releases 2.0, 2.1 and 3.0 have the same deskew and behave alike, and no
@@ -778,11 +782,9 @@ What was not checked
   source sign-off's procedure for the mean clock arrival
   (``at_mean_arrival``), which an integrator without it must replace by
   fixed latencies.
-* The seed regression ran on the bench of release 2.1, not on that of 3.0.
-  It names other runs that place a lane exactly 8 words behind another
-  (``skew9``, ``window_edges`` and ``wraps``), which may meet the case of
-  `Lane skew at eight words`_ on a seed that was not run (record "Seed
-  regression of release 2.1").
+* The seed regression of the 3.0 bench passed all 550 runs of seeds 1 to
+  50 in both simulators (record "Bench at the skew range"). No seed above
+  50 was run.
 * Two inject cases, a carry up and a saturated counter, are tested only in
   the unit bench of the lane registers and checker (``make inject-bench``),
   since no port can place a write on the one carry-up cycle or preload a

@@ -246,8 +246,10 @@ whose header came last gets delay 1, and a lane-to-lane skew of up to 8
 words less one unit interval gives delays up to 9, which leaves one word at
 each end for wrap carries. The sampler swap of each lane can add one unit
 interval to the skew that the headers see, so two lanes 8 words apart whose
-swaps differ arrive 9 words apart, and the earlier lane asks for a delay of
-10 and is not locked.
+swaps differ take their headers 129 bits apart. Where the earlier header lies
+at offset 15 of its raw word, the later one arrives 9 words after it, and
+the earlier lane asks for a delay of 10 and is not locked. A skew of 127 unit
+intervals gives at most 128 bits, which is always within 8 words.
 
 In the cycle in which the lane sees ``rt_target_load`` (one edge after the
 tile pins), a lane that found the header loads the delay if ``T -
@@ -868,6 +870,21 @@ eleven runs of the twelve that sign-off allows, and the tests of release
   -200 with jitter 5,200 and the gain shift at its reset value, the ILO code
   within 6 codes of its target and never at either end of its range
   (``FIGURE loop_*``, section "Loop gain").
+* ``skew9``: both sides of the skew limit (section "Deskew target and
+  lock"). Lanes 0 and 1 are first steered to p of about 100 with their
+  sampler swaps apart (lane 0 clear, lane 1 set), and lane 0's header is
+  placed at offset 15 of its raw word. At 127 unit intervals apart they lock
+  at delays 9 and 1 with equal slips and count no error over 300 cycles. At
+  exactly 8 words apart three attempts fail, lane 0 found but not locked,
+  the arrivals 9 words apart, the lock failure count rising as the model
+  predicts and ``ad_valid`` low throughout.
+
+Every lane skew that the bench draws lies within the skew range of 127 unit
+intervals from the opening of each window to its delay load, drift
+included, and a watch fails any attempt that sees the lanes further apart.
+The runs that go past the range on purpose (the first part of ``skew9`` and
+its 8-word test, the failing loop of ``checker`` and the carries past the
+high end in ``wraps``) turn the watch off for that part.
 
 The carry-up and saturated-counter inject cases need a port that no bench
 of the top has, so the unit bench of the lane registers and checker
@@ -877,7 +894,9 @@ Each run's watchdog is 1.5 times the most rx cycles that the run took over
 seeds 1 to 5 with 128 lanes, rounded up to a thousand, and every wait for a
 lock, an attempt or an event had at least twice the cycles that it took
 over those seeds. The bench prints the wait that came nearest its limit.
-The function runs of commit ``b64220d`` took, at the tile and the top:
+The function runs of commit ``a32818d`` took, at the tile and the top
+(``workload`` to ``lane_toggle`` and ``registers`` as at commit
+``b64220d``):
 
 ================  ==================  ==================  ========  ===============
 Run               rx cycles, listed   rx cycles, most of  Watchdog  Seconds, tile
@@ -888,17 +907,18 @@ Run               rx cycles, listed   rx cycles, most of  Watchdog  Seconds, til
 ``both_resets``   2,592               2,592               4,000     1.2, 1.3
 ``mgmt_packets``  5,826               5,908               9,000     2.7, 2.2
 ``lane_toggle``   10,145              10,377              16,000    4.4, 4.1
-``wraps``         45,540              44,819              68,000    19.6, 18.8
-``skew9``         10,313              10,572              16,000    4.9, 4.6
-``power_header``  19,208              19,223              29,000    7.4, 7.0
-``window_edges``  12,125              12,921              20,000    5.8, 4.5
+``wraps``         41,914              44,590              67,000    14.5, 16.3
+``skew9``         13,418              13,474              21,000    5.1, 5.7
+``power_header``  19,208              19,452              30,000    6.8, 8.7
+``window_edges``  11,892              12,110              19,000    4.0, 4.6
 ``registers``     119,637             119,896             180,000   49.0, 50.1
-``checker``       65,651              66,034              100,000   28.3, 27.5
+``checker``       65,651              65,681              99,000    21.0, 21.9
 ================  ==================  ==================  ========  ===============
 
-The runs took 133 s together at the tile and 127 s at the top, against
-sign-off's 40 s. ``registers`` alone needs 66,536 cycles of errored words
-to carry both counters past 2^16, and the model's cost grows with the lanes.
+The runs took 104 s together at the tile and 114 s at the top (133 and
+127 s at ``b64220d``), against sign-off's 40 s.
+``registers`` alone needs 66,536 cycles of errored words to carry both
+counters past 2^16, and the model's cost grows with the lanes.
 
 =======  ======================  ======================  ==========================
 Level    Lines                   Branches                Mutants (all, control)
@@ -910,11 +930,30 @@ Top      951 of 955 (99.6%)      366 of 371 (98.7%)      28 of 30, 20 of 20
 The points that the bench does not reach are those of section "RTL
 freeze". The tile's survivor is the arrival's saturation there, and the
 top's are tile 6's answer flop held at 1 in reset and a clock gate's test
-enable, which shows only while ``scan_en`` is high. Two mutants that no
-test can catch have proofs in ``tb/proofs``, each with a task that must
-pass and a bad task that must fail: tile 6's answer flop (``answer_reset``)
-and a lane's word count loading 1 in reset (``new_words_reset``), a
-survivor of release 2.1's draw.
+enable, which shows only while ``scan_en`` is high. Mutants that no test
+can catch have proofs in ``tb/proofs``, each with a task that must pass and
+a bad task that must fail:
+
+* ``answer_reset``: tile 6's answer flop held in reset is equal at the
+  ports.
+* ``new_words_reset``: a lane's word count loading 1 in reset, a survivor
+  of release 2.1's draw.
+* ``scan_gates``: with ``scan_en`` high a lane equals at its ports a lane
+  whose nine clock gates take any enable, so every gated bank loads on
+  every clock. The bad task ties the delay-line gate's test enable low, as
+  the top's survivor does.
+* ``attempt_timing``: at a tile's retraining ports, from the top's
+  retraining unit and power sequence, the window lasts at most 255 cycles,
+  the target load comes exactly 13 cycles after its last cycle, and a cut
+  attempt is followed by the tile reset within 9 cycles. It assumes that
+  the bus is never busy for more than 8 cycles in a row, as one tile access
+  holds it for 7.
+* ``arrival_saturation``: in an attempt that runs to its target load, a
+  lane never takes the arrival's saturation at 255, under the timing above
+  and two facts of the loop filter read from its RTL (no up and down step
+  at once, up steps at least 4 cycles apart). An attempt cut by a
+  power-down or the top's reset is outside this proof, so the tile's
+  survivor stays listed.
 
 Size and lane count
 -------------------
