@@ -5,15 +5,15 @@ rxpt_tile,bench_lane_code_latency_cycles,5
 rxpt_tile,bench_loop_negative_ilo_code_max,128
 rxpt_tile,bench_loop_negative_ilo_code_min,27
 rxpt_tile,bench_loop_negative_lock_cycles,469
-rxpt_tile,bench_loop_negative_settle_cycles,496
-rxpt_tile,bench_loop_positive_ilo_code_max,228
-rxpt_tile,bench_loop_positive_ilo_code_min,126
-rxpt_tile,bench_loop_positive_lock_cycles,728
-rxpt_tile,bench_loop_positive_settle_cycles,485
+rxpt_tile,bench_loop_negative_settle_cycles,492
+rxpt_tile,bench_loop_positive_ilo_code_max,229
+rxpt_tile,bench_loop_positive_ilo_code_min,127
+rxpt_tile,bench_loop_positive_lock_cycles,469
+rxpt_tile,bench_loop_positive_settle_cycles,497
 rxpt_tile,bench_retrain_cycles,235
 rxpt_tile,bench_retrain_end_ns,4228.77
-rxpt_tile,bench_retrain_fe_data_toggle_pct,36.71
-rxpt_tile,bench_retrain_fe_edge_toggle_pct,38.54
+rxpt_tile,bench_retrain_fe_data_toggle_pct,36.53
+rxpt_tile,bench_retrain_fe_edge_toggle_pct,38.56
 rxpt_tile,bench_retrain_start_ns,4071.66
 rxpt_tile,cell_area_um2,8733.39
 rxpt_tile,core_area_um2,12472.2
@@ -53,15 +53,15 @@ rxpt_top,bench_lane_code_latency_cycles,5
 rxpt_top,bench_loop_negative_ilo_code_max,128
 rxpt_top,bench_loop_negative_ilo_code_min,27
 rxpt_top,bench_loop_negative_lock_cycles,469
-rxpt_top,bench_loop_negative_settle_cycles,496
-rxpt_top,bench_loop_positive_ilo_code_max,228
-rxpt_top,bench_loop_positive_ilo_code_min,126
-rxpt_top,bench_loop_positive_lock_cycles,728
-rxpt_top,bench_loop_positive_settle_cycles,485
+rxpt_top,bench_loop_negative_settle_cycles,492
+rxpt_top,bench_loop_positive_ilo_code_max,229
+rxpt_top,bench_loop_positive_ilo_code_min,127
+rxpt_top,bench_loop_positive_lock_cycles,469
+rxpt_top,bench_loop_positive_settle_cycles,497
 rxpt_top,bench_retrain_cycles,235
 rxpt_top,bench_retrain_end_ns,4228.77
-rxpt_top,bench_retrain_fe_data_toggle_pct,36.71
-rxpt_top,bench_retrain_fe_edge_toggle_pct,38.54
+rxpt_top,bench_retrain_fe_data_toggle_pct,36.53
+rxpt_top,bench_retrain_fe_edge_toggle_pct,38.56
 rxpt_top,bench_retrain_start_ns,4071.66
 rxpt_top,cell_area_um2,4185.6
 rxpt_top,core_area_um2,138642
