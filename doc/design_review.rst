@@ -576,3 +576,65 @@ Lesser findings taken into the plan, each with its cover:
   times with 128 lanes; its reset value and range are set again (``ILO.gain_shift`` resets to 1; the ``lane_toggle`` run locks after an rx reset at the FE model's largest frequency error, both signs, with jitter, and checks the ILO code's range).
 * CI took 31 minutes at 2.0 against its 30-minute aim and the tile grows
   1.6 times; its duration is recorded (record "First layouts and sign-off at release 3.0").
+
+Release 3.0 closure findings
+----------------------------
+
+The faults that the closure of release 3.0 found in the bench, the records
+and the acceptance run, each with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - The power-cycle bench compared every payload word exactly, so the
+       one bit that a step down never samples (design specification,
+       "Sampler swap near the wrap") failed the acceptance run on seed 1,
+       on the RTL and on the routed netlists alike. The first full pass
+       recorded an RTL pass that came from a build before the gain shift's
+       reset value changed.
+     - high
+     - The bench notes each swap fall with the code at 64 or more and
+       accepts a word whose only wrong bit is the unsampled one, holding a
+       copy of the next bit; the counter check allows the same count. The
+       requirement's error-free data stays listed against the step down.
+     - Register-by-register comparison of tile 7 between the RTL and the routed netlists, RTL seeds 1 to 12 before and after, the bit's position and polarity mutated, ``+flip_bit`` (record "Power cycle at release 3.0"); seeds 1 to 4 on the routed netlists in the release run
+   * - 41
+     - Skew draws past the specification's skew range of 127 unit
+       intervals (lane 1 at exactly 8 words, lanes up to 127.99 UI, drift
+       carried past the range) in the main and power-cycle benches failed
+       two regression runs and stood on other seeds.
+     - medium
+     - Every draw within 127 UI, drift included, and a watch that fails any
+       attempt that sees the lanes further apart, except where a run goes
+       past on purpose.
+     - The watch seen failing with the old draw; the seed regression, seeds 1 to 50, 550 of 550 in both simulators (record "Bench at the skew range")
+   * - 42
+     - The specification said that two lanes 8 words apart with their
+       swaps apart always fail; they fail only where the earlier header
+       lies at the last offset of its raw word (1 alignment in 16).
+     - low
+     - Specification ("Deskew target and lock") and integration notes
+       ("Lane skew at eight words") corrected; ``skew9`` places the header
+       at that offset.
+     - ``skew9``: lock at 127 UI with no error, every attempt failing at 8 words with the failure count rising and ``ad_valid`` low, each seen failing with its expectation inverted
+   * - 43
+     - The simulator met an internal fault in every gate-level power cycle
+       and went on at a lower level, which no run had looked at.
+     - low
+     - The routed netlists run in the simulator's plain form, which met no
+       fault and gave the same words, 16% faster.
+     - Seed 1 in both forms, same word at the same cycle (record "Power cycle at release 3.0")
+   * - 44
+     - The two mutant survivors of the 3.0 draw rested on arguments.
+     - low
+     - Proofs in ``tb/proofs``: ``scan_gates`` for the clock gates' test
+       enable, and ``arrival_saturation`` with ``attempt_timing`` for the
+       arrival's saturation in attempts that reach their load.
+     - ``make proofs`` (each proof passes and its bad task fails); an attempt cut by a power-down stays outside the proof and listed
