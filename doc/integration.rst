@@ -565,6 +565,26 @@ register setting avoids the case. The link budget must keep the
 lane-to-lane skew under 8 words less one unit interval (127 unit
 intervals), not under 8 words.
 
+Errata
+------
+
+The seed regression ran every bench run over seeds 1 to 50 on the released
+RTL and bench of release 2.1 and on those of release 3.0 (records "Seed
+regression of release 2.1" and "Bench at the skew range"). Every failure
+was traced to the bench or its model, and none to the design, so releases
+2.0, 2.1 and 3.0 carry no erratum. Two behaviours that the specification
+states are limits rather than errata, and software can do nothing about
+either:
+
+* The deskew range holds 127 unit intervals of lane skew, not 8 words
+  (`Lane skew at eight words`_). The link budget must keep under it.
+* A lane whose code drifts down across its sampler swap's upper bound loses
+  one bit at that step (design specification, section "Sampler swap near
+  the wrap"), and one that drifts up repeats one. Drift causes it, at any
+  time, and the power cycle neither causes nor removes it. The four-state
+  power-cycle run accepts that one bit and reports each one (record "Power
+  cycle at release 3.0").
+
 Scan
 ----
 
