@@ -638,9 +638,9 @@ timing run reads both levels' netlists and parasitics. The extraction uses
 one set of RC rules, so the one SPEF of each level serves every corner.
 
 The names of the views are those of release 2.1. The last column names the
-check that reads each view back. At release 3.0 these runs are still to
-come, and the record "First layouts and sign-off at release 3.0" will name
-them. A view marked *not read back* has no such check.
+check that reads each view back, each of which passed in the release run
+of 3.0 (record "Release 3.0"). A view marked *not read back* has no such
+check.
 
 ======================  =======================================  ================================  ====================================
 View                    Files                                    For                               Read back
@@ -735,20 +735,18 @@ A fix picks its spares as follows:
 Measured figures
 ----------------
 
-The figures of release 3.0 come from its first full pass on the layouts of
-commit ``14c17d3``: the whole sign-off runs of both levels (record "First
-layouts and sign-off at release 3.0"), the outline from their LEF, the
-cells from the final reports, and the clock, flat timing and IR sum from
-the own checks. Record "Bump map and floorplan at release 3.0" gives the
-figures of an earlier build of the top, made before the register fields of
-3.0 (41,972 cells at the end).
+The figures of release 3.0 come from its release run (record "Release
+3.0"): the whole sign-off runs of both levels with the release bars, the
+outline from their LEF, the cells from the final reports, and the clock,
+flat timing and IR sum from the own checks. Its layouts are byte for byte
+those of commit ``14c17d3``.
 
 =======================================  ================================================  ==============  ======================
 Figure                                   Value                                             Limit           Run
 =======================================  ================================================  ==============  ======================
 Outline                                  tile 143.42 x 90.45 um (12,973 um2), top                          LEF
                                          1,213.92 x 114.75 um (139,297 um2)
-Cells at the end (no fill, taps or       tile 65,613, top 42,819                                           final reports
+Cells at the end (no fill, taps or       tile 65,613, top 42,811                                           final reports
 decaps)
 rx_clk insertion, all registers, SS      523.7 to 550.5 ps                                 650 ps          own checks
 rx_clk insertion, all registers, FF      325.2 to 347.5 ps                                 650 ps          own checks
@@ -762,22 +760,24 @@ Hold slack at FF                         tile +13.8 ps, top +21.2 ps            
 Flat setup slack at SS                   func +20.6 ps, tiles_off +28.5 ps, shift          0               own checks
                                          +519.2 ps
 Flat hold slack at FF                    +8.9 ps in every mode                             0               own checks
-IR drop, tile                            VDD_RX 0.294%, VSS 0.311%                         0.5% (share)    sign-off
-IR drop, top                             VDD 1.052%, VDD_RX 0.905%, VSS 1.595%             1.9% (share)    sign-off
-IR drop, both levels, 1.25 times         VDD_RX 1.50%, VSS 2.38%, VDD 1.32%                3%              own checks
-Power at TT in the retraining window     342.4 mW, tiles 8 x 39.5 mW                                       sign-off
+IR drop, tile                            VDD_RX 0.292%, VSS 0.311%                         0.5% (share)    sign-off
+IR drop, top                             VDD 1.051%, VDD_RX 0.904%, VSS 1.592%             1.9% (share)    sign-off
+IR drop, both levels, 1.25 times         VDD_RX 1.50%, VSS 2.38%, VDD 1.31%                3%              own checks
+Power at TT in the retraining window     341.7 mW, tiles 8 x 39.4 mW                                       sign-off
 =======================================  ================================================  ==============  ======================
 
 What was not checked
 --------------------
 
-* Both levels passed a whole sign-off run at release 3.0 without the
-  release bars. Its drc judges a sample of windows a draw (36 of the tile's
-  150, 293 of the top's 1,464), and one draw was run.
-* The four-state power cycle on the routed netlists fails on seed 1 with
-  one payload word in error after the power cycle (lane 118, one bit);
-  seed 2 and the RTL run pass. The cause was not traced.
-* The hand-off views of 3.0 were not collected or read back.
+* Both levels passed a whole sign-off run with the release bars. Its drc
+  judges a sample of windows a draw (36 of the tile's 150, 293 of the
+  top's 1,464). Further draws on the same layouts brought the windows
+  judged to 131 of the tile's and 692 of the top's, all without a
+  violation; the rest were never judged (record "Release 3.0").
+* The four-state power cycle accepts the one bit that a step down never
+  samples (`Errata`_). On the release layouts, seeds 1 to 4 on the routed
+  netlists and seed 1 on the RTL passed with no such bit, no unknown and
+  no errored word.
 * The kit has no LVS deck. Sign-off traces the metal and vias of each GDS to
   the cells' pins and extracts no device, and the top's trace stops at the
   tile pins.

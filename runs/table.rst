@@ -60,4 +60,6 @@ feaa2ef     tile (16)  synthesis    -376     -468,497   n/a     n/a       n/a   
 14c17d3     top        routed       +27.8    0          +22.0   0         0       42,819                     32_first_signoff_3_0
 6305ecc     tile       sign-off     +42.1    0          +13.8   0         0       65,613      70.4%          32_first_signoff_3_0
 dc0be45     top        sign-off     +32.7    0          +21.2   0         0       42,811                     32_first_signoff_3_0
+d0f9543     tile       release      +42.1    0          +13.8   0         0       65,613      70.4%          35_release_3_0
+d0f9543     top        release      +32.7    0          +21.2   0         0       42,811                     35_release_3_0
 ==========  =========  ===========  =======  =========  ======  ========  ======  ==========  =============  ========================
