@@ -91,6 +91,15 @@ pass because the bench's new skew draws change the activity of the
 retraining window; every other figure equals that of the first pass on the
 same layouts.
 
+CI dry run
+----------
+
+``.ci/run`` on a clean clone of ``d0f9543`` with an empty home folder
+passed in 32.2 minutes (18:19 to 18:51), against the 30-minute aim, with a
+drc draw of the top at three threads running beside it for most of that
+time. The new proof of the clock gates in scan (``scan_gates``) takes
+about 4 of those minutes; the CI of the previous landing took 27.7. The targets were not split to run side by side.
+
 DRC draws
 ---------
 
