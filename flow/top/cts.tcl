@@ -133,10 +133,11 @@ set_propagated_clock [all_clocks]
 check_constraints
 
 # REPAIR
+# Hold is repaired once, on the extracted wires of the routed top (flow/top/eco.tcl): padding that an
+# estimate asks for here stays when the routed wires read the path longer.
 estimate_parasitics -placement
 repair_design
 repair_setup
-repair_hold
 detailed_placement
 check_placement
 

@@ -16,6 +16,12 @@ read_constraints $::env(SDC)
 set_wire_values
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
+
+# Settings of the layout tool's own (PLACE_HOOKS, from tools/), which the database keeps for the later
+# stages.
+foreach hook [expr {[info exists ::env(PLACE_HOOKS)] ? $::env(PLACE_HOOKS) : ""}] {
+    source $hook
+}
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 set slvt_cells *_ASAP7_75t_SL

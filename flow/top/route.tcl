@@ -25,19 +25,18 @@ set_dont_use $slvt_cells
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $reports/congestion.rpt
 
-# Repair on global-route parasitics, setup first, then hold at both corners, with the repair's own
-# settings from the tools (REPAIR_HOOKS). Hold repair keeps the setup margin, since the delay cells
-# that it puts on inputs shared by short and late paths otherwise take the setup that the repair
-# before them won.
+# Repair on global-route parasitics, of the electrical limits and setup, with the repair's own settings
+# from the tools (REPAIR_HOOKS). Hold is repaired once, on the extracted wires (flow/top/eco.tcl).
 estimate_parasitics -global_routing
 foreach hook [expr {[info exists ::env(REPAIR_HOOKS)] ? $::env(REPAIR_HOOKS) : ""}] {
     source $hook
 }
+# scan_mode is held at 0 by case analysis, so the timer gives its nets no slew, while sign-off's
+# electrical check reads them: their slews are repaired with the case analysis lifted.
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_setup
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-set_dont_use $delay_cells
 
 # The tiles_off mode only adds case analysis to these constraints and is not repaired on its own.
 # Its clamps make the sums' operands constant, and a timer that takes equal constant registers as

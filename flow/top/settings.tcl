@@ -64,11 +64,20 @@ set trunk_row_offset 12.0     ;# um over the tiles' north edge, where the H-tree
 set trunk_repeat_length 100.0 ;# um of trunk between two buffers, about; longer branches get repeaters
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_skew_limit 30       ;# ps within each leaf's local tree
-set hold_margin 20            ;# ps: timing across the hierarchy reads tile inputs up to 6 ps worse than the model
 set setup_margin 30           ;# ps on estimated wires, so that the routed top keeps the 20 ps flow margin
 
 # ROUTING
 set route_adjustment 0.25
 
-# ECO
-set eco_hold_margin 20        ;# ps on the extracted wires, the flow margin; flat timing reads tile inputs up to 13 ps worse
+# HOLD REPAIR
+# Hold is repaired once, in the ECO stage on the extracted wires of the routed top, to a margin by path
+# class (record "The top's added cells at release 3.0").
+set routing_hold_margin 15    ;# ps, every path: sign-off's extraction reads the top's hold up to 13.4 ps worse than the flow's
+set tile_pin_hold_margin 20   ;# ps, paths into or out of a tile's pins: flat timing reads them up to 13 ps worse
+set eco_setup_margin 20       ;# ps of setup that hold repair keeps, the flow margin of the routed top
+# Delay cells at FF from the kit's tables (flow/checks/delay_cells.py, 10 ps in, 1 fF out): HB1xp67 13.7 ps
+# for 0.150 fJ a transition, HB2xp67 20.2 ps for 0.162, HB3xp67 27.5 ps for 0.182, HB4xp67 35.6 ps for
+# 0.204; BUFx2 11.8 ps for 0.348. The repair puts one cell where a path is short and takes the least that
+# covers the need, so all four serve: on the 3.1 top they took 734 fJ a transition of every cell, against
+# 775 with HB1xp67 and HB4xp67 alone and about 1,480 with HB4xp67 alone (record "Release 3.1").
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
