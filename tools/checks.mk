@@ -70,3 +70,32 @@ checks-netlist: $(CHECK_TOP_DIR)/$(CHECK_STAGE).odb $(CHECK_TILE_DIR)/$(CHECK_ST
 .PHONY: checks-gates
 checks-gates: $(CHECK_INPUTS) FORCE
 	$(call check,$(call FLAT_ENV,SS) MODE=func $(PNR) flow/checks/gate_enables.tcl,$(CHECKS)/gates_SS.log)
+
+# TRACE OF THE TOP'S ADDED CELLS
+# Hold paths of the routed top as sign-off times them (the tiles as their timing views, one corner a
+# session), split by class (flow/checks/hold_trace.py); sign-off's extraction of the top
+# (TRACE_SPEF_DIR, from a sign-off run) by default, else TRACE_SPEF_DIR=flow for the flow's own. The
+# cells and power by class come from sign-off's power table (flow/checks/top_cells.py), the delay
+# cells' tables from the kit (flow/checks/delay_cells.py).
+TRACE := $(BUILD)/trace
+TRACE_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+TRACE_MARGINS ?= --margin adapter_port=15 --margin fe_code_port=15 --margin other_port=15 --margin scan_in=15 \
+                 --margin top_other=15 --default-margin 20
+trace_spef = $(if $(filter flow,$(TRACE_SPEF_DIR)),$(CHECK_TOP_DIR)/final.spef,$(TRACE_SPEF_DIR)/$(1).spef)
+.PHONY: hold-trace top-cells delay-cells
+hold-trace: $(CHECK_TOP_DIR)/final.odb $(CHECK_TILE_DIR)/$(TILE)_ss.lib $(CHECK_TILE_DIR)/$(TILE)_ff.lib
+	@mkdir -p $(TRACE)
+	@set -e; for corner in FF SS; do lower=$$(echo $$corner | tr A-Z a-z); for mode in func shift; do \
+	    LAYOUT=$< SPEF=$(call trace_spef,$$corner) TILE_LIB=$(CHECK_TILE_DIR)/$(TILE)_$$lower.lib CORNER=$$corner \
+	    SDC=constraints/rxpt_top_$$mode.sdc REPORT=$(TRACE)/hold_$${mode}_$$corner.rpt \
+	    $(PNR) flow/checks/hold_trace.tcl > $(TRACE)/hold_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(TRACE)/hold_$${mode}_$$corner.log; exit 1; }; done; \
+	  echo "hold paths at $$corner:"; \
+	  $(PYTHON) flow/checks/hold_trace.py --report $(TRACE)/hold_func_$$corner.rpt --report $(TRACE)/hold_shift_$$corner.rpt \
+	    $(TRACE_MARGINS) --out $(TRACE)/paths_$$corner.tsv | tee $(TRACE)/classes_$$corner.txt; done
+top-cells:
+	$(PYTHON) flow/checks/top_cells.py $(BUILD)/signoff/$(TOP)/power/instances.tsv
+delay-cells:
+	$(PYTHON) flow/checks/delay_cells.py $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz \
+	    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz \
+	    --cells HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L

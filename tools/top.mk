@@ -49,9 +49,9 @@ flow/top/bumps.csv flow/top/bumps.toml &: $(TOP_DIR)/bumps.stamp
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/grid.odb FORCE
 	$(call stamp,$< $(TILE_LIB_SS) flow/top/place.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/constraints.tcl \
-	    $(TOP_SETTINGS) $(TOP_SDC) $(TOP_PLACE_SDC),$(PNR_VERSION) threads $(THREADS) $(TOP_PLACE_SDC))
+	    tools/noise_cures.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_PLACE_SDC),$(PNR_VERSION) threads $(THREADS) $(TOP_PLACE_SDC))
 $(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def &: $(TOP_DIR)/place.stamp
-	$(call run,$(TOP_ENV) SDC=$(TOP_PLACE_SDC) $(PNR) flow/top/place.tcl,$(TOP_DIR)/place.log)
+	$(call run,$(TOP_ENV) SDC=$(TOP_PLACE_SDC) PLACE_HOOKS=tools/noise_cures.tcl $(PNR) flow/top/place.tcl,$(TOP_DIR)/place.log)
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb $(TILE_LIB_FF) FORCE
 	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/top/cts.tcl flow/common/repair.tcl flow/common/constraints.tcl $(TOP_SETTINGS) \
@@ -66,11 +66,13 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.odb FORCE
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
 	$(call run,$(TOP_ENV) SDC=constraints/rxpt_top_flow.sdc REPAIR_HOOKS=tools/route_repair.tcl $(PNR) flow/top/route.tcl,$(TOP_DIR)/route.log)
 
+# Hold is repaired here alone, on the extracted wires, to the margins of its path classes
+# (tools/hold_margins.tcl).
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/routed.odb FORCE
-	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/common/eco.tcl flow/common/repair.tcl flow/common/constraints.tcl \
-	    $(TOP_SETTINGS) $(TOP_SDC),$(PNR_VERSION) threads $(THREADS))
+	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/top/eco.tcl flow/common/repair.tcl flow/common/constraints.tcl \
+	    tools/hold_margins.tcl $(TOP_SETTINGS) $(TOP_SDC),$(PNR_VERSION) threads $(THREADS))
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
-	$(call run,$(TOP_ENV) SDC=constraints/rxpt_top_flow.sdc $(PNR) flow/common/eco.tcl,$(TOP_DIR)/eco.log)
+	$(call run,$(TOP_ENV) SDC=constraints/rxpt_top_flow.sdc HOLD_HOOKS=tools/hold_margins.tcl $(PNR) flow/top/eco.tcl,$(TOP_DIR)/eco.log)
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.odb FORCE
 	$(call stamp,$< $(TILE_LIB_SS) $(TILE_LIB_FF) flow/common/finish.tcl flow/common/constraints.tcl \
