@@ -109,6 +109,8 @@ import sys
 from netlist_read import NetlistError, bits_of, parse_netlist, read_cell_models
 
 BUFFERS = ("BUF", "HB1", "HB2", "HB3", "HB4")
+# Inverters, the clock inverter (CKINVDC) among them, which setup repair also puts on data nets.
+INVERTERS = ("INV", "CKINVDC")
 
 
 def fail(message):
@@ -178,7 +180,7 @@ def chain_side(module, drivers, net, chain):
         kind = cell_kind(cell)
         if kind == "SDFH":
             return driver[2] == "QN"
-        if kind not in BUFFERS and kind != "INV":
+        if kind not in BUFFERS and kind not in INVERTERS:
             return False
         net = pins["A"][0]
     return False
@@ -233,7 +235,7 @@ def trace_chain(module, drivers, chain, blocks, block_chains):
             net = pins["SI"][0]
         elif kind in BUFFERS and pin == "Y":
             net = pins["A"][0]
-        elif kind == "INV" and pin == "Y":
+        elif kind in INVERTERS and pin == "Y":
             inversions += 1
             net = pins["A"][0]
         elif kind == "AND2" and pin == "Y":
@@ -258,7 +260,7 @@ def clock_source(module, drivers, net, memo):
             break
         cell, pins = module.instances[driver[1]]
         kind = cell_kind(cell)
-        if kind not in BUFFERS and kind != "INV":
+        if kind not in BUFFERS and kind not in INVERTERS:
             memo[net] = kind
             break
         path.append(net)
@@ -287,7 +289,7 @@ def enable_source(module, drivers, net, memo):
         kind = cell_kind(cell)
         if kind in BUFFERS:
             path.append((net, 0))
-        elif kind == "INV":
+        elif kind in INVERTERS:
             path.append((net, 1))
         else:
             memo[net] = (None, 0)
