@@ -11,10 +11,10 @@ FE_MODEL := tb/rxpt_fe_model.sv tb/rxpt_tb_pkg.sv tb/rxpt_far_end.sv rtl/rxpt_pk
 # FE budget, 35% of the 666 ps rx_clk period, as in the block's constraints.
 FE_WINDOW_PS := 233.1
 
-# The block's mean rx_clk arrival at its registers in ps, from the top's whole sign-off run at commit
-# dc0be45 (figures clock_arrival_rx_clk_func_{SS,TT,FF}_ns). They must follow the block's clock tree:
+# The block's mean rx_clk arrival at its registers in ps, from sign-off's clocks check of the top at commit
+# b4abcfa (figures clock_arrival_rx_clk_func_{SS,TT,FF}_ns). They must follow the block's clock tree:
 # fe-view-balance compares them with a later sign-off report.
-FE_BALANCE_PS := ss=513.4 tt=393.9 ff=325.3
+FE_BALANCE_PS := ss=510.1 tt=391.4 ff=323.0
 fe_balance = $(or $(patsubst $(1)=%,%,$(filter $(1)=%,$(FE_BALANCE_PS))),$(error no FE balance for corner $(1)))
 
 $(FE_HANDOFF)/rxpt_fe_%.lib: views/fe/fe_liberty.py views/fe/fe.mk rtl/rxpt_pkg.sv
