@@ -1,11 +1,8 @@
 #!/usr/bin/env python3
-"""Delay per cell, per unit of switching energy and per unit of area of the kit's delay cells and small
-buffers at one corner, from the kit's Liberty tables: the delay and internal energy at a given input
-slew and load (bilinear in the tables), averaged over rise and fall, with leakage and area.
+"""Delay, switching energy, leakage and area of delay cells and buffers, from the kit's Liberty tables.
 
-    delay_cells.py LIB.gz [LIB.gz ...] --cells HB1xp67_ASAP7_75t_L ... [--slew PS] [--load FF]
-
-A cell that is missing, or a table that can't be read, stops the script with an error."""
+Delay and energy are read at one input slew and load (bilinear in the tables) and averaged over rise and fall.
+"""
 import argparse, gzip, re, sys
 
 

@@ -1,15 +1,10 @@
 #!/usr/bin/env python3
-"""Splits the top's hold paths (flow/checks/hold_trace.tcl, one path to each endpoint) by class into
-reference arrival (nominal skew between launch and capture clocks), the common point's credit, the
-derate on the unshared clock, uncertainty, hold time, the margin and the padding that hold repair's
-cells add, and counts those cells by the class of the worst path through each. A class's cells needed
-count, at --cell-delay a cell, what its paths lack of need plus margin without the padding.
+"""The top's hold paths split by class, from a report of one path to each endpoint (hold_trace.tcl).
 
-    hold_trace.py --report func.rpt [--report shift.rpt] [--margin CLASS=PS ...] [--cell-delay PS]
-                  [--out table.tsv] [--samples N]
-
-A path whose lines can't be read stops the script with an error. The early and late derates of the
-top's constraints (0.95 and 1.05) give the derate's share of each clock delay."""
+The early and late derates of the top's constraints (0.95 and 1.05) give the derate's share of each clock
+delay. A padding cell is one that hold repair added (holdN); a class's cells needed count, at --cell-delay
+a cell, what its paths lack of need plus margin without their padding.
+"""
 import argparse, collections, math, re, sys
 
 EARLY, LATE = 0.95, 1.05

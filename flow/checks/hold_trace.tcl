@@ -1,7 +1,3 @@
-# Hold paths of the top as sign-off times it (the tiles as their timing views, one corner in the
-# session), one path to each endpoint, for the trace of the top's added cells
-# (flow/checks/hold_trace.py reads the report). Inputs: LAYOUT (routed top), SPEF, TILE_LIB, SDC,
-# CORNER, REPORT, and SCAN_EN_FREE=1 to time the flow's view with scan_en left free.
 set checks_dir [file dirname [file normalize [info script]]]
 set flow [file dirname $checks_dir]
 source $checks_dir/inputs.tcl
@@ -17,6 +13,7 @@ read_constraints [input_file SDC]
 set_propagated_clock [all_clocks]
 read_spef [input_file SPEF]
 
+# One path to each endpoint, with the tiles as their timing views, as sign-off times the top.
 set report [setting REPORT]
 set endpoints [llength [sta::endpoints]]
 report_checks -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \

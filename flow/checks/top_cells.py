@@ -1,15 +1,9 @@
 #!/usr/bin/env python3
-"""The top's cells and their power by class, from sign-off's power table of the routed top
-(build/signoff/NAME/power/instances.tsv: instance, cell, internal, switching, leakage, total in W), or
-the cells alone from a DEF.
+"""The top's cells by class, with their power from sign-off's power table (instances.tsv) or from a DEF alone.
 
-    top_cells.py TABLE [TABLE2] [--label A --label B]
-
-Classes go by the names that the layout steps give the cells they add, and by cell for the rest: hold
-(hold repair), repair by the step that asked (slew and the cures of nets into or over blocks share the
-name load_slew; max_length for long wires, rebuffer for setup), port buffers, clock (tree and H-tree),
-clamps, registers, logic (synthesized, resized and rebuilt), spares; taps, fill and decap are left out,
-and the tiles are counted apart. A line that can't be read stops the script."""
+Classes go by the names that the layout steps give the cells they add, and by cell for the rest; taps,
+fill and decaps are left out and the tiles counted apart.
+"""
 import argparse, collections, re, sys
 
 ORDER = ['hold', 'repair: slew and cures (load_slew)', 'repair: long wires (max_length)', 'repair: setup (rebuffer)',
