@@ -8,10 +8,10 @@ set_thread_count [setting THREADS 4]
 read_db [input_file LAYOUT]
 read_timing_views [choice CORNER {SS TT FF}]
 read_liberty [input_file TILE_LIB]
+read_spef [input_file SPEF]
 set ::clock_tree_built 1
 read_constraints [input_file SDC]
 set_propagated_clock [all_clocks]
-read_spef [input_file SPEF]
 
 # One path to each endpoint, with the tiles as their timing views, as sign-off times the top.
 set report [setting REPORT]

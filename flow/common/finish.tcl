@@ -46,12 +46,15 @@ if {[info exists ::env(TILE_LIB_SS)]} {
     read_liberty -corner ss $::env(TILE_LIB_SS)
     read_liberty -corner ff $::env(TILE_LIB_FF)
 }
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+
+# The constraints come after the parasitics, since the port budgets count from the register nearest the
+# mean clock arrival on the extracted wires, as in sign-off.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # REPORTS
 report_checks -path_delay max -group_path_count 5 -corner ss -fields {slew cap fanout} -digits 1 > $reports/final_paths.txt

@@ -11,19 +11,21 @@ read_db $build/routed.odb
 read_corner_views
 read_liberty -corner ss $::env(TILE_LIB_SS)
 read_liberty -corner ff $::env(TILE_LIB_FF)
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $barred_cells
 set_dont_use *_ASAP7_75t_SL
 
 # EXTRACTED TIMING
-# Hold is judged on the routed wires. The extraction reaches the timer only through a SPEF.
+# Hold is judged on the routed wires. The extraction reaches the timer only through a SPEF. The
+# constraints are read after it, since the port budgets count from the register nearest the mean clock
+# arrival, which must be found on the extracted wires as sign-off finds it.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_before.spef
 read_spef $build/eco_before.spef
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 eco_report before $reports
 
 # HOLD REPAIR

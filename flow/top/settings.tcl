@@ -74,7 +74,7 @@ set route_adjustment 0.25
 # class (record "The top's added cells at release 3.0").
 set routing_hold_margin 15    ;# ps, every path: sign-off's extraction reads the top's hold up to 13.4 ps worse than the flow's
 set tile_pin_hold_margin 20   ;# ps, paths into or out of a tile's pins: flat timing reads them up to 13 ps worse
-set fe_code_hold_margin 35    ;# ps, paths to the FE code ports: the chip's check of the FE reads them up to 17.7 ps worse
+set output_hold_margin 40     ;# ps, paths to output ports: flat timing and the FE's chip check read them up to 35.2 ps worse
 set eco_setup_margin 20       ;# ps of setup that hold repair keeps, the flow margin of the routed top
 # Delay cells at FF from the kit's tables (flow/checks/delay_cells.py, 10 ps in, 1 fF out): HB1xp67 13.7 ps
 # for 0.150 fJ a transition, HB2xp67 20.2 ps for 0.162, HB3xp67 27.5 ps for 0.182, HB4xp67 35.6 ps for
