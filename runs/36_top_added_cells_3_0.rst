@@ -14,7 +14,9 @@ What was run
   routed top as sign-off times it, the tiles as their timing views, one
   corner a session, with sign-off's extraction of that layout from a whole
   sign-off run of it; one path to each of the 13,482 hold endpoints in func
-  and 16,424 in shift, at FF and at SS. Each path is split into the nominal
+  and 16,424 in shift, at FF and at SS. The constraints are read after the
+  parasitics, so that the register that the port budgets count from is
+  found on the extracted wires. Each path is split into the nominal
   skew between its launch and capture clocks (the derates taken off), the
   derate on the clock paths behind their common point, the common point's
   credit, the uncertainty (8 ps), the hold time or output delay, and the
@@ -83,30 +85,31 @@ Other top paths             107    115           155    377
 ==========================  =====  ============  =====  ======
 
 Hold at FF by class, means over each class's endpoints, in ps (sign-off's
-extraction; ``need`` is what the data path must take: nominal skew, derate
-behind the common point, uncertainty and hold time, less the common point's
-credit as the timer gives it):
+extraction, the layout tool's timer; ``need`` is what the data path must
+take: nominal skew, derate behind the common point, uncertainty and hold
+time, less the common point's credit):
 
-==================  =====  =====  =====  =======  ======  =====  =====  =====  =======
-Class               Ends   Worst  Mean   Nominal  Derate  CRPR   Hold   Need   Padding
-                           slack  slack  skew     behind  credit time
-==================  =====  =====  =====  =======  ======  =====  =====  =====  =======
-Adapter ports       2,050  26.8   53.6   10.2     21.2    15.7   0.0    35.0   36.2
-Output stage D      2,048  43.8   57.2   132.8    6.4     27.2   5.8    145.8  23.5
-FE inputs to tiles  4,096  25.9   47.7   -115.3   15.9    0.0    63.2   -18.0  3.7
-FE code ports       904    49.5   87.2   75.2     18.9    14.6   0.0    97.8   0.1
-Other ports         94     44.0   108.8  47.4     12.7    10.2   0.0    65.0   1.3
-Tile inputs, other  496    50.3   176.6  -120.5   15.9    13.1   68.3   -30.9  0.0
-Scan inputs (SI)    2,908  21.2   31.0   10.0     0.6     40.2   6.0    15.0   13.0
-Other top paths     3,797  21.2   121.9  15.2     17.6    6.4    4.0    51.1   39.1
-==================  =====  =====  =====  =======  ======  =====  =====  =====  =======
+==================  =====  =====  =====  =======  ======  ======  =====  =====  =======
+Class               Ends   Worst  Mean   Nominal  Derate  Common  Hold   Need   Padding
+                           slack  slack  skew     behind  point   time
+==================  =====  =====  =====  =======  ======  ======  =====  =====  =======
+Adapter ports       2,050  -1.6   53.1   10.8     21.1    15.8    0.0    35.5   36.2
+Output stage D      2,048  43.8   57.2   132.8    6.4     27.2    5.8    145.8  23.5
+FE inputs to tiles  4,096  26.8   48.5   -116.2   15.8    0.0     63.2   -18.8  3.7
+FE code ports       904    37.8   87.0   79.4     18.5    14.8    0.0    101.6  0.1
+Other ports         94     44.0   108.6  45.2     12.7    10.4    0.0    62.7   1.3
+Tile inputs, other  496    51.1   176.7  -120.6   15.9    13.1    68.3   -31.0  0.0
+Scan inputs (SI)    2,908  21.2   31.0   10.0     0.6     40.2    6.0    15.0   13.0
+Other top paths     3,797  21.2   122.6  14.6     17.1    6.4     4.0    50.5   39.1
+==================  =====  =====  =====  =======  ======  ======  =====  =====  =======
 
 One path of each class, as the trace prints it:
 
 * Adapter port: ``u_output_stage[6].port_data[34]`` to ``ad_data[1570]``,
-  slack 26.8 = data 47.6 (no padding) - need 20.8 (nominal skew 15.5, derate
-  behind the common point 5.8, uncertainty 8.0; the common point, at the
-  half node of the H-tree, takes 34.9).
+  slack -1.6 = data 47.6 (no padding) - need 49.2 (nominal skew 16.1,
+  derate behind the common point 27.5, uncertainty 8.0; the common point,
+  at the root of the H-tree, takes 7.1). Sign-off read the same port at
+  +34.0 ps in the release run.
 * Output stage D: ``u_power_seq.pass_q[5]`` to
   ``u_output_stage[5].port_data[3]/D`` through the clamp, slack 43.8 =
   data 61.4 - need 17.6. The path from the tile's own pin to the same D
@@ -114,19 +117,28 @@ One path of each class, as the trace prints it:
   about 133 ps before the top's registers and its clock-to-output arc holds
   the tile's own tree.
 * FE input into a tile: ``fe_edge[1783]`` to ``u_tile_6/fe_edge[247]``,
-  slack 25.9 = data 18.6 - need -7.3 (the tile's input hold of 76.8 ps
-  against a tile clock pin 118 ps before the port's reference).
+  slack 26.8 = data 18.6 - need -8.1 (the tile's input hold of 76.8 ps
+  against a tile clock pin 119 ps before the port's reference).
 * Scan input: ``u_phase_gather.pair_sum[1][5]`` to ``pair_sum[1][6]/SI``,
   slack 21.2 = data 36.5 - need 15.3, with both registers on one leaf.
 
-The clock schedule does not explain the padding. The adapter ports need 35
-ps of data path on average and the register's clock-to-output, its inverter
-and the port buffer already give about 50: taken without their padding, the
-adapter ports' hold slack is 0.6 ps at the worst and 18.1 ps at the median,
-and the output stage's D pins' 17.7 and 28.9. They carried a median of four
-delay cells an adapter bit (45 ps) and two a D pin, which no path of theirs
-at FF or SS asked for at the sign-off reading. At SS no class needs padding
-beyond FF's.
+The port budgets count from the register nearest the mean clock arrival,
+and each timer picks its own: sign-off among the top's 2,925 registers at
+one corner, flat timing among all 93,560, and the layout tool among the
+top's at both corners of its session. An output port's hold then depends on
+how much of the tree its register shares with that reference, and the
+common point's credit on the adapter ports runs from 7.1 to 42.7 ps. The
+layout tool's reading above, with the reference found on the extracted
+wires, is the strictest of the three that were read for the adapter ports;
+sign-off's hierarchical reading is the loosest.
+
+The clock schedule does not explain the padding. The adapter ports need
+35.5 ps of data path on average and the register's clock-to-output, its
+inverter and the port buffer already give about 50: taken without their
+padding, the adapter ports' hold slack is -1.6 ps at the worst and 16.3 ps
+at the median, and the output stage's D pins' 17.7 and 28.9. They carried
+a median of four delay cells an adapter bit (45 ps) and two a D pin. At SS
+no class needs padding beyond FF's.
 
 Repair buffers
 --------------
@@ -157,18 +169,19 @@ with its resizes and rebuilt cones. Spares: 237.
 Targets
 -------
 
-Each class's count by its traced requirement, with the margins that the
-trace gives each class (below), at 10 ps a cell (one ``HB1xp67`` at FF on
-a short net reads 9.5 to 12 ps):
+Each class's count by its traced requirement, at the margins that the
+3.1 flow gives it (below), from the layout tool's reading of the 3.0
+layout at FF, at 20 ps a cell (the repair takes HB1xp67 to HB4xp67, 13.7 to
+35.6 ps); no class needs more at SS:
 
 ===================================  ============  ========================
 Class                                3.0           Traced requirement
 ===================================  ============  ========================
-Hold repair                          15,637        1,868 at most (adapter
-                                                   1,134, SI 396, other
-                                                   242, FE inputs 67,
-                                                   D pins 28, other ports
-                                                   1), none more at SS
+Hold repair                          15,637        about 4,060 at most
+                                                   (adapter 3,422, SI 372,
+                                                   other 180, FE inputs
+                                                   51, D pins 28, codes
+                                                   and other ports 8)
 Repair: cures of nets over tiles     about 6,300   0 (no limit asks)
 Repair: slew, capacitance, wires     about 1,200   about 300 (278 slew and
                                                    capacitance cases)
@@ -176,19 +189,26 @@ Repair: setup                        2,566         not traced (as 3.0)
 Port buffers                         6,862         7,235 (one a port)
 Clock                                240           240 (taps stay)
 Clamps, registers, logic, spares     11,181        about 11,200
-Top                                  42,811        about 23,400
+Top                                  42,811        about 25,600 at most
 ===================================  ============  ========================
 
 The hold count is an upper bound: it sums each endpoint's shortfall as if
-no cell served two ends. The margins by class follow from what reads a
-path differently from sign-off's hierarchical timing: flat timing reads
-paths into or out of a tile's pins up to 13 ps worse than the tiles' views
-(3.0), so those keep 20 ps; the top's own paths read alike flat and
-hierarchically and take the routing margin, which on the 3.1 layout had to
-cover sign-off's extraction reading the top's hold up to 13.4 ps worse than
-the flow's (15 ps; record "Release 3.1"). The FE code ports take 35 ps (see
-there). The statement of work's estimate of about 30,000 for the top lies
-above the traced total; no class needs more than its trace.
+no cell served two ends. The margins by class follow from what reads a path
+differently from the layout tool's timing at the ECO:
+
+* Paths into or out of a tile's pins keep 20 ps, since flat timing reads
+  them up to 13 ps worse than the tiles' views (3.0).
+* Output ports take 40 ps, since flat timing counts their budgets from a
+  tile register that shares less of the tree with the port's register, and
+  read them up to 35.2 ps worse than the flow on the first 3.1 layout; the
+  FE's chip check of the code ports reads them worse too (record "Release
+  3.1").
+* Every other path takes the routing margin of 15 ps, which covers
+  sign-off's extraction reading the top's hold up to 13.4 ps worse than the
+  flow's on the 3.1 layout.
+
+The statement of work's estimate of about 30,000 for the top lies above
+the traced total; no class needs more than its trace.
 
 Delay cells
 -----------

@@ -79,7 +79,7 @@ checks-gates: $(CHECK_INPUTS) FORCE
 # cells' tables from the kit (flow/checks/delay_cells.py).
 TRACE := $(BUILD)/trace
 TRACE_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
-TRACE_MARGINS ?= --margin adapter_port=15 --margin fe_code_port=35 --margin other_port=15 --margin scan_in=15 \
+TRACE_MARGINS ?= --margin adapter_port=40 --margin fe_code_port=40 --margin other_port=40 --margin scan_in=15 \
                  --margin top_other=15 --default-margin 20
 trace_spef = $(if $(filter flow,$(TRACE_SPEF_DIR)),$(CHECK_TOP_DIR)/final.spef,$(TRACE_SPEF_DIR)/$(1).spef)
 .PHONY: hold-trace top-cells delay-cells
