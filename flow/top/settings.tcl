@@ -79,6 +79,6 @@ set eco_setup_margin 20       ;# ps of setup that hold repair keeps, the flow ma
 # Delay cells at FF from the kit's tables (flow/checks/delay_cells.py, 10 ps in, 1 fF out): HB1xp67 13.7 ps
 # for 0.150 fJ a transition, HB2xp67 20.2 ps for 0.162, HB3xp67 27.5 ps for 0.182, HB4xp67 35.6 ps for
 # 0.204; BUFx2 11.8 ps for 0.348. The repair puts one cell where a path is short and takes the least that
-# covers the need, so all four serve: on the 3.1 top they took 734 fJ a transition of every cell, against
-# 775 with HB1xp67 and HB4xp67 alone and about 1,480 with HB4xp67 alone (record "Release 3.1").
+# covers the need, so all four serve: on a 3.1 trial they took 738 fJ a transition of every cell, against
+# 793 with HB1xp67 and HB4xp67 alone and 1,664 with HB4xp67 alone (record "Release 3.1").
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
