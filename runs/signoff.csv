@@ -63,19 +63,19 @@ rxpt_top,bench_retrain_end_ns,4228.77
 rxpt_top,bench_retrain_fe_data_toggle_pct,36.53
 rxpt_top,bench_retrain_fe_edge_toggle_pct,38.56
 rxpt_top,bench_retrain_start_ns,4071.66
-rxpt_top,cell_area_um2,4185.6
+rxpt_top,cell_area_um2,2732.55
 rxpt_top,core_area_um2,138642
 rxpt_top,die_area_um2,139297
-rxpt_top,excepted_endpoints,3460
+rxpt_top,excepted_endpoints,3459
 rxpt_top,exceptions,16
-rxpt_top,hold_slack_ns,0.021178
+rxpt_top,hold_slack_ns,0.012069
 rxpt_top,max_delays_ns,0.666
 rxpt_top,period_ns,0.666
-rxpt_top,power_mw,342.41
-rxpt_top,setup_slack_ns,0.03265
+rxpt_top,power_mw,338.467
+rxpt_top,setup_slack_ns,0.06555
 rxpt_top,synth_cells,10865
-rxpt_top,timed_endpoints,40141
-rxpt_top,wire_length_um,322151
+rxpt_top,timed_endpoints,40137
+rxpt_top,wire_length_um,316478
 rxpt_top-eco,bench_ilo_code_latency_cycles,9
 rxpt_top-eco,bench_lane_bits_per_cycle,16
 rxpt_top-eco,bench_lane_code_latency_cycles,5
