@@ -638,3 +638,111 @@ and the acceptance run, each with its fix and the run that covers it.
        enable, and ``arrival_saturation`` with ``attempt_timing`` for the
        arrival's saturation in attempts that reach their load.
      - ``make proofs`` (each proof passes and its bad task fails); an attempt cut by a power-down stays outside the proof and listed
+
+Release 3.1 plan review and closure findings
+--------------------------------------------
+
+Release 3.1 recovers the top's added cells (record "The top's added cells
+at release 3.0"). Rows 45 to 49 are the five findings of the review of its
+plan, rows 50 to 55 the faults that its closure found, each with the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 45
+     - The plan would have changed margins and clock taps before knowing
+       where the 14,745 hold buffers sat and what asked for them.
+     - high
+     - The hold paths of the 3.0 top traced by class first (nominal skew,
+       derate behind the common point, common point, uncertainty, hold time,
+       padding) and the added cells counted by class and by the repair that
+       added them, with their power.
+     - ``make hold-trace`` and ``flow/checks/top_cells.py`` on the 3.0 layout (record "The top's added cells at release 3.0")
+   * - 46
+     - A register whose clock moves changes the mean arrival that every
+       port budget counts from, flat hold and the FE view's balance.
+     - high
+     - No clock tap moved. The top's tree was built again on the new
+       placement, so the mean arrival was measured again and the FE view's
+       balance follows it (510.1, 391.4 and 323.0 ps), stated to
+       integration; every port class and flat hold in every mode were read
+       on the 3.1 layout.
+     - Sign-off's clocks check and ``fe-view-balance``; ``make hold-trace`` and flat timing on the 3.1 layout (record "Release 3.1")
+   * - 47
+     - A later output-stage clock moves hold from the adapter ports to the
+       D pins, which the tile promises only at its own mean.
+     - medium
+     - The D pins were read first: without padding their worst hold is
+       17.7 ps against the 20 ps that a tile pin keeps, so a later stage
+       clock gains no path on both sides and the taps stay.
+     - Record "The top's added cells at release 3.0" (output stage D against adapter ports)
+   * - 48
+     - Taking out buffers could take port buffers that sign-off's
+       electrical check asks for.
+     - medium
+     - Every switching port keeps its buffer (7,189 at the end); only the
+       layout tool's cures of nets over the tiles, which no limit asks for,
+       were turned off.
+     - Sign-off's electrical check (every digital port buffered) in the release run
+   * - 49
+     - Scan order and shift hold would change if registers were clocked
+       later.
+     - low
+     - No register's clock moved, so the chains stay stitched by place with
+       no lockup latch and no new port; shift hold at FF was read before and
+       after.
+     - Shift hold at FF: +21.2 ps at 3.0, sign-off's shift mode on the 3.1 layout in the release run; ``scan-shift-top``
+   * - 50
+     - Three hold repairs on three parasitic views (clock tree, global
+       routes, extracted wires), each to 20 ps and each padding ends that
+       met the margin narrowly, left 15,637 hold cells where the extracted
+       wires asked for far fewer.
+     - high
+     - Hold is repaired once, on the extracted wires, to a margin by path
+       class, and only at ends that miss it.
+     - Top hold cells 15,637 to 2,358 (record "Release 3.1")
+   * - 51
+     - The top's ECO read its constraints before the extraction, so the
+       register that the port budgets count from was found on unrouted
+       wires, 30 ps later than sign-off's, and the adapter ports were
+       padded for it.
+     - high
+     - The ECO and the finish stage read the constraints after the
+       parasitics.
+     - Flow and sign-off read the same reference register; record "Release 3.1"
+   * - 52
+     - Flat timing counts the output ports' budgets from a tile register,
+       which shares less of the tree, and read them up to 35.2 ps worse
+       than the flow: flat hold at FF -0.4 ps at ``scan_out[57]``.
+     - high
+     - Output ports take a hold margin of 40 ps.
+     - Flat hold at FF +6.0 ps in every mode (record "Release 3.1")
+   * - 53
+     - Sign-off's extraction reads the top's hold up to 13.4 ps worse than
+       the flow's, and the FE's chip check read ``fe_ilo_code`` 17.7 ps
+       worse than the port budget.
+     - medium
+     - Routing margin 15 ps; the FE codes inside the 40 ps of the output
+       ports.
+     - Per-endpoint comparison of both extractions on the 3.1 layout; ``fe-integration`` at every corner
+   * - 54
+     - With the layout tool's cures gone, a net behind ``scan_mode``, held
+       constant by case analysis, had no slew in the flow and 321.5 ps in
+       sign-off (limit 320 ps).
+     - medium
+     - The route stage repairs slews with ``scan_mode``'s case analysis
+       lifted.
+     - Sign-off's electrical check, 19 of 19
+   * - 55
+     - The scan chain and enable trace did not know the clock inverter
+       (``CKINVDC``) that setup repair now puts on data nets, and stopped.
+     - low
+     - The trace takes it for an inverter.
+     - ``scan-shift-top`` on the 3.1 top; the cases of the scan check still fail as they should

@@ -12,16 +12,46 @@ sequencer) stays on VDD. ``LANES_PER_TILE`` is 16, so the block has the
 specification's 128 lanes, and ``fe_data``, ``fe_edge`` and ``ad_data`` are
 2,048 bits wide each.
 
-These notes describe release 3.0, the derivative with 16 lanes a tile at the
-head of the repository. It keeps the function of release 2.1, adds two
-register fields and changes one reset value, and both levels are laid out
-anew from synthesis. Its first full pass is signed off at both levels
-(record "First layouts and sign-off at release 3.0"); closure and the
-release follow. Ports and registers are specified in the interface
-description (sections "Top ports" and "Register map"), and the behaviour
-behind them in the design specification. The register fields that release
-3.0 changes are given in `Changes from release 2.1`_. Measured figures stand
-in one table under `Measured figures`_, each with the run that gave it.
+These notes describe release 3.1, which lays the top out again with fewer
+added cells and keeps the function, pins, outline, bump map, budgets and
+register map of release 3.0. Release 3.0 added two register fields to
+release 2.1 and changed one reset value (`Changes from release 2.1`_). Ports
+and registers are specified in the interface description (sections "Top
+ports" and "Register map"), and the behaviour behind them in the design
+specification. Measured figures stand in one table under `Measured
+figures`_, each with the run that gave it.
+
+Changes from release 3.0
+------------------------
+
+Release 3.1 is a drop-in for release 3.0 at the pins. The RTL, the tile
+and every pin, port budget and bump site are those of 3.0, and the tile's
+GDS, LEF, Liberty, netlists and SPEF are byte for byte 3.0's. The top is
+laid out again: its hold buffers, the layout tool's buffers against
+switching neighbours over the tiles and the padding of the output ports
+were traced to their causes and cut (record "The top's added cells at
+release 3.0"), so every mask of the top's own cells and wiring is new.
+
+=============================  ===============================  =====================================
+Item                           Release 3.0                      Release 3.1
+=============================  ===============================  =====================================
+Top cells (no fill, taps or    42,811, of them 15,637 hold      23,903, of them 2,358 hold and
+                                                                306 slew buffers
+decaps)                        and 6,242 slew buffers
+Top power at TT in the         26.7 mW                          22.8 mW
+retraining window
+Mean rx_clk arrival at the     513.4, 393.9 and 325.3 ps        510.1, 391.4 and 323.0 ps
+registers (SS, TT, FF)
+FE view's clock balance        as the mean arrival              as the mean arrival, 3.1's
+Spare cells at the top         18 sets, 17 rx_clk and one       17 sets, 16 rx_clk and one
+                               mgmt_clk flops (237 cells)       mgmt_clk flops (223 cells)
+Top timing views               from the 3.0 top                 written again from the 3.1 top
+Tile views                     3.0                              unchanged, byte for byte
+=============================  ===============================  =====================================
+
+The FE side must take the new clock balance: the FE view that ``make
+handoff`` writes carries it, and an FE timed against 3.0's balance reads its
+samples and codes 2.3 to 3.3 ps off.
 
 Changes from release 2.1
 ------------------------
@@ -343,12 +373,10 @@ FF, so the other side's tree must track it, or that side must absorb the
 difference in its share of the period.
 
 The FE timing view carries the block's mean rx_clk arrival at its port
-registers as its clock balance, and that arrival follows the clock tree. The
-view that ``make fe-view`` writes still carries release 2.0's 437.3, 334.2
-and 275.1 ps (SS, TT and FF), while the latest register of release 3.0 sees the clock
-550.5 ps after the pin at SS against 483.2 ps at release 2.1. The FE must not
-be timed against release 3.0 until the view is made again with the balance
-of 3.0's first sign-off runs.
+registers as its clock balance, and that arrival follows the clock tree. At
+release 3.1 it is 510.1, 391.4 and 323.0 ps at SS, TT and FF, from
+sign-off's clocks check of the 3.1 top, 2.3 to 3.3 ps earlier than at 3.0,
+since the top's tree was built again on a new placement.
 
 Port budgets
 ------------
@@ -559,8 +587,8 @@ shows both sides of the limit in its run ``skew9``: two lanes 127 unit
 intervals apart with their swaps apart lock and count no error, and the
 same lanes exactly 8 words apart fail three attempts in a row.
 
-This is a limit of the deskew range, and release 3.0 does not fix it.
-Releases 2.0, 2.1 and 3.0 have the same deskew and behave alike, and no
+This is a limit of the deskew range, and release 3.1 does not fix it.
+Releases 2.0, 2.1, 3.0 and 3.1 have the same deskew and behave alike, and no
 register setting avoids the case. The link budget must keep the
 lane-to-lane skew under 8 words less one unit interval (127 unit
 intervals), not under 8 words.
@@ -572,7 +600,7 @@ The seed regression ran every bench run over seeds 1 to 50 on the released
 RTL and bench of release 2.1 and on those of release 3.0 (records "Seed
 regression of release 2.1" and "Bench at the skew range"). Every failure
 was traced to the bench or its model, and none to the design, so releases
-2.0, 2.1 and 3.0 carry no erratum. Two behaviours that the specification
+2.0, 2.1 and 3.0 carry no erratum. Release 3.1 has the RTL of 3.0. Two behaviours that the specification
 states are limits rather than errata, and software can do nothing about
 either:
 
@@ -629,7 +657,7 @@ flops for chains 56 and 57 of its build, made before the register fields of
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 3.0 in ``build/handoff``, one
+``make handoff`` collects the views of release 3.1 in ``build/handoff``, one
 folder for each level, reads the top's abstract (against the bump map) and
 its timing views back, writes the FE view and lists every file in a
 manifest. The top's GDS already holds the tiles, and its netlists
@@ -639,7 +667,7 @@ one set of RC rules, so the one SPEF of each level serves every corner.
 
 The names of the views are those of release 2.1. The last column names the
 check that reads each view back, each of which passed in the release run
-of 3.0 (record "Release 3.0"). A view marked *not read back* has no such
+of 3.1 (record "Release 3.1"). A view marked *not read back* has no such
 check.
 
 ======================  =======================================  ================================  ====================================
@@ -675,14 +703,15 @@ Manifest                ``MANIFEST.tsv``                         checking a deli
 Spare cells for a fix
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.0 carries spare cells at both levels (design specification,
-section "Spare cells"): 52 sets in each tile and 18 at the top, none of
+Release 3.1 carries spare cells at both levels (design specification,
+section "Spare cells"): 52 sets in each tile and 17 at the top, none of
 them used. A set holds two INVx2, one BUFx2, two NAND2x1, two NOR2x1, one
 AO22x1, one OA22x2, one XOR2x2, one XNOR2x2 and one TIELOx1 whose low net
 holds every input of the set. Each level also has scan flops (SDFH) with D
-on a tie net, 52 on rx_clk in each tile, and 17 on rx_clk and one on
-mgmt_clk at the top. That makes 677 spare cells in each tile and 237 at the
-top (placement's spare list of ``14c17d3``). Each level's view
+on a tie net, 52 on rx_clk in each tile, and 16 on rx_clk and one on
+mgmt_clk at the top. That makes 677 spare cells in each tile and 223 at the
+top (placement's spare list of the release commit; the top had 18 sets and
+237 cells at 3.0, since the count follows the cells at global placement). Each level's view
 ``NAME_spares.tsv`` lists every spare, a row each:
 
 =============  ================================================================
@@ -735,35 +764,35 @@ A fix picks its spares as follows:
 Measured figures
 ----------------
 
-The figures of release 3.0 come from its release run (record "Release
-3.0"): the whole sign-off runs of both levels with the release bars, the
+The figures of release 3.1 come from its release run (record "Release
+3.1"): the whole sign-off runs of both levels with the release bars, the
 outline from their LEF, the cells from the final reports, and the clock,
-flat timing and IR sum from the own checks. Its layouts are byte for byte
-those of commit ``14c17d3``.
+flat timing and IR sum from the own checks. The tile's figures are those of
+3.0, whose layout it keeps.
 
 =======================================  ================================================  ==============  ======================
 Figure                                   Value                                             Limit           Run
 =======================================  ================================================  ==============  ======================
 Outline                                  tile 143.42 x 90.45 um (12,973 um2), top                          LEF
                                          1,213.92 x 114.75 um (139,297 um2)
-Cells at the end (no fill, taps or       tile 65,613, top 42,811                                           final reports
+Cells at the end (no fill, taps or       tile 65,613, top 23,903                                           final reports
 decaps)
-rx_clk insertion, all registers, SS      523.7 to 550.5 ps                                 650 ps          own checks
-rx_clk insertion, all registers, FF      325.2 to 347.5 ps                                 650 ps          own checks
-rx_clk skew, all registers               26.8 ps at SS, 22.3 ps at FF (93,560 flops;       120 ps          own checks
+rx_clk insertion, all registers, SS      508.1 to 550.4 ps                                 650 ps          own checks
+rx_clk insertion, all registers, FF      318.8 to 348.3 ps                                 650 ps          own checks
+rx_clk skew, all registers               42.3 ps at SS, 29.5 ps at FF (93,559 flops;       120 ps          own checks
                                          1,152 clock gates left out)
-rx_clk pin to the tile clock pins, SS    313.6 to 319.0 ps                                 350 ps (share)  own checks
-Mean rx_clk arrival at the registers     513.4 ps at SS, 393.9 ps at TT, 325.3 ps at FF                    sign-off
-Mean mgmt_clk arrival at the registers   68.4 ps at SS, 50.3 ps at TT, 39.9 ps at FF                       sign-off
-Setup slack at SS                        tile +42.1 ps, top +32.7 ps                       0               sign-off
-Hold slack at FF                         tile +13.8 ps, top +21.2 ps                       0               sign-off
-Flat setup slack at SS                   func +20.6 ps, tiles_off +28.5 ps, shift          0               own checks
-                                         +519.2 ps
-Flat hold slack at FF                    +8.9 ps in every mode                             0               own checks
+rx_clk pin to the tile clock pins, SS    314.2 to 320.5 ps                                 350 ps (share)  own checks
+Mean rx_clk arrival at the registers     510.1 ps at SS, 391.4 ps at TT, 323.0 ps at FF                    sign-off
+Mean mgmt_clk arrival at the registers   71.0 ps at SS, 52.1 ps at TT, 41.2 ps at FF                       sign-off
+Setup slack at SS                        tile +42.1 ps, top +65.6 ps                       0               sign-off
+Hold slack at FF                         tile +13.8 ps, top +12.1 ps                       0               sign-off
+Flat setup slack at SS                   func +8.3 ps, tiles_off +33.4 ps, shift           0               own checks
+                                         +519.7 ps
+Flat hold slack at FF                    +6.0 ps in every mode                             0               own checks
 IR drop, tile                            VDD_RX 0.292%, VSS 0.311%                         0.5% (share)    sign-off
-IR drop, top                             VDD 1.051%, VDD_RX 0.904%, VSS 1.592%             1.9% (share)    sign-off
-IR drop, both levels, 1.25 times         VDD_RX 1.50%, VSS 2.38%, VDD 1.31%                3%              own checks
-Power at TT in the retraining window     341.7 mW, tiles 8 x 39.4 mW                                       sign-off
+IR drop, top                             VDD 0.936%, VDD_RX 0.904%, VSS 1.567%             1.9% (share)    sign-off
+IR drop, both levels, 1.25 times         VDD_RX 1.50%, VSS 2.35%, VDD 1.17%                3%              own checks
+Power at TT in the retraining window     337.9 mW, tiles 8 x 39.4 mW, top 22.8 mW                          sign-off
 =======================================  ================================================  ==============  ======================
 
 What was not checked
@@ -771,9 +800,10 @@ What was not checked
 
 * Both levels passed a whole sign-off run with the release bars. Its drc
   judges a sample of windows a draw (36 of the tile's 150, 293 of the
-  top's 1,464). Further draws on the same layouts brought the windows
-  judged to 131 of the tile's and 692 of the top's, all without a
-  violation; the rest were never judged (record "Release 3.0").
+  top's 1,464). Further draws brought the windows judged to 131 of the
+  tile's (on its layout, unchanged since 3.0) and 849 of the 3.1 top's, all
+  without a violation; the rest were never judged (records "Release 3.0"
+  and "Release 3.1").
 * The four-state power cycle accepts the one bit that a step down never
   samples (`Errata`_). On the release layouts, seeds 1 to 4 on the routed
   netlists and seed 1 on the RTL passed with no such bit, no unknown and
@@ -782,10 +812,16 @@ What was not checked
   the cells' pins and extracts no device, and the top's trace stops at the
   tile pins.
 * The kit has no antenna rules, so antennas were not checked.
-* Flat hold at FF reads +8.9 ps, under the top's 20 ps flow margin, though
-  it passes its check. The top's routed setup moves by up to 30 ps with any
-  change of its placement, and the layouts were not repeated with other
-  seeds (record "Bump map and floorplan at release 3.0").
+* Flat hold at FF reads +6.0 ps and flat setup at SS +8.3 ps in func,
+  under the flow's margins, though both pass their checks. The port budgets
+  count from one register near the mean clock arrival, and each timer picks
+  its own: flat timing reads the output ports' hold up to 35 ps worse than
+  the layout flow, which the top's 40 ps margin on those ports covers. The
+  top's routed setup moves by up to 30 ps with any change of its placement,
+  and the layouts were not repeated with other seeds.
+* The top's own registers spread over 42.3 ps at SS (508.1 to 550.4 ps),
+  against 21.4 ps at 3.0, since its local trees were built again on the
+  new placement; the cause was not traced further.
 * Sign-off's timer does not count a net tied to two input pins of one gate,
   which slows that gate by 3 to 5 ps at SS (run record "Joint inputs in
   tiles_off"). The layout flow keeps that margin in func.
@@ -794,7 +830,7 @@ What was not checked
   block.
 * The UPF is read by no tool in the flow. The clamps that it names were
   checked instead by the project's netlist check (3,432 clamps on 3,432 tile
-  outputs, all on VDD, on the layouts of ``14c17d3``).
+  outputs, all on VDD, on the release layouts of 3.1).
 * One RC extraction serves every corner, so SS and FF see the same wire
   capacitance.
 * The timing views of the top carry no power data, and their area is the
@@ -802,9 +838,9 @@ What was not checked
   source sign-off's procedure for the mean clock arrival
   (``at_mean_arrival``), which an integrator without it must replace by
   fixed latencies.
-* The seed regression of the 3.0 bench passed all 550 runs of seeds 1 to
-  50 in both simulators (record "Bench at the skew range"). No seed above
-  50 was run.
+* The seed regression of the 3.0 bench, which 3.1 keeps locked, passed all
+  550 runs of seeds 1 to 50 in both simulators on the 3.0 RTL that 3.1
+  keeps (record "Bench at the skew range"). No seed above 50 was run.
 * Two inject cases, a carry up and a saturated counter, are tested only in
   the unit bench of the lane registers and checker (``make inject-bench``),
   since no port can place a write on the one carry-up cycle or preload a

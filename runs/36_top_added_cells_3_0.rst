@@ -41,7 +41,7 @@ Class                                  Cells   Delay cells   mW (TT)
 =====================================  ======  ============  =======
 Hold repair (``holdN``)                15,637  14,519        2.44
 Repair: slew and the cures of nets     6,242   87            9.21
-into or over the tiles (``load_slew``)
+into or over tiles (``load_slew``)
 Repair: long wires (``max_length``)    83      4             0.01
 Repair: setup (``rebuffer``)           2,566   320           0.41
 Port buffers                           6,862   1,612         3.26

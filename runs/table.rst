@@ -62,4 +62,7 @@ feaa2ef     tile (16)  synthesis    -376     -468,497   n/a     n/a       n/a   
 dc0be45     top        sign-off     +32.7    0          +21.2   0         0       42,811                     32_first_signoff_3_0
 d0f9543     tile       release      +42.1    0          +13.8   0         0       65,613      70.4%          35_release_3_0
 d0f9543     top        release      +32.7    0          +21.2   0         0       42,811                     35_release_3_0
+b4abcfa     top        sign-off     +65.6    0          +12.1   0         0       23,078                     37_release_3_1
+e36b780     tile       release      +42.1    0          +13.8   0         0       65,613      70.4%          37_release_3_1
+e36b780     top        release      +65.6    0          +12.1   0         0       23,903                     37_release_3_1
 ==========  =========  ===========  =======  =========  ======  ========  ======  ==========  =============  ========================
