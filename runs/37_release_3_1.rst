@@ -206,6 +206,15 @@ folder of its own) judged 849 of the 1,464 windows (58.0%;
 ``flow/checks/drc_windows.py``), all with 0 violations, under the aim of
 80%. The tile's 131 of 150 from 3.0's draws stand, its layout unchanged.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``e36b780`` with an empty home folder, now
+``make -j2 ci THREADS=8`` (two targets side by side at eight threads each,
+none dropped; the serial run took 32.2 minutes at 3.0), passed in 19.1
+minutes against the 30-minute aim. The release run's last 12 minutes (the
+check cases and the end of the power cycle) ran beside it.
+
 Not run
 -------
 
