@@ -166,6 +166,7 @@ Top power at TT, retraining window       26.7 mW                  22.8 mW
 Block power                              341.7 mW                 337.9 mW
 Setup at SS, tile / top                  +42.1 / +32.7 ps         +42.1 / +65.6 ps
 Hold at FF, tile / top                   +13.8 / +21.2 ps         +13.8 / +12.1 ps
+Top hold at FF in shift (scan)           +21.2 ps                 +12.1 ps
 Flat setup at SS: func, tiles_off,       +20.6, +28.5, +519.2 ps  +8.3, +33.4, +519.7 ps
 shift
 Flat hold at FF                          +8.9 ps                  +6.0 ps
