@@ -75,12 +75,12 @@ at FF; each is counted with the class of the worst path through it:
 ==========================  =====  ============  =====  ======
 Class                       CTS    Global route  ECO    Cells
 ==========================  =====  ============  =====  ======
-Adapter ports               932    3,036         2,802  6,770
+Adapter ports               932    3,036         2,803  6,771
 Output stage D pins         40     2,915         1,333  4,288
 FE inputs into tile pins    0      44            1,322  1,366
 FE code ports               0      0             4      4
 Other ports                 0      5             5      10
-Scan inputs (SI)            678    206           1,890  2,774
+Scan inputs (SI)            678    206           1,889  2,773
 Other top paths             107    115           155    377
 ==========================  =====  ============  =====  ======
 
