@@ -801,7 +801,7 @@ What was not checked
 * Both levels passed a whole sign-off run with the release bars. Its drc
   judges a sample of windows a draw (36 of the tile's 150, 293 of the
   top's 1,464). Further draws brought the windows judged to 131 of the
-  tile's (on its layout, unchanged since 3.0) and 849 of the 3.1 top's, all
+  tile's (on its layout, unchanged since 3.0) and 992 of the 3.1 top's, all
   without a violation; the rest were never judged (records "Release 3.0"
   and "Release 3.1").
 * The four-state power cycle accepts the one bit that a step down never

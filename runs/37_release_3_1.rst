@@ -202,8 +202,8 @@ the 120 ps limit and sign-off's port skew (22.8 ps against 33.3 ps at
 SS), and was not traced further.
 
 DRC on the 3.1 top: the release run's whole drc and draws with seeds 2 to
-7 on the same layout (``signoff run --only drc --seed N``, each in a
-folder of its own) judged 849 of the 1,464 windows (58.0%;
+10 on the same layout (``signoff run --only drc --seed N``, each in a
+folder of its own) judged 992 of the 1,464 windows (67.8%;
 ``flow/checks/drc_windows.py``), all with 0 violations, under the aim of
 80%. The tile's 131 of 150 from 3.0's draws stand, its layout unchanged.
 
@@ -221,7 +221,7 @@ Not run
 
 * The seed regression was not run again; the RTL and the bench are 3.0's
   (record 33).
-* 615 of the top's windows were never judged by the drc.
+* 472 of the top's windows were never judged by the drc.
 * The intermediate builds of the table above were judged by sign-off's
   ``slack`` and ``electrical`` checks and, where the table gives it, flat
   timing; none had a whole sign-off run.
