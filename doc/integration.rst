@@ -107,12 +107,13 @@ map and floorplan at release 3.0".
 ``TILES[23:16]`` holds one flag a tile, set when every enabled lane of that
 tile found the header in the last attempt. The top takes the flags with the
 deskew target at the end of each attempt's gather, whether the attempt then
-passes or fails, and holds them until the next gather. A read between
-attempts, or in the next attempt up to its target, therefore shows what the
-last attempt saw. The flags are cleared by the rx reset and read 0 whenever
-the power sequencer is not in ON (state 6), and so while the tiles are off.
-They tell a tile with a lane that missed the header from one whose lanes
-all found it, where a failure lies in the delay range (see `Deskew`_).
+passes or fails, and holds them until the next gather. The rx reset and the
+power sequencer leaving ON (state 6) clear them. A read between attempts, or
+in the next attempt up to its target, therefore shows what the last attempt
+saw, and 0 from a power-down until the first gather after the next
+power-up. They tell a tile with a lane that missed the header from one whose
+lanes all found it, where a failure lies in the delay range (see
+`Deskew`_).
 
 The ILO integrates the sum of all lane votes, which grows with the lanes,
 and its gain shift resets to 1 for 128 lanes in place of 2.
@@ -457,9 +458,10 @@ Reset           Domain    Minimum length      Clears
 Both resets are active low and asynchronous at the pin. Each passes a
 three-flop synchronizer into a synchronous reset of its domain, because the
 kit's scan flops have no asynchronous reset, so both clocks must run for
-the whole of either reset. Either reset may be applied alone or with the
-other, and the design specification (section "Bridge") gives the outcome of
-a transfer that each one catches.
+the whole of either reset. Outside the resets mgmt_clk may stop between
+packets, once the status word of the last packet has been taken. Either
+reset may be applied alone or with the other, and the design specification
+(section "Bridge") gives the outcome of a transfer that each one catches.
 
 * ``mg_req_ready`` and ``mg_rsp_valid`` fall at most 4 mgmt_clk cycles after
   ``mgmt_rst_n`` falls at the pin, and at most 5 rx_clk plus 4 mgmt_clk
@@ -833,6 +835,9 @@ What was not checked
   outputs, all on VDD, on the release layouts of 3.1).
 * One RC extraction serves every corner, so SS and FF see the same wire
   capacitance.
+* No crosstalk (coupling) analysis was run at either level, and the top is
+  laid out with the layout tool's cures against switching neighbours off
+  (the tile keeps them).
 * The timing views of the top carry no power data, and their area is the
   cell area, not the outline. The SDCs of the top, its model's included,
   source sign-off's procedure for the mean clock arrival

@@ -113,13 +113,13 @@ Address  Name               Kind  Reset        Fields
 0x00     ``ID``             RO    0x52585054   block identifier
 0x01     ``CONTROL``        RW    0x00000001   [0] power_on, [1] pause, [2] periodic_en, [8] retrain (write 1, reads 0), [9] resume (write 1, reads 0)
 0x02     ``STATUS``         RO    0x20000000   [3:0] power state, [4] locked, [5] ad_valid, [6] paused, [7] attempt in progress, [15:8] lock failures (saturating), [16] rail good, [31:28] revision (2)
-0x03     ``WINDOW_PERIOD``  RW    0x00000000   cycles between the starts of periodic attempts, 0 for none
+0x03     ``WINDOW_PERIOD``  RW    0x00000000   [31:0] cycles between the starts of periodic attempts, 0 for none
 0x04     ``WINDOW_LENGTH``  RW    0x00000060   [7:0] window cycles
 0x05     ``TRAIN_LEAD``     RW    0x00000080   [7:0] cycles from ``ad_train`` rise to the window
 0x06     ``TRAIN_TAIL``     RW    0x00000010   [7:0] cycles from lock to ``ad_train`` fall
 0x07     ``ILO``            RW    0x00000001   [3:0] gain_shift (8 to 15 act as 7), [8] override_en, [23:16] override_code
 0x08     ``DESKEW``         RO    0x00000000   [7:0] target of the last attempt, [15:8] its latest arrival
-0x09     ``TILES``          RO    0x10000000   [7:0] locked_all per tile, [15:8] lane_error per tile, [23:16] found_all per tile at the last gather, [31:24] lanes_per_tile (16)
+0x09     ``TILES``          RO    ``L << 24``  [7:0] locked_all per tile, [15:8] lane_error per tile, [23:16] found_all per tile at the last gather, [31:24] lanes_per_tile (``L``)
 =======  =================  ====  ===========  ======================================================
 
 Power state codes: 0 OFF, 1 RAMP, 2 SETTLE, 3 TILE_RESET, 4 FLUSH, 5
@@ -127,9 +127,10 @@ RELEASE, 6 ON, 7 DOWN.
 
 Lane registers (bit 15 = 1, [14:12] tile, [11:7] lane, [6:4] 0, [3:0]
 register). Lane ``l`` of tile ``t`` has its registers at 0x8000 + 0x1000t +
-0x80l, so with 16 lanes a tile they lie from 0x8000 to 0xF787. An address
-with a lane of 16 or more, a register above 7 or bits [6:4] set is outside
-the map, and so is a top address above 0x09 or with bits [14:8] set.
+0x80l, so they lie from 0x8000 to 0xF007 + 0x80(``L`` - 1), which is 0xF787
+with 16 lanes a tile. An address with a lane of ``L`` or more, a register
+above 7 or bits [6:4] set is outside the map, and so is a top address above
+0x09 or with bits [14:8] set.
 
 =======  ===============  ====  ===========  ======================================================
 Offset   Name             Kind  Reset        Fields

@@ -112,7 +112,9 @@ The lane's own code is p = ``P[15:9]``. Edge 5 registers the code that
 the FE sees, f, which the sampler swap below derives from p, and it drives
 the tile's ``fe_pi_code`` bits. The proportional and integral terms are
 each at most 2,560 in size, so p moves at most 5 codes a cycle. A disabled
-lane holds ``I``, ``P`` and the swap flag. ``I``, ``P`` and the code reset
+lane holds ``I``, ``P``, the swap flag and the votes in its pipeline, so its
+first three updates after a re-enable apply the votes of the last three
+words that it sampled before the disable. ``I``, ``P`` and the code reset
 to 0.
 
 Both shifts are applied at edge 3, with the shift values of that cycle,
@@ -195,7 +197,11 @@ launched the new code.
   neither steps nor carries. While ``CTRL.delay_ovr_en`` is set the output
   register takes the word ``CTRL.delay_ovr`` places back (an override above
   10 acts as 10) and carries leave the delay as it is. ``STATUS`` shows the
-  lane's own slip and delay.
+  lane's own slip and delay. Under a slip override the lane's own slip takes
+  no step, and under either override its own delay takes no carry, so both
+  can fall out of step with the stream. Neither override affects
+  ``STATUS.locked`` or ``ad_valid``, and software retrains after clearing
+  one.
 * A disabled lane holds its datapath, the delay line included, so the words
   it sends around its re-enable are not aligned.
 
@@ -229,9 +235,11 @@ Every lane of every tile sees the window flag in the same cycle, so
 arrivals compare across tiles. ``STATUS.found``, ``STATUS.locked`` and
 ``STATUS.lane_error`` are cleared in the first cycle of each window.
 
-Until the delay is loaded, a slip carry changes the recorded arrival instead
-of the delay: a carry that would add one word of delay subtracts one from
-the arrival, and the other way round. The arrival saturates at 0 and 255.
+From the edge after the one that loads the slip until the delay is loaded, a
+slip carry changes the recorded arrival instead of the delay: a carry that
+would add one word of delay subtracts one from the arrival, and the other
+way round. A carry before that, the one of the header's own raw word
+included, changes the delay. The arrival saturates at 0 and 255.
 The delay is then loaded from the corrected arrival. A carry in the cycle
 of the load, and every carry after it, changes the delay.
 
@@ -281,8 +289,9 @@ compared at edge x + 1 and counted at edge x + 3, if the checker is still
 armed and enabled then.
 
 * A cycle that writes two words (a carry down) compares only the second,
-  and the sequence moves on by both. A header whose halves straddle such a
-  cycle is not seen.
+  and the sequence moves on by both. A header whose two halves are the two
+  words of such a cycle arms the checker, and one whose second half is the
+  first word of such a cycle does not.
 * The checker is disarmed at the rise of the attempt flag, while the lane
   is disabled, and while ``CTRL.check_en`` is low outside an attempt. It
   then waits for the header of the next attempt.
@@ -337,7 +346,9 @@ The count enable is ``CTRL.check_en`` and the checker armed. The lane
 registers, the bus endpoint, the net vote register and the checker's
 arming state never sit behind the lane_en gate, so a lane written off can
 be written on again. The tile reset opens every gate, so the synchronous
-reset reaches every flop. The bus endpoint hands each lane a registered
+reset reaches every flop that has a reset. The sample input registers, the
+delay line and the other word registers have none and fill with samples
+through the open gates. The bus endpoint hands each lane a registered
 one-hot write strobe for each register, so every gate's enable is at most
 two gates behind registers. The gates' test enable is ``scan_en``.
 
@@ -465,7 +476,9 @@ filler.
 The events of an attempt, in rx_clk edges from the rise of ``ad_train``
 (``rt_active`` to the tiles rises with it), with W = ``TRAIN_LEAD`` +
 ``WINDOW_LENGTH``. A ``TRAIN_LEAD``, ``WINDOW_LENGTH`` or ``TRAIN_TAIL`` of
-0 counts as 1.
+0 counts as 1. Retraining reads ``TRAIN_LEAD`` at each rise of ``ad_train``,
+``WINDOW_LENGTH`` when the window opens and ``TRAIN_TAIL`` at the lock
+decision, so a write during an attempt acts from the setting's next read.
 
 ==========================  ==================================================
 Edge                        Event
@@ -485,26 +498,29 @@ W + 19, W + 35              ``ad_train`` falls after a failure, and rises for
   arrival reaches the pins at W + 4. ``DESKEW`` is written at every load.
 * An attempt passes when every tile shows ``rt_locked_all`` and
   ``rt_found_all`` at its pins in cycle W + 17, one cycle after the
-  ``TILE_LOCK_LATENCY``. A pass sets ``STATUS.locked``, a failure adds one
-  to the lock failure count, which saturates at 255.
+  ``TILE_LOCK_LATENCY``. A pass sets ``STATUS.locked``, and the start of an
+  attempt clears it (a retry after a failure is no start). A failure adds
+  one to the lock failure count, which saturates at 255.
 * ``TILES.found_all`` holds each tile's ``rt_found_all`` as it stood at the
   pins in cycle W + 10, taken at edge W + 12 with the target into eight
-  flops of their own. It changes only there, so a read between attempts,
-  or in an attempt before its edge W + 12, returns the flags of the last
-  gather. While failing attempts repeat, a tile whose lanes missed the
-  header thus reads 0 in every cycle, and one whose lanes found it but
-  failed the lock reads 1. The rx reset clears the flags, and they are 0
-  while the sequencer is in any state other than ON. The lock check reads
-  the row register, which follows the tiles every cycle.
+  flops of their own. The rx reset and leaving ON clear them, and
+  otherwise they change only there, so a read between attempts, or in an
+  attempt before its edge W + 12, returns the flags of the last gather
+  since the sequencer entered ON (0 before the first). While failing
+  attempts repeat, a tile whose lanes missed the header thus reads 0 in
+  every cycle, and one whose lanes found it but failed the lock reads 1.
+  The lock check reads the row register, which follows the tiles every
+  cycle.
 * The first attempt after power-up starts one edge after the sequencer
   enters ON. A lane error starts an attempt only when none is in progress
   and the last one passed. Lanes clear their error at the start of the
   window.
 * The period counter runs while ``CONTROL.periodic_en`` is set,
-  ``WINDOW_PERIOD`` is not 0 and the sequencer is in ON. It restarts at
-  every start of an attempt (the retry after a failure is no start) and at
-  every expiry. An expiry during an attempt is dropped, so periodic
-  attempts start exactly ``WINDOW_PERIOD`` cycles apart.
+  ``WINDOW_PERIOD`` is not 0 and the sequencer is in ON. It restarts when
+  it starts to run, at every start of an attempt and at every expiry, and
+  takes a new ``WINDOW_PERIOD`` only when it restarts. An expiry during an
+  attempt is dropped, so periodic attempts start exactly ``WINDOW_PERIOD``
+  cycles apart.
 * ``STATUS`` bit 7 is high from the first rise of ``ad_train`` to its last
   fall, the 16-cycle gaps included. Leaving ON ends an attempt at once and
   clears ``STATUS.locked``.
