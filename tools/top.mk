@@ -138,7 +138,7 @@ top-early: $(TOP_DIR)/placed.def tile-views
 top-layout-check: $(TOP_DIR)/final.def
 	$(PYTHON) flow/check_layout.py --level $(TOP) --summary $(TOP_DIR)/reports/final_summary.txt
 
-CI_TARGETS += top top-check top-early
+CI_TARGETS += top top-check top-early top-layout-check scan-shift-top equivalence-top
 
 .PHONY: top-layout-check clean-top
 clean-top:
