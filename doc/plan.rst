@@ -187,12 +187,22 @@ launched the new code.
   becomes 0 and the delay falls by one. A step down from slip 0 completes
   two, so the slip becomes 15 and the delay rises by one. Every output bit
   keeps its latency.
-* Slip, delay and lane error change in the cycle in which the stepped word
-  reaches the aligner.
+* Slip and delay change in the cycle in which the stepped word reaches the
+  aligner.
 * A carry that would take the delay outside 0 to 10 holds the delay at its
-  end. On a locked lane it also sets the sticky lane error
-  (``STATUS.lane_error``) and clears ``STATUS.locked``, which requests a
-  retraining window.
+  end, which repeats or drops a word. On a locked lane the lane sees such a
+  carry coming at the edge at which the code of its step leaves the code
+  register, ``FE_CODE_DELAY`` + 4 edges before the carry: a step up with
+  slip 15 and delay 0, or a step down with slip 0 and delay 10, with no
+  step of the other direction on its way and no override set. At that edge
+  it sets the sticky lane error (``STATUS.lane_error``) and clears
+  ``STATUS.locked``, which requests a retraining window, so that
+  ``ad_valid`` falls before the first word sampled at the new code (section
+  "Valid strobe"). The slip and delay then at the lane are those that the
+  step meets, because two steps in one direction lie at least 10 cycles
+  apart. A carry outside the range that was not foreseen, where an override
+  was cleared while the step was on its way, sets the error when it
+  happens.
 * While ``CTRL.slip_ovr_en`` is set the aligner uses ``CTRL.slip_ovr`` and
   neither steps nor carries. While ``CTRL.delay_ovr_en`` is set the output
   register takes the word ``CTRL.delay_ovr`` places back (an override above
@@ -227,21 +237,32 @@ lowest offset if several match, the lane records
 
 Found, arrival and slip change two edges after the compare, when the
 aligner reaches the raw word in which the header starts. The output words
-of that edge still follow the old slip. A disabled lane never matches.
+of that edge still follow the old slip. A disabled lane never matches,
+and a lane disabled after its match drops the pending load, so it is not
+locked in that attempt.
 A match is dropped if its 32 bits run across the start of a raw word that
 carries a slip step, because the raw words hold a missing or repeated bit
 there. The lane may then miss the header, and the attempt fails.
 Every lane of every tile sees the window flag in the same cycle, so
 arrivals compare across tiles. ``STATUS.found``, ``STATUS.locked`` and
-``STATUS.lane_error`` are cleared in the first cycle of each window.
+``STATUS.lane_error`` are cleared in the first cycle of each window, on a
+disabled lane too.
 
 From the edge after the one that loads the slip until the delay is loaded, a
 slip carry changes the recorded arrival instead of the delay: a carry that
 would add one word of delay subtracts one from the arrival, and the other
 way round. A carry before that, the one of the header's own raw word
-included, changes the delay. The arrival saturates at 0 and 255.
-The delay is then loaded from the corrected arrival. A carry in the cycle
-of the load, and every carry after it, changes the delay.
+included, changes the delay. The delay is then loaded from the corrected
+arrival. A carry in the cycle of the load, and every carry after it,
+changes the delay.
+
+The corrected arrival is kept exactly, so it can reach -1 and 256. The
+carries between a match and the load alternate in direction, because 16
+steps one way take longer than any attempt, so it stays within one of the
+count. The tile's latest arrival and the lane's ``ARRIVAL`` register take
+it within 0 to 255. An arrival of -1 then counts as 0, which leaves the
+target above every lane's arrival, and a lane with an arrival of 256 loads
+no delay and is not locked.
 
 Deskew target and lock
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -260,11 +281,12 @@ the earlier lane asks for a delay of 10 and is not locked. A skew of 127 unit
 intervals gives at most 128 bits, which is always within 8 words.
 
 In the cycle in which the lane sees ``rt_target_load`` (one edge after the
-tile pins), a lane that found the header loads the delay if ``T -
+tile pins), an enabled lane that found the header loads the delay if ``T -
 arrival`` lies in 0 to 9, and ``STATUS.locked`` is set with it at the next
 edge. Otherwise the lane keeps its delay and is not locked. A second load
 in one window changes nothing. ``STATUS.locked`` is cleared at the start of
-each window and by a lane error.
+each window, by a lane error and while the lane is disabled, because a
+disabled lane's datapath stops while its stream goes on.
 
 PRBS checker
 ~~~~~~~~~~~~
@@ -329,7 +351,8 @@ through a multiplexer of its own:
 Gate                    Enable                                           Registers
 ======================  ===============================================  ==========================
 ``u_datapath_gate``     ``CTRL.lane_en``                                 phase detector, loop
-                                                                         filter, deskew
+                                                                         filter, deskew but
+                                                                         not its two flags
 ``u_check_gate``        attempt flag or ``CTRL.check_en``                header search, checker
                                                                          compare
 ``u_line_gate``         ``CTRL.lane_en`` without a carry up              delay line
@@ -345,7 +368,8 @@ Gate                    Enable                                           Registe
 The count enable is ``CTRL.check_en`` and the checker armed. The lane
 registers, the bus endpoint, the net vote register and the checker's
 arming state never sit behind the lane_en gate, so a lane written off can
-be written on again. The tile reset opens every gate, so the synchronous
+be written on again. Nor do the deskew's lock and lane error flags, so that
+the window start clears them on a disabled lane. The tile reset opens every gate, so the synchronous
 reset reaches every flop that has a reset. The sample input registers, the
 delay line and the other word registers have none and fill with samples
 through the open gates. The bus endpoint hands each lane a registered
@@ -358,7 +382,9 @@ Tile
 * ``rxpt_tile_sum`` adds the 16 lane votes in two stages (edges 4 and 5)
   into a signed 10-bit tile error, registered at the tile output.
 * ``rxpt_skew_max`` gives the latest arrival among the enabled lanes that
-  found the header, and whether all enabled lanes found it.
+  found the header, and whether all enabled lanes found it and are locked,
+  each in two register stages, and whether any enabled lane has a lane
+  error, in one.
 * The bus endpoint takes one register request at a time and answers after a
   fixed number of cycles.
 * The reset pipeline registers ``tile_rst_n`` twice and fans it out.
@@ -511,10 +537,18 @@ W + 19, W + 35              ``ad_train`` falls after a failure, and rises for
   every cycle, and one whose lanes found it but failed the lock reads 1.
   The lock check reads the row register, which follows the tiles every
   cycle.
-* The first attempt after power-up starts one edge after the sequencer
-  enters ON. A lane error starts an attempt only when none is in progress
-  and the last one passed. Lanes clear their error at the start of the
-  window.
+* No attempt starts in the first ``LOOP_SETTLE_CYCLES`` (1,024) cycles of
+  ON, and the first attempt after power-up starts 1,025 edges after the
+  sequencer enters ON. A lane can follow the common phase only once the
+  common loop has taken out most of the FE's frequency error (at most
+  about 8 votes x 2^4 = 128 of a frequency error of 200 at the reset
+  ``kp_shift``), and a header matched before that can be one bit off by
+  lock, with no step to show it. At the slowest gain shift in use (0) the
+  ILO code is within 6 of its target about 850 cycles after an rx reset
+  (section "Loop gain"). A retrain write, a period expiry or a lane error
+  in those cycles starts nothing.
+* A lane error starts an attempt only when none is in progress and the
+  last one passed. Lanes clear their error at the start of the window.
 * The period counter runs while ``CONTROL.periodic_en`` is set,
   ``WINDOW_PERIOD`` is not 0 and the sequencer is in ON. It restarts when
   it starts to run, at every start of an attempt and at every expiry, and
@@ -539,12 +573,17 @@ and the lead and tail cover the words in flight at both ends.
 A raw word captured at edge c reaches ``ad_data`` at edge c + 6 + d for a
 word delay d, and the aligned word also carries bits of the word captured
 at c - 1. The flag of capture edge c is the state in the cycle before c:
-the sequencer in ON, the last attempt passed, no attempt in progress and
-every tile showing ``rt_locked_all``. ``ad_valid`` at edge u is the AND of
-the flag over the captures u - 17 to u - 6, so it falls 7 edges after
-``ad_train`` rises and rises 18 edges after it falls. A lane error drops it
-with the same latency. In every power state other than ON, ``ad_valid`` is
-low from the next edge and the flag history is cleared.
+the sequencer in ON, the last attempt passed, no attempt in progress,
+every tile showing ``rt_locked_all`` and none showing ``rt_lane_error``.
+``ad_valid`` at edge u is the AND of the flag over the captures u - 17 to
+u - 6, so it falls 7 edges after ``ad_train`` rises and rises 18 edges
+after it falls. A lane error set at edge L, the edge at which the code of a
+step leaves the lane's code register, is at the tile pins at L + 1 and in
+the top's row register at L + 2, so the flag is low from capture L + 3, the
+first word sampled at the new code. At delay 0 that word reaches
+``ad_data`` at L + 9, where the word that the held delay repeats would
+stand, and ``ad_valid`` is low there. In every power state other than ON,
+``ad_valid`` is low from the next edge and the flag history is cleared.
 
 Power sequence
 ~~~~~~~~~~~~~~

@@ -4,12 +4,18 @@ module rxpt_deskew
 (
   input  logic                 clk,
   input  logic                 line_clk,        // stopped by a carry up
+  input  logic                 free_clk,        // runs while the lane is disabled
   input  logic                 rst_n,
+  input  logic                 lane_en,
 
   // RAW WORDS
   input  logic [WORD_W-1:0]    raw_word,        // edge 1
   input  logic                 raw_step_up,     // the raw word starts one bit later in the stream
   input  logic                 raw_step_down,   // one bit earlier, with an unsampled bit before it
+  input  logic                 launch_up,       // a step leaves with the code at the next edge
+  input  logic                 launch_down,
+  input  logic [FE_CODE_DELAY:0] up_flight,     // steps between the code and the input register
+  input  logic [FE_CODE_DELAY:0] down_flight,
   output logic [WORD_W-1:0]    middle_word,     // edge 2
   output logic                 middle_step,
   output logic [WORD_W-1:0]    oldest_word,     // edge 3
@@ -25,7 +31,7 @@ module rxpt_deskew
   input  logic                 target_load,
   input  logic [ARRIVAL_W-1:0] target,
   input  logic                 pending,
-  input  logic [ARRIVAL_W-1:0] arrival,
+  input  logic signed [ARRIVAL_W+1:0] arrival,
 
   // ALIGNED WORDS
   output logic [WORD_W-1:0]    out_data,
@@ -69,6 +75,9 @@ module rxpt_deskew
   logic                  delay_at_top;
   logic                  delay_at_bottom;
   logic                  delay_error;
+  logic                  up_ahead;
+  logic                  down_ahead;
+  logic                  error_ahead;
   logic [3:0]            delay_next;
   logic [3:0]            delay_used;
   logic [WORD_W-1:0]     tap_word;
@@ -180,7 +189,7 @@ module rxpt_deskew
   // The load takes the carry of its own cycle, which no longer moves the
   // arrival. A carry outside the range holds the delay at its end and, on a
   // locked lane, sets the lane error.
-  assign load_delay = (ARRIVAL_W+2)'(target) - (ARRIVAL_W+2)'(arrival)
+  assign load_delay = (ARRIVAL_W+2)'(target) - arrival
                     + (ARRIVAL_W+2)'(carry_down) - (ARRIVAL_W+2)'(carry_up);
   assign load_in_range = (load_delay >= 0) && (load_delay < (ARRIVAL_W+2)'(MAX_DELAY));
   assign load_now = target_load & pending;
@@ -205,19 +214,41 @@ module rxpt_deskew
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delay <= '0;
-      locked <= 1'b0;
-      lane_error <= 1'b0;
     end else begin
       delay <= delay_next;
-      if (window_start) begin
-        locked <= 1'b0;
-        lane_error <= 1'b0;
-      end else if (load_now) begin
-        locked <= load_in_range;
-      end else if (delay_error && locked) begin
-        locked <= 1'b0;
-        lane_error <= 1'b1;
-      end
+    end
+  end
+
+  // LOCK AND LANE ERROR
+  // A step whose carry the delay cannot take is known when its code leaves
+  // the code register, FE_CODE_DELAY + 4 edges before the carry: the slip
+  // and delay then are those that the step meets, since two steps in one
+  // direction lie at least 10 cycles apart, and a step the other way still
+  // on its way rules the carry out. The lane error is raised then, so that
+  // the valid flag falls before the first word sampled at that code. A
+  // carry outside the range that was not foreseen, where an override was
+  // cleared while the step was on its way, still raises it. Both flags run
+  // on the free clock, so that the window start clears them on a disabled
+  // lane, and a disabled lane is not locked, since its datapath stops while
+  // the stream goes on.
+  assign up_ahead = launch_up & (slip == 4'd15) & delay_at_bottom & ~(|down_flight) & ~(|down_pipe);
+  assign down_ahead = launch_down & (slip == 4'd0) & delay_at_top & ~(|up_flight) & ~(|up_pipe);
+  assign error_ahead = ~slip_override_en & ~delay_override_en & (up_ahead | down_ahead);
+
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+      lane_error <= 1'b0;
+    end else if (window_start) begin
+      locked <= 1'b0;
+      lane_error <= 1'b0;
+    end else if (!lane_en) begin
+      locked <= 1'b0;
+    end else if (load_now) begin
+      locked <= load_in_range;
+    end else if ((error_ahead || delay_error) && locked) begin
+      locked <= 1'b0;
+      lane_error <= 1'b1;
     end
   end
 

@@ -22,7 +22,8 @@ module rxpt_header_search
   output logic [3:0]           slip_value,
   output logic                 found,
   output logic                 pending,        // found and the delay not yet loaded
-  output logic [ARRIVAL_W-1:0] arrival
+  output logic signed [ARRIVAL_W+1:0] arrival_exact,  // corrected for carries, -1 to 256
+  output logic [ARRIVAL_W-1:0] arrival         // the same within 0 to 255
 );
 
   logic [3*WORD_W-1:0]  span;
@@ -30,8 +31,6 @@ module rxpt_header_search
   logic [15:0]          usable;
   logic [15:0]          match;
   logic [ARRIVAL_W-1:0] match_count;
-  logic [ARRIVAL_W-1:0] arrival_later;
-  logic [ARRIVAL_W-1:0] arrival_earlier;
 
   // COMPARE
   assign span = {newest_word, middle_word, oldest_word};
@@ -71,29 +70,46 @@ module rxpt_header_search
 
   // ARRIVAL
   // Until the delay is loaded a carry moves the arrival, so that the delay
-  // loaded from it keeps the header at the target. Both moved values are
-  // formed ahead of the carry, which arrives late in the cycle.
-  assign arrival_later = (arrival == '1) ? arrival : arrival + 1'b1;
-  assign arrival_earlier = (arrival == '0) ? arrival : arrival - 1'b1;
-
+  // loaded from it keeps the header at the target. It is kept without
+  // saturation, two bits wider than the count: the carries between a match
+  // and the load alternate in direction, since 16 steps one way take far
+  // longer than an attempt, so it stays within one of the count. A lane
+  // disabled after its match drops the pending load, since its datapath
+  // stops while the stream goes on, and it is not locked in that attempt.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       found <= 1'b0;
       pending <= 1'b0;
-      arrival <= '0;
+      arrival_exact <= '0;
     end else if (window_start) begin
       found <= 1'b0;
+      pending <= 1'b0;
+    end else if (!lane_en) begin
       pending <= 1'b0;
     end else if (slip_load) begin
       found <= 1'b1;
       pending <= 1'b1;
-      arrival <= match_count;
+      arrival_exact <= (ARRIVAL_W+2)'(match_count);
     end else if (pending && target_load) begin
       pending <= 1'b0;
-    end else if (pending && lane_en && carry_up) begin
-      arrival <= arrival_later;
-    end else if (pending && lane_en && carry_down) begin
-      arrival <= arrival_earlier;
+    end else if (pending && carry_up) begin
+      arrival_exact <= arrival_exact + 1'b1;
+    end else if (pending && carry_down) begin
+      arrival_exact <= arrival_exact - 1'b1;
+    end
+  end
+
+  // The latest arrival of the tile and STATUS take it within 0 to 255. An
+  // arrival of -1 then counts as 0, which leaves the target at least one
+  // above every lane's arrival, and one of 256 as 255, whose lane then
+  // cannot load a delay and is not locked.
+  always_comb begin
+    if (arrival_exact < 0) begin
+      arrival = '0;
+    end else if (arrival_exact > $signed((ARRIVAL_W+2)'(255))) begin
+      arrival = '1;
+    end else begin
+      arrival = arrival_exact[ARRIVAL_W-1:0];
     end
   end
 

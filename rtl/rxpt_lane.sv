@@ -62,6 +62,10 @@ module rxpt_lane
   logic signed [VOTE_W-1:0] net_vote;
   logic                     step_up;
   logic                     step_down;
+  logic                     launch_up;
+  logic                     launch_down;
+  logic [FE_CODE_DELAY:0]   up_flight;
+  logic [FE_CODE_DELAY:0]   down_flight;
   logic signed [15:0]       integral;
 
   logic                     window_last;
@@ -72,6 +76,7 @@ module rxpt_lane
   logic                     slip_load;
   logic [3:0]               slip_value;
   logic                     pending;
+  logic signed [ARRIVAL_W+1:0] arrival_exact;
   logic                     carry_up;
   logic                     carry_down;
   logic [3:0]               slip;
@@ -144,6 +149,10 @@ module rxpt_lane
     .word_swap   (word_swap),
     .step_up     (step_up),
     .step_down   (step_down),
+    .launch_up   (launch_up),
+    .launch_down (launch_down),
+    .up_flight   (up_flight),
+    .down_flight (down_flight),
     .integral    (integral)
   );
 
@@ -187,6 +196,7 @@ module rxpt_lane
     .slip_value   (slip_value),
     .found        (found),
     .pending      (pending),
+    .arrival_exact (arrival_exact),
     .arrival      (arrival)
   );
 
@@ -194,10 +204,16 @@ module rxpt_lane
   rxpt_deskew u_deskew (
     .clk               (datapath_clk),
     .line_clk          (line_clk),
+    .free_clk          (rx_clk),
     .rst_n             (rst_n),
+    .lane_en           (lane_en),
     .raw_word          (data_word),
     .raw_step_up       (step_up),
     .raw_step_down     (step_down),
+    .launch_up         (launch_up),
+    .launch_down       (launch_down),
+    .up_flight         (up_flight),
+    .down_flight       (down_flight),
     .middle_word       (middle_word),
     .middle_step       (middle_step),
     .oldest_word       (oldest_word),
@@ -211,7 +227,7 @@ module rxpt_lane
     .target_load       (target_load),
     .target            (target),
     .pending           (pending),
-    .arrival           (arrival),
+    .arrival           (arrival_exact),
     .out_data          (out_data),
     .new_words         (new_words),
     .newest_aligned    (newest_aligned),

@@ -14,6 +14,10 @@ module rxpt_loop_filter
   output logic                     word_swap,     // for the word in the input register
   output logic                     step_up,       // for the word in the input register
   output logic                     step_down,
+  output logic                     launch_up,     // a step leaves with the code at the next edge
+  output logic                     launch_down,
+  output logic [FE_CODE_DELAY:0]   up_flight,     // steps launched and not yet at the input register
+  output logic [FE_CODE_DELAY:0]   down_flight,
   output logic signed [15:0]       integral
 );
 
@@ -124,5 +128,9 @@ module rxpt_loop_filter
   assign word_swap = swap_pipe[STEP_STAGES-1];
   assign step_up = up_pipe[STEP_STAGES-1];
   assign step_down = down_pipe[STEP_STAGES-1];
+  assign launch_up = swap_up;
+  assign launch_down = swap_down;
+  assign up_flight = up_pipe;
+  assign down_flight = down_pipe;
 
 endmodule

@@ -32,6 +32,12 @@ package rxpt_pkg;
   localparam int TILE_RESET_CYCLES = 32;
   localparam int FLUSH_CYCLES = 24;
 
+  // RETRAINING
+  // ON cycles before the first attempt after power-up, in which the common loop takes out the front
+  // end's frequency error; at the slowest gain shift in use (0) its code is within 6 of its target
+  // about 850 cycles after an rx reset.
+  localparam int LOOP_SETTLE_CYCLES = 1024;
+
   // BRIDGE
   localparam int RX_BRIDGE_HOLD = 16;
   localparam int MGMT_BRIDGE_HOLD = 4;

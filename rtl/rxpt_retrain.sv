@@ -64,6 +64,7 @@ module rxpt_retrain
   localparam int HISTORY_W = OUTPUT_LATENCY + MAX_DELAY + 1;
 
   localparam int HALF_W = 16;
+  localparam int SETTLE_W = $clog2(LOOP_SETTLE_CYCLES + 1);
 
   logic [2:0]                 phase_q;
   logic [2:0]                 phase_next;
@@ -75,7 +76,9 @@ module rxpt_retrain
   logic [7:0]                 load_value;
   logic                       start;
   logic                       lock_pass;
-  logic                       tiles_on_q;
+  logic [SETTLE_W-1:0]        settle_q;
+  logic                       settled;
+  logic                       settled_q;
   logic                       locked_q;
   logic [7:0]                 failures_q;
 
@@ -188,13 +191,33 @@ module rxpt_retrain
     end
   end
 
+  // LOOP SETTLING
+  // Counts the cycles in ON up to LOOP_SETTLE_CYCLES. No attempt starts
+  // before, so that the first one after power-up judges the headers only
+  // once the common loop has taken out the front end's frequency error and
+  // every lane can follow the common phase with its own loop.
+  assign settled = settle_q == SETTLE_W'(LOOP_SETTLE_CYCLES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !tiles_on) begin
+      settle_q <= '0;
+      settled_q <= 1'b0;
+    end else begin
+      if (!settled) begin
+        settle_q <= settle_q + 1'b1;
+      end
+      settled_q <= settled;
+    end
+  end
+
   // ATTEMPT START
+  // The first attempt starts in the cycle in which the settling count ends.
   // A lane error counts only once the last attempt has locked, since an
   // error during an attempt is decided by that attempt.
   always_comb begin
     start = 1'b0;
-    if (phase_q == IDLE && tiles_on) begin
-      start = !tiles_on_q || retrain_pulse || period_expire || (locked_q && |lane_error_q);
+    if (phase_q == IDLE && tiles_on && settled) begin
+      start = !settled_q || retrain_pulse || period_expire || (locked_q && |lane_error_q);
     end
   end
 
@@ -284,11 +307,9 @@ module rxpt_retrain
     if (!rst_n) begin
       phase_q <= IDLE;
       remaining_q <= '0;
-      tiles_on_q <= 1'b0;
     end else begin
       phase_q <= phase_next;
       remaining_q <= remaining_next;
-      tiles_on_q <= tiles_on;
     end
   end
 
@@ -346,7 +367,11 @@ module rxpt_retrain
   // VALID STROBE
   // history_q[k] holds the flag of the word captured k edges ago. ad_valid
   // needs the flag of every capture that can reach the port in its cycle.
-  assign flag_next = tiles_on && locked_q && phase_q == IDLE && &locked_all_q;
+  // A lane raises its error at the code register edge that launches a step
+  // whose carry its delay cannot take, and the tiles send the error a stage
+  // ahead of the lock, so the flag is low from the first word sampled at
+  // that code, which reaches the port six edges after its capture at delay 0.
+  assign flag_next = tiles_on && locked_q && phase_q == IDLE && &locked_all_q && !(|lane_error_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n || drop_valid) begin

@@ -23,7 +23,6 @@ module rxpt_skew_max
   logic [ARRIVAL_W-1:0] group_max [GROUPS];
   logic [GROUPS-1:0]    group_found;
   logic [GROUPS-1:0]    group_locked;
-  logic [GROUPS-1:0]    group_error;
   logic [GROUPS-1:0]    final_wins;
   logic [ARRIVAL_W-1:0] final_max;
 
@@ -72,7 +71,6 @@ module rxpt_skew_max
       group_max[g] <= pick;
       group_found[g] <= &(found[FIRST +: COUNT] | ~lane_en[FIRST +: COUNT]);
       group_locked[g] <= &(locked[FIRST +: COUNT] | ~lane_en[FIRST +: COUNT]);
-      group_error[g] <= |(lane_error[FIRST +: COUNT] & lane_en[FIRST +: COUNT]);
     end
   end
 
@@ -97,6 +95,10 @@ module rxpt_skew_max
     end
   end
 
+  // OUTPUTS
+  // The lane error takes one stage where the lock takes two, so that the
+  // top's valid flag falls before the first word that a held delay breaks
+  // reaches the port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival_max <= '0;
@@ -107,7 +109,7 @@ module rxpt_skew_max
       arrival_max <= final_max;
       found_all <= &group_found;
       locked_all <= &group_locked;
-      error_any <= |group_error;
+      error_any <= |(lane_error & lane_en);
     end
   end
 
