@@ -253,8 +253,9 @@ checks-ir:
 	$(PYTHON) flow/checks/ir_sum.py --tile $(IR_TILE_REPORT) --top $(IR_TOP_REPORT)
 
 # PROOFS
-# Register flops whose mutants no port can show get a proof at the ports in place of a test. Each proof
-# has a bad task, which lets the flop's effect loose and must fail.
+# Proofs of what the bench cannot show: register flops whose mutants no port can show, the lane error
+# raised ahead of a carry that the delay cannot take, and the timing and step facts that these rely on.
+# Each proof has a bad task, which lets the effect loose or takes a fact away, and must fail.
 PROOFS := $(basename $(notdir $(wildcard tb/proofs/*.sby)))
 PROOF_DIR := $(BUILD)/proofs
 .PHONY: proofs
