@@ -62,6 +62,20 @@ set core_area [expr {($total_area * $growth + $spare_area) / $utilization}]
 puts [format "spare cells %.1f um2" $spare_area]
 set rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
 
+# A release keeps the outline of the 3.0 freeze, so that the tile's pins, the top's outline and its bump
+# map stay where they are, as long as the planned utilization in it stays under its limit.
+if {[info exists outline_rows]} {
+    set kept_sites [expr {int(round($outline_rows * $row_height * $aspect_ratio / $site_width))}]
+    set kept_area [expr {$outline_rows * $row_height * $kept_sites * $site_width}]
+    set kept_utilization [expr {($total_area * $growth + $spare_area) / $kept_area}]
+    puts [format "kept outline: %d rows, %d planned; planned utilization %.3f" $outline_rows $rows $kept_utilization]
+    if {$kept_utilization > $outline_utilization_max} {
+        error [format "the kept outline of %d rows would hold the tile at %.3f, over %.2f" $outline_rows $kept_utilization \
+            $outline_utilization_max]
+    }
+    set rows $outline_rows
+}
+
 # The bump floor: the top's bump map, made for the row of these tiles, must give every tile its
 # pattern of whole pads, at least the supply pads on VDD_RX. The tiles stand three bump pitches apart,
 # so the tile must leave the top's least channel at that step: a wider tile fails, since a wider step

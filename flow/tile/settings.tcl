@@ -5,6 +5,8 @@ set aspect_ratio 1.6          ;# core width over height
 set core_margin 1.08          ;# um from core to die on every side
 set band_utilization 0.55     ;# north band, which also takes the port buffers and reset fanout
 set die_width_limits {140.0 146.0}  ;# um; the top's step of three bump pitches (150 um) gives such a tile three whole VDD_RX pads
+set outline_rows 327          ;# release 3.0's outline, 143.424 x 90.45 um, which keeps the pins and the top's bump map
+set outline_utilization_max 0.70  ;# planned utilization above which the kept outline gives way
 
 # BUMP FLOOR
 set supply_pads 3             ;# whole VDD_RX pads of the top's bump map over every tile, at the least
