@@ -65,8 +65,19 @@ $(TILE_DIR)/floorplan.stamp: $(TILE_DIR)/scan.odb FORCE
 $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.stamp
 	$(call run,$(TILE_ENV) $(PNR) flow/tile/floorplan.tcl,$(TILE_DIR)/floorplan.log)
 
+# The tile's pins are placed from a record of release 3.0's layout (settings, pin_record), so that its
+# pins and the top's ports stay put; make tile-pin-record PIN_SOURCE=FOLDER writes the record again
+# from the tile in another build folder.
+TILE_PIN_RECORD := pins_3_0.txt
+PIN_SOURCE ?= $(BUILD)
+.PHONY: tile-pin-record
+tile-pin-record:
+	LAYOUT=$(PIN_SOURCE)/$(TILE)/final.odb PINS=flow/tile/$(TILE_PIN_RECORD) \
+	    SOURCE="$(TILE) with the DEF $$(sha256sum $(PIN_SOURCE)/$(TILE)/final.def | cut -c1-8)" \
+	    $(PNR) flow/tile/pin_record.tcl
+
 $(TILE_DIR)/pins.stamp: $(TILE_DIR)/floorplan.odb FORCE
-	$(call stamp,$< flow/tile/pins.tcl $(TILE_SETTINGS),$(PNR_VERSION))
+	$(call stamp,$< flow/tile/pins.tcl flow/tile/$(TILE_PIN_RECORD) $(TILE_SETTINGS),$(PNR_VERSION))
 $(TILE_DIR)/pins.odb: $(TILE_DIR)/pins.stamp
 	$(call run,$(TILE_ENV) $(PNR) flow/tile/pins.tcl,$(TILE_DIR)/pins.log)
 

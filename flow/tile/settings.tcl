@@ -21,6 +21,7 @@ set tap_distance 25           ;# um between taps in a row, which keeps every cel
 # PINS
 set pin_layers {M3 M5}       ;# vertical layers for the pins of both edges
 set control_span 24.0         ;# um of the north edge, about its middle, for the control pins
+set pin_record pins_3_0.txt  ;# release 3.0's pins, kept so that the top's ports stay put
 
 # POWER GRID
 set supply_net VDD_RX
