@@ -53,6 +53,23 @@ set lengths [stitch_scan_chains $ranges scan_in scan_out]
 puts "scan chains: $lengths"
 check_constraints
 
+# Hold repair would turn an output's buffer into a delay cell, whose slow edge then runs through the
+# top's clamp and wire (scan_out of a far tile missed setup by 10 ps read flat). The output buffers and
+# their port nets are left alone, so hold is padded ahead of them.
+set kept_outputs 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getInst] setDoNotTouch 1
+            $net setDoNotTouch 1
+            incr kept_outputs
+        }
+    }
+}
+puts "output buffers kept: $kept_outputs"
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
