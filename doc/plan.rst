@@ -213,7 +213,14 @@ launched the new code.
   ``STATUS.locked`` or ``ad_valid``, and software retrains after clearing
   one.
 * A disabled lane holds its datapath, the delay line included, so the words
-  it sends around its re-enable are not aligned.
+  it sends around its re-enable are not aligned. A write of
+  ``CTRL.lane_en`` to 1 starts the datapath ``LANE_START_CYCLES`` (12)
+  cycles later, while the tile's lock check counts the lane, not locked,
+  from the write: ``ad_valid`` falls 10 edges after the write, before the
+  first word of the restarted datapath reaches ``ad_data`` 14 edges after
+  it. The rule above holds for a lane from that word on. A write to 0 stops
+  the lane at once, and a lane enabled through the tile reset starts with
+  it.
 
 The requirement that the bench checks is: from lock to the next window,
 output word m of every enabled lane carries bits 16m+c to 16m+c+15 of the
@@ -350,12 +357,12 @@ through a multiplexer of its own:
 ======================  ===============================================  ==========================
 Gate                    Enable                                           Registers
 ======================  ===============================================  ==========================
-``u_datapath_gate``     ``CTRL.lane_en``                                 phase detector, loop
+``u_datapath_gate``     ``CTRL.lane_en``, once started                   phase detector, loop
                                                                          filter, deskew but
                                                                          not its two flags
 ``u_check_gate``        attempt flag or ``CTRL.check_en``                header search, checker
                                                                          compare
-``u_line_gate``         ``CTRL.lane_en`` without a carry up              delay line
+``u_line_gate``         the started enable without a carry up            delay line
 ``u_sequence_gate``     arming, or an armed checker taking a word        PRBS sequence
                         while its compare clock runs
 ``u_ctrl_gate``         write of CTRL                                    CTRL fields
@@ -1003,12 +1010,22 @@ a bad task that must fail:
   attempt is followed by the tile reset within 9 cycles. It assumes that
   the bus is never busy for more than 8 cycles in a row, as one tile access
   holds it for 7.
-* ``arrival_saturation``: in an attempt that runs to its target load, a
-  lane never takes the arrival's saturation at 255, under the timing above
-  and two facts of the loop filter read from its RTL (no up and down step
-  at once, up steps at least 4 cycles apart). An attempt cut by a
-  power-down or the top's reset is outside this proof, so the tile's
-  survivor stays listed.
+* ``loop_steps``: from the phase detector and loop filter with free words
+  and settings, no up and down step leaves the code register at once,
+  steps in one direction leave at least 10 cycles apart, p moves at most 5
+  codes a cycle, and at most 13 more steps go one way than the other in
+  any 300 cycles. The other proofs assume these facts.
+* ``arrival_exact``: between a lane's match and its delay load, the exact
+  arrival stays within one of the count recorded at the match, under the
+  attempt timing above. An attempt cut by a power-down or the top's reset,
+  and a slip override changed between the match and the load, are outside
+  this proof.
+* ``error_ahead``: on a lane with free inputs, a carry up at delay 0 or down
+  at delay 10 on a locked lane finds the lane error set and the lane
+  unlocked from the edge at which the step's code left the code register,
+  if no override was set in the 9 cycles before the carry, and the carry's
+  own error never finds a locked lane then. The bad task takes the early
+  error away.
 
 Size and lane count
 -------------------

@@ -37,6 +37,9 @@ module rxpt_lane
   output logic [31:0]              reg_rdata       // one cycle after reg_sel
 );
 
+  logic [$clog2(LANE_START_CYCLES)-1:0] start_count;
+  logic                     started;
+  logic                     lane_on;
   logic                     datapath_clk;
   logic                     line_clk;
   logic                     check_clk;
@@ -89,19 +92,40 @@ module rxpt_lane
   logic                     word_error;
   logic                     inject;
 
+  // LANE START
+  // A lane written on starts its datapath LANE_START_CYCLES later, while
+  // the tile's lock check counts it, unlocked, at once: ad_valid is then
+  // low before the words of the restarted lane reach the port. A lane
+  // enabled through the reset starts with it, and a write to 0 stops the
+  // lane at once.
+  always_ff @(posedge rx_clk) begin
+    if (!rst_n) begin
+      start_count <= '0;
+      started <= 1'b1;
+    end else if (!lane_en) begin
+      start_count <= '0;
+      started <= 1'b0;
+    end else if (!started) begin
+      start_count <= start_count + 1'b1;
+      started <= start_count == ($clog2(LANE_START_CYCLES))'(LANE_START_CYCLES - 1);
+    end
+  end
+
+  assign lane_on = lane_en & started;
+
   // CLOCK GATES
   // The reset opens both gates, so that the synchronous reset reaches every
   // flop behind them.
   rxpt_clock_gate u_datapath_gate (
     .clk         (rx_clk),
-    .enable      (lane_en | ~rst_n),
+    .enable      (lane_on | ~rst_n),
     .test_enable (scan_en),
     .gclk        (datapath_clk)
   );
 
   rxpt_clock_gate u_line_gate (
     .clk         (rx_clk),
-    .enable      ((lane_en & ~carry_up) | ~rst_n),
+    .enable      ((lane_on & ~carry_up) | ~rst_n),
     .test_enable (scan_en),
     .gclk        (line_clk)
   );
@@ -160,7 +184,7 @@ module rxpt_lane
   // The vote register runs on the free clock, so that a disabled lane adds 0
   // to the tile sum instead of its last vote.
   always_ff @(posedge rx_clk) begin
-    if (!rst_n || !lane_en) begin
+    if (!rst_n || !lane_on) begin
       vote <= '0;
     end else begin
       vote <= net_vote;
@@ -184,7 +208,7 @@ module rxpt_lane
     .newest_step  (step_up | step_down),
     .middle_step  (middle_step),
     .header       (header),
-    .lane_en      (lane_en),
+    .lane_en      (lane_on),
     .active       (active),
     .window       (window),
     .window_start (window_start),
@@ -206,7 +230,7 @@ module rxpt_lane
     .line_clk          (line_clk),
     .free_clk          (rx_clk),
     .rst_n             (rst_n),
-    .lane_en           (lane_en),
+    .lane_en           (lane_on),
     .raw_word          (data_word),
     .raw_step_up       (step_up),
     .raw_step_down     (step_down),
@@ -246,7 +270,7 @@ module rxpt_lane
     .clk              (check_clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .lane_en          (lane_en),
+    .lane_en          (lane_on),
     .check_en         (check_en),
     .active           (active),
     .locked           (locked),

@@ -38,6 +38,11 @@ package rxpt_pkg;
   // about 850 cycles after an rx reset.
   localparam int LOOP_SETTLE_CYCLES = 1024;
 
+  // LANE START
+  // Cycles from a write of CTRL.lane_en to 1 to the start of the lane's datapath, in which the lock
+  // check, which counts the lane at once, drops ad_valid (10 edges after the write).
+  localparam int LANE_START_CYCLES = 12;
+
   // BRIDGE
   localparam int RX_BRIDGE_HOLD = 16;
   localparam int MGMT_BRIDGE_HOLD = 4;
