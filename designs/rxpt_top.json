@@ -77,7 +77,8 @@
       "+test=power_header +seed=9",
       "+test=window_edges +seed=10",
       "+test=registers +seed=11",
-      "+test=checker +seed=12"
+      "+test=checker +seed=12",
+      "+test=repairs +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

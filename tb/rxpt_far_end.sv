@@ -28,6 +28,7 @@ module rxpt_far_end
       stream_ring[int'(n)] = 16'h0000;
     end
     stream_words = WORD_OFFSET + LOOKAHEAD + 1;
+    prbs_state = far_seed;
   end
 
   always @(negedge rx_clk) begin
@@ -81,6 +82,10 @@ module rxpt_far_end
         end
         default: begin
           word = 16'h0000;
+          if (idle_payload) begin
+            word = prbs_word(prbs_state);
+            prbs_state = prbs_advance(prbs_state);
+          end
         end
       endcase
       stream_ring[int'(stream_words & (RING_WORDS - 1))] = word;

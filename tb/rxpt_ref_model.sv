@@ -38,7 +38,9 @@ module rxpt_ref_model
   localparam int RETRY_GAP = 16;
   localparam int VALID_FALL = 7;            // ad_train rise to ad_valid fall
   localparam int VALID_RISE = 18;           // ad_train fall to ad_valid rise
-  localparam logic [3:0] REVISION = 4'd2;   // STATUS[31:28]
+  localparam logic [3:0] REVISION = 4'd3;   // STATUS[31:28]
+
+  localparam int FIRST_ATTEMPT_SPAN = ON_EDGES + 1 + FIRST_ATTEMPT_WAIT;   // rail good rise to ad_train
 
   // SAMPLE COUNTER
   int k = 0;
@@ -143,6 +145,10 @@ module rxpt_ref_model
   bit attempt_carry_down = 1'b0;
   int carries_after_load = 0;
   int lane_errors_seen = 0;
+  bit carry_foreseen [N_LANES];             // lane error raised at the launch of the step that carries
+  int error_ahead_at [N_LANES];             // sample of that raise
+  bit pending_dropped [N_LANES];            // disabled after its match, so no delay load
+  bit unaligned_ok [N_LANES];               // overrides or loop gains written since the lock
   int last_carry_up [N_LANES];              // sample of the last carry up
   int override_edge_to [N_LANES];           // a slip override may change up to this sample
 
@@ -213,6 +219,7 @@ module rxpt_ref_model
   int judge_at = -1;
   bit last_failed = 1'b0;
   bit powerup_pending = 1'b1;
+  bit powerup_paused = 1'b0;                // CONTROL.pause seen in this power-up
   int retrain_written = -1000;
   int attempts = 0;
   int successes = 0;
@@ -231,6 +238,7 @@ module rxpt_ref_model
   int on_fall = -1;
   int on_rise = -1;
   bit tiles_ready = 1'b0;
+  bit attempt_seen = 1'b0;                  // an attempt since the tiles came on, so in ON
   bit pause_waiting = 1'b0;
   logic train_last = 1'b0;
   logic valid_last = 1'b0;
@@ -250,6 +258,15 @@ module rxpt_ref_model
   int watch_lane = -1;
   initial begin
     void'($value$plusargs("watch_lane=%d", watch_lane));
+  end
+
+  // LOOSE TIMING
+  // Accepts the first attempt at any time after power-up and a lane error
+  // raised only by the carry itself, so that a run against RTL without the
+  // settling wait and the early lane error shows its data alone.
+  bit loose_timing = 1'b0;
+  initial begin
+    loose_timing = $test$plusargs("loose_timing");
   end
 
   // MEASURED FIGURES
@@ -350,6 +367,10 @@ module rxpt_ref_model
     locked_zero_from[lane] = FOREVER;
     unknown_words[lane] = 0;
     slip_unknown[lane] = 1'b0;
+    carry_foreseen[lane] = 1'b0;
+    error_ahead_at[lane] = -1000;
+    pending_dropped[lane] = 1'b0;
+    unaligned_ok[lane] = 1'b0;
   endfunction
 
   function automatic void reset_lane_registers(int lane);
@@ -424,6 +445,10 @@ module rxpt_ref_model
 
   function automatic bit lane_enabled_certain(int lane);
     return ctrl_from[lane] == FOREVER && ctrl_old[lane][0] && !ctrl_unknown[lane];
+  endfunction
+
+  function automatic bit lane_disabled_certain(int lane);
+    return ctrl_from[lane] == FOREVER && !ctrl_old[lane][0] && !ctrl_unknown[lane];
   endfunction
 
   function automatic logic [31:0] lane_ctrl_at(int lane, int capture, output bit both);
@@ -969,6 +994,9 @@ module rxpt_ref_model
                    code_after, k + 1, direction);
         end
       end
+      if (direction != 0) begin
+        carry_ahead(lane, direction);
+      end
       if (direction > 0) begin
         wrap_up_count[lane]++;
       end else if (direction < 0) begin
@@ -986,6 +1014,40 @@ module rxpt_ref_model
     end
   endtask
 
+  // LANE ERROR AHEAD OF A CARRY
+  // A step whose carry would take the delay past its range raises the lane
+  // error when its code leaves the code register, FE_CODE_DELAY + 4 edges
+  // before the carry, so that the valid flag falls before the first word
+  // sampled at that code. Slip and delay here already hold every step
+  // before this one, so a step the other way still on its way leaves no
+  // carry to foresee.
+  task automatic carry_ahead(int lane, int direction);
+    bit beyond;
+    bit doubt;
+    if (!locked[lane] || !lane_enabled_certain(lane) || ctrl_old[lane][3:2] != 2'b00 ||
+        ctrl_new[lane][3:2] != 2'b00) begin
+      return;
+    end
+    beyond = (direction > 0) ? slip[lane] == 15 && delay[lane] == 0 : slip[lane] == 0 && delay[lane] == MAX_DELAY;
+    doubt = slip_unknown[lane] || delay_unknown[lane] || !loaded[lane] || override_open[lane] ||
+            k < override_settled[lane] || k <= override_edge_to[lane];
+    if (doubt) begin
+      error_unknown[lane] = 1'b1;
+      return;
+    end
+    if (!beyond) begin
+      return;
+    end
+    lane_errors_seen++;
+    lane_error[lane] = 1'b1;
+    locked[lane] = 1'b0;
+    lane_error_at = k;
+    carry_foreseen[lane] = 1'b1;
+    error_ahead_at[lane] = k;
+    $display("MODEL: lane %0d error at sample %0d (slip step %0d of capture %0d will carry past the delay range)", lane,
+             k, direction, k + 1);
+  endtask
+
   // A slip step that the model cannot decide leaves the lane's slip, delay
   // and data unjudged until its next header match.
   task automatic step_doubt(int lane);
@@ -995,6 +1057,8 @@ module rxpt_ref_model
     end
     slip_unknown[lane] = 1'b1;
     delay_unknown[lane] = 1'b1;
+    last_wrap_down[lane] = k;
+    allowance[lane]++;
     if (locked[lane]) begin
       error_unknown[lane] = 1'b1;
     end
@@ -1309,6 +1373,33 @@ module rxpt_ref_model
     end
   endfunction
 
+  // A disabled lane is never locked, since its datapath stops while the
+  // stream goes on, and one disabled after its header match drops the delay
+  // load that it had pending.
+  function automatic void watch_disable(int lane);
+    bit off_possible;
+    off_possible = ctrl_unknown[lane] || !ctrl_old[lane][0] || (ctrl_from[lane] != FOREVER && !ctrl_new[lane][0]);
+    if (!off_possible) begin
+      return;
+    end
+    if (lane_disabled_certain(lane)) begin
+      locked[lane] = 1'b0;
+    end
+    if (attempt_active && matched[lane] && !loaded[lane] && !pending_dropped[lane]) begin
+      pending_dropped[lane] = 1'b1;
+      if (!lane_disabled_certain(lane)) begin
+        found_unknown[lane] = 1'b1;
+      end
+    end
+  endfunction
+
+  // ARRIVAL AS THE TILES SEE IT
+  // The lane keeps its arrival exact, carries included, and STATUS and the
+  // tile's latest arrival take it within 0 to 255, in the DUT's count.
+  function automatic int arrival_seen(int lane);
+    return min2(max2(arrival[lane] + arrival_offset, 0), 255) - arrival_offset;
+  endfunction
+
   // CAPTURE: VOTES, HEADER SEARCH AND DESKEW
   task automatic capture_lanes();
     logic [15:0] data;
@@ -1395,6 +1486,7 @@ module rxpt_ref_model
   task automatic slip_step(int lane, int direction);
     int carry;
     bit override_doubt;
+    bit foreseen;
     carry = 0;
 
     // Under a slip override the aligner neither steps nor carries. It takes
@@ -1415,6 +1507,7 @@ module rxpt_ref_model
     if (ctrl_old[lane][2] || ctrl_new[lane][2] || k <= override_edge_to[lane]) begin
       slip_unknown[lane] = 1'b1;
       delay_unknown[lane] = 1'b1;
+      unaligned_ok[lane] = 1'b1;
       if (checked[lane]) begin
         bits_unknown[lane] = 1'b1;
         words_unknown[lane] = 1'b1;
@@ -1443,6 +1536,8 @@ module rxpt_ref_model
     if (carry == 0) begin
       return;
     end
+    foreseen = carry_foreseen[lane];
+    carry_foreseen[lane] = 1'b0;
     if (override_doubt) begin
       delay_unknown[lane] = 1'b1;
       error_unknown[lane] = 1'b1;
@@ -1480,15 +1575,18 @@ module rxpt_ref_model
     if (lane == watch_lane || delay[lane] == 0 || delay[lane] == MAX_DELAY) begin
       $display("MODEL: lane %0d slip carry %0d moves its delay to %0d (capture %0d)", lane, carry, delay[lane], k);
     end
+    // A carry past the range that was foreseen raised the lane error at its
+    // launch, and the lane's words stay judged while ad_valid is high.
     if (delay[lane] < 0 || delay[lane] > MAX_DELAY) begin
-      lane_errors_seen++;
       delay[lane] = (delay[lane] < 0) ? 0 : MAX_DELAY;
-      if (lane_enabled_certain(lane) && locked[lane]) begin
-        lane_error[lane] = 1'b1;
-        locked[lane] = 1'b0;
-        checked[lane] = 1'b0;
-        lane_error_at = k;
-        $display("MODEL: lane %0d error at sample %0d (slip carry %0d past the delay range)", lane, k, carry);
+      if (!foreseen) begin
+        lane_errors_seen++;
+        if (lane_enabled_certain(lane) && locked[lane]) begin
+          lane_error[lane] = 1'b1;
+          locked[lane] = 1'b0;
+          lane_error_at = k;
+          $display("MODEL: lane %0d error at sample %0d (slip carry %0d past the delay range)", lane, k, carry);
+        end
       end
     end
   endtask
@@ -1520,6 +1618,7 @@ module rxpt_ref_model
   // ATTEMPTS
   task automatic track_attempts();
     int latest;
+    int target;
     bit all_found;
     bit all_locked;
     int enabled;
@@ -1533,17 +1632,20 @@ module rxpt_ref_model
       end
       return;
     end
+    if (powerup_pending && control_reg[1]) begin
+      powerup_paused = 1'b1;
+    end
     if (ad_train === 1'b1 && train_last !== 1'b1) begin
-      if (powerup_pending && !control_reg[1] && good_rise > 0) begin
+      if (powerup_pending && !powerup_paused && good_rise > 0) begin
         if (powerup_span < 0) begin
           powerup_span = k - good_rise;
           $display("MODEL: first attempt %0d cycles after the rail good rise", powerup_span);
-        end else if (k - good_rise != powerup_span) begin
-          fail($sformatf("first attempt %0d cycles after the rail good rise, %0d the first time", k - good_rise,
-                         powerup_span));
         end
-        if (powerup_span < SETTLE_CYCLES + TILE_RESET_CYCLES + FLUSH_CYCLES + 3) begin
-          fail($sformatf("first attempt only %0d cycles after the rail good rise", powerup_span));
+        if (!loose_timing && k - good_rise != FIRST_ATTEMPT_SPAN) begin
+          fail($sformatf("first attempt %0d cycles after the rail good rise, expected %0d", k - good_rise,
+                         FIRST_ATTEMPT_SPAN));
+        end else if (k - good_rise < SETTLE_CYCLES + TILE_RESET_CYCLES + FLUSH_CYCLES + 3) begin
+          fail($sformatf("first attempt only %0d cycles after the rail good rise", k - good_rise));
         end
       end
       check_rise_cause();
@@ -1565,11 +1667,13 @@ module rxpt_ref_model
       for (int lane = 0; lane < N_LANES; lane++) begin
         matched[lane] = 1'b0;
         found_unknown[lane] = 1'b0;
+        pending_dropped[lane] = 1'b0;
         rise_arming(lane);
       end
     end
     for (int lane = 0; lane < N_LANES; lane++) begin
       watch_disarm(lane);
+      watch_disable(lane);
     end
     if (ad_train !== 1'b1 && train_last === 1'b1) begin
       previous_fall = fall_at;
@@ -1595,6 +1699,7 @@ module rxpt_ref_model
       offset_known = 1'b0;
       for (int lane = 0; lane < N_LANES; lane++) begin
         checked[lane] = data_locked && lane_enabled_certain(lane) && locked[lane] && ctrl_old[lane][3:2] == 2'b00;
+        unaligned_ok[lane] = ctrl_old[lane][3:2] != 2'b00 || ctrl_new[lane][3:2] != 2'b00;
         if (checked[lane] && ctrl_new[lane][1]) begin
           armed[lane] = 1'b1;
           armed_zero_from[lane] = FOREVER;
@@ -1641,20 +1746,21 @@ module rxpt_ref_model
           outcome_unknown = 1'b1;
         end
         if (found[lane] && matched[lane]) begin
-          latest = max2(latest, arrival[lane]);
+          latest = max2(latest, arrival_seen(lane));
         end else begin
           all_found = 1'b0;
         end
       end
+      target = min2(latest + 1, 255 - arrival_offset);
       all_locked = all_found && enabled > 0;
       for (int lane = 0; lane < N_LANES; lane++) begin
         if (!lane_enabled_certain(lane)) begin
           continue;
         end
         loaded[lane] = 1'b1;
-        if (found[lane] && matched[lane] && latest + 1 - arrival[lane] >= 0 &&
-            latest + 1 - arrival[lane] <= MAX_DELAY - 1) begin
-          delay[lane] = latest + 1 - arrival[lane];
+        if (found[lane] && matched[lane] && !pending_dropped[lane] && target - arrival[lane] >= 0 &&
+            target - arrival[lane] <= MAX_DELAY - 1) begin
+          delay[lane] = target - arrival[lane];
           locked[lane] = 1'b1;
         end else begin
           locked[lane] = 1'b0;
@@ -1665,7 +1771,7 @@ module rxpt_ref_model
       end
       if (latest > -1000) begin
         deskew_latest = latest;
-        deskew_target = latest + 1;
+        deskew_target = target;
         deskew_valid = 1'b1;
       end
       predicted_ok = all_locked;
@@ -1913,6 +2019,7 @@ module rxpt_ref_model
     if (reset_since >= 0 && k - reset_since == 12) begin
       reset_top_registers();
       powerup_pending = 1'b1;
+      powerup_paused = 1'b0;
       attempt_active = 1'b0;
       decided = 1'b1;
       judge_at = -1;
@@ -1940,9 +2047,11 @@ module rxpt_ref_model
       judge_at = -1;
       data_locked = 1'b0;
       powerup_pending = 1'b1;
+      powerup_paused = 1'b0;
       power_down_pending = 1'b0;
       offset_known = 1'b0;
       tiles_ready = 1'b0;
+      attempt_seen = 1'b0;
     end
 
     if (pwr_rx_on === 1'b1 && on_last !== 1'b1) begin
@@ -1962,6 +2071,14 @@ module rxpt_ref_model
       power_down_pending = 1'b1;
     end
     if (attempt_active && pwr_rx_on === 1'b1) begin
+      attempt_seen = 1'b1;
+    end
+
+    // The tiles answer from RELEASE on, which comes ON_EDGES - 1 edges after
+    // the rail good rise.
+    if ((attempt_active && pwr_rx_on === 1'b1) ||
+        (pwr_rx_on === 1'b1 && pwr_rx_good === 1'b1 && good_rise >= 0 && k - good_rise >= ON_EDGES - 1 &&
+         reset_since < 0 && settled == 0 && !power_down_pending)) begin
       tiles_ready = 1'b1;
     end
     clamp_ring[k & (RING - 1)] = settled != 0 || power_down_pending || pwr_rx_good !== 1'b1 || !tiles_ready;
@@ -2058,11 +2175,15 @@ module rxpt_ref_model
     position = 16 * (longint'(k) + WORD_OFFSET) + stream_offset;
     boundary = attempt_active || (fall_at > 0 && k - fall_at < 80);
     any_checked = 1'b0;
+
+    // Every enabled lane, whatever the model knows of its lock, unless
+    // software has written its overrides or loop gains since the lock, which
+    // may move its words. Counters and capture times follow the lanes that
+    // the model saw lock.
     for (int lane = 0; lane < N_LANES; lane++) begin
-      if (!checked[lane] || !lane_enabled_certain(lane)) begin
+      if (!lane_enabled_certain(lane) || (!checked[lane] && unaligned_ok[lane])) begin
         continue;
       end
-      any_checked = 1'b1;
       word = ad_data[lane*WORD_W +: WORD_W];
       expected = stream_bits(lane, position)[15:0];
       difference = word ^ expected;
@@ -2075,6 +2196,10 @@ module rxpt_ref_model
                          lane, word, k, expected, stream_offset));
         end
       end
+      if (!checked[lane]) begin
+        continue;
+      end
+      any_checked = 1'b1;
       word_class[lane][k % CLASS_RING] = ideal_class(word, position);
       count_checker(lane, word, position);
       if (boundary) begin
@@ -2340,7 +2465,7 @@ module rxpt_ref_model
         8'h00: value = ID_VALUE;
         8'h01: value = control_reg & 32'h7;
         8'h02: begin
-          value[4] = all_enabled_locked();
+          value[4] = data_locked;
           value[5] = valid_history[(k - 1) & (RING - 1)];
           value[6] = pause_waiting;
           value[7] = ad_train === 1'b1 || (decided && !predicted_ok && fall_at > 0 && k - fall_at <= RETRY_GAP + 2);
@@ -2349,7 +2474,7 @@ module rxpt_ref_model
           value[31:28] = REVISION;
           mask[3:0] = 4'h0;
           mask[6] = 1'b0;
-          if (attempt_active || !data_locked) begin
+          if (attempt_active || outcome_unknown || power_down_pending) begin
             mask[4] = 1'b0;
           end
         end
@@ -2455,17 +2580,18 @@ module rxpt_ref_model
         if (found_unknown[lane] || attempt_active) begin
           mask[16] = 1'b0;
         end
-        if (error_unknown[lane] || attempt_active || !lane_enabled_certain(lane)) begin
+        if (error_unknown[lane] || attempt_active ||
+            (!lane_enabled_certain(lane) && !lane_disabled_certain(lane))) begin
           mask[17] = 1'b0;
         end
-        if (attempt_active && k >= locked_zero_from[lane]) begin
+        if (lane_disabled_certain(lane) || (attempt_active && k >= locked_zero_from[lane])) begin
           value[18] = 1'b0;
         end else if (attempt_active || !lane_enabled_certain(lane)) begin
           mask[18] = 1'b0;
         end
       end
       4'h4: begin
-        value[7:0] = 8'(arrival[lane] + arrival_offset);
+        value[7:0] = 8'(arrival_seen(lane) + arrival_offset);
         if (!arrival_offset_known || attempt_active || !found[lane]) begin
           mask = '0;
         end
@@ -2486,15 +2612,6 @@ module rxpt_ref_model
       end
       default: value = '0;
     endcase
-  endfunction
-
-  function automatic bit all_enabled_locked();
-    for (int lane = 0; lane < N_LANES; lane++) begin
-      if (lane_enabled_certain(lane) && !locked[lane]) begin
-        return 1'b0;
-      end
-    end
-    return 1'b1;
   endfunction
 
   // Values that a read of the packet may return, gathered every rx cycle
@@ -2561,7 +2678,7 @@ module rxpt_ref_model
     if (pwr_rx_on !== 1'b1) begin
       state_allowed |= (1 << 0) | (1 << 7);
     end else if (tiles_ready && !power_down_pending) begin
-      state_allowed |= 1 << 6;
+      state_allowed |= attempt_seen ? (1 << 6) : ((1 << 5) | (1 << 6));
     end else begin
       state_allowed |= 32'hFE;
     end
@@ -2682,6 +2799,10 @@ module rxpt_ref_model
       if (address[3:0] == 4'h0 && word[2] != ctrl_new[lane][2]) begin
         override_open[lane] = 1'b1;
       end
+      if (address[3:0] == 4'h0 && (word[18:16] != ctrl_new[lane][18:16] || word[14:12] != ctrl_new[lane][14:12] ||
+                                   word[19] != ctrl_new[lane][19])) begin
+        unaligned_ok[lane] = 1'b1;
+      end
       if (address[3:0] == 4'h0 && (word[0] != ctrl_new[lane][0] || word[18:16] != ctrl_new[lane][18:16] ||
                                    word[14:12] != ctrl_new[lane][14:12] || word[19] != ctrl_new[lane][19])) begin
         ctrl_old[lane] = ctrl_new[lane];
@@ -2698,6 +2819,7 @@ module rxpt_ref_model
         override_edge_to[lane] = FOREVER;
       end
       if (address[3:0] == 4'h0 && word[3:2] != 2'b00) begin
+        unaligned_ok[lane] = 1'b1;
         if (checked[lane]) begin
           bits_unknown[lane] = 1'b1;
           words_unknown[lane] = 1'b1;
@@ -3030,6 +3152,9 @@ module rxpt_ref_model
     int offset;
     lane = lane_of(address);
     if (!found[lane] || attempt_active) begin
+      return;
+    end
+    if (word[7:0] == 8'h00 || word[7:0] == 8'hFF) begin
       return;
     end
     offset = int'(word[7:0]) - arrival[lane];

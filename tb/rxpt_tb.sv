@@ -467,9 +467,15 @@ module rxpt_tb;
   localparam int MIN_RX_RESET = 64;
   localparam int MIN_MGMT_RESET = 16;
 
+  // The first attempt of a power-up waits FIRST_ATTEMPT_WAIT cycles in ON,
+  // about 1,210 cycles after the rx reset, and a lock after a paused
+  // power-up comes about 1,300 cycles after the resume.
+  localparam int POWER_UP_LIMIT = 2500;
+  localparam int RESUME_LOCK_LIMIT = 3000;
+
   task automatic start_and_lock();
     release_resets();
-    wait_train(1'b1, 1500, "power-up");
+    wait_train(1'b1, POWER_UP_LIMIT, "power-up");
     wait_valid(1500, "first lock");
   endtask
 
@@ -652,7 +658,7 @@ module rxpt_tb;
     // alone in mid-traffic, then an access in its first cycle
     rx_reset_pulse(MIN_RX_RESET);
     first_access("access after an rx reset in traffic");
-    wait_train(1'b1, 1500, "power-up after rx reset");
+    wait_train(1'b1, POWER_UP_LIMIT, "power-up after rx reset");
     wait_valid(1500, "lock after rx reset");
     wait_rx(150);
 
@@ -667,7 +673,7 @@ module rxpt_tb;
       read_with_rx_reset(16'h0000, 10, offset);
     end
 
-    wait_train(1'b1, 1500, "power-up after the reset sweep");
+    wait_train(1'b1, POWER_UP_LIMIT, "power-up after the reset sweep");
     wait_valid(1500, "lock after the reset sweep");
     wait_rx(300);
   endtask
@@ -790,7 +796,7 @@ module rxpt_tb;
         first_access("access after both resets in a transfer");
       end
     end
-    wait_train(1'b1, 1500, "power-up after both resets");
+    wait_train(1'b1, POWER_UP_LIMIT, "power-up after both resets");
     wait_valid(1500, "lock after both resets");
     wait_rx(400);
   endtask
@@ -831,7 +837,7 @@ module rxpt_tb;
     expect_status(status, ST_UNAVAILABLE, 0, "lane write before power-up");
     read_registers(16'h0000, 10, status, data);
     expect_done(status, "top read during power-up");
-    wait_valid(1500, "first lock");
+    wait_valid(POWER_UP_LIMIT + 500, "first lock");
 
     // every operation under response back-pressure
     ready_percent = 35;
@@ -911,7 +917,7 @@ module rxpt_tb;
       fail($sformatf("power state %0d with the rail off", data[1][3:0]));
     end
     write_checked(16'h0001, 32'h1, "power on");
-    wait_train(1'b1, 1500, "power-up");
+    wait_train(1'b1, POWER_UP_LIMIT, "power-up");
     wait_valid(1500, "lock after power-up");
     read_checked(lane_address(5, 2), value, "lane header after power-up");
     if (value != HEADER_RESET) begin
@@ -991,8 +997,8 @@ module rxpt_tb;
   // then stay there.
   localparam longint LOOP_FREQUENCY_ERROR = 200;
   localparam longint LOOP_JITTER = 5200;
-  localparam int LOOP_LOCK_LIMIT = 1500;
-  localparam int LOOP_SETTLE_LIMIT = 1500;
+  localparam int LOOP_LOCK_LIMIT = 3600;
+  localparam int LOOP_SETTLE_LIMIT = 3100;
   localparam int LOOP_MEASURE = 2000;
   localparam int LOOP_CODE_SPAN = 6;
   int ilo_gain = -1;
@@ -1289,9 +1295,12 @@ module rxpt_tb;
   // PAST THE HIGH END
   // The lanes at delay 9 drift on until each has carried twice, to delay 10
   // and past it, where the delay must hold at 10. The first lane error
-  // starts an attempt, and from its rise those lanes sit far behind the
-  // window, so that they find no header and keep their delays while the
-  // attempts fail. Their STATUS then shows delay 10 while they drift on.
+  // starts an attempt, and once ad_valid has fallen after its rise those
+  // lanes sit far behind the window, so that they find no header and keep
+  // their delays while the attempts fail. The move waits for ad_valid,
+  // because the capture check of a valid word searches the lane's samples,
+  // which the move puts out of order. Their STATUS then shows delay 10
+  // while they drift on.
   // The drift stops slowly, since the lanes' integrals carry it, and at a
   // later rise the skews go back by whole words to one or two words after
   // their values before the drift, and further where that leaves a lane
@@ -1333,7 +1342,7 @@ module rxpt_tb;
           done++;
         end
       end
-      if (!moved && ad_train === 1'b1) begin
+      if (!moved && ad_train === 1'b1 && ad_valid !== 1'b1) begin
         move_late(lanes);
         moved = 1'b1;
       end
@@ -1345,6 +1354,7 @@ module rxpt_tb;
     end
     if (!moved) begin
       wait_train(1'b1, 200, "retraining after the carries past the high end");
+      wait_valid_low();
       move_late(lanes);
     end
     foreach (lanes[n]) begin
@@ -1408,7 +1418,7 @@ module rxpt_tb;
       write_checked(lane_address(lane, 0), ctrl, "integral gain");
     end
     write_checked(16'h0001, 32'h201, "resume");
-    wait_valid(1500, "first lock");
+    wait_valid(RESUME_LOCK_LIMIT, "first lock");
 
     // every lane to a carry and back, then the same with the skews swapped,
     // so that every lane also leaves and returns to the high delay end
@@ -1825,7 +1835,7 @@ module rxpt_tb;
     release_resets();
     rises = 0;
     while (rises < 3) begin
-      wait_train(1'b1, 2000, "attempt with a nine-word skew");
+      wait_train(1'b1, POWER_UP_LIMIT, "attempt with a nine-word skew");
       wait_train(1'b0, 2000, "end of an attempt");
       rises++;
     end
@@ -2130,7 +2140,7 @@ module rxpt_tb;
     #(0.05);
     closed_watch = 1'b0;
     rail_cut = 1'b0;
-    wait_train(1'b1, 400, "power-up after the aborted ones");
+    wait_train(1'b1, POWER_UP_LIMIT, "power-up after the aborted ones");
     wait_valid(1500, "lock after the aborted power-ups");
     wait_rx(200);
   endtask
@@ -2181,7 +2191,23 @@ module rxpt_tb;
       fail($sformatf("%s: DOWN held %0d edges for the access, which was then answered %08h", what, held, status));
     end
     rail_cut = 1'b0;
-    wait_train(1'b1, 400, $sformatf("power-up after %s", what));
+    wait_tiles_on(400, $sformatf("power-up after %s", what));
+  endtask
+
+  // The tiles answer again once the sequencer has passed RELEASE, long
+  // before the first attempt.
+  task automatic wait_tiles_on(int limit, string what);
+    int waited;
+    waited = 0;
+    while (pwr_rx_good !== 1'b1 && waited < limit) begin
+      @(posedge rx_clk);
+      waited++;
+    end
+    note_wait(waited, limit, what);
+    if (pwr_rx_good !== 1'b1) begin
+      fail($sformatf("%s: pwr_rx_good not high within %0d cycles", what, limit));
+    end
+    wait_rx(ON_EDGES + 1);
   endtask
 
   task automatic rail_loss_reads();
@@ -2196,7 +2222,7 @@ module rxpt_tb;
     for (int offset = first; offset <= last; offset++) begin
       read_with_rail_loss(offset, (offset * 7) % N_LANES);
     end
-    wait_valid(1500, "lock after the rail losses");
+    wait_valid(POWER_UP_LIMIT + 500, "lock after the rail losses");
   endtask
 
   // SCAN MODE THROUGH A POWER-UP
@@ -2241,7 +2267,7 @@ module rxpt_tb;
     // as in a power-up with the rail request.
     wait_rx(90);
     rail_cut = 1'b0;
-    wait_train(1'b1, 400, "power-up in scan mode");
+    wait_train(1'b1, POWER_UP_LIMIT, "power-up in scan mode");
     scan_before_attempt = 1'b0;
     if (!scan_codes_seen) begin
       fail("no lane code passed the clamps before the first attempt in scan mode");
@@ -2263,7 +2289,7 @@ module rxpt_tb;
 
     // without pause: attempts fail until software writes the header
     release_resets();
-    wait_train(1'b1, 1500, "power-up");
+    wait_train(1'b1, POWER_UP_LIMIT, "power-up");
     wait_train(1'b0, 1500, "first attempt");
     wait_train(1'b1, 100, "repeated attempt");
     if (ad_valid === 1'b1) begin
@@ -2298,7 +2324,7 @@ module rxpt_tb;
       fail("attempt started while paused");
     end
     write_checked(16'h0001, 32'h203, "resume");
-    wait_train(1'b1, 200, "attempt after resume");
+    wait_train(1'b1, RESUME_LOCK_LIMIT, "attempt after resume");
     wait_valid(1500, "lock after resume");
     read_registers(16'h0002, 1, status, data);
     // A lane whose header match runs across a slip step may still fail an
@@ -2467,7 +2493,7 @@ module rxpt_tb;
   endtask
 
   // LANE REGISTER PATTERNS
-  localparam logic [3:0] REVISION = 4'd2;
+  localparam logic [3:0] REVISION = 4'd3;
   localparam logic [31:0] CTRL_FIELDS = 32'h000F_7FFF;
   localparam logic [31:0] CHECK_OFF = CTRL_RESET & ~32'h2;
   localparam logic [31:0] LANE_OFF = CTRL_RESET & ~32'h1;
@@ -2701,7 +2727,7 @@ module rxpt_tb;
       write_lane_registers(lane, working_ctrl(), {random_below(2) == 1, far_seed}, far_header);
     end
     write_checked(16'h0001, 32'h201, "resume");
-    wait_valid(2000, "lock with the first header");
+    wait_valid(RESUME_LOCK_LIMIT, "lock with the first header");
     wait_rx(200);
     read_target("first header");
     payload_inverted(1'b1);
@@ -3246,7 +3272,7 @@ module rxpt_tb;
       write_lane_registers(lane, CTRL_RESET, SEED_RESET, HEADER_RESET);
     end
     write_checked(16'h0001, 32'h201, "resume");
-    wait_valid(2000, "first lock");
+    wait_valid(RESUME_LOCK_LIMIT, "first lock");
     wait_rx(200);
 
     // A slip override on every lane and a delay override on every other,
@@ -3356,7 +3382,7 @@ module rxpt_tb;
     wait_rx(200);
     expect_found(8'h00, 8'hFF, "the pause after a power cycle");
     write_checked(16'h0001, 32'h203, "resume after the power cycle");
-    wait_train(1'b1, 300, "attempt after the power cycle");
+    wait_train(1'b1, RESUME_LOCK_LIMIT, "attempt after the power cycle");
     wait_rx(1);
     expect_found_at(train_rise_at, 80, 8'h00, 8'hFF, "LEAD after the power cycle");
     wait_valid(2500, "lock after the power cycle");
@@ -3386,6 +3412,441 @@ module rxpt_tb;
     delay_load_below_zero();
   endtask
 
+  // SKEWS WITHIN A SPAN
+  // Lane 0 at a random skew, lane 1 reach unit intervals behind it and every
+  // other lane in between, each at a random fraction.
+  task automatic set_skews_within(int reach);
+    longint base;
+    base = (64'd16 + longint'(random_below(16))) * UNIT + longint'(random_below(65536));
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (lane == 0) begin
+        lane_skew[lane] = base;
+      end else if (lane == 1) begin
+        lane_skew[lane] = base + longint'(reach) * UNIT;
+      end else begin
+        lane_skew[lane] = base + longint'(random_below(reach)) * UNIT + longint'(random_below(65536));
+      end
+      lane_drift[lane] = 0;
+    end
+  endtask
+
+  // A skew moved by whole unit intervals from the lane's own, so that the
+  // lane keeps its sampling phase and need not slew through an attempt.
+  function automatic longint keep_phase(int lane, longint skew);
+    return skew - skew % UNIT + lane_skew[lane] % UNIT;
+  endfunction
+
+  task automatic wait_valid_low();
+    while (ad_valid === 1'b1) begin
+      @(posedge rx_clk);
+    end
+  endtask
+
+  // CARRY UP AT DELAY 0
+  // The latest lane locks at delay 1 with its slip at 15 and then drifts
+  // later, which its kp of 5 and its integral follow. Its first step up
+  // carries to delay 0, and the carry of the step after slip 15 again would
+  // take the delay below 0, so the delay holds. The lane raises its error as
+  // that step's code leaves the code register, and ad_valid must fall
+  // before the first word sampled at that code. The attempt that the error
+  // starts rises with the capture of that word, which the model sees
+  // HOLD_RISE_LAG samples after it takes the carry at the capture.
+  localparam int HOLD_SKEW = 60;
+  localparam int HOLD_LANE = 1;
+  localparam logic [31:0] HOLD_CTRL = (CTRL_RESET & ~32'h0007_7000) | 32'h0005_5000 | 32'h0008_0000;
+  localparam longint HOLD_DRIFT = 600;
+  localparam int HOLD_LIMIT = 4500;
+  localparam int HOLD_RISE_LAG = 1;
+
+  // The lane's integral is known to the model only if its CTRL is written
+  // before its votes start, so the run starts with a paused power-up.
+  task automatic carry_hold();
+    logic [31:0] state;
+    int carries;
+    int errors;
+    int start;
+    int rise;
+    $display("BENCH: lane %0d drifts through a carry up to delay 0 and the next one", HOLD_LANE);
+    set_skews_within(HOLD_SKEW);
+    release_resets();
+    write_checked(16'h0001, 32'h3, "pause");
+    wait (pwr_rx_good === 1'b1);
+    wait_rx(150);
+    write_lane_one(HOLD_LANE, 0, HOLD_CTRL, "CTRL that follows a drift");
+    write_checked(16'h0001, 32'h201, "resume");
+    wait_valid(RESUME_LOCK_LIMIT, "first lock");
+    write_checked(16'h0001, 32'h101, "retrain for the carry at delay 0");
+    wait_train(1'b1, 300, "retrain for the carry at delay 0");
+    wait_valid_low();
+    lane_skew[HOLD_LANE] += longint'((31 - model.slip[HOLD_LANE]) % 16) * UNIT;
+    wait_valid(1500, "lock before the carries at delay 0");
+    $display("BENCH: lane %0d locked at delay %0d and slip %0d", HOLD_LANE, model.delay[HOLD_LANE],
+             model.slip[HOLD_LANE]);
+
+    // drift until the second carry
+    carries = model.carry_count[HOLD_LANE];
+    errors = model.lane_errors_seen;
+    start = rx_cycle;
+    while (model.carry_count[HOLD_LANE] < carries + 2 && rx_cycle - start < HOLD_LIMIT) begin
+      @(posedge rx_clk);
+      lane_drift[HOLD_LANE] = HOLD_DRIFT * longint'(min_int(rx_cycle - start, 200)) / 200;
+    end
+    note_wait(rx_cycle - start, HOLD_LIMIT, "two carries up of the drifting lane");
+    if (model.carry_count[HOLD_LANE] < carries + 2 || model.lane_errors_seen != errors + 1 ||
+        model.delay[HOLD_LANE] != 0) begin
+      fail($sformatf("lane %0d made %0d carries and %0d lane errors in %0d cycles, delay %0d; two, one and 0 expected",
+                     HOLD_LANE, model.carry_count[HOLD_LANE] - carries, model.lane_errors_seen - errors,
+                     HOLD_LIMIT, model.delay[HOLD_LANE]));
+    end
+    wait_train(1'b1, 100, "attempt after the carry below delay 0");
+    wait_rx(2);
+    rise = model.rise_at;
+    $display("BENCH: lane %0d error ahead at sample %0d, carry at %0d, ad_train rose at %0d", HOLD_LANE,
+             model.error_ahead_at[HOLD_LANE], model.last_carry_up[HOLD_LANE], rise);
+    if (!model.loose_timing && rise - model.last_carry_up[HOLD_LANE] != HOLD_RISE_LAG) begin
+      fail($sformatf("ad_train rose at %0d for the carry below delay 0 at %0d, expected %0d after it", rise,
+                     model.last_carry_up[HOLD_LANE], HOLD_RISE_LAG));
+    end
+
+    // the error and the held delay in the lead of that attempt
+    read_checked(lane_address(HOLD_LANE, 3), state, "STATUS after the carry below delay 0");
+    if (!state[17] || state[18] || state[15:12] != 4'd0) begin
+      fail($sformatf("lane %0d STATUS %08h after the carry below delay 0, lane error at delay 0 expected", HOLD_LANE,
+                     state));
+    end
+    for (int step = 1; step <= 300; step++) begin
+      @(posedge rx_clk);
+      lane_drift[HOLD_LANE] = HOLD_DRIFT * longint'(300 - step) / 300;
+    end
+    wait_valid(2500, "lock after the carry below delay 0");
+    write_lane_one(HOLD_LANE, 0, CTRL_RESET, "CTRL back");
+    wait_rx(100);
+  endtask
+
+  // ARRIVAL AT THE FIRST CYCLE OF THE WINDOW
+  // Two lanes of every tile arrive earliest, within four bits of each
+  // other, and the other lanes one to three words later. A first attempt
+  // shows where the headers fall, and the far end's filler and every skew
+  // then move them so that the earliest headers are compared in the first
+  // cycle of a long window, at arrival 0 and offsets 0 to 3. From there the
+  // early lanes' streams move earlier, which their kp of 6 follows, so that
+  // a lane whose slip steps down from 0 before the target load carries to
+  // an arrival of -1. It must load T + 1, read its arrival as 0 and keep
+  // its words in line. A kp of 7 would make a lane whose code sits between
+  // the swap bounds of 88 and 112 swing across both, step up and down
+  // over and over, and drop header matches.
+  localparam int EDGE_LEAD = 32;
+  localparam int EDGE_WINDOW = 255;
+  localparam int EDGE_TAIL = 4;
+  localparam int EDGE_FILLER = 40;
+  localparam longint EDGE_DRIFT = 320;
+  localparam logic [31:0] EDGE_CTRL = (CTRL_RESET & ~32'h0000_7000) | 32'h0000_6000;
+  localparam int EDGE_DATA = 400;
+
+  function automatic bit edge_lane(int lane);
+    return lane % LANES_PER_TILE == 2 || lane % LANES_PER_TILE == 3;
+  endfunction
+
+  // Bit of the window at which the lane's next header would start, from
+  // its slip and delay now, so that steps since its lock count.
+  function automatic int header_bit(int lane);
+    return 16 * (model.deskew_target + model.arrival_offset - model.delay[lane]) + model.slip[lane];
+  endfunction
+
+  // Skew change that brings the lane's own code to 0, where its sampler
+  // swap is set and 39 codes from either bound, so that the code's
+  // dither makes no step while the headers are judged. The drift then
+  // steps it down first after 40 codes.
+  function automatic int code_zero_shift(int lane);
+    int shift;
+    shift = -(model.p_low[lane] & 32'hFFFF);
+    return (shift < -32768) ? shift + 65536 : shift;
+  endfunction
+
+  task automatic write_attempt_times(int length, int lead, int tail, string what);
+    logic [31:0] words [16];
+    logic [31:0] status;
+    words[0] = length;
+    words[1] = lead;
+    words[2] = tail;
+    write_registers(16'h0004, 3, words, status);
+    expect_status(status, ST_DONE, 3, what);
+  endtask
+
+  task automatic arrival_ends();
+    logic [31:0] state;
+    logic [31:0] status;
+    logic [31:0] data [16];
+    longint base;
+    int earliest;
+    int shift;
+    int rise;
+    int offset;
+    int carried;
+    int carried_lane;
+    $display("BENCH: headers at the first cycle of the window, then carries down before the delay load");
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (edge_lane(lane)) begin
+        write_lane_one(lane, 0, EDGE_CTRL, "CTRL with kp 6");
+      end
+    end
+    write_attempt_times(EDGE_WINDOW, EDGE_LEAD, EDGE_TAIL, "long window, short lead and tail");
+    filler_words = EDGE_FILLER;
+
+    // where the headers fall
+    base = (64'd16 + longint'(random_below(16))) * UNIT;
+    write_checked(16'h0001, 32'h101, "retrain that finds the earliest headers");
+    wait_train(1'b1, 300, "retrain that finds the earliest headers");
+    wait_valid_low();
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (edge_lane(lane)) begin
+        offset = (2 * (lane / LANES_PER_TILE) + lane % LANES_PER_TILE) % 4;
+        lane_skew[lane] = keep_phase(lane, base + longint'(offset) * UNIT) + longint'(code_zero_shift(lane));
+      end else begin
+        lane_skew[lane] = keep_phase(lane, base + longint'(16 + random_below(32)) * UNIT);
+      end
+      lane_drift[lane] = 0;
+    end
+    wait_valid(1500, "lock that finds the earliest headers");
+    read_registers(lane_address(0, 3), 2, status, data);
+    expect_done(status, "lane 0 STATUS and ARRIVAL");
+    earliest = header_bit(2);
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (edge_lane(lane) && header_bit(lane) < earliest) begin
+        earliest = header_bit(lane);
+      end
+    end
+    shift = earliest;
+    filler_words = EDGE_FILLER - shift / 16;
+    $display("BENCH: earliest header %0d bits into the window, filler %0d words and skews %0d bits less", earliest,
+             filler_words, shift % 16);
+
+    // headers at the first cycle, then the early lanes' drift to the load
+    write_checked(16'h0001, 32'h101, "retrain with the headers at the first cycle");
+    wait_train(1'b1, 300, "retrain with the headers at the first cycle");
+    rise = train_rise_at;
+    wait_valid_low();
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      lane_skew[lane] -= longint'(shift % 16) * UNIT;
+    end
+    wait_rx(rise + EDGE_LEAD - rx_cycle);
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (edge_lane(lane)) begin
+        lane_drift[lane] = -EDGE_DRIFT;
+      end
+    end
+    wait_rx(rise + EDGE_LEAD + EDGE_WINDOW + 12 - rx_cycle);
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      lane_drift[lane] = 0;
+    end
+    wait_valid(1500, "lock with carries down from arrival 0");
+    carried = 0;
+    carried_lane = -1;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (model.arrival[lane] + model.arrival_offset < 0) begin
+        carried++;
+        carried_lane = lane;
+      end
+    end
+    $display("BENCH: %0d lanes carried down from arrival 0 before their delay load", carried);
+    if (carried == 0) begin
+      fail("no lane carried down from arrival 0 before its delay load");
+    end
+    wait_rx(EDGE_DATA);
+    if (carried_lane >= 0) begin
+      read_registers(lane_address(carried_lane, 3), 2, status, data);
+      expect_done(status, "STATUS and ARRIVAL of a lane at arrival -1");
+      if (data[1] != 0) begin
+        fail($sformatf("lane %0d ARRIVAL %08h at an arrival of -1, 0 expected", carried_lane, data[1]));
+      end
+    end
+    read_checked(16'h0008, state, "DESKEW after the carries down");
+    write_attempt_times(32'h60, 32'h80, 32'h10, "window, lead and tail back");
+    filler_words = FILLER_WORDS;
+  endtask
+
+  // LANE OFF THROUGH A WINDOW
+  // The latest lane, 70 to 110 UI behind every other one, is switched off,
+  // and an attempt passes without it, so the target falls. The lane is not
+  // locked while off nor once switched on again, and ad_valid stays low from
+  // its enable until the next attempt passes.
+  localparam int OFF_SKEW = 30;
+  localparam int OFF_LANE = 2 * LANES_PER_TILE + 5;
+  localparam int OFF_WATCH = 300;
+
+  task automatic lane_off_window();
+    logic [31:0] state;
+    logic [31:0] with_lane;
+    logic [31:0] without_lane;
+    logic [31:0] status;
+    logic [31:0] data [16];
+    logic [15:0] held;
+    logic [15:0] first_word;
+    logic [15:0] first_stream;
+    longint position;
+    int moved_at;
+    int first_at;
+    int high;
+    $display("BENCH: lane %0d, the latest, off through an attempt and on again", OFF_LANE);
+    write_checked(16'h0001, 32'h101, "retrain with one lane far behind");
+    wait_train(1'b1, 300, "retrain with one lane far behind");
+    wait_valid_low();
+    for (int lane = 1; lane < N_LANES; lane++) begin
+      lane_skew[lane] = keep_phase(lane, lane_skew[0] + longint'(random_below(OFF_SKEW)) * UNIT);
+    end
+    lane_skew[OFF_LANE] = keep_phase(OFF_LANE, lane_skew[0] + longint'(70 + random_below(41)) * UNIT);
+    wait_valid(1500, "lock with one lane far behind");
+    read_registers(lane_address(OFF_LANE, 3), 2, status, data);
+    expect_done(status, "STATUS and ARRIVAL of the latest lane");
+    read_checked(16'h0008, with_lane, "DESKEW with the latest lane");
+
+    // the attempt without it
+    write_lane_one(OFF_LANE, 0, LANE_OFF, "CTRL of the latest lane off");
+    write_checked(16'h0001, 32'h101, "retrain without the latest lane");
+    wait_train(1'b1, 300, "retrain without the latest lane");
+    wait_valid(1500, "lock without the latest lane");
+    read_checked(16'h0008, without_lane, "DESKEW without the latest lane");
+    read_checked(lane_address(OFF_LANE, 3), state, "STATUS of the lane off");
+    $display("BENCH: DESKEW %08h with lane %0d and %08h without it, its STATUS %08h while off", with_lane, OFF_LANE,
+             without_lane, state);
+    if (without_lane[7:0] >= with_lane[7:0]) begin
+      fail($sformatf("DESKEW %08h without lane %0d, %08h with it: the target should fall", without_lane, OFF_LANE,
+                     with_lane));
+    end
+    if (state[18]) begin
+      fail($sformatf("lane %0d STATUS %08h off through an attempt, not locked expected", OFF_LANE, state));
+    end
+
+    // On again, the lane's words move as soon as its datapath runs, and none
+    // of them may come with ad_valid high until an attempt passes. Sampled at
+    // the falling edge, so the model's sample count is one behind.
+    held = lane_slice(ad_data, OFF_LANE);
+    moved_at = -1;
+    first_at = -1;
+    first_word = '0;
+    first_stream = '0;
+    high = 0;
+    fork
+      write_lane_one(OFF_LANE, 0, CTRL_RESET, "CTRL of the latest lane on");
+      repeat (OFF_WATCH) begin
+        @(negedge rx_clk);
+        if (moved_at < 0 && lane_slice(ad_data, OFF_LANE) != held) begin
+          moved_at = rx_cycle;
+        end
+        if (moved_at >= 0 && ad_valid === 1'b1) begin
+          if (high == 0) begin
+            first_at = rx_cycle;
+            first_word = lane_slice(ad_data, OFF_LANE);
+            position = 16 * (longint'(model.k) + 1 + WORD_OFFSET) + model.stream_offset;
+            first_stream = stream_bits(OFF_LANE, position)[15:0];
+          end
+          high++;
+        end
+      end
+    join
+    read_checked(lane_address(OFF_LANE, 3), state, "STATUS of the lane on again");
+    if (high != 0 || state[18]) begin
+      fail($sformatf("lane %0d on again: its words move from rx cycle %0d, %0d of them with ad_valid high", OFF_LANE,
+                     moved_at, high));
+      fail($sformatf("lane %0d on again: first valid word at %0d, ad_data %04h, stream word %04h, STATUS %08h",
+                     OFF_LANE, first_at, first_word, first_stream, state));
+    end
+    write_checked(16'h0001, 32'h101, "retrain with the lane on again");
+    wait_train(1'b1, 300, "retrain with the lane on again");
+    wait_valid(1500, "lock with the lane on again");
+    wait_rx(200);
+    read_checked(lane_address(OFF_LANE, 3), state, "STATUS of the lane after the attempt");
+  endtask
+
+  // FIRST ATTEMPT AFTER POWER-UP
+  // Both resets for FIRST_RESET cycles, and the block powers up by itself
+  // at the largest frequency error with little jitter, where a lane's
+  // proportional path alone cannot follow the common phase. The far end
+  // sends its payload from the time the tiles are on, so the common loop
+  // settles in the wait before the first attempt, and the ILO code must be
+  // within LOOP_CODE_SPAN of its target when ad_train rises. A retrain
+  // written in the wait starts nothing, which the model's time of the first
+  // attempt shows. The last power-up takes the slowest gain shift in use
+  // and the largest jitter.
+  localparam longint FIRST_JITTER = 200;
+  localparam int FIRST_SKEW = 100;
+  localparam int FIRST_RESET = 80;
+  localparam int FIRST_DATA = 600;
+
+  task automatic both_resets_for(int cycles);
+    fork
+      rx_reset_pulse(cycles);
+      begin
+        #(0.05 + 0.5 * real'(random_below(100)) / 100.0);
+        mgmt_rst_n = 1'b0;
+        repeat (cycles) @(posedge rx_clk);
+        #(0.1);
+        mgmt_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic first_attempt_powerup(longint error, longint jitter, int gain, bit retrain_early);
+    int centre;
+    int code;
+    int rise;
+    string what;
+    frequency_error = error;
+    jitter_peak = jitter;
+    centre = 128 + int'(error / ilo_step);
+    what = $sformatf("first attempt at a frequency error of %0d", error);
+    idle_payload = 1'b0;
+    both_resets_for(FIRST_RESET);
+    if (gain >= 0) begin
+      write_checked(16'h0007, gain, "ILO gain of the first attempt");
+    end
+    wait_tiles_on(POWER_UP_LIMIT, "tiles on before the first attempt");
+    idle_payload = 1'b1;
+    if (retrain_early && !model.loose_timing) begin
+      wait_rx(FIRST_ATTEMPT_WAIT / 4);
+      write_checked(16'h0001, 32'h101, "retrain before the first attempt");
+    end
+    wait_train(1'b1, POWER_UP_LIMIT, what);
+    rise = rx_cycle;
+    code = int'(fe_ilo_code);
+    wait_valid(1500, $sformatf("lock in the %s", what));
+    $display("BENCH: frequency error %0d, jitter %0d, gain shift %0d: ILO code %0d at the first attempt (target %0d)",
+             error, jitter, (gain >= 0) ? gain : int'(ILO_GAIN_RESET), code, centre);
+    $display("BENCH: lock %0d cycles after the first attempt's rise", rx_cycle - rise);
+    if (!model.loose_timing && (code < centre - LOOP_CODE_SPAN || code > centre + LOOP_CODE_SPAN)) begin
+      fail($sformatf("ILO code %0d at the first attempt at a frequency error of %0d, expected within %0d of %0d", code,
+                     error, LOOP_CODE_SPAN, centre));
+    end
+    wait_rx(FIRST_DATA);
+  endtask
+
+  task automatic first_attempt();
+    $display("BENCH: first attempts after power-up at frequency errors of %0d and %0d", LOOP_FREQUENCY_ERROR,
+             -LOOP_FREQUENCY_ERROR);
+    set_skews_within(FIRST_SKEW);
+    first_attempt_powerup(LOOP_FREQUENCY_ERROR, FIRST_JITTER, -1, 1'b1);
+    first_attempt_powerup(-LOOP_FREQUENCY_ERROR, FIRST_JITTER, -1, 1'b0);
+    first_attempt_powerup(LOOP_FREQUENCY_ERROR, LOOP_JITTER, 0, 1'b0);
+  endtask
+
+  task automatic test_arrival_ends();
+    start_and_lock();
+    arrival_ends();
+  endtask
+
+  task automatic test_lane_off_window();
+    start_and_lock();
+    lane_off_window();
+  endtask
+
+  // The four in one run.
+  task automatic test_repairs();
+    carry_hold();
+    arrival_ends();
+    lane_off_window();
+    first_attempt();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -3401,6 +3862,11 @@ module rxpt_tb;
       "registers": test_registers();
       "checker": test_checker();
       "loop": test_loop();
+      "first_attempt": first_attempt();
+      "carry_hold": carry_hold();
+      "arrival_ends": test_arrival_ends();
+      "lane_off_window": test_lane_off_window();
+      "repairs": test_repairs();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3427,17 +3893,22 @@ module rxpt_tb;
 
   function automatic int watchdog_for(string name);
     case (name)
-      "workload": return 10000;
-      "rx_reset": return 21000;
-      "both_resets": return 4000;
-      "mgmt_packets": return 9000;
-      "lane_toggle": return 16000;
-      "wraps": return 67000;
-      "skew9": return 21000;
-      "power_header": return 30000;
-      "window_edges": return 19000;
-      "registers": return 180000;
-      "checker": return 99000;
+      "workload": return 12000;
+      "rx_reset": return 26000;
+      "both_resets": return 7000;
+      "mgmt_packets": return 13000;
+      "lane_toggle": return 20000;
+      "wraps": return 70000;
+      "skew9": return 22000;
+      "power_header": return 37000;
+      "window_edges": return 21000;
+      "registers": return 182000;
+      "checker": return 103000;
+      "first_attempt": return 10000;
+      "carry_hold": return 7000;
+      "arrival_ends": return 7000;
+      "lane_off_window": return 6000;
+      "repairs": return 23000;
       default: return 60000;
     endcase
   endfunction

@@ -29,6 +29,13 @@ package rxpt_tb_pkg;
     end
   endfunction
 
+  // POWER-UP
+  // Edges from the rail good rise to the entry into ON (synchronizer,
+  // SETTLE, TILE_RESET, FLUSH, RELEASE and the state changes), and the ON
+  // cycles before the first attempt, in which the common loop settles.
+  localparam int ON_EDGES = SETTLE_CYCLES + TILE_RESET_CYCLES + FLUSH_CYCLES + 5;
+  localparam int FIRST_ATTEMPT_WAIT = 1024;
+
   // SKEW RANGE
   // Enabled lanes lock only within 8 words less one unit interval of each
   // other, because a lane's sampler swap can add one unit interval to the
@@ -44,7 +51,10 @@ package rxpt_tb_pkg;
   longint phase_start = 64'd20000;
 
   // FAR END
+  // Between responses the far end sends zeros, or its PRBS31 payload while
+  // idle_payload is set.
   int filler_words = FILLER_WORDS;
+  bit idle_payload = 1'b0;
   logic [31:0] far_header = HEADER_RESET;
   logic [30:0] far_seed = SEED_RESET[30:0];
   logic [15:0] stream_ring [RING_WORDS];
