@@ -44,7 +44,7 @@ module rxpt_fe_model
     end
     for (int k = 0; k < 16; k++) begin
       if ((k & 3) == 0) begin
-        draw = next_random();
+        draw = next_jitter();
       end
       offset = longint'(draw[15:0]) * 2 * jitter_peak / 65536 - jitter_peak;
       draw = draw >> 16;

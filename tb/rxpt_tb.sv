@@ -3766,12 +3766,16 @@ module rxpt_tb;
   // settles in the wait before the first attempt, and the ILO code must be
   // within LOOP_CODE_SPAN of its target when ad_train rises. A retrain
   // written in the wait starts nothing, which the model's time of the first
-  // attempt shows. The last power-up takes the slowest gain shift in use
-  // and the largest jitter.
+  // attempt shows. The last power-up takes the slowest gain shift in use,
+  // the largest jitter and a shorter filler, and draws its skews and jitter
+  // from a seed of its own: with that draw a lane of release 3.1, which
+  // tried at once, locked one bit off under ad_valid.
   localparam longint FIRST_JITTER = 200;
   localparam int FIRST_SKEW = 100;
   localparam int FIRST_RESET = 80;
   localparam int FIRST_DATA = 600;
+  localparam int FIRST_FILLER = 119;
+  localparam int FIRST_DRAW = 19;
 
   task automatic both_resets_for(int cycles);
     fork
@@ -3786,7 +3790,7 @@ module rxpt_tb;
     join
   endtask
 
-  task automatic first_attempt_powerup(longint error, longint jitter, int gain, bit retrain_early);
+  task automatic first_attempt_powerup(longint error, longint jitter, int gain, bit retrain_early, int draw);
     int centre;
     int code;
     int rise;
@@ -3801,6 +3805,9 @@ module rxpt_tb;
       write_checked(16'h0007, gain, "ILO gain of the first attempt");
     end
     wait_tiles_on(POWER_UP_LIMIT, "tiles on before the first attempt");
+    if (draw >= 0) begin
+      pin_draw(draw);
+    end
     idle_payload = 1'b1;
     if (retrain_early && !model.loose_timing) begin
       wait_rx(FIRST_ATTEMPT_WAIT / 4);
@@ -3820,13 +3827,46 @@ module rxpt_tb;
     wait_rx(FIRST_DATA);
   endtask
 
+  // PINNED POWER-UP
+  // The draw restarts once the tiles are on, with the lanes still at their
+  // reset codes and the far end silent, and the jitter takes a draw of its
+  // own, so that the power-up is the same in every run and after any
+  // earlier test. The run's own draw is given back afterward.
+  task automatic pin_draw(int draw);
+    seed_random(draw);
+    set_skews_within(FIRST_SKEW);
+    jitter_state = next_random();
+    jitter_pinned = 1'b1;
+    fe_phase = phase_start;
+    far_end.prbs_state = far_seed;
+  endtask
+
+  task automatic first_attempt_pinned(longint error);
+    longint unsigned run_state;
+    int draw;
+    draw = FIRST_DRAW;
+    void'($value$plusargs("first_draw=%d", draw));
+    run_state = random_state;
+    filler_words = FIRST_FILLER;
+    $display("BENCH: power-up of draw %0d, filler %0d words", draw, FIRST_FILLER);
+    first_attempt_powerup(error, LOOP_JITTER, 0, 1'b0, draw);
+    jitter_pinned = 1'b0;
+    filler_words = FILLER_WORDS;
+    random_state = run_state;
+  endtask
+
   task automatic first_attempt();
+    longint pinned_error;
     $display("BENCH: first attempts after power-up at frequency errors of %0d and %0d", LOOP_FREQUENCY_ERROR,
              -LOOP_FREQUENCY_ERROR);
-    set_skews_within(FIRST_SKEW);
-    first_attempt_powerup(LOOP_FREQUENCY_ERROR, FIRST_JITTER, -1, 1'b1);
-    first_attempt_powerup(-LOOP_FREQUENCY_ERROR, FIRST_JITTER, -1, 1'b0);
-    first_attempt_powerup(LOOP_FREQUENCY_ERROR, LOOP_JITTER, 0, 1'b0);
+    pinned_error = LOOP_FREQUENCY_ERROR;
+    void'($value$plusargs("first_error=%d", pinned_error));
+    if (!$test$plusargs("first_pinned_only")) begin
+      set_skews_within(FIRST_SKEW);
+      first_attempt_powerup(LOOP_FREQUENCY_ERROR, FIRST_JITTER, -1, 1'b1, -1);
+      first_attempt_powerup(-LOOP_FREQUENCY_ERROR, FIRST_JITTER, -1, 1'b0, -1);
+    end
+    first_attempt_pinned(pinned_error);
   endtask
 
   task automatic test_arrival_ends();

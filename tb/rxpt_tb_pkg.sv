@@ -98,6 +98,22 @@ package rxpt_tb_pkg;
     return int'(value % longint'(limit));
   endfunction
 
+  // A pinned power-up draws its jitter apart from the management driver,
+  // whose draws follow mgmt_clk and so fall between the rx edges
+  // differently in every run.
+  bit jitter_pinned = 1'b0;
+  longint unsigned jitter_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic longint unsigned next_jitter();
+    if (!jitter_pinned) begin
+      return next_random();
+    end
+    jitter_state = jitter_state ^ (jitter_state << 13);
+    jitter_state = jitter_state ^ (jitter_state >> 7);
+    jitter_state = jitter_state ^ (jitter_state << 17);
+    return jitter_state;
+  endfunction
+
   function automatic void seed_random(int seed);
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h1000_0000_01B3);
     if (random_state == 0) begin
