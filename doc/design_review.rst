@@ -746,3 +746,69 @@ that covers it.
      - low
      - The trace takes it for an inverter.
      - ``scan-shift-top`` on the 3.1 top; the cases of the scan check still fail as they should
+
+Release 3.2 findings
+--------------------
+
+Release 3.1 delivered words that were not the lane's stream while
+``ad_valid`` was high in four cases, each with every input within its
+documented range; in the first three the RTL did what the specification
+described. Rows 56 to 59 give them, and row 60 a check that CI had left
+out. Each test named below fails on the RTL of 3.1 (``1d3f87b``) and passes
+on that of 3.2 (record "Release 3.2").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 56
+     - The first attempt after power-up started one edge into ON, while the
+       common loop was still taking out the FE's frequency error. At a
+       frequency error of 200 a lane's own loop follows at most about 128 a
+       cycle, so a lane locked on its header then fell a unit interval
+       behind without a step and tracked the next bit: words one bit off
+       under ``ad_valid`` until the next attempt.
+     - high
+     - No attempt starts in the first 1,024 cycles of ON; the first starts
+       1,025 edges after the sequencer enters it.
+     - ``first_attempt``
+   * - 57
+     - A carry up at delay 0 held the delay and repeated a word, and every
+       later word came one word late, but the lane error reached the valid
+       flag through two tile stages and the row register, 8 edges after
+       the first late word was at the port.
+     - high
+     - The lane raises its error when the step's code leaves the code
+       register, FE_CODE_DELAY + 4 edges ahead of the carry; the tile sends
+       it in one stage and the valid flag takes it, so ``ad_valid`` is low
+       from the first word sampled at the new code.
+     - ``carry_hold``; proof ``error_ahead``
+   * - 58
+     - A carry down between the match and the load at arrival 0 saturated
+       the arrival at 0, so the lane loaded the target instead of one more
+       and locked one word ahead of the others (and alike at 255).
+     - high
+     - The arrival is kept exactly, two bits wider; the tile's latest
+       arrival and ``ARRIVAL`` take it within 0 to 255.
+     - ``arrival_ends``; proof ``arrival_exact``
+   * - 59
+     - A lane disabled through a window kept ``STATUS.locked``, whose flop
+       sat behind the lane_en gate where the window start did not reach
+       it, and counted as locked when enabled again, three words off.
+     - high
+     - The lock and lane error flags run on the free clock, the window
+       start clears them on a disabled lane, a disabled lane is not locked
+       and drops a pending load.
+     - ``lane_off_window``
+   * - 60
+     - CI built the top to its GDS but never judged it: its routing and
+       slack check, scan shift and equivalence ran only in the release
+       command.
+     - medium
+     - The three join the CI targets.
+     - ``make ci`` (record "Release 3.2")

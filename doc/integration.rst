@@ -12,14 +12,53 @@ sequencer) stays on VDD. ``LANES_PER_TILE`` is 16, so the block has the
 specification's 128 lanes, and ``fe_data``, ``fe_edge`` and ``ad_data`` are
 2,048 bits wide each.
 
-These notes describe release 3.1, which lays the top out again with fewer
-added cells and keeps the function, pins, outline, bump map, budgets and
-register map of release 3.0. Release 3.0 added two register fields to
-release 2.1 and changed one reset value (`Changes from release 2.1`_). Ports
+These notes describe release 3.2, which mends four cases in which release
+3.1 delivered wrong words with ``ad_valid`` high, and keeps the ports, pins,
+outline, bump map, budgets and register map of releases 3.0 and 3.1
+(`Changes from release 3.1`_). Release 3.1 laid the top out again with
+fewer added cells (`Changes from release 3.0`_), and release 3.0 added two
+register fields to release 2.1 and changed one reset value (`Changes from
+release 2.1`_). Ports
 and registers are specified in the interface description (sections "Top
 ports" and "Register map"), and the behaviour behind them in the design
 specification. Measured figures stand in one table under `Measured
 figures`_, each with the run that gave it.
+
+Changes from release 3.1
+------------------------
+
+Release 3.2 is a drop-in for release 3.1 at the pins: the top's LEF has
+every port of 3.1 on its layer at its place and size, the outline and bump
+map are 3.1's, and so are the port budgets. Both levels are laid out again
+from the mended RTL, so every mask is new. What software and the link see:
+
+=============================  ===============================  =====================================
+Item                           Release 3.1                      Release 3.2
+=============================  ===============================  =====================================
+First attempt after power-up   one edge after the sequencer     1,025 edges after it; a retrain write
+                               enters ON                        before then is dropped
+Far end before the first       free                             must transmit from the time the
+attempt                                                         tiles are on, so the common loop
+                                                                settles in those cycles
+Lane error for a carry that    at the carry; ``ad_valid`` fell  when the step's code leaves the code
+the delay cannot take          8 edges after the first wrong    register, 7 edges before the carry;
+                               word                             ``ad_valid`` low from the first word
+                                                                sampled at the new code
+Recorded arrival               saturated at 0 and 255           exact from -1 to 256; ``ARRIVAL``
+                                                                reads it within 0 to 255
+Disabled lane                  kept ``STATUS.locked`` through   not locked; the window start clears
+                               a window                         its lock and error
+``CTRL.lane_en`` written to 1  the lane ran at once             the lane starts 12 cycles later,
+                                                                ``ad_valid`` low 10 edges after the
+                                                                write
+``STATUS[31:28]``              revision, reads 2                revision, reads 3
+=============================  ===============================  =====================================
+
+A lane that is switched on is therefore not locked, and ``ad_valid`` stays
+low until an attempt passes: software writes ``CONTROL.retrain`` after
+enabling lanes. The design specification gives each mechanism (sections
+"Bit slip and word delay", "Header search", "Deskew target and lock",
+"Retraining" and "Valid strobe").
 
 Changes from release 3.0
 ------------------------

@@ -112,7 +112,7 @@ Address  Name               Kind  Reset        Fields
 =======  =================  ====  ===========  ======================================================
 0x00     ``ID``             RO    0x52585054   block identifier
 0x01     ``CONTROL``        RW    0x00000001   [0] power_on, [1] pause, [2] periodic_en, [8] retrain (write 1, reads 0), [9] resume (write 1, reads 0)
-0x02     ``STATUS``         RO    0x20000000   [3:0] power state, [4] locked, [5] ad_valid, [6] paused, [7] attempt in progress, [15:8] lock failures (saturating), [16] rail good, [31:28] revision (2)
+0x02     ``STATUS``         RO    0x30000000   [3:0] power state, [4] locked, [5] ad_valid, [6] paused, [7] attempt in progress, [15:8] lock failures (saturating), [16] rail good, [31:28] revision (3)
 0x03     ``WINDOW_PERIOD``  RW    0x00000000   [31:0] cycles between the starts of periodic attempts, 0 for none
 0x04     ``WINDOW_LENGTH``  RW    0x00000060   [7:0] window cycles
 0x05     ``TRAIN_LEAD``     RW    0x00000080   [7:0] cycles from ``ad_train`` rise to the window
@@ -139,7 +139,7 @@ Offset   Name             Kind  Reset        Fields
 0x1      ``SEED``         RW    0x1B2C3D4F   [30:0] PRBS31 seed, [31] reads 0
 0x2      ``HEADER``       RW    0x9D2C5F6B   training header
 0x3      ``STATUS``       RO    0x00000000   [6:0] code f, [7] swap, [11:8] slip, [15:12] delay, [16] found, [17] lane_error, [18] locked, [19] checker armed
-0x4      ``ARRIVAL``      RO    0x00000000   [7:0] recorded arrival, corrected for carries
+0x4      ``ARRIVAL``      RO    0x00000000   [7:0] recorded arrival, corrected for carries, within 0 to 255
 0x5      ``BIT_ERRORS``   RC    0x00000000   bit errors, saturating; a write clears
 0x6      ``WORD_ERRORS``  RC    0x00000000   errored words, saturating; a write clears
 0x7      ``INTEGRAL``     RO    0x00000000   loop filter integral, sign-extended
@@ -158,6 +158,8 @@ Release  Revision  Lanes per tile  Fields added
 2.0      0         0
 2.1      1         0               ``CTRL.inject``, ``STATUS.revision``
 3.0      2         16              ``TILES.found_all``, ``TILES.lanes_per_tile``
+3.1      2         16
+3.2      3         16              none (integration notes, "Changes from release 3.1")
 =======  ========  ==============  ==================================================
 
 The edge at which an inject changes the compared word is given in the
@@ -173,9 +175,9 @@ Where requests meet
   see each other in that order.
 * A counter cleared by a write in the cycle in which it would count reads
   0 afterwards: the write wins.
-* A write of ``CONTROL.retrain`` while an attempt is in progress is
-  dropped. A write of ``CONTROL.resume`` while the sequencer does not wait
-  is dropped.
+* A write of ``CONTROL.retrain`` while an attempt is in progress, or in
+  the first 1,024 cycles of ON, before the first attempt, is dropped. A
+  write of ``CONTROL.resume`` while the sequencer does not wait is dropped.
 * A tile access in any power state other than RELEASE and ON is answered
   unavailable, with nothing written. A power-down that begins between a
   tile request leaving the bridge and its answer lets that access finish:
@@ -185,7 +187,10 @@ Where requests meet
   been seen low for ``MIN_OFF_CYCLES``.
 * A write to a lane's ``CTRL``, ``SEED`` or ``HEADER`` during an attempt
   takes effect in the next cycle. The attempt may then fail and is
-  repeated, and the lane's status tells why.
+  repeated, and the lane's status tells why. A write of ``CTRL.lane_en``
+  to 1 starts the lane's datapath 12 cycles later and drops ``ad_valid``
+  before the lane's words change (design specification, section "Bit slip
+  and word delay").
 * A lane error during an attempt does not start another one; the current
   attempt decides lock.
 * An rx reset during a transfer ends it as aborted unless the mgmt side

@@ -456,28 +456,36 @@ moved it (edge 9 and the FE's 3), which takes damping away as G grows.
 2.1's (0.8 of it), with zeta at 0.89 or more up to the FE model's largest
 jitter and no overshoot. Shifts of 0 to 2 are the range in use: zeta stays
 at 0.63 or more, and 0, the slowest, still brings the ILO code within 6
-codes of its target about 850 cycles after an rx reset. The field takes 0
-to 15 all the same.
+codes of its target about 720 cycles after the first attempt's rise. The
+field takes 0 to 15 all the same.
 
 The bench showed this at the FE model's largest frequency error and jitter
-(``+test=loop`` with ``+ilo_gain=G`` at commit ``1d3f87b``, seeds 1 to 3,
-both signs, jitter 5,200), counted from the rx reset:
+(``+test=loop`` with ``+ilo_gain=G`` at commit ``20cef7e``, seeds 1 to 3,
+both signs, jitter 5,200), counted from the rx reset. The far end of this
+test is silent from the rx reset until the first rise of ``ad_train``, so
+the ILO code stays at 128 through the 1,024-cycle wait and the first
+attempt rises about 1,120 cycles after the reset:
 
 =====  =================  ================  =======================================
 g      Lock (cycles)      Code within 6     Code over the next 2,000 cycles
                           (cycles)          (target 228 and 28)
 =====  =================  ================  =======================================
-0      469 to 728         807 to 852        222 to 228, 28 to 34
-1      469 to 728         477 to 495        222 to 229, 27 to 34
-2      469 to 728         321 to 358        227 to 234, 24 to 29
-3      469                284 to 301        220 to 231, 24 to 36 (out of 6)
-4      469 to 728         268 to 275        222 to 236, 18 to 35 (out of 6)
-5      469 to 728         247 to 258        190 to 255, 0 to 66 (between the rails)
+0      1,493 to 1,752     1,838 to 1,877    222 to 228, 28 to 34
+1      1,493 to 1,752     1,496 to 1,519    222 to 229, 27 to 34
+2      1,493              1,357 to 1,398    227 to 234, 21 to 29 (out of 6)
+3      1,493 to 1,752     1,308 to 1,325    220 to 231, 24 to 37 (out of 6)
+4      1,493              1,285 to 1,298    220 to 239, 15 to 38 (out of 6)
+5      1,493 to 1,752     1,268 to 1,285    190 to 255, 0 to 66 (between the rails)
 =====  =================  ================  =======================================
 
-Lock at 728 cycles is the second attempt, after a first one whose window
-still saw the codes turn. The run ``lane_toggle`` checks the reset value in
-every sign-off of the bench (section "Verification").
+Lock at 1,752 cycles is the second attempt, after a first one whose window
+still saw the codes turn. With g = 0 at +200 (seed 1) the first attempt
+found the ILO code at 128, and lane 82 delivered words one bit off under
+``ad_valid`` (15 failures), the case that section "Retraining" rules out
+with a far end that transmits from the time the tiles are on. At g = 2 the code
+left the span of 6 in two of the six measurements, where at ``1d3f87b`` it
+stayed within it. The run ``lane_toggle`` checks the reset value in every
+sign-off of the bench (section "Verification").
 
 Retraining
 ~~~~~~~~~~
@@ -551,9 +559,13 @@ W + 19, W + 35              ``ad_train`` falls after a failure, and rises for
   about 8 votes x 2^4 = 128 of a frequency error of 200 at the reset
   ``kp_shift``), and a header matched before that can be one bit off by
   lock, with no step to show it. At the slowest gain shift in use (0) the
-  ILO code is within 6 of its target about 850 cycles after an rx reset
-  (section "Loop gain"). A retrain write, a period expiry or a lane error
-  in those cycles starts nothing.
+  ILO code comes within 6 of its target about 720 cycles after the lanes
+  first see transitions (section "Loop gain"). A retrain write, a period expiry or a lane error
+  in those cycles starts nothing. The wait serves only while the lanes see
+  transitions, so the far end must transmit, payload or filler, from the
+  time the tiles are on. A far end that is silent until the first rise of
+  ``ad_train`` leaves the ILO code at its reset value for the first
+  attempt.
 * A lane error starts an attempt only when none is in progress and the
   last one passed. Lanes clear their error at the start of the window.
 * The period counter runs while ``CONTROL.periodic_en`` is set,
@@ -901,9 +913,9 @@ Verification
 The bench (``tb/rxpt_tb.sv``) drives the top through the FE and far-end
 models, and the reference model (``tb/rxpt_ref_model.sv``) judges every
 port in every cycle and every register read. Sign-off runs it at both
-levels, the tile's copies tested where they stand in the top. It holds
-eleven runs of the twelve that sign-off allows, and the tests of release
-3.0 joined existing runs:
+levels, the tile's copies tested where they stand in the top. It holds the
+twelve runs that sign-off allows. The tests of release 3.0 joined existing
+runs, and those of release 3.2 make up the twelfth:
 
 * ``checker``: ``TILES.found_all`` read at each of the 99 cycles of a loop
   of failing attempts in turn, one read every 76 cycles, which the loop's
@@ -925,7 +937,7 @@ eleven runs of the twelve that sign-off allows, and the tests of release
   a header show no lock after the delay load of a failing attempt.
 * ``wraps``: the lanes at delay 9 carry twice, to delay 10 and past it,
   and hold at 10.
-* ``registers``: ``STATUS.revision`` reads 2 and ``TILES.lanes_per_tile``
+* ``registers``: ``STATUS.revision`` reads 3 and ``TILES.lanes_per_tile``
   16, and writes of ones and zeros to ``STATUS`` and ``TILES`` change
   nothing.
 * ``lane_toggle``: after an rx reset, lock at frequency errors of 200 and
@@ -941,6 +953,27 @@ eleven runs of the twelve that sign-off allows, and the tests of release
   the arrivals 9 words apart, the lock failure count rising as the model
   predicts and ``ad_valid`` low throughout.
 
+The run ``repairs`` takes the four cases that release 3.2 mends, in four
+parts that can also run alone (``+test=`` with the part's name):
+
+* ``carry_hold``: the latest lane drifts from delay 1 through a carry to
+  delay 0, and a second carry up there is held. No valid word is broken,
+  and ``ad_train`` rises 7 edges after the lane error.
+* ``arrival_ends``: with a window of 255, a lead of 32 and a tail of 4, the
+  earliest headers arrive at 0 with offsets 0 to 3, and lanes carry down to
+  an arrival of -1 before the delay load.
+* ``lane_off_window``: a lane 70 to 110 unit intervals behind the others is
+  switched off through a passing attempt and on again. It is not locked
+  afterward, and none of its words changes while ``ad_valid`` is high.
+* ``first_attempt``: power-ups at frequency errors of 200 and -200 with
+  jitter 200, which check the time of the first attempt (a retrain written
+  in the wait starts nothing) and the ILO code within 6 of its target at
+  it. A third power-up at 200 with jitter 5,200, gain shift 0 and a filler
+  of 119 words draws its skews and jitter from a seed of its own, whatever
+  the run's seed. The far end transmits from the time the tiles are on.
+  On the RTL of release 3.1 (``+loose_timing``) this power-up locks a lane
+  one bit off under ``ad_valid``.
+
 Every lane skew that the bench draws lies within the skew range of 127 unit
 intervals from the opening of each window to its delay load, drift
 included, and a watch fails any attempt that sees the lanes further apart.
@@ -952,35 +985,33 @@ The carry-up and saturated-counter inject cases need a port that no bench
 of the top has, so the unit bench of the lane registers and checker
 (``tb/rxpt_inject_tb.sv``) keeps them.
 
-Each run's watchdog is 1.5 times the most rx cycles that the run took over
-seeds 1 to 5 with 128 lanes, rounded up to a thousand, and every wait for a
-lock, an attempt or an event had at least twice the cycles that it took
-over those seeds. The bench prints the wait that came nearest its limit.
-The function runs of commit ``a32818d`` took, at the tile and the top
-(``workload`` to ``lane_toggle`` and ``registers`` as at commit
-``b64220d``):
+Each run has a watchdog in rx cycles, 1.5 times the most that the run took
+over seeds 1 to 5 with 128 lanes, rounded up to a thousand, and the bench
+prints the wait that came nearest its limit. The runs of commit
+``20cef7e`` took, at the top and the tile:
 
-================  ==================  ==================  ========  ===============
-Run               rx cycles, listed   rx cycles, most of  Watchdog  Seconds, tile
-                  seed                seeds 1 to 5                  and top
-================  ==================  ==================  ========  ===============
-``workload``      6,394               6,394               10,000    3.2, 2.9
-``rx_reset``      13,679              13,863              21,000    6.3, 5.1
-``both_resets``   2,592               2,592               4,000     1.2, 1.3
-``mgmt_packets``  5,826               5,908               9,000     2.7, 2.2
-``lane_toggle``   10,145              10,377              16,000    4.4, 4.1
-``wraps``         41,914              44,590              67,000    14.5, 16.3
-``skew9``         13,418              13,474              21,000    5.1, 5.7
-``power_header``  19,208              19,452              30,000    6.8, 8.7
-``window_edges``  11,892              12,110              19,000    4.0, 4.6
-``registers``     119,637             119,896             180,000   49.0, 50.1
-``checker``       65,651              65,681              99,000    21.0, 21.9
-================  ==================  ==================  ========  ===============
+================  ========  =================
+Run               Watchdog  Seconds, top and
+                            tile
+================  ========  =================
+``workload``      12,000    3.6, 3.1
+``rx_reset``      26,000    8.7, 7.6
+``both_resets``   7,000     2.2, 1.6
+``mgmt_packets``  13,000    3.7, 3.5
+``lane_toggle``   20,000    6.6, 5.6
+``wraps``         70,000    23.9, 19.1
+``skew9``         22,000    7.5, 6.1
+``power_header``  37,000    12.8, 10.7
+``window_edges``  21,000    6.9, 5.5
+``registers``     182,000   64.5, 43.1
+``checker``       103,000   35.6, 25.7
+``repairs``       23,000    8.6, 6.8
+================  ========  =================
 
-The runs took 104 s together at the tile and 114 s at the top (133 and
-127 s at ``b64220d``), against sign-off's 40 s.
-``registers`` alone needs 66,536 cycles of errored words to carry both
-counters past 2^16, and the model's cost grows with the lanes.
+The runs took 185 s together at the top and 138 s at the tile, against
+sign-off's 40 s. ``registers`` alone needs 66,536 cycles of errored words
+to carry both counters past 2^16, and the model's cost grows with the
+lanes.
 
 =======  ======================  ======================  ==========================
 Level    Lines                   Branches                Mutants (all, control)
