@@ -60,7 +60,7 @@ module arrival_exact_check
   // at the filter.
   logic                        datapath_clk;
   logic                        lane_rst_n;
-  logic                        lane_en;
+  logic                        lane_on;
   logic                        check_en;
   logic                        slip_override_en;
   logic                        launch_up;
@@ -88,7 +88,7 @@ module arrival_exact_check
 
   assign datapath_clk = u_tile.g_lane[0].u_lane.datapath_clk;
   assign lane_rst_n = u_tile.g_lane[0].u_lane.rst_n;
-  assign lane_en = u_tile.g_lane[0].u_lane.lane_en;
+  assign lane_on = u_tile.g_lane[0].u_lane.lane_on;
   assign check_en = u_tile.g_lane[0].u_lane.check_en;
   assign slip_override_en = u_tile.g_lane[0].u_lane.slip_override_en;
   assign launch_up = u_tile.g_lane[0].u_lane.launch_up;
@@ -202,11 +202,11 @@ module arrival_exact_check
   end
 
   // The header search's clock can stop while the datapath's runs, so the
-  // count is taken on its own clock, as the arrival is.
+  // count is taken on its own clock and enable, as the arrival is.
   always_ff @(posedge u_tile.g_lane[0].u_lane.check_clk) begin
     if (!lane_rst_n) begin
       recorded <= '0;
-    end else if (slip_load && !window_start && lane_en) begin
+    end else if (slip_load && !window_start && lane_on) begin
       recorded <= match_count;
     end
   end

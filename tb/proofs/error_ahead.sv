@@ -52,7 +52,7 @@ module error_ahead_check
     .reg_rdata    ()
   );
 
-  logic       lane_en;
+  logic       lane_on;
   logic       slip_override_en;
   logic       delay_override_en;
   logic       window_start;
@@ -64,7 +64,7 @@ module error_ahead_check
   logic       lane_error;
   logic       delay_error;
 
-  assign lane_en = u_lane.lane_en;
+  assign lane_on = u_lane.lane_on;
   assign slip_override_en = u_lane.slip_override_en;
   assign delay_override_en = u_lane.delay_override_en;
   assign window_start = u_lane.window_start;
@@ -92,9 +92,14 @@ module error_ahead_check
 
   // HISTORY
   // In a steady cycle the lane is out of reset and enabled and neither
-  // override is on. A settled cycle is a steady one with no window start,
-  // an unloaded one a steady one with no delay load. The counts are of the
-  // cycles in a row before this one.
+  // override is on. Enabled is the deskew's enable, CTRL.lane_en once the
+  // lane has started, because the aligner's override flop holds its value
+  // on the stopped datapath clock until the start. A lane is locked only
+  // when started, as asserted below, and stays started while CTRL.lane_en
+  // is held, so the properties mean the same with CTRL.lane_en. A settled
+  // cycle is a steady one with no window start, an unloaded one a steady
+  // one with no delay load. The counts are of the cycles in a row before
+  // this one.
   logic              started = 1'b0;
   logic [3:0]        reset_cycles = '0;
   logic [3:0]        settled_cycles = '0;
@@ -106,7 +111,7 @@ module error_ahead_check
   logic              unloaded;
   logic              flagged;
 
-  assign steady = rst_n && lane_en && !slip_override_en && !delay_override_en;
+  assign steady = rst_n && lane_on && !slip_override_en && !delay_override_en;
   assign settled = steady && !window_start;
   assign unloaded = steady && !load_now;
   assign flagged = lane_error && !locked;
@@ -188,7 +193,9 @@ module error_ahead_check
     // The aligner takes the slip override enable a cycle late
     assert (!(settled_cycles != '0 || unloaded_cycles != '0) || !u_lane.u_deskew.override);
 
-    // Both flags come from a delay load after a header match
+    // Both flags come from a delay load after a header match, and a
+    // stopped datapath clears the lock
+    assert (!locked || u_lane.started);
     assert (!pending || found);
     assert (!(locked || lane_error) || (found && !pending));
     assert (!(locked && lane_error));
