@@ -2,31 +2,31 @@ name,figure,value
 rxpt_tile,bench_ilo_code_latency_cycles,9
 rxpt_tile,bench_lane_bits_per_cycle,16
 rxpt_tile,bench_lane_code_latency_cycles,5
-rxpt_tile,bench_loop_negative_ilo_code_max,128
-rxpt_tile,bench_loop_negative_ilo_code_min,27
-rxpt_tile,bench_loop_negative_lock_cycles,469
-rxpt_tile,bench_loop_negative_settle_cycles,492
+rxpt_tile,bench_loop_negative_ilo_code_max,129
+rxpt_tile,bench_loop_negative_ilo_code_min,28
+rxpt_tile,bench_loop_negative_lock_cycles,1752
+rxpt_tile,bench_loop_negative_settle_cycles,1507
 rxpt_tile,bench_loop_positive_ilo_code_max,229
-rxpt_tile,bench_loop_positive_ilo_code_min,127
-rxpt_tile,bench_loop_positive_lock_cycles,469
-rxpt_tile,bench_loop_positive_settle_cycles,497
+rxpt_tile,bench_loop_positive_ilo_code_min,126
+rxpt_tile,bench_loop_positive_lock_cycles,1493
+rxpt_tile,bench_loop_positive_settle_cycles,1528
 rxpt_tile,bench_retrain_cycles,235
-rxpt_tile,bench_retrain_end_ns,4228.77
-rxpt_tile,bench_retrain_fe_data_toggle_pct,36.53
-rxpt_tile,bench_retrain_fe_edge_toggle_pct,38.56
-rxpt_tile,bench_retrain_start_ns,4071.66
-rxpt_tile,cell_area_um2,8733.39
+rxpt_tile,bench_retrain_end_ns,4910.75
+rxpt_tile,bench_retrain_fe_data_toggle_pct,39.45
+rxpt_tile,bench_retrain_fe_edge_toggle_pct,35.58
+rxpt_tile,bench_retrain_start_ns,4754.16
+rxpt_tile,cell_area_um2,8928
 rxpt_tile,core_area_um2,12472.2
 rxpt_tile,die_area_um2,12972.7
 rxpt_tile,excepted_endpoints,0
 rxpt_tile,exceptions,1
-rxpt_tile,hold_slack_ns,0.013793
+rxpt_tile,hold_slack_ns,0.014018
 rxpt_tile,period_ns,0.666
-rxpt_tile,power_mw,39.4531
-rxpt_tile,setup_slack_ns,0.042066
-rxpt_tile,synth_cells,56629
-rxpt_tile,timed_endpoints,57916
-rxpt_tile,wire_length_um,423756
+rxpt_tile,power_mw,38.8663
+rxpt_tile,setup_slack_ns,0.022313
+rxpt_tile,synth_cells,57101
+rxpt_tile,timed_endpoints,58453
+rxpt_tile,wire_length_um,423967
 rxpt_tile-eco,bench_ilo_code_latency_cycles,9
 rxpt_tile-eco,bench_lane_bits_per_cycle,16
 rxpt_tile-eco,bench_lane_code_latency_cycles,5
@@ -50,32 +50,32 @@ rxpt_tile-eco,wire_length_um,231279
 rxpt_top,bench_ilo_code_latency_cycles,9
 rxpt_top,bench_lane_bits_per_cycle,16
 rxpt_top,bench_lane_code_latency_cycles,5
-rxpt_top,bench_loop_negative_ilo_code_max,128
-rxpt_top,bench_loop_negative_ilo_code_min,27
-rxpt_top,bench_loop_negative_lock_cycles,469
-rxpt_top,bench_loop_negative_settle_cycles,492
+rxpt_top,bench_loop_negative_ilo_code_max,129
+rxpt_top,bench_loop_negative_ilo_code_min,28
+rxpt_top,bench_loop_negative_lock_cycles,1752
+rxpt_top,bench_loop_negative_settle_cycles,1507
 rxpt_top,bench_loop_positive_ilo_code_max,229
-rxpt_top,bench_loop_positive_ilo_code_min,127
-rxpt_top,bench_loop_positive_lock_cycles,469
-rxpt_top,bench_loop_positive_settle_cycles,497
+rxpt_top,bench_loop_positive_ilo_code_min,126
+rxpt_top,bench_loop_positive_lock_cycles,1493
+rxpt_top,bench_loop_positive_settle_cycles,1528
 rxpt_top,bench_retrain_cycles,235
-rxpt_top,bench_retrain_end_ns,4228.77
-rxpt_top,bench_retrain_fe_data_toggle_pct,36.53
-rxpt_top,bench_retrain_fe_edge_toggle_pct,38.56
-rxpt_top,bench_retrain_start_ns,4071.66
-rxpt_top,cell_area_um2,2732.55
+rxpt_top,bench_retrain_end_ns,4910.75
+rxpt_top,bench_retrain_fe_data_toggle_pct,39.45
+rxpt_top,bench_retrain_fe_edge_toggle_pct,35.58
+rxpt_top,bench_retrain_start_ns,4754.16
+rxpt_top,cell_area_um2,2773.9
 rxpt_top,core_area_um2,138642
 rxpt_top,die_area_um2,139297
-rxpt_top,excepted_endpoints,3459
+rxpt_top,excepted_endpoints,3470
 rxpt_top,exceptions,16
-rxpt_top,hold_slack_ns,0.012069
+rxpt_top,hold_slack_ns,0.013857
 rxpt_top,max_delays_ns,0.666
 rxpt_top,period_ns,0.666
-rxpt_top,power_mw,338.467
-rxpt_top,setup_slack_ns,0.06555
-rxpt_top,synth_cells,10865
-rxpt_top,timed_endpoints,40137
-rxpt_top,wire_length_um,316478
+rxpt_top,power_mw,333.369
+rxpt_top,setup_slack_ns,0.049642
+rxpt_top,synth_cells,10793
+rxpt_top,timed_endpoints,40214
+rxpt_top,wire_length_um,313100
 rxpt_top-eco,bench_ilo_code_latency_cycles,9
 rxpt_top-eco,bench_lane_bits_per_cycle,16
 rxpt_top-eco,bench_lane_code_latency_cycles,5
