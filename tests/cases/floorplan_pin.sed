@@ -1,1 +1,1 @@
-/^    - ad_data\[0\] + NET /,/ PLACED / s/PLACED ( \([0-9]*\) [0-9]* ) N ;/PLACED ( \1 19 ) S ;/
+/^    - ad_data\[0\] + NET /,/ \(PLACED\|FIXED\) / s/\(PLACED\|FIXED\) ( \([0-9]*\) [0-9]* ) N ;/\1 ( \2 19 ) S ;/
