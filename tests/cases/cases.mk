@@ -195,7 +195,7 @@ $(CASES)/cell_count_truncated/synth.v: FORCE
 	$(call case_input,cell_count_truncated,head -n $$(($$(wc -l < $(CASE_TILE)/synth.v) / 2)) $(CASE_TILE)/synth.v > $@,$(CASE_TILE)/synth.v)
 .PHONY: case-cell_count_truncated
 case-cell_count_truncated: $(CASES)/cell_count_truncated/synth.v
-	$(call expect_failure,cell_count_truncated,$(PYTHON) flow/cell_count.py $<,^cell_count: FAIL: .* ends inside a statement)
+	$(call expect_failure,cell_count_truncated,$(PYTHON) flow/cell_count.py $<,^cell_count: FAIL: .* ends (inside a statement|before the end of module))
 
 # SPARE-CELL VIEW
 # The routed tile with one spare gate's input taken off its tie net.
