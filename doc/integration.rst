@@ -52,7 +52,20 @@ Disabled lane                  kept ``STATUS.locked`` through   not locked; the 
                                                                 ``ad_valid`` low 10 edges after the
                                                                 write
 ``STATUS[31:28]``              revision, reads 2                revision, reads 3
+Cells at the end (no fill,     tile 65,613, top 23,903          tile 66,974, top 23,588
+taps or decaps)
+Power at TT in the             337.9 mW (tiles 8 x 39.4 mW,     333.4 mW (tiles 8 x 38.9 mW, top
+retraining window              top 22.8 mW)                     22.4 mW)
+Mean rx_clk arrival at the     510.1, 391.4 and 323.0 ps        497.1, 381.3 and 314.9 ps; the FE
+registers (SS, TT, FF)                                          view's balance follows it
+Spare cells                    tile 52 sets (677 cells), top    tile 51 sets (664 cells), top 17
+                               17 sets (223 cells)              sets (223 cells)
+Views of both levels           tile as at 3.0, top of 3.1       written again from the 3.2 layouts
 =============================  ===============================  =====================================
+
+The FE side must take the new clock balance: the FE view that ``make
+handoff`` writes carries it, and an FE timed against 3.1's balance reads
+its samples and codes 8.1 to 13.0 ps off.
 
 A lane that is switched on is therefore not locked, and ``ad_valid`` stays
 low until an attempt passes: software writes ``CONTROL.retrain`` after
@@ -414,9 +427,9 @@ difference in its share of the period.
 
 The FE timing view carries the block's mean rx_clk arrival at its port
 registers as its clock balance, and that arrival follows the clock tree. At
-release 3.1 it is 510.1, 391.4 and 323.0 ps at SS, TT and FF, from
-sign-off's clocks check of the 3.1 top, 2.3 to 3.3 ps earlier than at 3.0,
-since the top's tree was built again on a new placement.
+release 3.2 it is 497.1, 381.3 and 314.9 ps at SS, TT and FF, from
+sign-off's clocks check of the 3.2 top, 8.1 to 13.0 ps earlier than at 3.1,
+since both levels were laid out again.
 
 Port budgets
 ------------
@@ -628,8 +641,8 @@ shows both sides of the limit in its run ``skew9``: two lanes 127 unit
 intervals apart with their swaps apart lock and count no error, and the
 same lanes exactly 8 words apart fail three attempts in a row.
 
-This is a limit of the deskew range, and release 3.1 does not fix it.
-Releases 2.0, 2.1, 3.0 and 3.1 have the same deskew and behave alike, and no
+This is a limit of the deskew range, and release 3.2 does not fix it.
+Releases 2.0 to 3.2 have the same deskew range and behave alike, and no
 register setting avoids the case. The link budget must keep the
 lane-to-lane skew under 8 words less one unit interval (127 unit
 intervals), not under 8 words.
@@ -640,10 +653,15 @@ Errata
 The seed regression ran every bench run over seeds 1 to 50 on the released
 RTL and bench of release 2.1 and on those of release 3.0 (records "Seed
 regression of release 2.1" and "Bench at the skew range"). Every failure
-was traced to the bench or its model, and none to the design, so releases
-2.0, 2.1 and 3.0 carry no erratum. Release 3.1 has the RTL of 3.0. Two behaviours that the specification
-states are limits rather than errata, and software can do nothing about
-either:
+was traced to the bench or its model, and none to the design. The tests of
+release 3.2 then found four cases of wrong words with ``ad_valid`` high in
+the RTL of releases 3.0 and 3.1, which 3.2 mends (`Changes from release
+3.1`_): the first attempt during the common loop's settling, a carry that
+the delay cannot take, an arrival saturated at 0 before the delay load,
+and a lane switched off through a window. Releases 2.0 and 2.1 have the
+same mechanisms and were not run against those tests. Two behaviours that
+the specification states are limits rather than errata, and software can
+do nothing about either:
 
 * The deskew range holds 127 unit intervals of lane skew, not 8 words
   (`Lane skew at eight words`_). The link budget must keep under it.
@@ -698,7 +716,7 @@ flops for chains 56 and 57 of its build, made before the register fields of
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 3.1 in ``build/handoff``, one
+``make handoff`` collects the views of release 3.2 in ``build/handoff``, one
 folder for each level, reads the top's abstract (against the bump map) and
 its timing views back, writes the FE view and lists every file in a
 manifest. The top's GDS already holds the tiles, and its netlists
@@ -708,7 +726,7 @@ one set of RC rules, so the one SPEF of each level serves every corner.
 
 The names of the views are those of release 2.1. The last column names the
 check that reads each view back, each of which passed in the release run
-of 3.1 (record "Release 3.1"). A view marked *not read back* has no such
+of 3.2 (record "Release 3.2"). A view marked *not read back* has no such
 check.
 
 ======================  =======================================  ================================  ====================================
@@ -744,15 +762,16 @@ Manifest                ``MANIFEST.tsv``                         checking a deli
 Spare cells for a fix
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.1 carries spare cells at both levels (design specification,
-section "Spare cells"): 52 sets in each tile and 17 at the top, none of
+Release 3.2 carries spare cells at both levels (design specification,
+section "Spare cells"): 51 sets in each tile and 17 at the top, none of
 them used. A set holds two INVx2, one BUFx2, two NAND2x1, two NOR2x1, one
 AO22x1, one OA22x2, one XOR2x2, one XNOR2x2 and one TIELOx1 whose low net
 holds every input of the set. Each level also has scan flops (SDFH) with D
-on a tie net, 52 on rx_clk in each tile, and 16 on rx_clk and one on
-mgmt_clk at the top. That makes 677 spare cells in each tile and 223 at the
-top (placement's spare list of the release commit; the top had 18 sets and
-237 cells at 3.0, since the count follows the cells at global placement). Each level's view
+on a tie net, 51 on rx_clk in each tile, and 16 on rx_clk and one on
+mgmt_clk at the top. That makes 664 spare cells in each tile and 223 at the
+top (placement's spare list of the release commit; the tile had 52 sets
+and 677 cells at 3.1, since the count follows the cells at global
+placement). Each level's view
 ``NAME_spares.tsv`` lists every spare, a row each:
 
 =============  ================================================================
@@ -805,35 +824,34 @@ A fix picks its spares as follows:
 Measured figures
 ----------------
 
-The figures of release 3.1 come from its release run (record "Release
-3.1"): the whole sign-off runs of both levels with the release bars, the
+The figures of release 3.2 come from its release run (record "Release
+3.2"): the whole sign-off runs of both levels with the release bars, the
 outline from their LEF, the cells from the final reports, and the clock,
-flat timing and IR sum from the own checks. The tile's figures are those of
-3.0, whose layout it keeps.
+flat timing and IR sum from the own checks.
 
 =======================================  ================================================  ==============  ======================
 Figure                                   Value                                             Limit           Run
 =======================================  ================================================  ==============  ======================
 Outline                                  tile 143.42 x 90.45 um (12,973 um2), top                          LEF
                                          1,213.92 x 114.75 um (139,297 um2)
-Cells at the end (no fill, taps or       tile 65,613, top 23,903                                           final reports
+Cells at the end (no fill, taps or       tile 66,974, top 23,588                                           final reports
 decaps)
-rx_clk insertion, all registers, SS      508.1 to 550.4 ps                                 650 ps          own checks
-rx_clk insertion, all registers, FF      318.8 to 348.3 ps                                 650 ps          own checks
-rx_clk skew, all registers               42.3 ps at SS, 29.5 ps at FF (93,559 flops;       120 ps          own checks
+rx_clk insertion, all registers, SS      505.0 to 538.9 ps                                 650 ps          own checks
+rx_clk insertion, all registers, FF      317.1 to 339.9 ps                                 650 ps          own checks
+rx_clk skew, all registers               33.9 ps at SS, 22.8 ps at FF (94,426 flops;       120 ps          own checks
                                          1,152 clock gates left out)
-rx_clk pin to the tile clock pins, SS    314.2 to 320.5 ps                                 350 ps (share)  own checks
-Mean rx_clk arrival at the registers     510.1 ps at SS, 391.4 ps at TT, 323.0 ps at FF                    sign-off
-Mean mgmt_clk arrival at the registers   71.0 ps at SS, 52.1 ps at TT, 41.2 ps at FF                       sign-off
-Setup slack at SS                        tile +42.1 ps, top +65.6 ps                       0               sign-off
-Hold slack at FF                         tile +13.8 ps, top +12.1 ps                       0               sign-off
-Flat setup slack at SS                   func +8.3 ps, tiles_off +33.4 ps, shift           0               own checks
-                                         +519.7 ps
-Flat hold slack at FF                    +6.0 ps in every mode                             0               own checks
-IR drop, tile                            VDD_RX 0.292%, VSS 0.311%                         0.5% (share)    sign-off
-IR drop, top                             VDD 0.936%, VDD_RX 0.904%, VSS 1.567%             1.9% (share)    sign-off
-IR drop, both levels, 1.25 times         VDD_RX 1.50%, VSS 2.35%, VDD 1.17%                3%              own checks
-Power at TT in the retraining window     337.9 mW, tiles 8 x 39.4 mW, top 22.8 mW                          sign-off
+rx_clk pin to the tile clock pins, SS    314.2 to 318.6 ps                                 350 ps (share)  own checks
+Mean rx_clk arrival at the registers     497.1 ps at SS, 381.3 ps at TT, 314.9 ps at FF                    sign-off
+Mean mgmt_clk arrival at the registers   69.9 ps at SS, 51.2 ps at TT, 40.5 ps at FF                       sign-off
+Setup slack at SS                        tile +22.3 ps, top +49.6 ps                       0               sign-off
+Hold slack at FF                         tile +14.0 ps, top +13.9 ps                       0               sign-off
+Flat setup slack at SS                   func +16.7 ps, tiles_off +17.0 ps, shift          0               own checks
+                                         +492.1 ps
+Flat hold slack at FF                    +9.1 ps in every mode                             0               own checks
+IR drop, tile                            VDD_RX 0.357%, VSS 0.333%                         0.5% (share)    sign-off
+IR drop, top                             VDD 0.957%, VDD_RX 0.892%, VSS 1.547%             1.9% (share)    sign-off
+IR drop, both levels, 1.25 times         VDD_RX 1.56%, VSS 2.35%, VDD 1.20%                3%              own checks
+Power at TT in the retraining window     333.4 mW, tiles 8 x 38.9 mW, top 22.4 mW                           sign-off
 =======================================  ================================================  ==============  ======================
 
 What was not checked
@@ -841,10 +859,15 @@ What was not checked
 
 * Both levels passed a whole sign-off run with the release bars. Its drc
   judges a sample of windows a draw (36 of the tile's 150, 293 of the
-  top's 1,464). Further draws brought the windows judged to 131 of the
-  tile's (on its layout, unchanged since 3.0) and 992 of the 3.1 top's, all
-  without a violation; the rest were never judged (records "Release 3.0"
-  and "Release 3.1").
+  top's 1,464), all without a violation on the 3.2 layouts. No further
+  draw was run on them, so the rest were never judged.
+* The first attempt's wait of 1,024 cycles lets the common loop settle
+  only if the far end transmits from the time the tiles are on (`Changes
+  from release 3.1`_). With a far end silent until the first rise of
+  ``ad_train``, the ILO code is still at its reset value at the first
+  attempt, and a lane can lock one bit off as at 3.1: the bench's loop run
+  at gain shift 0 and a frequency error of 200 showed one such lane on the
+  3.2 RTL.
 * The four-state power cycle accepts the one bit that a step down never
   samples (`Errata`_). On the release layouts, seeds 1 to 4 on the routed
   netlists and seed 1 on the RTL passed with no such bit, no unknown and
@@ -853,16 +876,13 @@ What was not checked
   the cells' pins and extracts no device, and the top's trace stops at the
   tile pins.
 * The kit has no antenna rules, so antennas were not checked.
-* Flat hold at FF reads +6.0 ps and flat setup at SS +8.3 ps in func,
+* Flat hold at FF reads +9.1 ps and flat setup at SS +16.7 ps in func,
   under the flow's margins, though both pass their checks. The port budgets
   count from one register near the mean clock arrival, and each timer picks
   its own: flat timing reads the output ports' hold up to 35 ps worse than
   the layout flow, which the top's 40 ps margin on those ports covers. The
   top's routed setup moves by up to 30 ps with any change of its placement,
   and the layouts were not repeated with other seeds.
-* The top's own registers spread over 42.3 ps at SS (508.1 to 550.4 ps),
-  against 21.4 ps at 3.0, since its local trees were built again on the
-  new placement; the cause was not traced further.
 * Sign-off's timer does not count a net tied to two input pins of one gate,
   which slows that gate by 3 to 5 ps at SS (run record "Joint inputs in
   tiles_off"). The layout flow keeps that margin in func.
@@ -871,7 +891,7 @@ What was not checked
   block.
 * The UPF is read by no tool in the flow. The clamps that it names were
   checked instead by the project's netlist check (3,432 clamps on 3,432 tile
-  outputs, all on VDD, on the release layouts of 3.1).
+  outputs, all on VDD, on the release layouts of 3.2).
 * One RC extraction serves every corner, so SS and FF see the same wire
   capacitance.
 * No crosstalk (coupling) analysis was run at either level, and the top is
@@ -882,9 +902,9 @@ What was not checked
   source sign-off's procedure for the mean clock arrival
   (``at_mean_arrival``), which an integrator without it must replace by
   fixed latencies.
-* The seed regression of the 3.0 bench, which 3.1 keeps locked, passed all
-  550 runs of seeds 1 to 50 in both simulators on the 3.0 RTL that 3.1
-  keeps (record "Bench at the skew range"). No seed above 50 was run.
+* The seed regression was not run on the 3.2 RTL and bench. The bench of
+  3.0 passed all 550 runs of seeds 1 to 50 in both simulators on the 3.0
+  RTL (record "Bench at the skew range").
 * Two inject cases, a carry up and a saturated counter, are tested only in
   the unit bench of the lane registers and checker (``make inject-bench``),
   since no port can place a write on the one carry-up cycle or preload a

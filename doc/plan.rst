@@ -1016,16 +1016,18 @@ lanes.
 =======  ======================  ======================  ==========================
 Level    Lines                   Branches                Mutants (all, control)
 =======  ======================  ======================  ==========================
-Tile     394 of 394 (100%)       126 of 128 (98.4%)      30 of 30, 19 of 20
-Top      951 of 955 (99.6%)      366 of 371 (98.7%)      28 of 30, 20 of 20
+Tile     414 of 414 (100%)       133 of 134 (99.3%)      29 of 30, 20 of 20
+Top      977 of 981 (99.6%)      377 of 381 (99.0%)      26 of 30, 19 of 20
 =======  ======================  ======================  ==========================
 
-The points that the bench does not reach are those of section "RTL
-freeze". The tile's survivor is the arrival's saturation there, and the
-top's are tile 6's answer flop held at 1 in reset and a clock gate's test
-enable, which shows only while ``scan_en`` is high. Mutants that no test
-can catch have proofs in ``tb/proofs``, each with a task that must pass and
-a bad task that must fail:
+The figures are those of the release run of 3.2. Two of the top's
+survivors are those of 3.0, tile 6's answer flop held at 1 in reset and a
+clock gate's test enable, which shows only while ``scan_en`` is high. The
+other four touch logic of 3.2 that no run reaches yet: one lane's early
+error for a step down, two lanes' start after a re-enable, and one lane's
+exact arrival before its first match (``tb/pending``). Mutants that no
+test can catch have proofs in ``tb/proofs``, each with a task that must
+pass and a bad task that must fail:
 
 * ``answer_reset``: tile 6's answer flop held in reset is equal at the
   ports.

@@ -65,4 +65,10 @@ d0f9543     top        release      +32.7    0          +21.2   0         0     
 b4abcfa     top        sign-off     +65.6    0          +12.1   0         0       23,078                     37_release_3_1
 e36b780     tile       release      +42.1    0          +13.8   0         0       65,613      70.4%          37_release_3_1
 e36b780     top        release      +65.6    0          +12.1   0         0       23,903                     37_release_3_1
+20cef7e     tile       routed       +16.7    0          +14.7   0         0       66,974      71.9%          38_release_3_2
+20cef7e     top        routed       +41.7    0          +15.0   0         0       23,596                     38_release_3_2
+36844b9     tile       sign-off     +22.3    0          +14.0   0         0       66,974      71.9%          38_release_3_2
+49218d4     top        sign-off     +49.6    0          +13.9   0         0       23,588                     38_release_3_2
+450c8d8     tile       release      +22.3    0          +14.0   0         0       66,974      71.9%          38_release_3_2
+450c8d8     top        release      +49.6    0          +13.9   0         0       23,588                     38_release_3_2
 ==========  =========  ===========  =======  =========  ======  ========  ======  ==========  =============  ========================
