@@ -79,6 +79,8 @@ module rxpt_retrain
   logic [SETTLE_W-1:0]        settle_q;
   logic                       settled;
   logic                       settled_q;
+  logic                       wake_next;
+  logic                       waking_q;
   logic                       locked_q;
   logic [7:0]                 failures_q;
 
@@ -196,7 +198,18 @@ module rxpt_retrain
   // before, so that the first one after power-up judges the headers only
   // once the common loop has taken out the front end's frequency error and
   // every lane can follow the common phase with its own loop.
+  //
+  // The count begins with a wake request: ad_train rises at the first edge
+  // in ON, stays high for WAKE_CYCLES and falls for GAP_CYCLES, as after a
+  // failed attempt, before the first attempt's rise. The far end answers
+  // the rise with filler, a header and payload, so the lanes see
+  // transitions through the count whatever the far end sent before it was
+  // asked. No window opens: rt_active stays low, and STATUS shows training
+  // in progress from the wake's rise on.
+  localparam int WAKE_CYCLES = LOOP_SETTLE_CYCLES - int'(GAP_CYCLES);
+
   assign settled = settle_q == SETTLE_W'(LOOP_SETTLE_CYCLES);
+  assign wake_next = tiles_on && settle_q < SETTLE_W'(WAKE_CYCLES);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !tiles_on) begin
@@ -207,6 +220,14 @@ module rxpt_retrain
         settle_q <= settle_q + 1'b1;
       end
       settled_q <= settled;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waking_q <= 1'b0;
+    end else begin
+      waking_q <= tiles_on && !settled;
     end
   end
 
@@ -320,7 +341,7 @@ module rxpt_retrain
       active_q <= 1'b0;
       window_q <= 1'b0;
     end else begin
-      train_q <= phase_next != IDLE && phase_next != GAP;   // port copy
+      train_q <= (phase_next != IDLE && phase_next != GAP) || wake_next;   // port copy
       active_q <= phase_next != IDLE && phase_next != GAP;  // row copy
       window_q <= phase_next == WINDOW;
     end
@@ -391,7 +412,7 @@ module rxpt_retrain
   assign ad_train = train_q;
   assign ad_valid = valid_q;
   assign locked = locked_q;
-  assign attempt_active = phase_q != IDLE;
+  assign attempt_active = phase_q != IDLE || waking_q;
   assign lock_failures = failures_q;
   assign deskew_target = deskew_target_q;
   assign deskew_latest = deskew_latest_q;
