@@ -41,6 +41,7 @@ module rxpt_ref_model
   localparam logic [3:0] REVISION = 4'd3;   // STATUS[31:28]
 
   localparam int FIRST_ATTEMPT_SPAN = ON_EDGES + 1 + FIRST_ATTEMPT_WAIT;   // rail good rise to ad_train
+  localparam int WAKE_SPAN = ON_EDGES + 1;                                 // rail good rise to the wake
 
   // SAMPLE COUNTER
   int k = 0;
@@ -220,6 +221,17 @@ module rxpt_ref_model
   bit last_failed = 1'b0;
   bit powerup_pending = 1'b1;
   bit powerup_paused = 1'b0;                // CONTROL.pause seen in this power-up
+  // WAKE REQUEST
+  // The first rise of ad_train in each power-up asks the far end for
+  // transitions and starts no attempt. With +loose_timing (an RTL without
+  // the wake request) a rise counts as the wake only if it comes before the
+  // settling wait could have ended.
+  bit wake_pending = 1'b1;
+  bit waking = 1'b0;                        // from the wake's rise to its fall
+  bit wake_gap = 1'b0;                      // from the wake's fall to the first attempt
+  int wake_rise = -1;
+  int wake_fall = -1;
+  int wakes = 0;
   int retrain_written = -1000;
   int attempts = 0;
   int successes = 0;
@@ -1635,7 +1647,30 @@ module rxpt_ref_model
     if (powerup_pending && control_reg[1]) begin
       powerup_paused = 1'b1;
     end
-    if (ad_train === 1'b1 && train_last !== 1'b1) begin
+    if (ad_train === 1'b1 && train_last !== 1'b1 && wake_pending && !wake_skipped()) begin
+      wake_pending = 1'b0;
+      waking = 1'b1;
+      wake_rise = k;
+      wakes++;
+      if (powerup_pending && !powerup_paused && good_rise > 0 && !loose_timing && k - good_rise != WAKE_SPAN) begin
+        fail($sformatf("wake request %0d cycles after the rail good rise, expected %0d", k - good_rise, WAKE_SPAN));
+      end
+    end else if (ad_train !== 1'b1 && train_last === 1'b1 && waking) begin
+      waking = 1'b0;
+      wake_gap = 1'b1;
+      wake_fall = k;
+      if (!loose_timing && !power_down_pending && hold_ring[k & (RING - 1)] == 0 && k - wake_rise != WAKE_HIGH) begin
+        fail($sformatf("wake request high %0d cycles, expected %0d", k - wake_rise, WAKE_HIGH));
+      end
+    end else if (ad_train === 1'b1 && train_last !== 1'b1) begin
+      wake_pending = 1'b0;
+      if (wake_gap) begin
+        wake_gap = 1'b0;
+        if (!loose_timing && k - wake_fall != WAKE_GAP) begin
+          fail($sformatf("first attempt %0d cycles after the wake request fell, expected %0d", k - wake_fall,
+                         WAKE_GAP));
+        end
+      end
       if (powerup_pending && !powerup_paused && good_rise > 0) begin
         if (powerup_span < 0) begin
           powerup_span = k - good_rise;
@@ -1675,7 +1710,7 @@ module rxpt_ref_model
       watch_disarm(lane);
       watch_disable(lane);
     end
-    if (ad_train !== 1'b1 && train_last === 1'b1) begin
+    if (ad_train !== 1'b1 && train_last === 1'b1 && !wake_gap) begin
       previous_fall = fall_at;
       fall_at = k;
       attempt_active = 1'b0;
@@ -1842,6 +1877,18 @@ module rxpt_ref_model
       end
     end
   endtask
+
+  function automatic void clear_wake();
+    wake_pending = 1'b1;
+    waking = 1'b0;
+    wake_gap = 1'b0;
+  endfunction
+
+  // An RTL without the wake request raises ad_train first for the attempt,
+  // FIRST_ATTEMPT_SPAN edges after the rail good rise.
+  function automatic bit wake_skipped();
+    return loose_timing && powerup_pending && !powerup_paused && good_rise > 0 && k - good_rise > WAKE_SPAN + 100;
+  endfunction
 
   function automatic int previous_rise_for_judge();
     return (rise_at > fall_at) ? previous_rise : rise_at;
@@ -2020,6 +2067,7 @@ module rxpt_ref_model
       reset_top_registers();
       powerup_pending = 1'b1;
       powerup_paused = 1'b0;
+      clear_wake();
       attempt_active = 1'b0;
       decided = 1'b1;
       judge_at = -1;
@@ -2048,6 +2096,7 @@ module rxpt_ref_model
       data_locked = 1'b0;
       powerup_pending = 1'b1;
       powerup_paused = 1'b0;
+      clear_wake();
       power_down_pending = 1'b0;
       offset_known = 1'b0;
       tiles_ready = 1'b0;
@@ -2370,6 +2419,10 @@ module rxpt_ref_model
   endtask
 
   // RX SAMPLE
+  // The bench's watches that need the model's view of a sample wait for
+  // the event sampled, which follows the model's work on every edge.
+  event sampled;
+
   always @(posedge rx_clk) begin
     k = k + 1;
     for (int lane = 0; lane < N_LANES; lane++) begin
@@ -2392,6 +2445,7 @@ module rxpt_ref_model
       measure_cycles++;
     end
     train_last = ad_train;
+    -> sampled;
   end
 
   final begin
@@ -2468,7 +2522,8 @@ module rxpt_ref_model
           value[4] = data_locked;
           value[5] = valid_history[(k - 1) & (RING - 1)];
           value[6] = pause_waiting;
-          value[7] = ad_train === 1'b1 || (decided && !predicted_ok && fall_at > 0 && k - fall_at <= RETRY_GAP + 2);
+          value[7] = ad_train === 1'b1 || (decided && !predicted_ok && fall_at > 0 && k - fall_at <= RETRY_GAP + 2) ||
+                     wake_gap;
           value[15:8] = 8'(failures);
           value[16] = pwr_rx_good === 1'b1;
           value[31:28] = REVISION;

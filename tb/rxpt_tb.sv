@@ -353,6 +353,18 @@ module rxpt_tb;
     end
   endtask
 
+  // The first attempt of a power-up: past the wake request, whose rise the
+  // model has taken by the end of the edge at which it is seen.
+  task automatic wait_attempt(int limit, string what);
+    wait_train(1'b1, limit, what);
+    #(0.01);
+    if (model.waking) begin
+      wait_train(1'b0, 2 * WAKE_HIGH, $sformatf("%s: fall of the wake request", what));
+      wait_train(1'b1, 2 * WAKE_GAP, what);
+      #(0.01);
+    end
+  endtask
+
   task automatic wait_train(logic level, int limit, string what);
     int waited;
     waited = 0;
@@ -475,7 +487,7 @@ module rxpt_tb;
 
   task automatic start_and_lock();
     release_resets();
-    wait_train(1'b1, POWER_UP_LIMIT, "power-up");
+    wait_attempt(POWER_UP_LIMIT, "power-up");
     wait_valid(1500, "first lock");
   endtask
 
@@ -658,7 +670,7 @@ module rxpt_tb;
     // alone in mid-traffic, then an access in its first cycle
     rx_reset_pulse(MIN_RX_RESET);
     first_access("access after an rx reset in traffic");
-    wait_train(1'b1, POWER_UP_LIMIT, "power-up after rx reset");
+    wait_attempt(POWER_UP_LIMIT, "power-up after rx reset");
     wait_valid(1500, "lock after rx reset");
     wait_rx(150);
 
@@ -673,7 +685,7 @@ module rxpt_tb;
       read_with_rx_reset(16'h0000, 10, offset);
     end
 
-    wait_train(1'b1, POWER_UP_LIMIT, "power-up after the reset sweep");
+    wait_attempt(POWER_UP_LIMIT, "power-up after the reset sweep");
     wait_valid(1500, "lock after the reset sweep");
     wait_rx(300);
   endtask
@@ -796,7 +808,7 @@ module rxpt_tb;
         first_access("access after both resets in a transfer");
       end
     end
-    wait_train(1'b1, POWER_UP_LIMIT, "power-up after both resets");
+    wait_attempt(POWER_UP_LIMIT, "power-up after both resets");
     wait_valid(1500, "lock after both resets");
     wait_rx(400);
   endtask
@@ -917,7 +929,7 @@ module rxpt_tb;
       fail($sformatf("power state %0d with the rail off", data[1][3:0]));
     end
     write_checked(16'h0001, 32'h1, "power on");
-    wait_train(1'b1, POWER_UP_LIMIT, "power-up");
+    wait_attempt(POWER_UP_LIMIT, "power-up");
     wait_valid(1500, "lock after power-up");
     read_checked(lane_address(5, 2), value, "lane header after power-up");
     if (value != HEADER_RESET) begin
@@ -1835,7 +1847,7 @@ module rxpt_tb;
     release_resets();
     rises = 0;
     while (rises < 3) begin
-      wait_train(1'b1, POWER_UP_LIMIT, "attempt with a nine-word skew");
+      wait_attempt(POWER_UP_LIMIT, "attempt with a nine-word skew");
       wait_train(1'b0, 2000, "end of an attempt");
       rises++;
     end
@@ -2140,7 +2152,7 @@ module rxpt_tb;
     #(0.05);
     closed_watch = 1'b0;
     rail_cut = 1'b0;
-    wait_train(1'b1, POWER_UP_LIMIT, "power-up after the aborted ones");
+    wait_attempt(POWER_UP_LIMIT, "power-up after the aborted ones");
     wait_valid(1500, "lock after the aborted power-ups");
     wait_rx(200);
   endtask
@@ -2267,7 +2279,7 @@ module rxpt_tb;
     // as in a power-up with the rail request.
     wait_rx(90);
     rail_cut = 1'b0;
-    wait_train(1'b1, POWER_UP_LIMIT, "power-up in scan mode");
+    wait_attempt(POWER_UP_LIMIT, "power-up in scan mode");
     scan_before_attempt = 1'b0;
     if (!scan_codes_seen) begin
       fail("no lane code passed the clamps before the first attempt in scan mode");
@@ -2289,7 +2301,7 @@ module rxpt_tb;
 
     // without pause: attempts fail until software writes the header
     release_resets();
-    wait_train(1'b1, POWER_UP_LIMIT, "power-up");
+    wait_attempt(POWER_UP_LIMIT, "power-up");
     wait_train(1'b0, 1500, "first attempt");
     wait_train(1'b1, 100, "repeated attempt");
     if (ad_valid === 1'b1) begin
@@ -2324,7 +2336,7 @@ module rxpt_tb;
       fail("attempt started while paused");
     end
     write_checked(16'h0001, 32'h203, "resume");
-    wait_train(1'b1, RESUME_LOCK_LIMIT, "attempt after resume");
+    wait_attempt(RESUME_LOCK_LIMIT, "attempt after resume");
     wait_valid(1500, "lock after resume");
     read_registers(16'h0002, 1, status, data);
     // A lane whose header match runs across a slip step may still fail an
@@ -2350,8 +2362,10 @@ module rxpt_tb;
   int train_rise_at = -1000;
   logic train_level = 1'b0;
 
-  always @(posedge rx_clk) begin
-    if (ad_train === 1'b1 && train_level !== 1'b1) begin
+  // The wake request of a power-up is no attempt: its rise is no start, and
+  // the first attempt that follows its fall is no retry.
+  always @(model.sampled) begin
+    if (ad_train === 1'b1 && train_level !== 1'b1 && !(model.waking && model.wake_rise == model.k)) begin
       train_rise_at = rx_cycle;
       if (rx_cycle - train_fall_at == RETRY_GAP) begin
         retries++;
@@ -2359,7 +2373,7 @@ module rxpt_tb;
         start_at.push_back(rx_cycle);
       end
     end
-    if (ad_train !== 1'b1 && train_level === 1'b1) begin
+    if (ad_train !== 1'b1 && train_level === 1'b1 && !(model.wake_gap && model.wake_fall == model.k)) begin
       train_fall_at = rx_cycle;
     end
     train_level <= ad_train;
@@ -3382,7 +3396,7 @@ module rxpt_tb;
     wait_rx(200);
     expect_found(8'h00, 8'hFF, "the pause after a power cycle");
     write_checked(16'h0001, 32'h203, "resume after the power cycle");
-    wait_train(1'b1, RESUME_LOCK_LIMIT, "attempt after the power cycle");
+    wait_attempt(RESUME_LOCK_LIMIT, "attempt after the power cycle");
     wait_rx(1);
     expect_found_at(train_rise_at, 80, 8'h00, 8'hFF, "LEAD after the power cycle");
     wait_valid(2500, "lock after the power cycle");
@@ -3790,7 +3804,8 @@ module rxpt_tb;
     join
   endtask
 
-  task automatic first_attempt_powerup(longint error, longint jitter, int gain, bit retrain_early, int draw);
+  task automatic first_attempt_powerup(longint error, longint jitter, int gain, bit retrain_early, int draw,
+                                       bit far_idle = 1'b0, bit rx_only = 1'b0);
     int centre;
     int code;
     int rise;
@@ -3800,7 +3815,11 @@ module rxpt_tb;
     centre = 128 + int'(error / ilo_step);
     what = $sformatf("first attempt at a frequency error of %0d", error);
     idle_payload = 1'b0;
-    both_resets_for(FIRST_RESET);
+    if (rx_only) begin
+      rx_reset_pulse(FIRST_RESET);
+    end else begin
+      both_resets_for(FIRST_RESET);
+    end
     if (gain >= 0) begin
       write_checked(16'h0007, gain, "ILO gain of the first attempt");
     end
@@ -3808,23 +3827,24 @@ module rxpt_tb;
     if (draw >= 0) begin
       pin_draw(draw);
     end
-    idle_payload = 1'b1;
+    idle_payload = !far_idle;
     if (retrain_early && !model.loose_timing) begin
       wait_rx(FIRST_ATTEMPT_WAIT / 4);
       write_checked(16'h0001, 32'h101, "retrain before the first attempt");
     end
-    wait_train(1'b1, POWER_UP_LIMIT, what);
+    wait_attempt(POWER_UP_LIMIT, what);
     rise = rx_cycle;
     code = int'(fe_ilo_code);
     wait_valid(1500, $sformatf("lock in the %s", what));
     $display("BENCH: frequency error %0d, jitter %0d, gain shift %0d: ILO code %0d at the first attempt (target %0d)",
              error, jitter, (gain >= 0) ? gain : int'(ILO_GAIN_RESET), code, centre);
     $display("BENCH: lock %0d cycles after the first attempt's rise", rx_cycle - rise);
-    if (!model.loose_timing && (code < centre - LOOP_CODE_SPAN || code > centre + LOOP_CODE_SPAN)) begin
+    if ((!model.loose_timing || far_idle) && (code < centre - LOOP_CODE_SPAN || code > centre + LOOP_CODE_SPAN)) begin
       fail($sformatf("ILO code %0d at the first attempt at a frequency error of %0d, expected within %0d of %0d", code,
                      error, LOOP_CODE_SPAN, centre));
     end
     wait_rx(FIRST_DATA);
+    idle_payload = 1'b1;
   endtask
 
   // PINNED POWER-UP
@@ -3869,6 +3889,54 @@ module rxpt_tb;
     first_attempt_pinned(pinned_error);
   endtask
 
+  // FIRST ATTEMPT WITH A FAR END IDLE UNTIL ASKED
+  // The power-ups of first_attempt, with a far end that holds its lines at a
+  // constant level until the first rise of ad_train, as one that sends only
+  // when asked does. The wake request asks it at the first edge in ON, so
+  // the common loop settles in the wait all the same, the ILO code must be
+  // within LOOP_CODE_SPAN of its target at the first attempt's rise, and
+  // every valid word must be right. Each power-up draws its skews and
+  // jitter from a seed of its own (IDLE_DRAWS); with these draws release
+  // 3.2, which counted the wait from the entry to ON without asking the far
+  // end, locked lanes one bit off under ad_valid.
+  localparam int IDLE_CASES = 3;
+  localparam longint IDLE_ERRORS [IDLE_CASES] = '{200, -200, 200};
+  localparam longint IDLE_JITTERS [IDLE_CASES] = '{FIRST_JITTER, FIRST_JITTER, LOOP_JITTER};
+  localparam int IDLE_GAINS [IDLE_CASES] = '{-1, -1, 0};
+  localparam int IDLE_DRAWS [IDLE_CASES] = '{1, 2, 3};
+
+  task automatic first_attempt_idle();
+    longint unsigned run_state;
+    int first;
+    int last;
+    int draw;
+    first = 0;
+    last = IDLE_CASES - 1;
+    if ($value$plusargs("idle_case=%d", first)) begin
+      last = first;
+    end
+    run_state = random_state;
+    for (int n = first; n <= last; n++) begin
+      longint error;
+      longint jitter;
+      int gain;
+      draw = IDLE_DRAWS[n];
+      error = IDLE_ERRORS[n];
+      jitter = IDLE_JITTERS[n];
+      gain = IDLE_GAINS[n];
+      void'($value$plusargs("idle_draw=%d", draw));
+      void'($value$plusargs("idle_error=%d", error));
+      void'($value$plusargs("idle_jitter=%d", jitter));
+      void'($value$plusargs("idle_gain=%d", gain));
+      $display("BENCH: power-up with the far end idle until asked, draw %0d", draw);
+      first_attempt_powerup(error, jitter, gain, 1'b0, draw, 1'b1);
+      jitter_pinned = 1'b0;
+      $display("BENCH: power-up after an rx reset with the far end idle until asked");
+      first_attempt_powerup(error, jitter, gain, 1'b0, -1, 1'b1, 1'b1);
+    end
+    random_state = run_state;
+  endtask
+
   task automatic test_arrival_ends();
     start_and_lock();
     arrival_ends();
@@ -3879,12 +3947,13 @@ module rxpt_tb;
     lane_off_window();
   endtask
 
-  // The four in one run.
+  // The five in one run.
   task automatic test_repairs();
     carry_hold();
     arrival_ends();
     lane_off_window();
     first_attempt();
+    first_attempt_idle();
   endtask
 
   task automatic run_test();
@@ -3903,6 +3972,7 @@ module rxpt_tb;
       "checker": test_checker();
       "loop": test_loop();
       "first_attempt": first_attempt();
+      "first_attempt_idle": first_attempt_idle();
       "carry_hold": carry_hold();
       "arrival_ends": test_arrival_ends();
       "lane_off_window": test_lane_off_window();
@@ -3945,10 +4015,11 @@ module rxpt_tb;
       "registers": return 182000;
       "checker": return 103000;
       "first_attempt": return 10000;
+      "first_attempt_idle": return 20000;
       "carry_hold": return 7000;
       "arrival_ends": return 7000;
       "lane_off_window": return 6000;
-      "repairs": return 23000;
+      "repairs": return 43000;
       default: return 60000;
     endcase
   endfunction

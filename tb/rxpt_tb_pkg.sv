@@ -32,9 +32,14 @@ package rxpt_tb_pkg;
   // POWER-UP
   // Edges from the rail good rise to the entry into ON (synchronizer,
   // SETTLE, TILE_RESET, FLUSH, RELEASE and the state changes), and the ON
-  // cycles before the first attempt, in which the common loop settles.
+  // cycles before the first attempt, in which the common loop settles. The
+  // wait begins with the wake request: ad_train rises at the first edge in
+  // ON, stays high for WAKE_HIGH cycles and is low for WAKE_GAP before the
+  // first attempt's rise, FIRST_ATTEMPT_WAIT edges after the wake's.
   localparam int ON_EDGES = SETTLE_CYCLES + TILE_RESET_CYCLES + FLUSH_CYCLES + 5;
   localparam int FIRST_ATTEMPT_WAIT = 1024;
+  localparam int WAKE_GAP = 16;
+  localparam int WAKE_HIGH = FIRST_ATTEMPT_WAIT - WAKE_GAP;
 
   // SKEW RANGE
   // Enabled lanes lock only within 8 words less one unit interval of each
