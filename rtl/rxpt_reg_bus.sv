@@ -54,7 +54,7 @@ module rxpt_reg_bus
 );
 
   // RELEASE
-  localparam logic [3:0] REVISION = 4'd3;
+  localparam logic [3:0] REVISION = 4'd4;
   localparam logic [7:0] LANES = 8'(LANES_PER_TILE);
 
   // TOP REGISTER ADDRESSES
