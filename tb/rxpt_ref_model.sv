@@ -38,7 +38,7 @@ module rxpt_ref_model
   localparam int RETRY_GAP = 16;
   localparam int VALID_FALL = 7;            // ad_train rise to ad_valid fall
   localparam int VALID_RISE = 18;           // ad_train fall to ad_valid rise
-  localparam logic [3:0] REVISION = 4'd3;   // STATUS[31:28]
+  localparam logic [3:0] REVISION = 4'd4;   // STATUS[31:28]
 
   localparam int FIRST_ATTEMPT_SPAN = ON_EDGES + 1 + FIRST_ATTEMPT_WAIT;   // rail good rise to ad_train
   localparam int WAKE_SPAN = ON_EDGES + 1;                                 // rail good rise to the wake

@@ -2507,7 +2507,7 @@ module rxpt_tb;
   endtask
 
   // LANE REGISTER PATTERNS
-  localparam logic [3:0] REVISION = 4'd3;
+  localparam logic [3:0] REVISION = 4'd4;
   localparam logic [31:0] CTRL_FIELDS = 32'h000F_7FFF;
   localparam logic [31:0] CHECK_OFF = CTRL_RESET & ~32'h2;
   localparam logic [31:0] LANE_OFF = CTRL_RESET & ~32'h1;
