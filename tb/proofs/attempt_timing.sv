@@ -1,4 +1,5 @@
-// The top's retraining and power sequence keep the attempt timing that a lane's arrival relies on.
+// The top's retraining and power sequence keep the attempt timing that a lane's arrival relies on, and the
+// wake request before the first attempt reaches no tile.
 module attempt_timing_check
   import rxpt_pkg::*;
 (
@@ -118,6 +119,16 @@ module attempt_timing_check
 `ifndef ANY_BUSY
     assume (!(bus_busy && busy_cycles == 4'(BUSY_MAX)));
 `endif
+  end
+
+  // WAKE REQUEST
+  // The wake request that opens the settling wait raises ad_train alone:
+  // while it and its gap last, no attempt runs and the tiles see no
+  // attempt, window or target load.
+  always_comb begin
+    if (u_retrain.waking_q) begin
+      assert (u_retrain.phase_q == 3'd0 && !rt_active && !rt_window && !rt_target_load);
+    end
   end
 
   // WINDOW LENGTH
