@@ -14,7 +14,7 @@ FE_WINDOW_PS := 233.1
 # The block's mean rx_clk arrival at its registers in ps, from sign-off's clocks check of the top at commit
 # 49218d4 (figures clock_arrival_rx_clk_func_{SS,TT,FF}_ns). They must follow the block's clock tree:
 # fe-view-balance compares them with a later sign-off report.
-FE_BALANCE_PS := ss=497.1 tt=381.3 ff=314.9
+FE_BALANCE_PS := ss=506.1 tt=388.3 ff=320.8
 fe_balance = $(or $(patsubst $(1)=%,%,$(filter $(1)=%,$(FE_BALANCE_PS))),$(error no FE balance for corner $(1)))
 
 $(FE_HANDOFF)/rxpt_fe_%.lib: views/fe/fe_liberty.py views/fe/fe.mk rtl/rxpt_pkg.sv
