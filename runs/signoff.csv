@@ -2,18 +2,18 @@ name,figure,value
 rxpt_tile,bench_ilo_code_latency_cycles,9
 rxpt_tile,bench_lane_bits_per_cycle,16
 rxpt_tile,bench_lane_code_latency_cycles,5
-rxpt_tile,bench_loop_negative_ilo_code_max,129
+rxpt_tile,bench_loop_negative_ilo_code_max,128
 rxpt_tile,bench_loop_negative_ilo_code_min,28
-rxpt_tile,bench_loop_negative_lock_cycles,1752
-rxpt_tile,bench_loop_negative_settle_cycles,1507
+rxpt_tile,bench_loop_negative_lock_cycles,1493
+rxpt_tile,bench_loop_negative_settle_cycles,487
 rxpt_tile,bench_loop_positive_ilo_code_max,229
-rxpt_tile,bench_loop_positive_ilo_code_min,126
+rxpt_tile,bench_loop_positive_ilo_code_min,127
 rxpt_tile,bench_loop_positive_lock_cycles,1493
-rxpt_tile,bench_loop_positive_settle_cycles,1528
+rxpt_tile,bench_loop_positive_settle_cycles,489
 rxpt_tile,bench_retrain_cycles,235
 rxpt_tile,bench_retrain_end_ns,4910.75
-rxpt_tile,bench_retrain_fe_data_toggle_pct,39.45
-rxpt_tile,bench_retrain_fe_edge_toggle_pct,35.58
+rxpt_tile,bench_retrain_fe_data_toggle_pct,36.54
+rxpt_tile,bench_retrain_fe_edge_toggle_pct,38.6
 rxpt_tile,bench_retrain_start_ns,4754.16
 rxpt_tile,cell_area_um2,8928
 rxpt_tile,core_area_um2,12472.2
@@ -50,32 +50,32 @@ rxpt_tile-eco,wire_length_um,231279
 rxpt_top,bench_ilo_code_latency_cycles,9
 rxpt_top,bench_lane_bits_per_cycle,16
 rxpt_top,bench_lane_code_latency_cycles,5
-rxpt_top,bench_loop_negative_ilo_code_max,129
+rxpt_top,bench_loop_negative_ilo_code_max,128
 rxpt_top,bench_loop_negative_ilo_code_min,28
-rxpt_top,bench_loop_negative_lock_cycles,1752
-rxpt_top,bench_loop_negative_settle_cycles,1507
+rxpt_top,bench_loop_negative_lock_cycles,1493
+rxpt_top,bench_loop_negative_settle_cycles,487
 rxpt_top,bench_loop_positive_ilo_code_max,229
-rxpt_top,bench_loop_positive_ilo_code_min,126
+rxpt_top,bench_loop_positive_ilo_code_min,127
 rxpt_top,bench_loop_positive_lock_cycles,1493
-rxpt_top,bench_loop_positive_settle_cycles,1528
+rxpt_top,bench_loop_positive_settle_cycles,489
 rxpt_top,bench_retrain_cycles,235
 rxpt_top,bench_retrain_end_ns,4910.75
-rxpt_top,bench_retrain_fe_data_toggle_pct,39.45
-rxpt_top,bench_retrain_fe_edge_toggle_pct,35.58
+rxpt_top,bench_retrain_fe_data_toggle_pct,36.54
+rxpt_top,bench_retrain_fe_edge_toggle_pct,38.6
 rxpt_top,bench_retrain_start_ns,4754.16
-rxpt_top,cell_area_um2,2773.9
+rxpt_top,cell_area_um2,2757.31
 rxpt_top,core_area_um2,138642
 rxpt_top,die_area_um2,139297
-rxpt_top,excepted_endpoints,3470
+rxpt_top,excepted_endpoints,3471
 rxpt_top,exceptions,16
-rxpt_top,hold_slack_ns,0.013857
+rxpt_top,hold_slack_ns,0.011555
 rxpt_top,max_delays_ns,0.666
 rxpt_top,period_ns,0.666
-rxpt_top,power_mw,333.369
-rxpt_top,setup_slack_ns,0.049642
-rxpt_top,synth_cells,10793
-rxpt_top,timed_endpoints,40214
-rxpt_top,wire_length_um,313100
+rxpt_top,power_mw,333.518
+rxpt_top,setup_slack_ns,0.02981
+rxpt_top,synth_cells,10790
+rxpt_top,timed_endpoints,40221
+rxpt_top,wire_length_um,313282
 rxpt_top-eco,bench_ilo_code_latency_cycles,9
 rxpt_top-eco,bench_lane_bits_per_cycle,16
 rxpt_top-eco,bench_lane_code_latency_cycles,5
