@@ -3775,12 +3775,12 @@ module rxpt_tb;
   // FIRST ATTEMPT AFTER POWER-UP
   // Both resets for FIRST_RESET cycles, and the block powers up by itself
   // at the largest frequency error with little jitter, where a lane's
-  // proportional path alone cannot follow the common phase. The far end
-  // sends its payload from the time the tiles are on, so the common loop
-  // settles in the wait before the first attempt, and the ILO code must be
-  // within LOOP_CODE_SPAN of its target when ad_train rises. A retrain
-  // written in the wait starts nothing, which the model's time of the first
-  // attempt shows. The last power-up takes the slowest gain shift in use,
+  // proportional path alone cannot follow the common phase. Here the far
+  // end sends its payload from the time the tiles are on (first_attempt_idle
+  // takes one that is idle until asked), and the ILO code must be within
+  // LOOP_CODE_SPAN of its target when the first attempt's ad_train rises.
+  // A retrain written in the wait starts nothing, which the model's time of
+  // the first attempt shows. The last power-up takes the slowest gain shift in use,
   // the largest jitter and a shorter filler, and draws its skews and jitter
   // from a seed of its own: with that draw a lane of release 3.1, which
   // tried at once, locked one bit off under ad_valid.
