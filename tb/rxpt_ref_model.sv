@@ -223,9 +223,10 @@ module rxpt_ref_model
   bit powerup_paused = 1'b0;                // CONTROL.pause seen in this power-up
   // WAKE REQUEST
   // The first rise of ad_train in each power-up asks the far end for
-  // transitions and starts no attempt. With +loose_timing (an RTL without
-  // the wake request) a rise counts as the wake only if it comes before the
-  // settling wait could have ended.
+  // transitions and starts no attempt. +no_wake runs the model against an
+  // RTL without the wake request (releases before 3.3): every rise is then
+  // an attempt's.
+  bit no_wake = 1'b0;
   bit wake_pending = 1'b1;
   bit waking = 1'b0;                        // from the wake's rise to its fall
   bit wake_gap = 1'b0;                      // from the wake's fall to the first attempt
@@ -279,6 +280,7 @@ module rxpt_ref_model
   bit loose_timing = 1'b0;
   initial begin
     loose_timing = $test$plusargs("loose_timing");
+    no_wake = $test$plusargs("no_wake");
   end
 
   // MEASURED FIGURES
@@ -1884,10 +1886,8 @@ module rxpt_ref_model
     wake_gap = 1'b0;
   endfunction
 
-  // An RTL without the wake request raises ad_train first for the attempt,
-  // FIRST_ATTEMPT_SPAN edges after the rail good rise.
   function automatic bit wake_skipped();
-    return loose_timing && powerup_pending && !powerup_paused && good_rise > 0 && k - good_rise > WAKE_SPAN + 100;
+    return no_wake;
   endfunction
 
   function automatic int previous_rise_for_judge();
