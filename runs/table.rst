@@ -71,4 +71,9 @@ e36b780     top        release      +65.6    0          +12.1   0         0     
 49218d4     top        sign-off     +49.6    0          +13.9   0         0       23,588                     38_release_3_2
 450c8d8     tile       release      +22.3    0          +14.0   0         0       66,974      71.9%          38_release_3_2
 450c8d8     top        release      +49.6    0          +13.9   0         0       23,588                     38_release_3_2
+552c336     top        routed       +51.7    0          +15.1   0         0       not kept                   39_release_3_3
+6c94f91     top        routed       +23.9    0          +15.0   0         0       23,573                     39_release_3_3
+790297d     top        sign-off     +29.8    0          +11.6   0         0       23,565                     39_release_3_3
+083289a     tile       release      +22.3    0          +14.0   0         0       66,974      71.9%          39_release_3_3
+083289a     top        release      +29.8    0          +11.6   0         0       23,565                     39_release_3_3
 ==========  =========  ===========  =======  =========  ======  ========  ======  ==========  =============  ========================
