@@ -812,3 +812,37 @@ on that of 3.2 (record "Release 3.2").
      - medium
      - The three join the CI targets.
      - ``make ci`` (record "Release 3.2")
+
+Release 3.3 findings
+--------------------
+
+Release 3.2 counted its wait before the first attempt from the entry to ON,
+which lets the common loop settle only while the lanes see transitions. A
+far end that answers ``ad_train`` as the specification states but sends
+nothing before it is first asked is within every documented range. Row 61
+gives the case. Its test fails on the RTL of 3.2 and passes on that of 3.3
+(record "Release 3.3").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 61
+     - With a far end idle until the first rise of ``ad_train``, the lanes
+       saw no transitions in the 1,024 cycles of ON, the ILO code was still
+       at 128 when the first attempt judged the headers, and a lane could
+       lock one bit off with ``ad_valid`` high until the next attempt, which
+       with ``WINDOW_PERIOD`` at 0 never comes. Such a far end answers
+       ``ad_train`` as the specification states.
+     - high
+     - A wake request opens the wait: ``ad_train`` rises at the first edge
+       in ON, stays high 1,008 cycles and falls for 16 before the first
+       attempt's rise, 1,024 edges after the wake's. No window opens in the
+       wake, and the far end may send anything before it is first asked.
+     - ``first_attempt_idle`` (in ``repairs``); ``+test=loop`` at gain
+       shift 0

@@ -12,10 +12,13 @@ sequencer) stays on VDD. ``LANES_PER_TILE`` is 16, so the block has the
 specification's 128 lanes, and ``fe_data``, ``fe_edge`` and ``ad_data`` are
 2,048 bits wide each.
 
-These notes describe release 3.2, which mends four cases in which release
-3.1 delivered wrong words with ``ad_valid`` high, and keeps the ports, pins,
-outline, bump map, budgets and register map of releases 3.0 and 3.1
-(`Changes from release 3.1`_). Release 3.1 laid the top out again with
+These notes describe release 3.3, which asks the far end for transitions
+before the first attempt after power-up (a wake request on ``ad_train``),
+so that the common loop settles whatever the far end sent before it was
+asked, and keeps the ports, pins, outline, bump map, budgets, register map
+and tile of release 3.2 (`Changes from release 3.2`_). Release 3.2 mended
+four cases in which release 3.1 delivered wrong words with ``ad_valid``
+high (`Changes from release 3.1`_). Release 3.1 laid the top out again with
 fewer added cells (`Changes from release 3.0`_), and release 3.0 added two
 register fields to release 2.1 and changed one reset value (`Changes from
 release 2.1`_). Ports
@@ -23,6 +26,47 @@ and registers are specified in the interface description (sections "Top
 ports" and "Register map"), and the behaviour behind them in the design
 specification. Measured figures stand in one table under `Measured
 figures`_, each with the run that gave it.
+
+Changes from release 3.2
+------------------------
+
+Release 3.3 is a drop-in for release 3.2 at the pins: the top's LEF has
+every port of 3.2 on its layer at its place and size, and the outline, bump
+map, port budgets and register map are 3.2's. The tile is 3.2's, byte for
+byte. The top is laid out again from its mended RTL, so every mask of the
+top's own area is new. What software and the link see:
+
+=============================  ===============================  =====================================
+Item                           Release 3.2                      Release 3.3
+=============================  ===============================  =====================================
+``ad_train`` after entry to    low until the first attempt,     high from the first edge in ON for
+ON                             1,025 edges after the entry      1,008 cycles (the wake request), low
+                                                                for 16, then the first attempt, 1,025
+                                                                edges after the entry as before
+ILO code at the first attempt  at its reset value (128) with a  within 6 of its target at gain
+after power-up                 far end idle until asked         shifts 0 to 4
+``STATUS[7]``                  high from an attempt's rise      high from the wake's rise as well
+``STATUS[31:28]``              revision, reads 3                revision, reads 4
+Top cells at the end (no       23,588                           23,565
+fill, taps or decaps)
+Power at TT in the             333.4 mW (tiles 8 x 38.9 mW,     334.2 mW (tiles 8 x 38.9 mW, top
+retraining window              top 22.4 mW)                     22.6 mW)
+Mean rx_clk arrival at the     497.1, 381.3 and 314.9 ps        506.1, 388.3 and 320.8 ps; the FE
+registers (SS, TT, FF)                                          view's balance follows it
+Views                          of the 3.2 layouts               tile as at 3.2, top written again
+                                                                from the 3.3 layout
+=============================  ===============================  =====================================
+
+The times of an attempt after its rise of ``ad_train``, and of
+``ad_valid`` after it, are those of 3.2 (design specification, sections
+"Retraining" and "Valid strobe"). A far end that treats every rise of
+``ad_train`` alike, as the specification asks, needs no change: it answers
+the wake with filler, a header and payload, and the first attempt 1,024
+cycles later as before.
+
+The FE side must take the new clock balance: the FE view that ``make
+handoff`` writes carries it, and an FE timed against 3.2's balance reads
+its samples and codes 5.9 to 9.0 ps off.
 
 Changes from release 3.1
 ------------------------
@@ -37,9 +81,6 @@ Item                           Release 3.1                      Release 3.2
 =============================  ===============================  =====================================
 First attempt after power-up   one edge after the sequencer     1,025 edges after it; a retrain write
                                enters ON                        before then is dropped
-Far end before the first       free                             must transmit from the time the
-attempt                                                         tiles are on, so the common loop
-                                                                settles in those cycles
 Lane error for a carry that    at the carry; ``ad_valid`` fell  when the step's code leaves the code
 the delay cannot take          8 edges after the first wrong    register, 7 edges before the carry;
                                word                             ``ad_valid`` low from the first word
@@ -415,9 +456,9 @@ divided, and the clock gates are ICG cells whose test enable is
 the management bridge and its synchronizers, so the chip only keeps the two
 clocks asynchronous.
 
-The registers of the block see rx_clk 523.7 to 550.5 ps after the pin at SS
-and 325.2 to 347.5 ps after it at FF, and the pin reaches the eight tile
-clock pins in 313.6 to 319.0 ps at SS (`Measured figures`_). The FE launches
+The registers of the block see rx_clk 511.9 to 548.3 ps after the pin at SS
+and 319.8 to 343.8 ps after it at FF, and the pin reaches the eight tile
+clock pins in 313.8 to 320.9 ps at SS (`Measured figures`_). The FE launches
 the samples and takes the codes, and the adapter takes the words, on edges
 that must line up with these registers. The chip must balance the FE's
 sample and code registers and the adapter's input registers to this
@@ -427,9 +468,9 @@ difference in its share of the period.
 
 The FE timing view carries the block's mean rx_clk arrival at its port
 registers as its clock balance, and that arrival follows the clock tree. At
-release 3.2 it is 497.1, 381.3 and 314.9 ps at SS, TT and FF, from
-sign-off's clocks check of the 3.2 top, 8.1 to 13.0 ps earlier than at 3.1,
-since both levels were laid out again.
+release 3.3 it is 506.1, 388.3 and 320.8 ps at SS, TT and FF, from
+sign-off's clocks check of the 3.3 top, 9.0, 7.0 and 5.9 ps later than at
+3.2, since the top was laid out again.
 
 Port budgets
 ------------
@@ -555,7 +596,7 @@ Code  State       Action and exit
 4     FLUSH       24 cycles, until the tile pipelines hold only fresh samples
 5     RELEASE     clamps open, and with ``CONTROL.pause`` set a wait for a
                   write of ``CONTROL.resume``
-6     ON          retraining, then data
+6     ON          wake request, retraining, then data
 7     DOWN        ``ad_valid`` low, clamps set, tile reset asserted and
                   ``pwr_rx_on`` low, one edge after the other, then OFF
 ====  ==========  ===========================================================
@@ -575,6 +616,14 @@ Register     Address  Fields used here
 * After both resets the block powers up by itself, trains with the default
   header and seed, and raises ``ad_valid`` once every enabled lane has
   locked.
+* Each entry into ON begins with a wake request: ``ad_train`` rises at the
+  first edge in ON, stays high for 1,008 cycles and falls for 16, and the
+  first attempt's rise follows 1,024 cycles after the wake's. The far end
+  answers the wake as it answers every rise of ``ad_train`` (filler, one
+  header, payload), and the common loop settles on those transitions, so
+  the far end may send anything, or nothing, before it is first asked. No
+  window opens in the wake, so its header is not searched for.
+  ``STATUS[7]`` is high from the wake's rise.
 * To power down, software clears ``CONTROL.power_on`` and waits for state 0.
   Tile accesses are answered as unavailable from DOWN until RELEASE.
 * To power up, software sets ``CONTROL.power_on``. With ``CONTROL.pause`` set
@@ -641,8 +690,8 @@ shows both sides of the limit in its run ``skew9``: two lanes 127 unit
 intervals apart with their swaps apart lock and count no error, and the
 same lanes exactly 8 words apart fail three attempts in a row.
 
-This is a limit of the deskew range, and release 3.2 does not fix it.
-Releases 2.0 to 3.2 have the same deskew range and behave alike, and no
+This is a limit of the deskew range, and release 3.3 does not fix it.
+Releases 2.0 to 3.3 have the same deskew range and behave alike, and no
 register setting avoids the case. The link budget must keep the
 lane-to-lane skew under 8 words less one unit interval (127 unit
 intervals), not under 8 words.
@@ -659,7 +708,12 @@ the RTL of releases 3.0 and 3.1, which 3.2 mends (`Changes from release
 3.1`_): the first attempt during the common loop's settling, a carry that
 the delay cannot take, an arrival saturated at 0 before the delay load,
 and a lane switched off through a window. Releases 2.0 and 2.1 have the
-same mechanisms and were not run against those tests. Two behaviours that
+same mechanisms and were not run against those tests. Release 3.2 mends
+the first only in part: with a far end that is idle until the first rise
+of ``ad_train``, its first attempt after power-up judges the headers with
+the ILO code still at its reset value, and a lane can lock one bit off
+with ``ad_valid`` high until the next attempt. Release 3.3 mends it for
+every far end (`Changes from release 3.2`_). Two behaviours that
 the specification states are limits rather than errata, and software can
 do nothing about either:
 
@@ -690,15 +744,16 @@ mixes clocks or rails, so there are no lockup latches.
 ==========  ========  ======  ==============================================
 Chains      Clock     Rail    Flops
 ==========  ========  ======  ==============================================
-7t to 7t+6  rx_clk    VDD_RX  1,695, 1,601, 1,675, 1,608, 1,583, 1,604 and
-                              1,580 (tile t, 0 to 7)
-56          rx_clk    VDD     1,463 (the top's own, west of the middle)
-57          rx_clk    VDD     1,329 (the top's own, east of the middle)
+7t to 7t+6  rx_clk    VDD_RX  1,702, 1,627, 1,676, 1,634, 1,586, 1,644 and
+                              1,584 (tile t, 0 to 7)
+56          rx_clk    VDD     1,498 (the top's own, west of the middle)
+57          rx_clk    VDD     1,305 (the top's own, east of the middle)
 58          mgmt_clk  VDD     134 (the top's own)
 ==========  ========  ======  ==============================================
 
-The lengths count the spare flops, 52 in each tile, 17 on the top's two
-rx_clk chains and one on its mgmt_clk chain. They load like any other flop
+The lengths count the spare flops, 51 in each tile, 16 on the top's two
+rx_clk chains and one on its mgmt_clk chain (scan shift of the 3.3
+release run). They load like any other flop
 and hold 0 after the first functional edge. There are 59 chains on
 ``scan_in[58:0]`` and ``scan_out[58:0]``, which stand with ``scan_en`` and
 ``scan_mode`` in the north middle row (61 inputs and 59 outputs). Each tile
@@ -716,7 +771,7 @@ flops for chains 56 and 57 of its build, made before the register fields of
 Hand-off views
 --------------
 
-``make handoff`` collects the views of release 3.2 in ``build/handoff``, one
+``make handoff`` collects the views of release 3.3 in ``build/handoff``, one
 folder for each level, reads the top's abstract (against the bump map) and
 its timing views back, writes the FE view and lists every file in a
 manifest. The top's GDS already holds the tiles, and its netlists
@@ -726,7 +781,7 @@ one set of RC rules, so the one SPEF of each level serves every corner.
 
 The names of the views are those of release 2.1. The last column names the
 check that reads each view back, each of which passed in the release run
-of 3.2 (record "Release 3.2"). A view marked *not read back* has no such
+of 3.3 (record "Release 3.3"). A view marked *not read back* has no such
 check.
 
 ======================  =======================================  ================================  ====================================
@@ -762,16 +817,18 @@ Manifest                ``MANIFEST.tsv``                         checking a deli
 Spare cells for a fix
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.2 carries spare cells at both levels (design specification,
+Release 3.3 carries spare cells at both levels (design specification,
 section "Spare cells"): 51 sets in each tile and 17 at the top, none of
 them used. A set holds two INVx2, one BUFx2, two NAND2x1, two NOR2x1, one
 AO22x1, one OA22x2, one XOR2x2, one XNOR2x2 and one TIELOx1 whose low net
 holds every input of the set. Each level also has scan flops (SDFH) with D
 on a tie net, 51 on rx_clk in each tile, and 16 on rx_clk and one on
-mgmt_clk at the top. That makes 664 spare cells in each tile and 223 at the
+mgmt_clk at the top. That makes 664 spare cells in each tile and 224 at the
 top (placement's spare list of the release commit; the tile had 52 sets
 and 677 cells at 3.1, since the count follows the cells at global
-placement). Each level's view
+placement). Two of the top's spare flops are SDFHx4 and the rest SDFHx1,
+as the 3.3 layout left them, and the top has one more tie cell than at
+3.2. Each level's view
 ``NAME_spares.tsv`` lists every spare, a row each:
 
 =============  ================================================================
@@ -824,8 +881,8 @@ A fix picks its spares as follows:
 Measured figures
 ----------------
 
-The figures of release 3.2 come from its release run (record "Release
-3.2"): the whole sign-off runs of both levels with the release bars, the
+The figures of release 3.3 come from its release run (record "Release
+3.3"): the whole sign-off runs of both levels with the release bars, the
 outline from their LEF, the cells from the final reports, and the clock,
 flat timing and IR sum from the own checks.
 
@@ -834,24 +891,24 @@ Figure                                   Value                                  
 =======================================  ================================================  ==============  ======================
 Outline                                  tile 143.42 x 90.45 um (12,973 um2), top                          LEF
                                          1,213.92 x 114.75 um (139,297 um2)
-Cells at the end (no fill, taps or       tile 66,974, top 23,588                                           final reports
+Cells at the end (no fill, taps or       tile 66,974, top 23,565                                           final reports
 decaps)
-rx_clk insertion, all registers, SS      505.0 to 538.9 ps                                 650 ps          own checks
-rx_clk insertion, all registers, FF      317.1 to 339.9 ps                                 650 ps          own checks
-rx_clk skew, all registers               33.9 ps at SS, 22.8 ps at FF (94,426 flops;       120 ps          own checks
+rx_clk insertion, all registers, SS      511.9 to 548.3 ps                                 650 ps          own checks
+rx_clk insertion, all registers, FF      319.8 to 343.8 ps                                 650 ps          own checks
+rx_clk skew, all registers               36.4 ps at SS, 23.9 ps at FF (94,427 flops;       120 ps          own checks
                                          1,152 clock gates left out)
-rx_clk pin to the tile clock pins, SS    314.2 to 318.6 ps                                 350 ps (share)  own checks
-Mean rx_clk arrival at the registers     497.1 ps at SS, 381.3 ps at TT, 314.9 ps at FF                    sign-off
-Mean mgmt_clk arrival at the registers   69.9 ps at SS, 51.2 ps at TT, 40.5 ps at FF                       sign-off
-Setup slack at SS                        tile +22.3 ps, top +49.6 ps                       0               sign-off
-Hold slack at FF                         tile +14.0 ps, top +13.9 ps                       0               sign-off
+rx_clk pin to the tile clock pins, SS    313.8 to 320.9 ps                                 350 ps (share)  own checks
+Mean rx_clk arrival at the registers     506.1 ps at SS, 388.3 ps at TT, 320.8 ps at FF                    sign-off
+Mean mgmt_clk arrival at the registers   68.9 ps at SS, 49.8 ps at TT, 38.9 ps at FF                       sign-off
+Setup slack at SS                        tile +22.3 ps, top +29.8 ps                       0               sign-off
+Hold slack at FF                         tile +14.0 ps, top +11.6 ps                       0               sign-off
 Flat setup slack at SS                   func +16.7 ps, tiles_off +17.0 ps, shift          0               own checks
-                                         +492.1 ps
-Flat hold slack at FF                    +9.1 ps in every mode                             0               own checks
-IR drop, tile                            VDD_RX 0.357%, VSS 0.333%                         0.5% (share)    sign-off
-IR drop, top                             VDD 0.957%, VDD_RX 0.892%, VSS 1.547%             1.9% (share)    sign-off
-IR drop, both levels, 1.25 times         VDD_RX 1.56%, VSS 2.35%, VDD 1.20%                3%              own checks
-Power at TT in the retraining window     333.4 mW, tiles 8 x 38.9 mW, top 22.4 mW                           sign-off
+                                         +489.9 ps
+Flat hold slack at FF                    +9.4 ps in every mode                             0               own checks
+IR drop, tile                            VDD_RX 0.357%, VSS 0.331%                         0.5% (share)    sign-off
+IR drop, top                             VDD 0.985%, VDD_RX 0.894%, VSS 1.577%             1.9% (share)    sign-off
+IR drop, both levels, 1.25 times         VDD_RX 1.56%, VSS 2.38%, VDD 1.23%                3%              own checks
+Power at TT in the retraining window     334.2 mW, tiles 8 x 38.9 mW, top 22.6 mW                           sign-off
 =======================================  ================================================  ==============  ======================
 
 What was not checked
@@ -859,24 +916,19 @@ What was not checked
 
 * Both levels passed a whole sign-off run with the release bars. Its drc
   judges a sample of windows a draw (36 of the tile's 150, 293 of the
-  top's 1,464), all without a violation on the 3.2 layouts. No further
-  draw was run on them, so the rest were never judged.
-* The first attempt's wait of 1,024 cycles lets the common loop settle
-  only if the far end transmits from the time the tiles are on (`Changes
-  from release 3.1`_). With a far end silent until the first rise of
-  ``ad_train``, the ILO code is still at its reset value at the first
-  attempt, and a lane can lock one bit off as at 3.1: the bench's loop run
-  at gain shift 0 and a frequency error of 200 showed one such lane on the
-  3.2 RTL.
+  top's 1,464), all without a violation on the 3.3 layouts (the tile is
+  3.2's, with the same 36 windows). No further draw was run on them, so
+  the rest were never judged.
 * The four-state power cycle accepts the one bit that a step down never
-  samples (`Errata`_). On the release layouts, seeds 1 to 4 on the routed
-  netlists and seed 1 on the RTL passed with no such bit, no unknown and
-  no errored word.
+  samples (`Errata`_). In the release run of 3.3, seed 1 showed one such
+  word after the power cycle (lane 69) on the RTL and on the routed
+  netlists alike, and seeds 2 to 4 on the routed netlists none; every seed
+  passed with no unknown and no other errored word.
 * The kit has no LVS deck. Sign-off traces the metal and vias of each GDS to
   the cells' pins and extracts no device, and the top's trace stops at the
   tile pins.
 * The kit has no antenna rules, so antennas were not checked.
-* Flat hold at FF reads +9.1 ps and flat setup at SS +16.7 ps in func,
+* Flat hold at FF reads +9.4 ps and flat setup at SS +16.7 ps in func,
   under the flow's margins, though both pass their checks. The port budgets
   count from one register near the mean clock arrival, and each timer picks
   its own: flat timing reads the output ports' hold up to 35 ps worse than
@@ -891,7 +943,7 @@ What was not checked
   block.
 * The UPF is read by no tool in the flow. The clamps that it names were
   checked instead by the project's netlist check (3,432 clamps on 3,432 tile
-  outputs, all on VDD, on the release layouts of 3.2).
+  outputs, all on VDD, on the release layouts of 3.3).
 * One RC extraction serves every corner, so SS and FF see the same wire
   capacitance.
 * No crosstalk (coupling) analysis was run at either level, and the top is
@@ -902,9 +954,9 @@ What was not checked
   source sign-off's procedure for the mean clock arrival
   (``at_mean_arrival``), which an integrator without it must replace by
   fixed latencies.
-* The seed regression was not run on the 3.2 RTL and bench. The bench of
-  3.0 passed all 550 runs of seeds 1 to 50 in both simulators on the 3.0
-  RTL (record "Bench at the skew range").
+* The seed regression ran every bench run over seeds 1 to 50 on the RTL
+  and bench of 3.3 with its default build (600 runs, all passed, record
+  "Release 3.3"); seeds above 50 were not run.
 * Two inject cases, a carry up and a saturated counter, are tested only in
   the unit bench of the lane registers and checker (``make inject-bench``),
   since no port can place a write on the one carry-up cycle or preload a

@@ -112,7 +112,7 @@ Address  Name               Kind  Reset        Fields
 =======  =================  ====  ===========  ======================================================
 0x00     ``ID``             RO    0x52585054   block identifier
 0x01     ``CONTROL``        RW    0x00000001   [0] power_on, [1] pause, [2] periodic_en, [8] retrain (write 1, reads 0), [9] resume (write 1, reads 0)
-0x02     ``STATUS``         RO    0x30000000   [3:0] power state, [4] locked, [5] ad_valid, [6] paused, [7] attempt in progress, [15:8] lock failures (saturating), [16] rail good, [31:28] revision (3)
+0x02     ``STATUS``         RO    0x40000000   [3:0] power state, [4] locked, [5] ad_valid, [6] paused, [7] wake request or attempt in progress, [15:8] lock failures (saturating), [16] rail good, [31:28] revision (4)
 0x03     ``WINDOW_PERIOD``  RW    0x00000000   [31:0] cycles between the starts of periodic attempts, 0 for none
 0x04     ``WINDOW_LENGTH``  RW    0x00000060   [7:0] window cycles
 0x05     ``TRAIN_LEAD``     RW    0x00000080   [7:0] cycles from ``ad_train`` rise to the window
@@ -160,6 +160,7 @@ Release  Revision  Lanes per tile  Fields added
 3.0      2         16              ``TILES.found_all``, ``TILES.lanes_per_tile``
 3.1      2         16
 3.2      3         16              none (integration notes, "Changes from release 3.1")
+3.3      4         16              none (integration notes, "Changes from release 3.2")
 =======  ========  ==============  ==================================================
 
 The edge at which an inject changes the compared word is given in the
@@ -176,7 +177,8 @@ Where requests meet
 * A counter cleared by a write in the cycle in which it would count reads
   0 afterwards: the write wins.
 * A write of ``CONTROL.retrain`` while an attempt is in progress, or in
-  the first 1,024 cycles of ON, before the first attempt, is dropped. A
+  the first 1,024 cycles of ON (the wake request and its gap, before the
+  first attempt), is dropped. A
   write of ``CONTROL.resume`` while the sequencer does not wait is dropped.
 * A tile access in any power state other than RELEASE and ON is answered
   unavailable, with nothing written. A power-down that begins between a

@@ -456,36 +456,38 @@ moved it (edge 9 and the FE's 3), which takes damping away as G grows.
 2.1's (0.8 of it), with zeta at 0.89 or more up to the FE model's largest
 jitter and no overshoot. Shifts of 0 to 2 are the range in use: zeta stays
 at 0.63 or more, and 0, the slowest, still brings the ILO code within 6
-codes of its target about 720 cycles after the first attempt's rise. The
-field takes 0 to 15 all the same.
+codes of its target about 630 cycles after the wake request's rise, before
+the first attempt (section "Retraining"). The field takes 0 to 15 all the
+same.
 
 The bench showed this at the FE model's largest frequency error and jitter
-(``+test=loop`` with ``+ilo_gain=G`` at commit ``20cef7e``, seeds 1 to 3,
-both signs, jitter 5,200), counted from the rx reset. The far end of this
-test is silent from the rx reset until the first rise of ``ad_train``, so
-the ILO code stays at 128 through the 1,024-cycle wait and the first
-attempt rises about 1,120 cycles after the reset:
+(``+test=loop`` with ``+ilo_gain=G`` at commit ``790297d``, seeds 1 to 3,
+both signs, jitter 5,200), counted from the release of the rx reset. The
+far end of this test sends a constant level from the rx reset until the
+first rise of ``ad_train``, the wake request, which comes 186 cycles after
+the release; the first attempt rises 1,210 cycles after it:
 
 =====  =================  ================  =======================================
 g      Lock (cycles)      Code within 6     Code over the next 2,000 cycles
                           (cycles)          (target 228 and 28)
 =====  =================  ================  =======================================
-0      1,493 to 1,752     1,838 to 1,877    222 to 228, 28 to 34
-1      1,493 to 1,752     1,496 to 1,519    222 to 229, 27 to 34
-2      1,493              1,357 to 1,398    227 to 234, 21 to 29 (out of 6)
-3      1,493 to 1,752     1,308 to 1,325    220 to 231, 24 to 37 (out of 6)
-4      1,493              1,285 to 1,298    220 to 239, 15 to 38 (out of 6)
-5      1,493 to 1,752     1,268 to 1,285    190 to 255, 0 to 66 (between the rails)
+0      1,493              807 to 826        227 to 228, 28 to 29
+1      1,493              485 to 498        228 to 229, 27 to 28
+2      1,493              322 to 359        227 to 229, 27 to 29
+3      1,493              282 to 301        227 to 229, 27 to 29
+4      1,493              268 to 275        225 to 232, 25 to 31
+5      1,493              238 to 258        187 to 255, 0 to 70 (between the rails)
 =====  =================  ================  =======================================
 
-Lock at 1,752 cycles is the second attempt, after a first one whose window
-still saw the codes turn. With g = 0 at +200 (seed 1) the first attempt
-found the ILO code at 128, and lane 82 delivered words one bit off under
-``ad_valid`` (15 failures), the case that section "Retraining" rules out
-with a far end that transmits from the time the tiles are on. At g = 2 the code
-left the span of 6 in two of the six measurements, where at ``1d3f87b`` it
-stayed within it. The run ``lane_toggle`` checks the reset value in every
-sign-off of the bench (section "Verification").
+Every lock is the first attempt's, and at g = 0 to 4 the code stays within
+6 of its target. None of the 36 power-ups (18 runs, both signs) showed a
+wrong word; at g = 5 the code swings between the rails and the run fails
+its span, as at release 3.2. On the
+RTL of release 3.2, which asked the far end nothing before the first
+attempt, the same test at g = 0, +200, seed 1 found the ILO code at 128 at
+the first attempt, and lane 82 delivered words one bit off under
+``ad_valid`` (15 failures). The run ``lane_toggle`` checks the reset value
+in every sign-off of the bench (section "Verification").
 
 Retraining
 ~~~~~~~~~~
@@ -505,9 +507,9 @@ A retraining attempt has four phases.
    lock failure count in ``STATUS`` is raised, ``ad_train`` falls for 16
    cycles, and a new attempt begins with a new lead.
 
-An attempt starts after power-up, on a write of ``CONTROL.retrain``, when
-the period counter (``WINDOW_PERIOD``, 0 for none) expires, and when any
-tile reports a lane error after lock.
+An attempt starts after the wake request of a power-up, on a write of
+``CONTROL.retrain``, when the period counter (``WINDOW_PERIOD``, 0 for none)
+expires, and when any tile reports a lane error after lock.
 
 ``TRAIN_LEAD`` and ``WINDOW_LENGTH`` must cover the round trip to the far
 end, its filler and the largest lane skew, so that each lane's header
@@ -552,20 +554,24 @@ W + 19, W + 35              ``ad_train`` falls after a failure, and rises for
   every cycle, and one whose lanes found it but failed the lock reads 1.
   The lock check reads the row register, which follows the tiles every
   cycle.
+* Each entry into ON begins with a wake request. ``ad_train`` rises at
+  the first edge in ON, stays high for 1,008 cycles and falls for 16, as
+  after a failed attempt, and the first attempt rises 1,024 edges after
+  the wake's rise, 1,025 edges after the sequencer enters ON. The far end
+  answers the wake's rise as it answers any rise, with filler, one header
+  and its payload, so the lanes see transitions through the wait whatever
+  the far end sent before it was asked. The wake opens no window:
+  ``rt_active`` and ``rt_window`` stay low, the tiles search for nothing,
+  no lock is judged and no failure is counted.
 * No attempt starts in the first ``LOOP_SETTLE_CYCLES`` (1,024) cycles of
-  ON, and the first attempt after power-up starts 1,025 edges after the
-  sequencer enters ON. A lane can follow the common phase only once the
-  common loop has taken out most of the FE's frequency error (at most
-  about 8 votes x 2^4 = 128 of a frequency error of 200 at the reset
-  ``kp_shift``), and a header matched before that can be one bit off by
-  lock, with no step to show it. At the slowest gain shift in use (0) the
-  ILO code comes within 6 of its target about 720 cycles after the lanes
-  first see transitions (section "Loop gain"). A retrain write, a period expiry or a lane error
-  in those cycles starts nothing. The wait serves only while the lanes see
-  transitions, so the far end must transmit, payload or filler, from the
-  time the tiles are on. A far end that is silent until the first rise of
-  ``ad_train`` leaves the ILO code at its reset value for the first
-  attempt.
+  ON. A lane can follow the common phase only once the common loop has
+  taken out most of the FE's frequency error (at most about 8 votes x 2^4
+  = 128 of a frequency error of 200 at the reset ``kp_shift``), and a
+  header matched before that can be one bit off by lock, with no step to
+  show it. At the slowest gain shift in use (0) the ILO code comes within 6
+  of its target about 630 cycles after the wake's rise (section "Loop
+  gain"). A retrain write, a period expiry or a lane error in those cycles
+  starts nothing.
 * A lane error starts an attempt only when none is in progress and the
   last one passed. Lanes clear their error at the start of the window.
 * The period counter runs while ``CONTROL.periodic_en`` is set,
@@ -575,8 +581,8 @@ W + 19, W + 35              ``ad_train`` falls after a failure, and rises for
   attempt is dropped, so periodic attempts start exactly ``WINDOW_PERIOD``
   cycles apart.
 * ``STATUS`` bit 7 is high from the first rise of ``ad_train`` to its last
-  fall, the 16-cycle gaps included. Leaving ON ends an attempt at once and
-  clears ``STATUS.locked``.
+  fall, the wake request and the 16-cycle gaps included. Leaving ON ends
+  the wake request or an attempt at once and clears ``STATUS.locked``.
 
 Valid strobe
 ~~~~~~~~~~~~
@@ -623,8 +629,9 @@ FLUSH       waits ``FLUSH_CYCLES`` (24) until the tile pipelines hold only
             fresh samples.
 RELEASE     clamps released. With ``CONTROL.pause`` set, waits for a write
             of ``CONTROL.resume``.
-ON          retraining and data. Clearing ``CONTROL.power_on``, or the rail
-            good flag falling, leaves for DOWN.
+ON          wake request, retraining and data (section "Retraining").
+            Clearing ``CONTROL.power_on``, or the rail good flag falling,
+            leaves for DOWN.
 DOWN        ad_valid dropped, clamps set, tile reset asserted, then
             ``pwr_rx_on`` dropped, each one cycle after the other, then OFF.
 ==========  ==================================================================
@@ -915,7 +922,7 @@ models, and the reference model (``tb/rxpt_ref_model.sv``) judges every
 port in every cycle and every register read. Sign-off runs it at both
 levels, the tile's copies tested where they stand in the top. It holds the
 twelve runs that sign-off allows. The tests of release 3.0 joined existing
-runs, and those of release 3.2 make up the twelfth:
+runs, and those of releases 3.2 and 3.3 make up the twelfth:
 
 * ``checker``: ``TILES.found_all`` read at each of the 99 cycles of a loop
   of failing attempts in turn, one read every 76 cycles, which the loop's
@@ -937,7 +944,7 @@ runs, and those of release 3.2 make up the twelfth:
   a header show no lock after the delay load of a failing attempt.
 * ``wraps``: the lanes at delay 9 carry twice, to delay 10 and past it,
   and hold at 10.
-* ``registers``: ``STATUS.revision`` reads 3 and ``TILES.lanes_per_tile``
+* ``registers``: ``STATUS.revision`` reads 4 and ``TILES.lanes_per_tile``
   16, and writes of ones and zeros to ``STATUS`` and ``TILES`` change
   nothing.
 * ``lane_toggle``: after an rx reset, lock at frequency errors of 200 and
@@ -953,8 +960,9 @@ runs, and those of release 3.2 make up the twelfth:
   the arrivals 9 words apart, the lock failure count rising as the model
   predicts and ``ad_valid`` low throughout.
 
-The run ``repairs`` takes the four cases that release 3.2 mends, in four
-parts that can also run alone (``+test=`` with the part's name):
+The run ``repairs`` takes the four cases that release 3.2 mends and the one
+that release 3.3 mends, in five parts that can also run alone (``+test=``
+with the part's name):
 
 * ``carry_hold``: the latest lane drifts from delay 1 through a carry to
   delay 0, and a second carry up there is held. No valid word is broken,
@@ -970,9 +978,18 @@ parts that can also run alone (``+test=`` with the part's name):
   in the wait starts nothing) and the ILO code within 6 of its target at
   it. A third power-up at 200 with jitter 5,200, gain shift 0 and a filler
   of 119 words draws its skews and jitter from a seed of its own, whatever
-  the run's seed. The far end transmits from the time the tiles are on.
-  On the RTL of release 3.1 (``+loose_timing``) this power-up locks a lane
-  one bit off under ``ad_valid``.
+  the run's seed. In these power-ups the far end sends its payload from
+  the time the tiles are on. On the RTL of release 3.1 (``+loose_timing
+  +no_wake``) the third locks a lane one bit off under ``ad_valid``.
+* ``first_attempt_idle``: three power-ups from both resets, at 200 and
+  -200 with jitter 200 and the reset gain shift and at 200 with jitter
+  5,200 and gain shift 0, each drawing its skews and jitter from a seed of
+  its own and each followed by a power-up after an rx reset. The far end
+  holds its lines at a constant level until the first rise of
+  ``ad_train``, the wake request. The ILO code must be within 6 of its
+  target at the first attempt's rise, and every valid word right. On the
+  RTL of release 3.2 (``+loose_timing +no_wake``: the model then expects
+  no wake request) the ILO code is 128 at every first attempt.
 
 Every lane skew that the bench draws lies within the skew range of 127 unit
 intervals from the opening of each window to its delay load, drift
@@ -988,28 +1005,29 @@ of the top has, so the unit bench of the lane registers and checker
 Each run has a watchdog in rx cycles, 1.5 times the most that the run took
 over seeds 1 to 5 with 128 lanes, rounded up to a thousand, and the bench
 prints the wait that came nearest its limit. The runs of commit
-``20cef7e`` took, at the top and the tile:
+``083289a`` took, in the release run of 3.3, at the top and the tile (the
+simulator's wall time of each run):
 
 ================  ========  =================
 Run               Watchdog  Seconds, top and
                             tile
 ================  ========  =================
-``workload``      12,000    3.6, 3.1
-``rx_reset``      26,000    8.7, 7.6
-``both_resets``   7,000     2.2, 1.6
-``mgmt_packets``  13,000    3.7, 3.5
-``lane_toggle``   20,000    6.6, 5.6
-``wraps``         70,000    23.9, 19.1
-``skew9``         22,000    7.5, 6.1
-``power_header``  37,000    12.8, 10.7
-``window_edges``  21,000    6.9, 5.5
-``registers``     182,000   64.5, 43.1
-``checker``       103,000   35.6, 25.7
-``repairs``       23,000    8.6, 6.8
+``workload``      12,000    4.3, 4.1
+``rx_reset``      26,000    11.4, 10.0
+``both_resets``   7,000     2.7, 2.7
+``mgmt_packets``  13,000    4.3, 4.3
+``lane_toggle``   20,000    6.6, 7.4
+``wraps``         70,000    25.0, 26.3
+``skew9``         22,000    8.0, 9.0
+``power_header``  37,000    13.4, 14.7
+``window_edges``  21,000    7.3, 7.8
+``registers``     182,000   71.0, 63.5
+``checker``       103,000   39.3, 34.7
+``repairs``       43,000    12.9, 14.9
 ================  ========  =================
 
-The runs took 185 s together at the top and 138 s at the tile, against
-sign-off's 40 s. ``registers`` alone needs 66,536 cycles of errored words
+Sign-off counted 194 s for the runs at the top and 197 s at the tile,
+against its 40 s. ``registers`` alone needs 66,536 cycles of errored words
 to carry both counters past 2^16, and the model's cost grows with the
 lanes.
 
@@ -1017,13 +1035,14 @@ lanes.
 Level    Lines                   Branches                Mutants (all, control)
 =======  ======================  ======================  ==========================
 Tile     414 of 414 (100%)       133 of 134 (99.3%)      29 of 30, 20 of 20
-Top      977 of 981 (99.6%)      377 of 381 (99.0%)      26 of 30, 19 of 20
+Top      982 of 986 (99.6%)      379 of 383 (99.0%)      26 of 30, 19 of 20
 =======  ======================  ======================  ==========================
 
-The figures are those of the release run of 3.2. Two of the top's
-survivors are those of 3.0, tile 6's answer flop held at 1 in reset and a
-clock gate's test enable, which shows only while ``scan_en`` is high. The
-other four touch logic of 3.2 that no run reaches yet: one lane's early
+The figures are those of the release run of 3.3, whose survivors are
+those of 3.2. Two of the top's survivors are those of 3.0, tile 6's answer
+flop held at 1 in reset and a clock gate's test enable, which shows only
+while ``scan_en`` is high. The other four touch logic of 3.2 that no run
+reaches yet: one lane's early
 error for a step down, two lanes' start after a re-enable, and one lane's
 exact arrival before its first match (``tb/pending``). Mutants that no
 test can catch have proofs in ``tb/proofs``, each with a task that must
@@ -1040,9 +1059,10 @@ pass and a bad task that must fail:
 * ``attempt_timing``: at a tile's retraining ports, from the top's
   retraining unit and power sequence, the window lasts at most 255 cycles,
   the target load comes exactly 13 cycles after its last cycle, and a cut
-  attempt is followed by the tile reset within 9 cycles. It assumes that
-  the bus is never busy for more than 8 cycles in a row, as one tile access
-  holds it for 7.
+  attempt is followed by the tile reset within 9 cycles; while the wake
+  request and its gap last, the retraining unit is idle and the tiles see
+  no attempt, window or target load. It assumes that the bus is never busy
+  for more than 8 cycles in a row, as one tile access holds it for 7.
 * ``loop_steps``: from the phase detector and loop filter with free words
   and settings, no up and down step leaves the code register at once,
   steps in one direction leave at least 10 cycles apart, p moves at most 5
